@@ -1,0 +1,32 @@
+# Lane partition of DUNSMUIR-TXEQ, placed four times in the top
+kind = "block"
+kit = "asap7"
+# Ceiling at twice the planned 26,000 cells a lane
+cells = 52000
+
+# Static drop of 3% per rail, shared as 0.5% in a lane and 2.5% at the top
+[limits]
+ir_drop_pct = 0.5
+
+# Signals and supplies on M1 to M5 in a partition
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "dac_clk"
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
