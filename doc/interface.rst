@@ -1,0 +1,414 @@
+DUNSMUIR-TXEQ interface
+=======================
+
+This page states what is seen at the ports and in the registers of ``txeq``
+and of its lane partition ``txeq_lane``, with the arithmetic of every
+datapath, so that the block can be verified from it alone. The reference
+model in ``model/`` implements this page bit for bit. Sizes are given for the
+planned transform length ``FFT_POINTS`` N = 32. We write M = N/2 = 16 for the
+number of complex points, S = log2(M) = 4 for the number of radix-2 stages,
+and the overlap is always 8 samples.
+
+Notation
+--------
+
+All arithmetic is two's complement. ``rr(v, s)`` is ``(v + 2**(s-1)) >> s``
+with an arithmetic (flooring) shift, and ``rr(v, 0) = v``. ``sat_b(v)`` clips
+v to the signed b-bit range. ``cmul(a, c, s)`` multiplies complex a by complex
+c and rounds each part: ``re = rr(a.re*c.re - a.im*c.im, s)``,
+``im = rr(a.re*c.im + a.im*c.re, s)``. ``conj`` negates the imaginary part.
+``bitrev(i)`` reverses the S bits of i. Coefficients are the nearest
+integers to the real values given (no value here falls on a half).
+
+Clocks and resets
+-----------------
+
+========== ========== ====================================================
+Clock      Frequency  Use
+========== ========== ====================================================
+core_clk   1.1 GHz    sample input, lanes up to the DAC FIFO, adaptation
+dac_clk0-3 1.1 GHz    DAC FIFO read side and DAC port of lane N
+mon_clk    550 MHz    loopback input and the write side of its FIFO
+scan_clk   100 MHz    every register in shift mode
+========== ========== ====================================================
+
+The DAC clocks and ``mon_clk`` have no fixed phase to ``core_clk`` or to each
+other. Each domain has its own active-low reset input (``core_rst_n``,
+``dac_rst_n0`` to ``dac_rst_n3``, ``mon_rst_n``). Every reset is synchronized
+in its own domain and acts synchronously, so it must be held low for at least
+four rising edges of a running clock of its domain. A reset that is released
+while its clock is stopped has not taken effect.
+
+============ ================================================================
+Reset        What it does on its own
+============ ================================================================
+core_rst_n   Clears the sample receiver, packet decoder, registers, lanes'
+             transform pipelines, epoch state and the core side of every
+             FIFO. Frames in flight are lost. Each DAC FIFO and the loopback
+             FIFO are cleared as a whole (see below). An epoch in progress is
+             lost without a status message.
+dac_rst_nN   Clears DAC port N and the read side of lane N's FIFO, which is
+             then cleared as a whole. Frames that reach the FIFO while it is
+             clearing are dropped and counted. Lane N's transforms run on.
+mon_rst_n    Clears the loopback input and the write side of the loopback
+             FIFO, which is then cleared as a whole. A capture in progress is
+             aborted (event ``MON_RESET``).
+============ ================================================================
+
+Readiness after ``core_rst_n``
+  The sample input accepts a beat on the rising edge of ``core_clk`` that is
+  the fifth after the first rising edge at which ``core_rst_n`` is sampled
+  high. Beats before it are ignored. The bench drives its first beat there.
+
+FIFO clearing
+  Each asynchronous FIFO (lane N's DAC FIFO, the loopback FIFO) is cleared
+  as a whole when either of its resets is asserted. Each side then raises a
+  clear request to the other side through a synchronizer, and holds it until
+  the other side acknowledges that its pointer is zero. Both ports stay idle
+  until every request is acknowledged and withdrawn, which needs a few edges
+  of both clocks. While the far clock is stopped, the handshake waits. So
+  the first word out of a FIFO after any reset is always one written after
+  it, and never a stale entry.
+
+DAC realignment
+  Lane N writes a frame's 12 output words into its DAC FIFO only if the FIFO
+  is out of clearing and has room for all 12 when the frame's first word is
+  ready. Otherwise the whole frame is dropped and ``lst_fifo_drop`` pulses.
+  So the DAC port always starts on the first kept word of a frame, and words
+  leave in whole frames. A core reset can cut short the frame that is being
+  written; the DAC then sees a short last frame, followed by whole ones.
+
+Sample input
+------------
+
+``smp_data[63:0]``, ``smp_start`` and ``smp_valid`` are sampled on
+``core_clk``. Lane N's part is ``smp_data[16N+15:16N]``.
+
+=========== ========= ==================================================
+smp_start   smp_valid Beat
+=========== ========= ==================================================
+1           1         first beat of a frame
+0           1         further beat of a frame
+1           0         packet header
+0           0         packet payload beat, or idle
+=========== ========= ==================================================
+
+Frames
+  A frame is exactly M = 16 beats on consecutive cycles, the first with
+  ``smp_start``. Beat n of lane N carries samples x[2n] in bits 7:0 and
+  x[2n+1] in bits 15:8, signed 8-bit. A frame that is cut short by an idle
+  beat, a header or a new frame start is malformed; every lane drops it and
+  pulses ``lst_frm_err``. A valid beat outside a frame is dropped the same
+  way. Frames may follow each other with no gap, so a lane takes a frame
+  every 16 cycles.
+
+Packets
+  A header beat is followed by exactly ``length`` payload beats with
+  ``smp_start`` and ``smp_valid`` both low. A beat with either high inside
+  the payload cuts the packet, which is then dropped whole (``PKT_ERR``) and
+  the beat is taken as what it is. Header fields:
+
+  ======== ===============================================================
+  Bits     Field
+  ======== ===============================================================
+  63:60    opcode
+  59:52    length, in payload beats
+  51:40    zero
+  39:32    address (register, or first accumulator entry)
+  31:0     data (register writes)
+  ======== ===============================================================
+
+  ====== ========= ====== ===================================================
+  Opcode Name      Length Action
+  ====== ========= ====== ===================================================
+  1      REG_WR    0      writes ``data`` to register ``address``
+  2      REG_RD    0      sends a ``REG_RD`` status message
+  3      WT_LOAD   46     loads all four lanes' weights into the inactive page
+                          and then swaps pages (see Weights)
+  4      ACC_WR    1-128  writes ``length`` accumulator entries from
+                          ``address`` on, one per payload beat
+                          (bits 63:32 imaginary, 31:0 real)
+  5      ACC_RD    0      sends an ``ACC_RD`` status message for entry
+                          ``address``
+  ====== ========= ====== ===================================================
+
+  Any other opcode, a wrong length, a register address that does not exist
+  or an accumulator range past entry 127 drops the packet with ``PKT_ERR``.
+  A packet takes the frame slots that its beats occupy, so those slots give
+  no output: a weight load (47 beats) costs three frame slots, 36 output
+  words a lane.
+
+Registers
+---------
+
+Registers are 32 bits wide. Unused bits read 0 and ignore writes.
+
+======= ========= ====== ===================================================
+Address Name      Reset  Fields
+======= ========= ====== ===================================================
+0x00    ID        const  31:16 0x5458, 15:8 N, 7:0 0x01 (read only)
+0x01    CTRL      0      0 adapt (this block runs epochs), 1 eq_bypass,
+                         3:2 out_gain
+0x02    MU        8      4:0 mu_shift, the LMS step as a right shift
+0x03    TIMEOUT   0x8000 23:0 capture timeout in core_clk cycles
+0x04    COMMAND   0      write only: bit 0 arms an epoch, bit 1 swaps pages
+0x05    STATUS    -      read only: 0 epoch active, 3:1 epoch phase,
+                         4 wt_page, 8:5 wt_page_act of lanes 3 to 0,
+                         9 inactive page owned, 10 loopback FIFO ready
+0x06    ERRORS    0      sticky, write 1 to clear: see Events
+0x07    EPOCHS    0      15:0 epochs completed, 31:16 epochs aborted
+======= ========= ====== ===================================================
+
+``CTRL`` reaches the lanes as ``ctl_bypass`` and ``ctl_gain``. A lane samples
+them with the first beat of each frame and keeps them for that frame, so a
+frame is always processed with one setting. A frame whose first beat enters
+``smp_*`` at least four cycles after a ``REG_WR`` header to ``CTRL`` uses the
+new value; one closer may use either.
+
+Lane datapath
+-------------
+
+Each lane turns every well-formed frame of N samples into (N - 8)/2 = 12
+output words of two samples. With every weight at unity, no bypass and
+``out_gain`` 0, the output is the frame's samples 8 to 31 up to rounding.
+
+Forward transform
+  The frame forms z[n] = x[2n] + j x[2n+1], n = 0..M-1. A radix-2
+  decimation-in-frequency FFT of M points takes S stages. In stage s
+  (s = 0..S-1) the span is D = M >> (s+1); for every group of 2D points
+  starting at g and every m in 0..D-1, with a = z[g+m] and b = z[g+m+D]::
+
+      z[g+m]   = a + b
+      z[g+m+D] = cmul(a - b, T_f[m << s], 10)
+
+  with ``T_f[i] = 1024 exp(-2 pi j i / M)``. The result Z[k] stands at index
+  bitrev(k). Stage s results fit 10 + s bits in each part, so Z fits
+  13 bits.
+
+Real split
+  The bins X[0..M] of the real 32-point transform come from pairs of Z::
+
+      A = Z[k] + conj(Z[(M-k) mod M])
+      B = Z[k] - conj(Z[(M-k) mod M])
+      X[k] = rr(A + cmul(B, Q[k], 10), 1)
+
+  with ``Q[k] = 1024 (-j) exp(-2 pi j k / N)``, for k = 1..M-1. Bins 0 and M
+  are real: X[0] = Re Z[0] + Im Z[0] and X[M] = Re Z[0] - Im Z[0]. Bins fit
+  14 bits in each part. Bin word 0 holds X[0] in its real part and X[M] in
+  its imaginary part; bin word k (k = 1..M-1) holds X[k].
+
+Bin order
+  Bin words leave the real split in image-pair order, position p = 0..15
+  holding word 0, 8, 1, 15, 2, 14, 3, 13, 4, 12, 5, 11, 6, 10, 7, 9. The
+  image of bin k is bin M - k.
+
+Bin equalizer
+  With weight word w of the frame's page (direct W, image V; see Weights),
+  for k = 1..M-1::
+
+      Y[k] = rr(W[k] X[k] + V[k] conj(X[M-k]), 10)
+
+  where the complex products are exact and the sum is rounded once. For
+  word 0 each part is its own real bin::
+
+      Y0.re = rr(W0.re X0.re + V0.re X0.im, 10)      (bin 0)
+      Y0.im = rr(W0.im X0.im + V0.im X0.re, 10)      (bin M)
+
+  Y fits 16 bits in each part. With ``ctl_bypass`` set, Y = X and the
+  weights are not read.
+
+Inverse real split
+  For k = 1..M-1::
+
+      A = Y[k] + conj(Y[M-k])
+      B = Y[k] - conj(Y[M-k])
+      U[k] = rr(A + cmul(B, P[k], 10), 1)
+
+  with ``P[k] = 1024 j exp(2 pi j k / N)``. Word 0 gives
+  U[0] = rr(Y0.re + Y0.im, 1) + j rr(Y0.re - Y0.im, 1). U fits 17 bits.
+
+Inverse transform
+  A radix-2 decimation-in-time inverse FFT of M points takes U in
+  bit-reversed order, u[i] = U[bitrev(i)], and halves every stage. In stage
+  s the span is D = 1 << s; for every group of 2D points starting at g and
+  every m in 0..D-1::
+
+      t        = cmul(u[g+m+D], T_i[m << (S-1-s)], 10)
+      u[g+m]   = rr(u[g+m] + t, 1)
+      u[g+m+D] = rr(u[g+m] - t, 1)
+
+  with ``T_i[i] = 1024 exp(+2 pi j i / M)`` (both lines use the value of
+  u[g+m] from before the stage). The result v[n] = u[n] is in natural order
+  and fits 17 bits.
+
+Overlap discard and output
+  Words v[0..3] (samples 0 to 7) are dropped. Each of v[4..15] gives one
+  output word with sample ``sat8(v.re << g)`` in bits 7:0 and
+  ``sat8(v.im << g)`` in bits 15:8, where g is the frame's ``out_gain``.
+
+DAC port
+  ``dac_data[15:0]`` and ``dac_valid`` change on ``dac_clk`` from registers.
+  The FIFO holds 16 words and is read one word a cycle whenever it holds
+  one, so a frame's words leave in order, possibly with gaps. ``dac_valid``
+  is 0 while the DAC side or the FIFO is clearing.
+
+Weights
+-------
+
+Each lane has a 32 x 46 weight memory at the top, read by the lane every
+cycle that it equalizes. Address bit 4 is the page and bits 3:0 the bin
+word.
+
+======= =====================================================
+Bits    Field
+======= =====================================================
+45:34   direct weight W, real part, Q2.10 (1024 is unity)
+33:22   direct weight W, imaginary part, Q2.10
+21:11   image weight V, real part, Q1.10
+10:0    image weight V, imaginary part, Q1.10
+======= =====================================================
+
+Pages
+  The top drives one page request ``wt_page`` to all lanes. A lane samples
+  it with the first beat of each frame and carries it with the frame as the
+  weight address' bit 4, so every frame is equalized with one page. Lane N
+  reports ``wt_page_act``, the page of the last frame to leave its
+  equalizer; with no frame between its frame builder and its equalizer it
+  follows ``wt_page`` within a few cycles.
+
+Ownership of the inactive page
+  The page opposite ``wt_page`` is inactive. Its first write makes it owned
+  by that writer (a ``WT_LOAD`` packet or an epoch), and it stays owned until
+  the writer has requested the swap and every lane's ``wt_page_act`` shows
+  the new page. A ``WT_LOAD`` that arrives while the page is owned is
+  rejected whole (event ``LOAD_REJECT``). An epoch that is ready to write
+  while the page is owned by a load waits for it. A ``COMMAND`` page swap
+  while the page is owned is rejected (``SWAP_REJECT``); otherwise it toggles
+  ``wt_page`` at once.
+
+Load and export format
+  The 46 payload beats of a ``WT_LOAD`` carry a 2,944-bit string, beat b
+  holding bits 64b+63:64b. Word w of lane L is bits 736L+46w+45:736L+46w.
+  The export after an epoch uses the same string.
+
+Adaptation
+----------
+
+An epoch runs only with ``CTRL.adapt`` set. ``COMMAND`` bit 0 arms it; an
+arm while an epoch is active, or with ``adapt`` clear, is rejected
+(``ARM_REJECT``).
+
+Capture
+  From the arm on, the next 16 well-formed frames are the reference frames
+  R0 to R15. Any other beat (idle, packet, malformed frame) before all 16 are
+  taken aborts the epoch (``REF_ABORT``). The loopback monitor must return,
+  for each reference frame in order, the 32 samples of the DAC output at that
+  frame's sample positions, as one burst of exactly 32 ``mon_clk`` cycles
+  with ``lb_valid`` high and at least one cycle low between bursts. Word i of
+  a burst carries sample i of lane N in ``lb_data[8N+7:8N]``. Bursts that
+  arrive before the arm are ignored, and the first burst that starts after
+  the arm is loopback frame L0. A burst of another length
+  (``LB_FRAME_ERR``), a monitor reset (``MON_RESET``) or no 16th burst within
+  ``TIMEOUT`` cycles of the arm (``TIMEOUT``) aborts the epoch.
+
+Memory layout
+  Reference entry 16f + n holds ``smp_data`` beat n of frame f. Loopback
+  entry 16f + n holds words 2n (bits 31:0) and 2n+1 (bits 63:32) of burst f.
+
+Gradient
+  For f = 0..15 and lane L = 0..3 in that order, R and L are that lane's
+  frames put through the forward transform and real split. For every bin
+  word k in bin order, with E = R - L::
+
+      k = 1..M-1:  Gd = E[k] conj(R[k])      Gi = E[k] R[M-k]
+      word 0:      Gd = E0.re R0.re + j E0.im R0.im
+                   Gi = E0.re R0.im + j E0.im R0.re
+
+  and accumulator entries 32L + k (direct) and 32L + 16 + k (image) take
+  ``sat32(a + rr(G, mu_shift))`` in each part, direct before image.
+
+Accumulators
+  The 128 entries hold each part as a signed 32-bit value, with 2**30 as
+  unity. ``ACC_WR`` sets them; they are unknown after power-up.
+
+Window constraint
+  After the last update, each of the eight responses (lane L, direct or
+  image) is held to 9 taps. With H[0] = word 0's real part, H[M] = its
+  imaginary part, H[k] = word k for k = 1..M-1, ``C[i] = 2**17 cos(2 pi i/N)``
+  and ``Sn[i] = 2**17 sin(2 pi i/N)``::
+
+      h[n] = rr(2**17 (H[0] + (-1)**n H[M])
+                + 2 sum_{k=1}^{M-1} (H[k].re C[kn mod N] - H[k].im Sn[kn mod N]),
+                17 + log2(N) - 5)                       for n = 0..8
+      Hc[k].re = sat32(rr(sum_{n=0}^{8} h[n] C[kn mod N], 22))
+      Hc[k].im = sat32(rr(-sum_{n=0}^{8} h[n] Sn[kn mod N], 22))
+
+  Sums are exact. The entries take Hc (word 0 takes Hc[0].re and Hc[M].re),
+  at full precision, so small steps survive from epoch to epoch.
+
+Weights from accumulators
+  Each entry rounds to its field: direct parts ``sat12(rr(a, 20))``, image
+  parts ``sat11(rr(a, 20))``. The epoch writes them into the inactive page of
+  every lane, exports them (status ``EXPORT``), swaps pages, and ends with
+  event ``EPOCH_DONE`` once every lane shows the new page.
+
+Status stream
+-------------
+
+``sts_data[31:0]`` and ``sts_valid`` carry messages of a header word and
+``length`` following words, on consecutive cycles. Messages never
+interleave and leave in the order in which they were raised.
+
+==== ========== ====== ===============================================
+Type Name       Length Words
+==== ========== ====== ===============================================
+1    REG_RD     1      register value; header bits 7:0 the address
+2    ACC_RD     2      real part, then imaginary part; bits 6:0 the entry
+3    EXPORT     92     the load string, beat by beat, low word first;
+                       bits 15:0 the epoch count
+4    EVENT      0      bits 7:0 the event code, bits 11:8 the lane
+==== ========== ====== ===============================================
+
+Header bits 31:28 are the type and bits 27:20 the length. Up to four
+messages wait; a fifth is dropped and ``ERRORS.STS_DROP`` is set.
+
+Events
+  ========= ====================== ========= ====================
+  Code      Name                   ERRORS    Also
+  ========= ====================== ========= ====================
+  0x01      EPOCH_DONE             -         EPOCHS 15:0 + 1
+  0x02      PKT_ERR                bit 0
+  0x03      LOAD_REJECT            bit 1
+  0x04      ARM_REJECT             bit 2
+  0x05      SWAP_REJECT            bit 3
+  0x10      REF_ABORT              bit 4     EPOCHS 31:16 + 1
+  0x11      LB_FRAME_ERR           bit 5     EPOCHS 31:16 + 1
+  0x12      MON_RESET              bit 6     EPOCHS 31:16 + 1
+  0x13      TIMEOUT                bit 7     EPOCHS 31:16 + 1
+  -         STS_DROP               bit 8
+  -         lane N frame dropped   bit 12+N  ``lst_frm_err``
+  -         lane N FIFO drop       bit 16+N  ``lst_fifo_drop``
+  ========= ====================== ========= ====================
+
+Requests that meet
+------------------
+
+==================================================== ==========================================
+Case                                                 Outcome
+==================================================== ==========================================
+``WT_LOAD`` while the inactive page is owned         rejected whole, ``LOAD_REJECT``
+Epoch write-back while a load owns the page          waits until the load's swap completes
+``ACC_WR`` or ``ACC_RD`` while an epoch is active    dropped, ``PKT_ERR``
+``ACC_WR`` then ``ACC_RD`` of one entry, back to     the read returns the written value
+back
+Two updates of one accumulator entry on consecutive  the second adds to the first's sum
+cycles
+``COMMAND`` swap while the page is owned             rejected, ``SWAP_REJECT``
+Two ``REG_WR`` to one register                       the later one wins
+Frame start inside a frame or packet                 the cut frame or packet is dropped, the new
+                                                     frame is taken
+DAC FIFO without room for a frame                    the frame is dropped whole, ``lst_fifo_drop``
+Loopback FIFO full                                   the burst is cut, ``LB_FRAME_ERR`` if
+                                                     capturing
+Status queue full                                    the new message is dropped, ``STS_DROP``
+==================================================== ==========================================
