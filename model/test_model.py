@@ -226,5 +226,255 @@ class WeightWords(unittest.TestCase):
             self.assertTrue(all(0 <= beat < 1 << 64 for beat in beats))
 
 
+
+def float_taps(entries, points=32):
+    """Time response of one accumulator response, in weight LSB (2**20 of an entry)."""
+    half = points // 2
+    spectrum = np.zeros(points, dtype=complex)
+    spectrum[0] = entries[0][0]
+    spectrum[half] = entries[0][1]
+    for k in range(1, half):
+        spectrum[k] = complex(*entries[k])
+        spectrum[points - k] = np.conj(spectrum[k])
+    return np.fft.ifft(spectrum).real / 2 ** 20
+
+
+def epoch_frames(rng, points, distort):
+    ref = [[random_frame(rng, points) for _ in range(4)] for _ in range(16)]
+    loop = [[distort(samples) for samples in lanes] for lanes in ref]
+    return ref, loop
+
+
+class Gradient(unittest.TestCase):
+
+    def test_update_order(self):
+        rng = random.Random(21)
+        updates = model.gradient(random_frame(rng, 32), random_frame(rng, 32), 0)
+        expected = []
+        for k in (0, 8, 1, 15, 2, 14, 3, 13, 4, 12, 5, 11, 6, 10, 7, 9):
+            expected += [k, 16 + k]
+        self.assertEqual([entry for entry, _, _ in updates], expected)
+
+    def test_matching_loopback_gives_no_update(self):
+        rng = random.Random(22)
+        samples = random_frame(rng, 32)
+        self.assertTrue(all(re == 0 and im == 0 for _, re, im in model.gradient(samples, samples, 0)))
+
+    def test_matches_float_products(self):
+        rng = random.Random(23)
+        for _ in range(100):
+            ref = random_frame(rng, 32)
+            loop = random_frame(rng, 32, -90, 90)
+            r = float_bins(ref)
+            e = [a - b for a, b in zip(r, float_bins(loop))]
+            updates = {entry: complex(re, im) for entry, re, im in model.gradient(ref, loop, 0)}
+            for k in range(1, 16):
+                direct = e[k] * np.conj(r[k])
+                image = e[k] * r[16 - k]
+                scale = 8 * (abs(e[k]) + abs(r[k]) + abs(r[16 - k]))
+                self.assertLess(abs(updates[k] - direct), scale)
+                self.assertLess(abs(updates[16 + k] - image), scale)
+
+    def test_step_is_rounded_shift(self):
+        rng = random.Random(24)
+        ref, loop = random_frame(rng, 32), random_frame(rng, 32)
+        full = model.gradient(ref, loop, 0)
+        for mu in (1, 8, 31):
+            shifted = model.gradient(ref, loop, mu)
+            self.assertEqual(shifted, [(entry, model.rr(re, mu), model.rr(im, mu)) for entry, re, im in full])
+
+    def test_word_zero_keeps_dc_and_nyquist_apart(self):
+        updates = {entry: (re, im) for entry, re, im in model.gradient([40] * 32, [0] * 32, 0)}
+        self.assertEqual(updates[0], (1280 * 1280, 0))
+        self.assertEqual(updates[16], (0, 0))
+
+        nyquist = [40 * (-1) ** n for n in range(32)]
+        updates = {entry: (re, im) for entry, re, im in model.gradient(nyquist, [10] * 32, 0)}
+        self.assertEqual(updates[0], (0, 1280 * 1280))
+        self.assertEqual(updates[16], (-320 * 1280, 0))
+
+
+class WindowConstraint(unittest.TestCase):
+
+    def random_response(self, rng, limit):
+        return [(rng.randint(-limit, limit), rng.randint(-limit, limit)) for _ in range(16)]
+
+    def test_taps_beyond_overlap_vanish(self):
+        rng = random.Random(31)
+        for limit in (1 << 20, 1 << 29, 1 << 30):
+            for _ in range(20):
+                entries = self.random_response(rng, limit)
+                before = float_taps(entries)
+                after = float_taps(model.constrain_response(entries))
+                tolerance = 1e-5 * np.max(np.abs(before)) + 1e-3
+                self.assertLess(np.max(np.abs(after[9:])), tolerance)
+                self.assertLess(np.max(np.abs(after[:9] - before[:9])), tolerance)
+
+    def test_idempotent(self):
+        # The 17-bit tables move a second pass by about 2**-19 of the entry size.
+        rng = random.Random(32)
+        for limit in (1 << 20, 1 << 29, 1 << 30):
+            for _ in range(20):
+                once = model.constrain_response(self.random_response(rng, limit))
+                twice = model.constrain_response(once)
+                tolerance = limit >> 17
+                for a, b in zip(once, twice):
+                    self.assertLessEqual(max(abs(a[0] - b[0]), abs(a[1] - b[1])), max(tolerance, 2))
+
+    def test_short_response_kept(self):
+        delay = [(int(round(2 ** 30 * math.cos(2 * math.pi * k * 3 / 32))),
+                  int(round(-2 ** 30 * math.sin(2 * math.pi * k * 3 / 32)))) for k in range(16)]
+        delay[0] = (2 ** 30, -2 ** 30)
+        after = model.constrain_response(delay)
+        for a, b in zip(delay, after):
+            self.assertLessEqual(max(abs(a[0] - b[0]), abs(a[1] - b[1])), 1 << 13)
+
+    def test_saturates_to_accumulator_range(self):
+        # Bins near full scale can grow past 32 bits in the round trip; they clip instead of wrapping.
+        entries = [((1 << 31) - 1, (1 << 31) - 1)] + [((1 << 31) - 1, 0)] * 15
+        after = model.constrain_response(entries)
+        self.assertTrue(all(model.fits(part, 32) for word in after for part in word))
+        self.assertEqual(max(part for word in after for part in word), (1 << 31) - 1)
+
+
+class Epoch(unittest.TestCase):
+
+    def test_weight_rounding(self):
+        acc = [(0, 0)] * 128
+        acc[model.acc_entry(1, 3)] = ((1 << 31) - 1, -(1 << 31))
+        acc[model.acc_entry(1, 3, image=True)] = ((1 << 31) - 1, -(1 << 31))
+        acc[model.acc_entry(2, 0)] = (1 << 19, -(1 << 19))
+        acc[model.acc_entry(2, 0, image=True)] = ((1 << 19) - 1, -(1 << 19) - 1)
+        weights = model.weights_from_acc(acc)
+        self.assertEqual(weights[1][3], (2047, -2048, 1023, -1024))
+        self.assertEqual(weights[2][0], (1, 0, 0, -1))
+        self.assertEqual(weights[0][0], (0, 0, 0, 0))
+
+    def test_each_update_saturates(self):
+        rng = random.Random(41)
+        ref, loop = epoch_frames(rng, 32, lambda samples: [0] * 32)
+        for frame in range(1, 16):
+            loop[frame][0] = [2 * value if abs(value) < 64 else value for value in ref[frame][0]]
+        acc = [((1 << 31) - 100, 0)] * 128
+        result, _, _ = model.epoch(acc, ref, loop, 0, window=False)
+
+        steps = [dict((entry, re) for entry, re, _ in model.gradient(ref[frame][0], loop[frame][0], 0))[1]
+                 for frame in range(16)]
+        value = acc[1][0]
+        for step in steps:
+            value = model.sat(value + step, 32)
+        self.assertEqual(result[1][0], value)
+        self.assertNotEqual(result[1][0], model.sat(acc[1][0] + sum(steps), 32))
+
+    def test_outputs_agree(self):
+        rng = random.Random(42)
+        ref, loop = epoch_frames(rng, 32, lambda samples: [(3 * value) // 4 for value in samples])
+        acc = model.acc_from_weights([model.unity_weights()] * 4)
+        result, weights, export = model.epoch(acc, ref, loop, 2)
+        self.assertEqual(weights, model.weights_from_acc(result))
+        self.assertEqual(model.unpack_load(model.export_to_beats(export)), weights)
+
+    def test_gain_error_pulls_weights_up(self):
+        rng = random.Random(43)
+        ref, loop = epoch_frames(rng, 32, lambda samples: [value // 2 for value in samples])
+        acc = model.acc_from_weights([model.unity_weights()] * 4)
+        result, _, _ = model.epoch(acc, ref, loop, 0, window=False)
+        for lane in range(4):
+            expected = np.zeros(16)
+            for frame in range(16):
+                spectrum = np.fft.fft(np.asarray(ref[frame][lane], dtype=float))
+                half = np.fft.fft(np.asarray(loop[frame][lane], dtype=float))
+                expected[1:] += ((spectrum - half) * np.conj(spectrum)).real[1:16]
+                expected[0] += (spectrum[0] - half[0]).real * spectrum[0].real
+            for k in range(16):
+                step = result[model.acc_entry(lane, k)][0] - (1 << 30)
+                self.assertGreater(step, 0)
+                self.assertLess(abs(step - expected[k]) / expected[k], 0.02)
+
+    def test_window_in_epoch(self):
+        rng = random.Random(44)
+
+        def skewed(samples):
+            return [value - (value - samples[n - 1]) // 4 if n % 2 else value for n, value in enumerate(samples)]
+
+        ref, loop = epoch_frames(rng, 32, skewed)
+        acc = model.acc_from_weights([model.unity_weights()] * 4)
+        tails = {}
+        for window in (True, False):
+            result = acc
+            for _ in range(3):
+                result, _, _ = model.epoch(result, ref, loop, 0, window=window)
+            tails[window] = max(np.max(np.abs(float_taps(result[start:start + 16])[9:]))
+                                for start in range(0, 128, 16))
+        self.assertLess(tails[True], 1e-3)
+        self.assertGreater(tails[False], 0.1)
+
+    def test_other_sizes(self):
+        rng = random.Random(45)
+        for points in (16, 64):
+            ref = [[random_frame(rng, points) for _ in range(4)] for _ in range(16)]
+            loop = [[[value // 2 for value in samples] for samples in lanes] for lanes in ref]
+            acc = model.acc_from_weights([model.unity_weights(points)] * 4, points=points)
+            result, weights, export = model.epoch(acc, ref, loop, 0, points=points)
+            self.assertEqual(len(result), 4 * points)
+            self.assertEqual(len(export), 2 * model.load_beats(points))
+            self.assertEqual(weights, model.weights_from_acc(result, points=points))
+            self.assertTrue(all(result[model.acc_entry(lane, k, points=points)][0] > 1 << 30
+                                for lane in range(4) for k in range(points // 2)))
+
+
+class PacketsAndStatus(unittest.TestCase):
+
+    def test_headers(self):
+        self.assertEqual(model.reg_write_packet(model.REG_CTRL, 0x5),
+                         [((1 << 60) | (1 << 32) | 5, 1, 0)])
+        self.assertEqual(model.reg_read_packet(model.REG_EPOCHS), [((2 << 60) | (7 << 32), 1, 0)])
+        self.assertEqual(model.acc_read_packet(127), [((5 << 60) | (127 << 32), 1, 0)])
+        load = model.weight_load_packet([model.unity_weights()] * 4)
+        self.assertEqual(len(load), 47)
+        self.assertEqual(load[0], ((3 << 60) | (46 << 52), 1, 0))
+        self.assertTrue(all(start == 0 and valid == 0 for _, start, valid in load[1:]))
+        write = model.acc_write_packet(126, [(-1, 2), (3, -4)])
+        self.assertEqual(write[0][0], (4 << 60) | (2 << 52) | (126 << 32))
+        self.assertEqual(write[1][0], (2 << 32) | 0xFFFFFFFF)
+        self.assertEqual(write[2][0], (0xFFFFFFFC << 32) | 3)
+        with self.assertRaises(ValueError):
+            model.header_beat(16)
+
+    def test_registers(self):
+        self.assertEqual(model.id_value(32), 0x54582001)
+        self.assertEqual(model.ctrl_value(adapt=True, bypass=False, gain=3), 0xD)
+        self.assertEqual(model.REG_RESET[model.REG_MU], 8)
+        self.assertEqual(model.REG_RESET[model.REG_TIMEOUT], 0x8000)
+        fields = model.decode_status_register((1 << 10) | (0xA << 5) | (1 << 4) | (5 << 1) | 1)
+        self.assertEqual(fields, {"epoch_active": 1, "epoch_phase": 5, "wt_page": 1, "wt_page_act": 0xA,
+                                  "inactive_owned": 0, "loop_fifo_ready": 1})
+
+    def test_status_messages(self):
+        header = model.decode_status_header(model.event_message(model.EV_TIMEOUT, lane=2)[0])
+        self.assertEqual(header, {"type": 4, "length": 0, "code": 0x13, "lane": 2})
+        message = model.acc_read_message(100, (-2, 7))
+        self.assertEqual(model.decode_status_header(message[0]), {"type": 2, "length": 2, "entry": 100})
+        self.assertEqual(message[1:], [0xFFFFFFFE, 7])
+        export = model.export_message([model.unity_weights()] * 4, 0x12345)
+        self.assertEqual(model.decode_status_header(export[0]), {"type": 3, "length": 92, "epochs": 0x2345})
+        self.assertEqual(len(export), 93)
+        self.assertEqual(model.decode_status_header(model.reg_read_message(0, 1)[0])["address"], 0)
+
+    def test_sample_bus_and_bursts(self):
+        rng = random.Random(51)
+        frames = [random_frame(rng, 32) for _ in range(4)]
+        beats = model.sample_beats(frames)
+        self.assertEqual([(start, valid) for _, start, valid in beats], [(1, 1)] + [(0, 1)] * 15)
+        for lane in range(4):
+            words = [model.lane_beat(data, lane) for data, _, _ in beats]
+            self.assertEqual(model.words_to_samples(words), frames[lane])
+        burst = model.loop_burst(frames)
+        self.assertEqual([model.lane_from_burst(burst, lane) for lane in range(4)], frames)
+        entries = model.loop_entries(burst)
+        self.assertEqual(entries[3] & 0xFFFFFFFF, burst[6])
+        self.assertEqual(entries[3] >> 32, burst[7])
+
+
 if __name__ == "__main__":
     unittest.main(verbosity=2)

@@ -262,3 +262,288 @@ def unpack_load(beats, points=32):
 
 def export_to_beats(words):
     return [words[2 * index] | (words[2 * index + 1] << 32) for index in range(len(words) // 2)]
+
+
+# Adaptation
+
+def acc_entry(lane, word, image=False, points=32):
+    half = _tables(points)["half"]
+    return 2 * half * lane + (half if image else 0) + word
+
+
+def gradient(ref_samples, loop_samples, mu, points=32):
+    """Ordered updates (entry within the lane, re, im) of one lane frame."""
+    table = _tables(points)
+    half = table["half"]
+    ref = forward_transform(ref_samples, points)
+    loop = forward_transform(loop_samples, points)
+    updates = []
+    for k in table["order"]:
+        r_re, r_im = ref[k]
+        e_re = r_re - loop[k][0]
+        e_im = r_im - loop[k][1]
+        if k == 0:
+            direct = (e_re * r_re, e_im * r_im)
+            image = (e_re * r_im, e_im * r_re)
+        else:
+            m_re, m_im = ref[half - k]
+            direct = (e_re * r_re + e_im * r_im, e_im * r_re - e_re * r_im)
+            image = (e_re * m_re - e_im * m_im, e_re * m_im + e_im * m_re)
+        updates.append((k, rr(direct[0], mu), rr(direct[1], mu)))
+        updates.append((half + k, rr(image[0], mu), rr(image[1], mu)))
+    return updates
+
+
+def constrain_response(entries, points=32):
+    """Holds one response (HALF accumulator entries) to OVERLAP + 1 taps."""
+    table = _tables(points)
+    half, stages = table["half"], table["stages"]
+    cos, sin = table["cos"], table["sin"]
+    shift = 17 + (stages + 1) - 5
+
+    taps = []
+    for n in range(OVERLAP + 1):
+        total = (1 << 17) * (entries[0][0] + (-1) ** n * entries[0][1])
+        partial = 0
+        for k in range(1, half):
+            index = (k * n) % points
+            partial += entries[k][0] * cos[index] - entries[k][1] * sin[index]
+        taps.append(rr(total + 2 * partial, shift))
+
+    spectrum = []
+    for k in range(half + 1):
+        re = sum(taps[n] * cos[(k * n) % points] for n in range(OVERLAP + 1))
+        im = -sum(taps[n] * sin[(k * n) % points] for n in range(OVERLAP + 1))
+        spectrum.append((sat(rr(re, 22), ACC_W), sat(rr(im, 22), ACC_W)))
+
+    return [(spectrum[0][0], spectrum[half][0])] + spectrum[1:half]
+
+
+def weights_from_acc(acc, points=32):
+    half = _tables(points)["half"]
+    lanes = []
+    for lane in range(LANES):
+        words = []
+        for word in range(half):
+            direct = acc[acc_entry(lane, word, False, points)]
+            image = acc[acc_entry(lane, word, True, points)]
+            words.append((sat(rr(direct[0], 20), WD_W), sat(rr(direct[1], 20), WD_W),
+                          sat(rr(image[0], 20), WI_W), sat(rr(image[1], 20), WI_W)))
+        lanes.append(words)
+    return lanes
+
+
+def acc_from_weights(weights_by_lane, points=32):
+    """Accumulator contents that round exactly to the given weight words."""
+    half = _tables(points)["half"]
+    acc = [(0, 0)] * (2 * half * LANES)
+    for lane in range(LANES):
+        for word in range(half):
+            w_re, w_im, v_re, v_im = weights_by_lane[lane][word]
+            acc[acc_entry(lane, word, False, points)] = (w_re << 20, w_im << 20)
+            acc[acc_entry(lane, word, True, points)] = (v_re << 20, v_im << 20)
+    return acc
+
+
+def epoch(acc, ref_frames, loop_frames, mu, points=32, window=True):
+    """One epoch: (accumulators, weight words by lane, export words).
+
+    ref_frames[f][lane] and loop_frames[f][lane] are the lane's N samples of
+    reference and loopback frame f.
+    """
+    half = _tables(points)["half"]
+    acc = list(acc)
+    for frame in range(CAPTURE_FRAMES):
+        for lane in range(LANES):
+            base = 2 * half * lane
+            for entry, re, im in gradient(ref_frames[frame][lane], loop_frames[frame][lane],
+                                          mu, points):
+                old = acc[base + entry]
+                acc[base + entry] = (sat(old[0] + re, ACC_W), sat(old[1] + im, ACC_W))
+
+    if window:
+        for lane in range(LANES):
+            for image in (False, True):
+                start = acc_entry(lane, 0, image, points)
+                acc[start:start + half] = constrain_response(acc[start:start + half], points)
+
+    weights = weights_from_acc(acc, points)
+    _, export = pack_load(weights, points)
+    return acc, weights, export
+
+
+# Capture memories
+
+def loop_burst(lane_frames):
+    """The 32-bit lb_data words of one burst, lane N in bits 8N+7:8N."""
+    points = len(lane_frames[0])
+    return [sum((lane_frames[lane][i] & 0xFF) << (8 * lane) for lane in range(LANES))
+            for i in range(points)]
+
+
+def loop_entries(burst):
+    return [burst[2 * n] | (burst[2 * n + 1] << 32) for n in range(len(burst) // 2)]
+
+
+def lane_from_burst(burst, lane):
+    return [signed(word >> (8 * lane), 8) for word in burst]
+
+
+# Sample bus: beats are (smp_data, smp_start, smp_valid)
+
+def sample_beats(lane_frames):
+    per_lane = [frame_beats(samples) for samples in lane_frames]
+    beats = []
+    for n in range(len(per_lane[0])):
+        data = sum(per_lane[lane][n] << (16 * lane) for lane in range(LANES))
+        beats.append((data, 1 if n == 0 else 0, 1))
+    return beats
+
+
+def lane_beat(data, lane):
+    return (data >> (16 * lane)) & 0xFFFF
+
+
+# Packets
+
+OP_REG_WR = 1
+OP_REG_RD = 2
+OP_WT_LOAD = 3
+OP_ACC_WR = 4
+OP_ACC_RD = 5
+
+
+def header_beat(opcode, length=0, address=0, data=0):
+    if not (0 <= opcode < 16 and 0 <= length < 256 and 0 <= address < 256):
+        raise ValueError("header field out of range")
+    return (opcode << 60) | (length << 52) | (address << 32) | (data & 0xFFFFFFFF)
+
+
+def reg_write_packet(address, data):
+    return [(header_beat(OP_REG_WR, 0, address, data), 1, 0)]
+
+
+def reg_read_packet(address):
+    return [(header_beat(OP_REG_RD, 0, address), 1, 0)]
+
+
+def weight_load_packet(weights_by_lane, points=32):
+    beats, _ = pack_load(weights_by_lane, points)
+    return [(header_beat(OP_WT_LOAD, len(beats)), 1, 0)] + [(beat, 0, 0) for beat in beats]
+
+
+def acc_write_packet(address, entries):
+    payload = [((im & 0xFFFFFFFF) << 32) | (re & 0xFFFFFFFF) for re, im in entries]
+    return [(header_beat(OP_ACC_WR, len(entries), address), 1, 0)] + [(beat, 0, 0) for beat in payload]
+
+
+def acc_read_packet(address):
+    return [(header_beat(OP_ACC_RD, 0, address), 1, 0)]
+
+
+# Registers
+
+REG_ID = 0x00
+REG_CTRL = 0x01
+REG_MU = 0x02
+REG_TIMEOUT = 0x03
+REG_COMMAND = 0x04
+REG_STATUS = 0x05
+REG_ERRORS = 0x06
+REG_EPOCHS = 0x07
+
+REG_RESET = {REG_CTRL: 0, REG_MU: 8, REG_TIMEOUT: 0x8000, REG_COMMAND: 0, REG_ERRORS: 0, REG_EPOCHS: 0}
+REG_MASK = {REG_CTRL: 0x0000000F, REG_MU: 0x1F, REG_TIMEOUT: 0xFFFFFF, REG_COMMAND: 0x3,
+            REG_ERRORS: 0x000FF1FF, REG_EPOCHS: 0xFFFFFFFF}
+
+CTRL_ADAPT = 1 << 0
+CTRL_BYPASS = 1 << 1
+CTRL_GAIN_SHIFT = 2
+COMMAND_ARM = 1 << 0
+COMMAND_SWAP = 1 << 1
+
+
+def id_value(points=32):
+    return (0x5458 << 16) | (points << 8) | 0x01
+
+
+def ctrl_value(adapt=False, bypass=False, gain=0):
+    return (CTRL_ADAPT if adapt else 0) | (CTRL_BYPASS if bypass else 0) | ((gain & 3) << CTRL_GAIN_SHIFT)
+
+
+def decode_status_register(value):
+    return {"epoch_active": value & 1, "epoch_phase": (value >> 1) & 7, "wt_page": (value >> 4) & 1,
+            "wt_page_act": (value >> 5) & 0xF, "inactive_owned": (value >> 9) & 1,
+            "loop_fifo_ready": (value >> 10) & 1}
+
+
+# Events and ERRORS bits
+
+EV_EPOCH_DONE = 0x01
+EV_PKT_ERR = 0x02
+EV_LOAD_REJECT = 0x03
+EV_ARM_REJECT = 0x04
+EV_SWAP_REJECT = 0x05
+EV_REF_ABORT = 0x10
+EV_LB_FRAME_ERR = 0x11
+EV_MON_RESET = 0x12
+EV_TIMEOUT = 0x13
+
+EVENT_ERROR_BIT = {EV_PKT_ERR: 0, EV_LOAD_REJECT: 1, EV_ARM_REJECT: 2, EV_SWAP_REJECT: 3,
+                   EV_REF_ABORT: 4, EV_LB_FRAME_ERR: 5, EV_MON_RESET: 6, EV_TIMEOUT: 7}
+EVENT_ABORTS = (EV_REF_ABORT, EV_LB_FRAME_ERR, EV_MON_RESET, EV_TIMEOUT)
+ERR_STS_DROP = 8
+
+
+def err_frame_drop(lane):
+    return 12 + lane
+
+
+def err_fifo_drop(lane):
+    return 16 + lane
+
+
+# Status stream
+
+STS_REG_RD = 1
+STS_ACC_RD = 2
+STS_EXPORT = 3
+STS_EVENT = 4
+
+STATUS_LENGTH = {STS_REG_RD: 1, STS_ACC_RD: 2, STS_EVENT: 0}
+
+
+def status_header(kind, length, low):
+    return (kind << 28) | (length << 20) | (low & 0xFFFFF)
+
+
+def decode_status_header(word):
+    kind = (word >> 28) & 0xF
+    fields = {"type": kind, "length": (word >> 20) & 0xFF}
+    if kind == STS_REG_RD:
+        fields["address"] = word & 0xFF
+    elif kind == STS_ACC_RD:
+        fields["entry"] = word & 0x7F
+    elif kind == STS_EXPORT:
+        fields["epochs"] = word & 0xFFFF
+    elif kind == STS_EVENT:
+        fields["code"] = word & 0xFF
+        fields["lane"] = (word >> 8) & 0xF
+    return fields
+
+
+def reg_read_message(address, value):
+    return [status_header(STS_REG_RD, 1, address), value & 0xFFFFFFFF]
+
+
+def acc_read_message(entry, value):
+    return [status_header(STS_ACC_RD, 2, entry), value[0] & 0xFFFFFFFF, value[1] & 0xFFFFFFFF]
+
+
+def export_message(weights_by_lane, epochs, points=32):
+    _, words = pack_load(weights_by_lane, points)
+    return [status_header(STS_EXPORT, len(words), epochs & 0xFFFF)] + words
+
+
+def event_message(code, lane=0):
+    return [status_header(STS_EVENT, 0, (lane << 8) | code)]
