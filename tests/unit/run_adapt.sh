@@ -1,0 +1,43 @@
+#!/bin/sh
+# Builds and runs the adaptation unit testbenches; extra arguments name the ones to run.
+set -e
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${BUILD_DIR:-$root/build/adapt}
+rtl=$root/rtl
+cases=$root/tests/cases/unit_adapt
+
+tests=${*:-"tb_acc_pipe tb_window tb_capture tb_adapt"}
+
+packages="$rtl/txeq_pkg.sv $rtl/txeq_tables_pkg.sv $rtl/txeq_adapt_pkg.sv"
+macros="$rtl/macros/fakeregfile_128x64.v $rtl/macros/fakeram_256x64.v"
+transform="$rtl/txeq_xform_pkg.sv $rtl/txeq_fwd_transform.sv $rtl/txeq_sdf_dif_stage.sv $rtl/txeq_sdf_butterfly.sv
+  $rtl/txeq_reorder.sv $rtl/txeq_real_split.sv $rtl/txeq_cmul.sv"
+
+sources() {
+  case $1 in
+    tb_acc_pipe) echo "$packages $rtl/txeq_acc_pipe.sv $rtl/txeq_acc_ram.sv $macros" ;;
+    tb_window) echo "$packages $rtl/txeq_acc_pipe.sv $rtl/txeq_acc_ram.sv $rtl/txeq_window.sv
+      $rtl/txeq_weight_out.sv $macros" ;;
+    tb_capture) echo "$packages $rtl/txeq_sync.sv $rtl/txeq_async_fifo.sv $rtl/txeq_lb_framer.sv
+      $rtl/txeq_capture.sv $rtl/txeq_frame_ram.sv $macros" ;;
+    tb_adapt) echo "$packages $transform $rtl/txeq_sync.sv $rtl/txeq_async_fifo.sv $rtl/txeq_lb_framer.sv
+      $rtl/txeq_capture.sv $rtl/txeq_frame_ram.sv $rtl/txeq_gradient.sv $rtl/txeq_acc_pipe.sv
+      $rtl/txeq_acc_ram.sv $rtl/txeq_window.sv $rtl/txeq_weight_out.sv $rtl/txeq_adapt.sv $macros" ;;
+  esac
+}
+
+failed=0
+for test in $tests; do
+  mkdir -p "$build/$test"
+  if [ -f "$cases/gen_$test.py" ]; then
+    python3 "$cases/gen_$test.py" "$build/$test" ||
+      { echo "FAIL $test: case generation"; failed=1; continue; }
+  fi
+  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+    --top-module "$test" --Mdir "$build/$test" -o "$test" \
+    $(sources "$test") "$root/tests/unit/$test.sv" > "$build/$test/build.log" 2>&1 ||
+    { echo "FAIL $test: build, see $build/$test/build.log"; failed=1; continue; }
+  (cd "$build/$test" && "./$test" +verilator+seed+${SEED:-1}) || failed=1
+done
+exit $failed
