@@ -1,7 +1,8 @@
-// Frame reorder buffer. Frames are written by index into one of two banks and read back
-// in the other order, from the bank that the frame filled. The read starts a fixed DELAY
-// after the frame's first write, which is the smallest delay at which every read finds its
-// word already written, and ends before the frame after next can overwrite the bank.
+// Frame reorder buffer of HALF words, reused in place. A frame is read at a fixed DELAY
+// after its first write, the smallest delay at which every read finds its word written,
+// and the next frame writes its word i into the slot that was read at position i. So the
+// slots of frame f follow the read order applied f times, and the addresses cycle through
+// PERIOD tables that are built at elaboration.
 module txeq_reorder
   import txeq_pkg::*;
   import txeq_xform_pkg::*;
@@ -22,31 +23,38 @@ module txeq_reorder
 );
 
   localparam int DELAY = reorder_delay(TO_BIN_ORDER);
+  localparam int PERIOD = reorder_period(TO_BIN_ORDER);
+  localparam int PHASE_W = PERIOD > 1 ? $clog2(PERIOD) : 1;
 
-  logic [WIDTH-1:0]  bank [2][HALF];
-  logic [STAGES-1:0] slot_of [HALF];
-  logic              write_bank;
-  logic              reading;
-  logic              read_bank;
-  logic [STAGES-1:0] read_index;
-  logic              read_start;
+  logic [WIDTH-1:0]   slot_data [HALF];
+  logic [STAGES-1:0]  write_slot [PERIOD][HALF];
+  logic [STAGES-1:0]  read_slot [PERIOD][HALF];
+  logic [PHASE_W-1:0] write_phase;
+  logic [PHASE_W-1:0] read_phase;
+  logic               reading;
+  logic [STAGES-1:0]  read_index;
+  logic               read_start;
 
-  for (genvar position = 0; position < HALF; position++) begin : g_slot
-    assign slot_of[position] = STAGES'(reorder_slot(TO_BIN_ORDER, position));
+  // frame f writes word i to slot s^f(i) and reads position p from slot s^(f+1)(p)
+  for (genvar phase = 0; phase < PERIOD; phase++) begin : g_phase
+    for (genvar position = 0; position < HALF; position++) begin : g_position
+      assign write_slot[phase][position] = STAGES'(reorder_slot_power(TO_BIN_ORDER, phase, position));
+      assign read_slot[phase][position] = STAGES'(reorder_slot_power(TO_BIN_ORDER, phase + 1, position));
+    end
   end
 
   // write side
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      bank[write_bank][in_index] <= in_data;
+      slot_data[write_slot[write_phase][in_index]] <= in_data;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_bank <= 1'b0;
+      write_phase <= '0;
     end else if (in_valid && in_index == STAGES'(HALF - 1)) begin
-      write_bank <= !write_bank;
+      write_phase <= write_phase == PHASE_W'(PERIOD - 1) ? '0 : write_phase + 1'b1;
     end
   end
 
@@ -56,11 +64,11 @@ module txeq_reorder
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reading <= 1'b0;
-      read_bank <= 1'b0;
+      read_phase <= '0;
       read_index <= '0;
     end else if (read_start) begin
       reading <= 1'b1;
-      read_bank <= write_bank;
+      read_phase <= write_phase;
       read_index <= '0;
     end else if (reading) begin
       reading <= read_index != STAGES'(HALF - 1);
@@ -78,7 +86,7 @@ module txeq_reorder
 
   always_ff @(posedge clk) begin
     out_index <= read_index;
-    out_data <= bank[read_bank][slot_of[read_index]];
+    out_data <= slot_data[read_slot[read_phase][read_index]];
   end
 
 endmodule

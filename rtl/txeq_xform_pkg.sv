@@ -40,6 +40,34 @@ package txeq_xform_pkg;
     return delay;
   endfunction
 
+  // slot after applying the read order `power` times
+  function automatic int reorder_slot_power(input bit to_bin_order, input int power, input int position);
+    int slot;
+    slot = position;
+    for (int step = 0; step < power; step++) begin
+      slot = reorder_slot(to_bin_order, slot);
+    end
+    return slot;
+  endfunction
+
+  // number of frames after which the read order repeats
+  function automatic int reorder_period(input bit to_bin_order);
+    int period;
+    bit identity;
+    period = 0;
+    identity = 1'b0;
+    while (!identity) begin
+      period++;
+      identity = 1'b1;
+      for (int position = 0; position < HALF; position++) begin
+        if (reorder_slot_power(to_bin_order, period, position) != position) begin
+          identity = 1'b0;
+        end
+      end
+    end
+    return period;
+  endfunction
+
   function automatic int dif_stage_latency(input int stage);
     int depth;
     depth = HALF >> (stage + 1);
