@@ -1,0 +1,15 @@
+# Layout tool runs: every layout stage is one batch session of the
+# router's Tcl, and the pictures come from OpenROAD's viewer
+
+LAYOUT_TOOL ?= laypnr
+VIEW_TOOL ?= openroad
+THREADS ?= 4
+LAYOUT_VERSION := $(shell $(LAYOUT_TOOL) --version 2>/dev/null | head -n 1)
+
+# $(call layout_run,LOG,SCRIPT)
+layout_run = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) $(2) > $(1) 2>&1 \
+  || { tail -n 20 $(1); exit 1; }
+
+# $(call view_run,LOG,SCRIPT)
+view_run = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -exit -no_splash -threads $(THREADS) $(2) > $(1) 2>&1 \
+  || { tail -n 20 $(1); exit 1; }
