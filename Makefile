@@ -1,0 +1,5 @@
+# DUNSMUIR-TXEQ build
+
+-include tools/tools.mk
+include tools/layout.mk
+include flow/flow.mk

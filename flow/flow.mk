@@ -1,0 +1,120 @@
+# Layout stages of the lane and the top, up to placement
+
+PNR := build/pnr
+LANE := $(PNR)/txeq_lane
+TOP := $(PNR)/txeq
+FLOW_LIB := flow/lib/common.tcl flow/lib/scan.tcl
+
+LANE_NETLIST ?= build/synth/txeq_lane/synth.v
+LANE_SDC ?= constraints/txeq_lane.func.sdc
+TOP_NETLIST ?= build/synth/txeq/synth.v
+TOP_SDC ?= constraints/txeq.func.sdc
+
+lane_env = FLOW_OUT=$(LANE) NETLIST=$(LANE_NETLIST) SDC_FILE=$(LANE_SDC) THREADS=$(THREADS)
+top_env = FLOW_OUT=$(TOP) NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) THREADS=$(THREADS) \
+  LANE_ABSTRACT=$(LANE)/txeq_lane
+
+# A stage's sums file is written anew only when the content of its inputs
+# changes, so a stage runs again only then, whatever the file dates say.
+define input_sums
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(LAYOUT_VERSION) threads $(THREADS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+
+# Lane
+$(LANE)/floorplan.sha256: $(LANE_NETLIST) $(LANE_SDC) $(FLOW_LIB) flow/txeq_lane/setup.tcl \
+    flow/txeq_lane/floorplan.tcl flow/txeq_lane/pdn.tcl FORCE
+	$(input_sums)
+$(LANE)/floorplan.odb: $(LANE)/floorplan.sha256
+	$(lane_env) $(call layout_run,$(LANE)/floorplan.log,flow/txeq_lane/floorplan.tcl)
+
+$(LANE)/swap.sha256: $(LANE)/floorplan.odb $(LANE_SDC) $(FLOW_LIB) flow/txeq_lane/setup.tcl \
+    flow/txeq_lane/scan.tcl FORCE
+	$(input_sums)
+$(LANE)/swap.odb: $(LANE)/swap.sha256
+	$(lane_env) FLOW_STEP=swap $(call layout_run,$(LANE)/swap.log,flow/txeq_lane/scan.tcl)
+
+$(LANE)/gplace.sha256: $(LANE)/swap.odb $(LANE_SDC) $(FLOW_LIB) flow/txeq_lane/setup.tcl \
+    flow/txeq_lane/place.tcl FORCE
+	$(input_sums)
+$(LANE)/gplace.odb: $(LANE)/gplace.sha256
+	$(lane_env) FLOW_STEP=global $(call layout_run,$(LANE)/gplace.log,flow/txeq_lane/place.tcl)
+
+$(LANE)/stitch.sha256: $(LANE)/gplace.odb $(LANE_SDC) $(FLOW_LIB) flow/txeq_lane/setup.tcl \
+    flow/txeq_lane/scan.tcl FORCE
+	$(input_sums)
+$(LANE)/stitch.odb: $(LANE)/stitch.sha256
+	$(lane_env) FLOW_STEP=stitch $(call layout_run,$(LANE)/stitch.log,flow/txeq_lane/scan.tcl)
+
+$(LANE)/place.sha256: $(LANE)/stitch.odb $(LANE_SDC) $(FLOW_LIB) flow/txeq_lane/setup.tcl \
+    flow/txeq_lane/place.tcl FORCE
+	$(input_sums)
+$(LANE)/place.odb $(LANE)/place.def $(LANE)/txeq_lane.lef $(LANE)/txeq_lane.lib &: $(LANE)/place.sha256
+	$(lane_env) FLOW_STEP=detail $(call layout_run,$(LANE)/place.log,flow/txeq_lane/place.tcl)
+
+# Top
+TOP_INPUTS := $(TOP_SDC) $(FLOW_LIB) flow/txeq/setup.tcl $(LANE)/txeq_lane.lef $(LANE)/txeq_lane.lib
+
+$(TOP)/floorplan.sha256: $(TOP_NETLIST) $(TOP_INPUTS) flow/txeq/floorplan.tcl flow/txeq/pdn.tcl FORCE
+	$(input_sums)
+$(TOP)/floorplan.odb: $(TOP)/floorplan.sha256
+	$(top_env) $(call layout_run,$(TOP)/floorplan.log,flow/txeq/floorplan.tcl)
+
+$(TOP)/gplace.sha256: $(TOP)/floorplan.odb $(TOP_INPUTS) flow/txeq/place.tcl FORCE
+	$(input_sums)
+$(TOP)/gplace.odb: $(TOP)/gplace.sha256
+	$(top_env) FLOW_STEP=global $(call layout_run,$(TOP)/gplace.log,flow/txeq/place.tcl)
+
+$(TOP)/place.sha256: $(TOP)/gplace.odb $(TOP_INPUTS) flow/txeq/place.tcl FORCE
+	$(input_sums)
+$(TOP)/place.odb $(TOP)/place.def &: $(TOP)/place.sha256
+	$(top_env) FLOW_STEP=detail $(call layout_run,$(TOP)/place.log,flow/txeq/place.tcl)
+
+# Stage targets
+.PHONY: floorplan-txeq_lane swap-txeq_lane gplace-txeq_lane stitch-txeq_lane place-txeq_lane
+floorplan-txeq_lane: $(LANE)/floorplan.odb
+swap-txeq_lane: $(LANE)/swap.odb
+gplace-txeq_lane: $(LANE)/gplace.odb
+stitch-txeq_lane: $(LANE)/stitch.odb
+place-txeq_lane: $(LANE)/place.odb
+
+.PHONY: floorplan-txeq gplace-txeq place-txeq place
+floorplan-txeq: $(TOP)/floorplan.odb
+gplace-txeq: $(TOP)/gplace.odb
+place-txeq: $(TOP)/place.odb
+place: place-txeq_lane place-txeq
+
+# Placed DEF of each level for the early sign-off run
+.PHONY: def-txeq_lane def-txeq
+def-txeq_lane: $(LANE)/place.def
+def-txeq: $(TOP)/place.def
+
+# CI: the lane through global placement, held to the flow's rules
+.PHONY: ci-layout
+ci-layout: $(LANE)/gplace.odb
+	$(lane_env) DESIGN=txeq_lane FLOW_STAGE=gplace \
+	  $(call layout_run,$(LANE)/gplace.rules.log,flow/lib/check_stage.tcl)
+	@tail -n 4 $(LANE)/gplace.rules.log
+
+# Floorplan and scan targets of the placed levels, and the planted faults
+# that the check must catch
+CASES := $(PNR)/cases
+.PHONY: check-floorplan
+check-floorplan: $(LANE)/place.def
+	@mkdir -p $(CASES)
+	python3 scripts/check_floorplan.py txeq_lane $(LANE)/place.def
+	python3 tests/cases/floorplan/make_bad_def.py $(LANE)/place.def $(CASES)/lane_pin_north.def --pin-north dac_valid
+	@if python3 scripts/check_floorplan.py txeq_lane $(CASES)/lane_pin_north.def > $(CASES)/lane_pin_north.txt; then \
+	  echo "check missed dac_valid on the north edge"; exit 1; fi
+	@grep "FAIL" $(CASES)/lane_pin_north.txt
+	@grep -q "FAIL  pins on their edges.*dac_valid" $(CASES)/lane_pin_north.txt
+	@if [ -f $(TOP)/place.def ]; then \
+	  python3 scripts/check_floorplan.py txeq $(TOP)/place.def --lef $(LANE)/txeq_lane.lef && \
+	  python3 tests/cases/floorplan/make_bad_def.py $(TOP)/place.def $(CASES)/top_macro_r90.def --macro-r90 u_lane1 && \
+	  if python3 scripts/check_floorplan.py txeq $(CASES)/top_macro_r90.def --lef $(LANE)/txeq_lane.lef \
+	    > $(CASES)/top_macro_r90.txt; then echo "check missed a macro in R90"; exit 1; fi && \
+	  grep "FAIL  macros in R0 or MY" $(CASES)/top_macro_r90.txt; \
+	else echo "no placed top yet: top not checked"; exit 1; fi
