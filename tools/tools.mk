@@ -1,0 +1,121 @@
+# Synthesis and equivalence steps, for inclusion in the project's Makefile
+
+BUILD ?= build
+THREADS ?= 4
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+PYTHON ?= python3
+RTL_DIR ?= rtl
+SDC_HELPER ?= /opt/signoff/sdc.tcl
+
+tools_dir := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+synth_levels := txeq_lane txeq
+
+.DELETE_ON_ERROR:
+.PRECIOUS: $(BUILD)/synth/%/sources.f $(BUILD)/synth/%/inputs.sha256
+.PHONY: synth $(addprefix synth-,$(synth_levels)) equiv-txeq_lane tools-force
+
+# Content stamps
+# A step's inputs are summed into FILE.new on every call, and FILE is
+# replaced only when the sums differ. Its date then moves with the content
+# alone, so make reruns the step on an edit and not on a touch or checkout.
+replace_if_changed = if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
+
+# RTL of a level
+# Every name txeq_* that has a file rtl/NAME.sv is followed, since each file
+# holds one module or package. Packages come first, txeq_pkg before the
+# others. The walk stops at $(2), which is read for its ports but not built.
+define rtl_closure
+todo="$(1)"; seen=" "; \
+while [ -n "$$todo" ]; do \
+  set -- $$todo; name=$$1; shift; todo="$$*"; \
+  case "$$seen" in *" $$name "*) continue;; esac; \
+  seen="$$seen$$name "; \
+  if [ "$$name" = "$(2)" ]; then continue; fi; \
+  for used in $$(grep -ow 'txeq_[a-z0-9_]*' $(RTL_DIR)/$$name.sv | sort -u); do \
+    if [ -f $(RTL_DIR)/$$used.sv ]; then todo="$$todo $$used"; fi; \
+  done; \
+done; \
+for name in $$seen; do \
+  case $$name in txeq_pkg) echo "0 $$name";; *_pkg) echo "1 $$name";; *) echo "2 $$name";; esac; \
+done | sort | while read rank name; do echo $(RTL_DIR)/$$name.sv; done
+endef
+
+# Synthesis
+
+synth_resets_txeq_lane := core_rst_n dac_rst_n
+synth_resets_txeq := core_rst_n dac_rst_n0 dac_rst_n1 dac_rst_n2 dac_rst_n3 mon_rst_n
+synth_stop_txeq := txeq_lane
+synth_blackbox_txeq := blackbox txeq_lane
+synth_words = top $(1) out $(BUILD)/synth/$(1) sdc constraints/$(1).func.sdc \
+  sources $(BUILD)/synth/$(1)/sources.f resets '$(synth_resets_$(1))' $(synth_blackbox_$(1))
+
+synth: $(addprefix synth-,$(synth_levels))
+
+$(addprefix synth-,$(synth_levels)): synth-%: $(BUILD)/synth/%/synth.v
+
+$(BUILD)/synth/%/sources.f: tools-force
+	@mkdir -p $(@D)
+	@{ $(call rtl_closure,$*,$(synth_stop_$*)); } > $@.new
+	@$(call replace_if_changed,$@)
+
+$(BUILD)/synth/%/inputs.sha256: $(BUILD)/synth/%/sources.f tools-force
+	@{ echo "$(call synth_words,$*)"; $(GATESYN) --version; \
+	   sha256sum $$(cat $<) $(tools_dir)/synth.tcl constraints/$*.func.sdc $(SDC_HELPER); } > $@.new
+	@$(call replace_if_changed,$@)
+
+$(BUILD)/synth/%/synth.v: $(BUILD)/synth/%/inputs.sha256
+	@echo "synthesis of $* in $(@D)"
+	@rm -f $@
+	@$(GATESYN) --run-record $(@D)/run.json $(tools_dir)/synth.tcl $(call synth_words,$*) \
+	  threads $(THREADS) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(@D)/synth.log
+	@cat $(@D)/counts.txt
+
+# Equivalence of the lane
+# eqcheck refuses a path through a symbolic link and inputs in its working
+# folder, so it runs in the resolved synthesis folder with its inputs in
+# eq/. The scan outputs are taken off the reference and off a copy of the
+# netlist, because they are tied in the RTL and driven by the chains once
+# these are stitched. scan_en is held at 0 for the same reason.
+
+lane_dir := $(BUILD)/synth/txeq_lane
+eq_dir := $(lane_dir)/eq
+
+$(eq_dir)/job.yaml: $(lane_dir)/synth.v tools-force
+	@mkdir -p $(@D)
+	@{ echo "input_paths:"; \
+	   echo "  - ['eq/ref.v', 'eq/ref.v.boxes']"; \
+	   echo "  - ['eq/net.v', 'eq/ref.v.boxes']"; \
+	   echo "verilog_design1_top: 'txeq_lane'"; \
+	   echo "verilog_design2_top: 'txeq_lane'"; \
+	   echo "liberty_files: [$$(realpath $$(cat $(lane_dir)/libraries.txt) | sed "s/.*/'&'/" | paste -sd, -)]"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: ['core_clk', 'dac_clk']"; \
+	   echo "control_rule: off"; \
+	   echo "constants: {scan_en: 0}"; \
+	   echo "hints: ['stages']"; \
+	   echo "threads: $(THREADS)"; \
+	   echo "budget_wall_s: 3600"; \
+	   echo "report_json: 'eq/report.json'"; \
+	   echo "log_file: 'eq/eqcheck.log'"; } > $@.new
+	@$(call replace_if_changed,$@)
+
+$(eq_dir)/inputs.sha256: $(eq_dir)/job.yaml tools-force
+	@{ $(GATESYN) --version; $(EQCHECK) --version; \
+	   sha256sum $(lane_dir)/synth.v $$(cat $(lane_dir)/sources.f) $< $(tools_dir)/drop_ports.py; } > $@.new
+	@$(call replace_if_changed,$@)
+
+$(eq_dir)/passed: $(eq_dir)/inputs.sha256
+	@rm -f $@
+	$(GATESYN) ref --top txeq_lane --ignore-assertions --remove-port scan_out \
+	  -o $(@D)/ref.v --findings $(@D)/ref.findings $$(cat $(lane_dir)/sources.f) 2> $(@D)/ref.log
+	$(PYTHON) $(tools_dir)/drop_ports.py $(lane_dir)/synth.v $(@D)/net.v txeq_lane scan_out
+	cd $$(realpath $(lane_dir)) && $(EQCHECK) --config eq/job.yaml
+	@cp $< $@
+
+equiv-txeq_lane: $(eq_dir)/passed
+
+tools-force:
