@@ -97,28 +97,28 @@ module tb_bin_eq;
     bypass = control[frame+1][1];
     page = control[frame+1][0];
     for (int position = 0; position < HALF; position++) begin
-      @(posedge clk);
-      in_valid <= 1'b1;
-      in_start <= position == 0;
-      in_word <= STAGES'(bin_at(position));
-      in_re <= bin_words[frame*HALF+position][2*BIN_W-1:BIN_W];
-      in_im <= bin_words[frame*HALF+position][BIN_W-1:0];
+      @(negedge clk);
+      in_valid = 1'b1;
+      in_start = position == 0;
+      in_word = STAGES'(bin_at(position));
+      in_re = bin_words[frame*HALF+position][2*BIN_W-1:BIN_W];
+      in_im = bin_words[frame*HALF+position][BIN_W-1:0];
       // tags are meaningful only beside the first word
-      in_page <= position == 0 ? page : 1'($urandom);
-      in_bypass <= position == 0 ? bypass : 1'($urandom);
+      in_page = position == 0 ? page : 1'($urandom);
+      in_bypass = position == 0 ? bypass : 1'($urandom);
       // requests that arrive while frames are on their way must not show
-      if ($urandom % 8 == 0) page_request <= !page_request;
+      if ($urandom % 8 == 0) page_request = !page_request;
       if (!bypass) reads.push_back({page, STAGES'(bin_at(position))});
     end
   endtask
 
   task automatic idle(input int cycles);
     repeat (cycles) begin
-      @(posedge clk);
-      in_valid <= 1'b0;
-      in_start <= 1'b0;
-      in_re <= 'x;
-      in_im <= 'x;
+      @(negedge clk);
+      in_valid = 1'b0;
+      in_start = 1'b0;
+      in_re = 'x;
+      in_im = 'x;
     end
   endtask
 
@@ -136,16 +136,16 @@ module tb_bin_eq;
       $fatal(1);
     end
 
-    repeat (6) @(posedge clk);
-    rst_n <= 1'b1;
-    repeat (3) @(posedge clk);
+    idle(6);
+    rst_n = 1'b1;
+    idle(3);
 
     frame = 0;
     while (frame < frames) begin
       // A burst of frames, back to back or with short gaps. A frame on its way holds upstream_busy.
       int burst;
       burst = 1 + $urandom % 6;
-      upstream_busy <= 1'b1;
+      upstream_busy = 1'b1;
       idle(3);
       for (int i = 0; i < burst && frame < frames; i++) begin
         if ($urandom % 2) idle(1 + $urandom % 3);
@@ -154,16 +154,16 @@ module tb_bin_eq;
       end
       // held until the burst is out, so the page check at each frame end is not raced by the request
       idle(8);
-      upstream_busy <= 1'b0;
+      upstream_busy = 1'b0;
 
       // Quiet: the active page follows the request.
-      page_request <= 1'($urandom);
-      repeat (12) @(posedge clk);
+      page_request = 1'($urandom);
+      idle(12);
       if (page_active !== page_request) fail($sformatf("page_active %b with request %b and no frame", page_active, page_request));
       idle_checks++;
     end
 
-    repeat (12) @(posedge clk);
+    idle(12);
     if (out_index != frames * HALF) fail($sformatf("%0d words out, expected %0d", out_index, frames * HALF));
     if (reads.size() != 0) fail($sformatf("%0d weight reads missing", reads.size()));
 

@@ -40,32 +40,28 @@ module tb_frame_builder;
   int          expected_errors = 0;
   int          expected_frames = 0;
 
-  // stimulus, one beat a cycle with fresh random tags on every beat
+  // stimulus on the falling edge, one beat a cycle with fresh random tags on every beat
   task automatic beat(input bit start, input bit valid, input logic [15:0] data);
-    @(posedge clk);
-    frm_start <= start;
-    frm_valid <= valid;
-    frm_data <= data;
-    page_in <= 1'($urandom);
-    bypass_in <= 1'($urandom);
-    gain_in <= 2'($urandom);
+    @(negedge clk);
+    frm_start = start;
+    frm_valid = valid;
+    frm_data = data;
+    page_in = 1'($urandom);
+    bypass_in = 1'($urandom);
+    gain_in = 2'($urandom);
   endtask
 
   task automatic idle(input int count);
     repeat (count) beat(1'b0, 1'b0, 16'($urandom));
   endtask
 
-  // The tags are those that the driver places beside the first beat, which it shows one edge later.
   task automatic good_frame();
     logic [15:0] data;
     for (int n = 0; n < HALF; n++) begin
       data = 16'($urandom);
       beat(n == 0, 1'b1, data);
       expected_data.push_back(data);
-      if (n == 0) begin
-        @(negedge clk);
-        expected_tags.push_back({page_in, bypass_in, gain_in});
-      end
+      if (n == 0) expected_tags.push_back({page_in, bypass_in, gain_in});
     end
     expected_frames++;
   endtask
@@ -120,7 +116,7 @@ module tb_frame_builder;
   initial begin
     int kind;
     idle(6);
-    rst_n <= 1'b1;
+    rst_n = 1'b1;
     idle(3);
 
     for (int round = 0; round < 3000; round++) begin
