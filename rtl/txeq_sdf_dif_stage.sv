@@ -61,26 +61,51 @@ module txeq_sdf_dif_stage
       assign twiddle_im[index] = fwd_tw_im(FFT_POINTS, TWIDDLE);
     end
 
-    txeq_cmul #(
-      .DATA_W (SUM_W),
-      .COEF_W (12),
-      .OUT_W  (OUT_W),
-      .SHIFT  (10),
-      .TAG_W  (STAGES)
-    ) u_twiddle (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .in_valid  (sum_valid),
-      .in_tag    (sum_index),
-      .in_re     (sum_re),
-      .in_im     (sum_im),
-      .coef_re   (twiddle_re[sum_index]),
-      .coef_im   (twiddle_im[sum_index]),
-      .out_valid (out_valid),
-      .out_tag   (out_index),
-      .out_re    (out_re),
-      .out_im    (out_im)
-    );
+    // Twiddles that are multiples of 1/8 turn need only a constant scale.
+    if (DEPTH == 4) begin : g_eighth
+      txeq_rotate_eighth #(
+        .DATA_W   (SUM_W),
+        .COEF_W   (12),
+        .OUT_W    (OUT_W),
+        .SHIFT    (10),
+        .TAG_W    (STAGES),
+        .DIAGONAL (fwd_tw_re(FFT_POINTS, HALF / 8))
+      ) u_twiddle (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .in_valid  (sum_valid),
+        .in_tag    (sum_index),
+        .in_re     (sum_re),
+        .in_im     (sum_im),
+        .coef_re   (twiddle_re[sum_index]),
+        .coef_im   (twiddle_im[sum_index]),
+        .out_valid (out_valid),
+        .out_tag   (out_index),
+        .out_re    (out_re),
+        .out_im    (out_im)
+      );
+    end else begin : g_general
+      txeq_cmul #(
+        .DATA_W (SUM_W),
+        .COEF_W (12),
+        .OUT_W  (OUT_W),
+        .SHIFT  (10),
+        .TAG_W  (STAGES)
+      ) u_twiddle (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .in_valid  (sum_valid),
+        .in_tag    (sum_index),
+        .in_re     (sum_re),
+        .in_im     (sum_im),
+        .coef_re   (twiddle_re[sum_index]),
+        .coef_im   (twiddle_im[sum_index]),
+        .out_valid (out_valid),
+        .out_tag   (out_index),
+        .out_re    (out_re),
+        .out_im    (out_im)
+      );
+    end
   end else if (DEPTH == 2) begin : g_rotate
     // The only twiddles here are 1 and -j, so the odd differences turn by -j exactly.
     always_ff @(posedge clk) begin

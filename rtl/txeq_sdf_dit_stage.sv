@@ -40,26 +40,51 @@ module txeq_sdf_dit_stage
       assign twiddle_im[index] = inv_tw_im(FFT_POINTS, TWIDDLE);
     end
 
-    txeq_cmul #(
-      .DATA_W (DATA_W),
-      .COEF_W (12),
-      .OUT_W  (DATA_W),
-      .SHIFT  (10),
-      .TAG_W  (STAGES)
-    ) u_twiddle (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .in_valid  (in_valid),
-      .in_tag    (in_index),
-      .in_re     (in_re),
-      .in_im     (in_im),
-      .coef_re   (twiddle_re[in_index]),
-      .coef_im   (twiddle_im[in_index]),
-      .out_valid (turned_valid),
-      .out_tag   (turned_index),
-      .out_re    (turned_re),
-      .out_im    (turned_im)
-    );
+    // Twiddles that are multiples of 1/8 turn need only a constant scale.
+    if (DEPTH == 4) begin : g_eighth
+      txeq_rotate_eighth #(
+        .DATA_W   (DATA_W),
+        .COEF_W   (12),
+        .OUT_W    (DATA_W),
+        .SHIFT    (10),
+        .TAG_W    (STAGES),
+        .DIAGONAL (inv_tw_re(FFT_POINTS, HALF / 8))
+      ) u_twiddle (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .in_valid  (in_valid),
+        .in_tag    (in_index),
+        .in_re     (in_re),
+        .in_im     (in_im),
+        .coef_re   (twiddle_re[in_index]),
+        .coef_im   (twiddle_im[in_index]),
+        .out_valid (turned_valid),
+        .out_tag   (turned_index),
+        .out_re    (turned_re),
+        .out_im    (turned_im)
+      );
+    end else begin : g_general
+      txeq_cmul #(
+        .DATA_W (DATA_W),
+        .COEF_W (12),
+        .OUT_W  (DATA_W),
+        .SHIFT  (10),
+        .TAG_W  (STAGES)
+      ) u_twiddle (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .in_valid  (in_valid),
+        .in_tag    (in_index),
+        .in_re     (in_re),
+        .in_im     (in_im),
+        .coef_re   (twiddle_re[in_index]),
+        .coef_im   (twiddle_im[in_index]),
+        .out_valid (turned_valid),
+        .out_tag   (turned_index),
+        .out_re    (turned_re),
+        .out_im    (turned_im)
+      );
+    end
   end else if (DEPTH == 2) begin : g_rotate
     // The only twiddles here are 1 and +j, so the odd second-half words turn by +j exactly.
     always_ff @(posedge clk) begin

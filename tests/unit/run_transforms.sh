@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 build=${BUILD_DIR:-build/xforms}
 mkdir -p "$build"
 
-common="rtl/txeq_pkg.sv rtl/txeq_tables_pkg.sv rtl/txeq_xform_pkg.sv rtl/txeq_cmul.sv
+common="rtl/txeq_pkg.sv rtl/txeq_tables_pkg.sv rtl/txeq_xform_pkg.sv rtl/txeq_cmul.sv rtl/txeq_rotate_eighth.sv
         rtl/txeq_sdf_butterfly.sv rtl/txeq_reorder.sv rtl/txeq_real_split.sv"
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
