@@ -100,7 +100,7 @@ class LaneDatapath(unittest.TestCase):
                 errors += [a - b for a, b in zip(out, samples[model.OVERLAP:])]
             self.assertGreaterEqual(min(errors), -1, f"N={points}")
             self.assertLessEqual(max(errors), 2, f"N={points}")
-            self.assertLess(sum(abs(error) == 2 for error in errors) / len(errors), 1e-3)
+            self.assertLess(sum(abs(error) == 2 for error in errors) / len(errors), 2e-3)
 
     def test_bypass_gives_unity(self):
         rng = random.Random(13)

@@ -90,7 +90,7 @@ def forward_transform(samples, points=32, trace=None):
     half, stages = table["half"], table["stages"]
     if len(samples) != points:
         raise ValueError(f"frame needs {points} samples")
-    z = [(samples[2 * n], samples[2 * n + 1]) for n in range(half)]
+    z = [(int(samples[2 * n]), int(samples[2 * n + 1])) for n in range(half)]
 
     for stage in range(stages):
         span = half >> (stage + 1)
@@ -126,9 +126,11 @@ def forward_transform(samples, points=32, trace=None):
 def equalize(bins, weights, bypass=False, points=32):
     """Y by bin word; weights[k] = (w_re, w_im, v_re, v_im)."""
     half = _tables(points)["half"]
+    bins = [(int(re), int(im)) for re, im in bins]
     if bypass:
-        return list(bins)
+        return bins
 
+    weights = [tuple(int(field) for field in word) for word in weights]
     w_re, w_im, v_re, v_im = weights[0]
     x0, xm = bins[0]
     y = [(rr(w_re * x0 + v_re * xm, 10), rr(w_im * xm + v_im * x0, 10))]
@@ -148,6 +150,7 @@ def inverse_transform(y, points=32, trace=None):
     """v[0..HALF-1] in natural order from Y by bin word."""
     table = _tables(points)
     half, stages = table["half"], table["stages"]
+    y = [(int(re), int(im)) for re, im in y]
 
     y0_re, y0_im = y[0]
     merged = [(rr(y0_re + y0_im, 1), rr(y0_re - y0_im, 1))]
@@ -216,7 +219,7 @@ def unity_weights(points=32):
 # Weight words and load string
 
 def pack_weight(weight):
-    w_re, w_im, v_re, v_im = weight
+    w_re, w_im, v_re, v_im = (int(field) for field in weight)
     for value, bits in ((w_re, WD_W), (w_im, WD_W), (v_re, WI_W), (v_im, WI_W)):
         if not fits(value, bits):
             raise ValueError(f"weight field {value} does not fit {bits} bits")
@@ -300,6 +303,7 @@ def constrain_response(entries, points=32):
     half, stages = table["half"], table["stages"]
     cos, sin = table["cos"], table["sin"]
     shift = 17 + (stages + 1) - 5
+    entries = [(int(re), int(im)) for re, im in entries]
 
     taps = []
     for n in range(OVERLAP + 1):
@@ -352,7 +356,7 @@ def epoch(acc, ref_frames, loop_frames, mu, points=32, window=True):
     reference and loopback frame f.
     """
     half = _tables(points)["half"]
-    acc = list(acc)
+    acc = [(int(re), int(im)) for re, im in acc]
     for frame in range(CAPTURE_FRAMES):
         for lane in range(LANES):
             base = 2 * half * lane
