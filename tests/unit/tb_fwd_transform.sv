@@ -37,7 +37,6 @@ module tb_fwd_transform;
   int    failed = 0;
   int    frames = 0;
   int    start_cycles[$];
-  bit    done = 1'b0;
 
   task automatic fail(input string message);
     failed++;
