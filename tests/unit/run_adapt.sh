@@ -11,8 +11,8 @@ tests=${*:-"tb_acc_pipe tb_window tb_capture tb_adapt"}
 
 packages="$rtl/txeq_pkg.sv $rtl/txeq_tables_pkg.sv $rtl/txeq_adapt_pkg.sv"
 macros="$rtl/macros/fakeregfile_128x64.v $rtl/macros/fakeram_256x64.v"
-transform="$rtl/txeq_xform_pkg.sv $rtl/txeq_fwd_transform.sv $rtl/txeq_sdf_dif_stage.sv $rtl/txeq_sdf_butterfly.sv
-  $rtl/txeq_reorder.sv $rtl/txeq_real_split.sv $rtl/txeq_cmul.sv"
+# the shared transform's own modules are found by file name
+transform="$rtl/txeq_xform_pkg.sv -y $rtl +libext+.sv"
 
 sources() {
   case $1 in
