@@ -1,0 +1,175 @@
+// Lane smoke test: frames in at frm_*, words out at the DAC port, against the model and the input samples
+`timescale 1ps/1ps
+
+module tb_lane;
+
+  import txeq_pkg::*;
+
+  localparam string CASES = "tests/cases/unit_lane/";
+  localparam int MAX_FRAMES = 64;
+  localparam int UNITY_FRAMES = 30;
+
+  logic                   core_clk = 1'b0;
+  logic                   core_rst_n = 1'b0;
+  logic                   scan_en = 1'b0;
+  logic [LANE_CHAINS-1:0] scan_in = '0;
+  logic [LANE_CHAINS-1:0] scan_out;
+  logic [15:0]            frm_data = '0;
+  logic                   frm_start = 1'b0;
+  logic                   frm_valid = 1'b0;
+  logic [WT_ADDR_W-1:0]   wt_raddr;
+  logic                   wt_ren;
+  logic [WEIGHT_W-1:0]    wt_rdata;
+  logic                   wt_page = 1'b0;
+  logic                   wt_page_act;
+  logic                   ctl_bypass = 1'b0;
+  logic [1:0]             ctl_gain = '0;
+  logic                   lst_frm_err;
+  logic                   lst_fifo_drop;
+  logic                   dac_clk = 1'b0;
+  logic                   dac_rst_n = 1'b0;
+  logic [15:0]            dac_data;
+  logic                   dac_valid;
+
+  txeq_lane dut (.*);
+
+  // DAC clock a little faster and out of phase
+  always #455 core_clk = ~core_clk;
+
+  initial begin
+    #200;
+    forever #451 dac_clk = ~dac_clk;
+  end
+
+  // vectors
+  logic [WEIGHT_W-1:0] weights [2*HALF];
+  logic [7:0]          control [MAX_FRAMES+1];
+  logic [15:0]         beats [MAX_FRAMES*HALF];
+  logic [15:0]         expected [MAX_FRAMES*KEEP_WORDS];
+  int                  frames;
+
+  // weight memory: read data registered when ren is high, held otherwise
+  always @(posedge core_clk) begin
+    if (wt_ren) wt_rdata <= weights[wt_raddr];
+  end
+
+  int errors = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 10) $display("%0t ERROR %s", $time, message);
+  endtask
+
+  int frame_errors = 0;
+  int fifo_drops = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && lst_frm_err) frame_errors++;
+    if (core_rst_n && lst_fifo_drop) fifo_drops++;
+  end
+
+  // DAC monitor
+  int words_out = 0;
+  int worst_low = 0;
+  int worst_high = 0;
+
+  always @(posedge dac_clk) begin
+    if (dac_valid) begin
+      int frame;
+      int word;
+      frame = words_out / KEEP_WORDS;
+      word = words_out % KEEP_WORDS;
+      if (words_out >= frames * KEEP_WORDS) begin
+        fail($sformatf("extra word %h", dac_data));
+      end else begin
+        if (dac_data !== expected[words_out]) begin
+          fail($sformatf("frame %0d word %0d is %h, model %h", frame, word, dac_data, expected[words_out]));
+        end
+        if (frame < UNITY_FRAMES) begin
+          // sample 2w+8 and 2w+9 of the frame are beat w+4
+          logic [15:0] source;
+          int difference;
+          source = beats[frame*HALF+word+DROP_WORDS];
+          for (int half = 0; half < 2; half++) begin
+            difference = int'($signed(dac_data[8*half +: 8])) - int'($signed(source[8*half +: 8]));
+            if (difference < worst_low) worst_low = difference;
+            if (difference > worst_high) worst_high = difference;
+            if (difference < -1 || difference > 2) begin
+              fail($sformatf("frame %0d sample %0d off by %0d", frame, 2*word+8+half, difference));
+            end
+          end
+        end
+      end
+      words_out++;
+    end
+  end
+
+  // stimulus on the falling edge; tags are random outside first beats
+  task automatic send_frame(input int frame);
+    for (int n = 0; n < HALF; n++) begin
+      @(negedge core_clk);
+      frm_valid = 1'b1;
+      frm_start = n == 0;
+      frm_data = beats[frame*HALF+n];
+      ctl_gain = n == 0 ? control[frame+1][1:0] : 2'($urandom);
+      wt_page = n == 0 ? control[frame+1][2] : 1'($urandom);
+      ctl_bypass = n == 0 ? control[frame+1][3] : 1'($urandom);
+    end
+  endtask
+
+  task automatic idle(input int cycles);
+    repeat (cycles) begin
+      @(negedge core_clk);
+      frm_valid = 1'b0;
+      frm_start = 1'b0;
+      frm_data = 16'($urandom);
+    end
+  endtask
+
+  initial begin
+    $readmemh({CASES, "lane_weights.hex"}, weights);
+    $readmemh({CASES, "lane_control.hex"}, control);
+    $readmemh({CASES, "lane_beats.hex"}, beats);
+    $readmemh({CASES, "lane_expected.hex"}, expected);
+    frames = int'(control[0]);
+    if (frames == 0 || frames > MAX_FRAMES) begin
+      $display("FAIL tb_lane: no vectors");
+      $fatal(1);
+    end
+
+    // both resets, then the FIFO's clear handshake
+    idle(8);
+    core_rst_n = 1'b1;
+    dac_rst_n = 1'b1;
+    idle(40);
+
+    for (int frame = 0; frame < frames; frame++) begin
+      if (frame % 5 == 4) idle(1 + $urandom % 5);
+      send_frame(frame);
+    end
+    idle(200);
+
+    // with no frame on its way the active page follows the request
+    for (int page = 0; page < 2; page++) begin
+      wt_page = 1'(page);
+      idle(10);
+      if (wt_page_act !== 1'(page)) fail($sformatf("wt_page_act %b with wt_page %0d", wt_page_act, page));
+    end
+
+    if (words_out != frames * KEEP_WORDS) fail($sformatf("%0d words out, expected %0d", words_out, frames * KEEP_WORDS));
+    if (frame_errors != 0) fail($sformatf("%0d frame errors", frame_errors));
+    if (fifo_drops != 0) fail($sformatf("%0d FIFO drops", fifo_drops));
+    if (scan_out !== '0) fail("scan_out not tied low");
+
+    $display("tb_lane: %0d frames, %0d DAC words, unity frames within %0d to +%0d of their samples",
+             frames, words_out, worst_low, worst_high);
+    if (errors == 0) begin
+      $display("PASS tb_lane");
+      $finish;
+    end else begin
+      $display("FAIL tb_lane: %0d errors", errors);
+      $fatal(1);
+    end
+  end
+
+endmodule
