@@ -94,10 +94,10 @@ def-txeq: $(TOP)/place.def
 
 # CI: the lane through global placement, held to the flow's rules
 .PHONY: ci-layout
-ci-layout: $(LANE)/gplace.odb
-	$(lane_env) DESIGN=txeq_lane FLOW_STAGE=gplace \
-	  $(call layout_run,$(LANE)/gplace.rules.log,flow/lib/check_stage.tcl)
-	@tail -n 4 $(LANE)/gplace.rules.log
+ci-layout: $(LANE)/stitch.odb
+	$(lane_env) DESIGN=txeq_lane FLOW_STAGE=stitch \
+	  $(call layout_run,$(LANE)/stitch.rules.log,flow/lib/check_stage.tcl)
+	@tail -n 4 $(LANE)/stitch.rules.log
 
 # Floorplan and scan targets of the placed levels, and the planted faults
 # that the check must catch
@@ -118,3 +118,18 @@ check-floorplan: $(LANE)/place.def
 	    > $(CASES)/top_macro_r90.txt; then echo "check missed a macro in R90"; exit 1; fi && \
 	  grep "FAIL  macros in R0 or MY" $(CASES)/top_macro_r90.txt; \
 	else echo "no placed top yet: top not checked"; exit 1; fi
+
+# Pictures of the placed levels
+MEMORY_LEFS := $(foreach master,fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46,$(FLOW_HOME)/platforms/asap7/lef/$(master).lef)
+.PHONY: pictures
+pictures: doc/layout/txeq_lane.png doc/layout/txeq.png
+
+doc/layout/txeq_lane.png: $(LANE)/place.def flow/lib/picture.tcl
+	@mkdir -p $(@D)
+	DEF_FILE=$< EXTRA_LEFS="" PICTURE=$@ PICTURE_WIDTH=240 \
+	  $(call view_run,$(LANE)/picture.log,flow/lib/picture.tcl)
+
+doc/layout/txeq.png: $(TOP)/place.def $(LANE)/txeq_lane.lef flow/lib/picture.tcl
+	@mkdir -p $(@D)
+	DEF_FILE=$< EXTRA_LEFS="$(MEMORY_LEFS) $(LANE)/txeq_lane.lef" PICTURE=$@ PICTURE_WIDTH=700 \
+	  $(call view_run,$(TOP)/picture.log,flow/lib/picture.tcl)

@@ -19,6 +19,9 @@ LANE_NORTH = ["core_clk", "core_rst_n", "scan_en", "scan_in*", "scan_out*",
               "frm_*", "wt_*", "ctl_*", "lst_*"]
 LANE_SOUTH = ["dac_clk", "dac_rst_n", "dac_data*", "dac_valid"]
 LANE_CHAINS = {"core_clk": 7, "dac_clk": 1}
+TOP_WEST = ["smp_*", "sts_*", "core_clk", "core_rst_n", "scan_clk", "scan_en", "scan_mode", "scan_in*", "scan_out*"]
+TOP_EAST = ["lb_*", "mon_clk", "mon_rst_n"]
+TOP_SOUTH = ["dac_clk*", "dac_rst_n*", "dac_data*", "dac_valid*"]
 MACRO_ORIENTATIONS = {"N": "R0", "FN": "MY"}
 MAX_CHANNEL = 10.0
 MIN_HALO = 1.0
@@ -389,19 +392,19 @@ def check_top(report, design, masters, settings):
         for name in find(pattern):
             report.check(box(name)[0] > boxes[-1][2] and blocks[name]["orient"] == "N",
                          "%s in the east column, pins west (%s)" % (name, blocks[name]["orient"]))
+    weights = [n for n, c in blocks.items() if c["master"] == "fakeregfile_32x46"]
     for index, lane in enumerate(lanes):
-        names = find("*weight_ram%d*" % index) or find("*weight_ram*%d*" % index)
-        for name in names:
-            memory = box(name)
-            report.check(memory[1] >= boxes[index][3] and boxes[index][0] <= memory[0] and memory[2] <= boxes[index][2],
-                         "%s above %s" % (name, lane))
-        report.check(len(names) == 1, "one weight memory above %s" % lane)
+        above = [n for n in weights if box(n)[1] >= boxes[index][3]
+                 and boxes[index][0] <= box(n)[0] and box(n)[2] <= boxes[index][2]]
+        report.check(len(above) == 1, "one weight memory above %s (%s)" % (lane, ", ".join(above)))
 
     # Keep-outs: no standard cell within the halo of a memory or in a channel
-    halo = float(settings.get("memory_halo", 0))
-    report.check(halo >= MIN_HALO, "memory halo %.2f um, at least %.1f" % (halo, MIN_HALO))
-    keepouts = [(box(n)[0] - halo, box(n)[1] - halo, box(n)[2] + halo, box(n)[3] + halo)
-                for n in blocks if blocks[n]["master"] != "txeq_lane"]
+    halo_x = float(settings.get("macro_halo_x", 0))
+    halo_y = float(settings.get("macro_halo_y", 0))
+    report.check(min(halo_x, halo_y) >= MIN_HALO, "macro halo %.2f x %.2f um, at least %.1f"
+                 % (halo_x, halo_y, MIN_HALO))
+    keepouts = [(box(n)[0] - halo_x, box(n)[1] - halo_y, box(n)[2] + halo_x, box(n)[3] + halo_y)
+                for n in blocks]
     keepouts += [(boxes[i][2], boxes[i][1], boxes[i + 1][0], boxes[i][3]) for i in range(len(boxes) - 1)]
     intruders = []
     for name, component in design["components"].items():
@@ -414,7 +417,34 @@ def check_top(report, design, masters, settings):
                 intruders.append(name)
                 break
     report.check(not intruders, "no cell in a keep-out or channel (%d)" % len(intruders))
+    check_top_pins(report, design, boxes)
     check_layers(report, design, TOP_LAYERS, TOP_LAYERS[:] + TOP_SUPPLY_LAYERS)
+
+
+def check_top_pins(report, design, lane_boxes):
+    """West and east pins on M4, each DAC port on M5 in front of its lane."""
+    x1, y1, x2, y2 = design["die"]
+    wrong = []
+    for name, pin in design["pins"].items():
+        if pin["special"]:
+            continue
+        layers = {b[0] for b in pin["boxes"]}
+        left = min(b[1] for b in pin["boxes"])
+        right = max(b[3] for b in pin["boxes"])
+        bottom = min(b[2] for b in pin["boxes"])
+        if matches(name, TOP_WEST):
+            ok = layers == {"M4"} and abs(left - x1) < 1e-3
+        elif matches(name, TOP_EAST):
+            ok = layers == {"M4"} and abs(right - x2) < 1e-3
+        elif matches(name, TOP_SOUTH):
+            lane = int(re.search(r"(\d+)(\[\d+\])?$", name).group(1))
+            ok = (layers == {"M5"} and abs(bottom - y1) < 1e-3
+                  and lane_boxes[lane][0] <= left and right <= lane_boxes[lane][2])
+        else:
+            ok = False
+        if not ok:
+            wrong.append(name)
+    report.check(not wrong, "top pins on their edges and layers%s" % (": " + ", ".join(wrong[:8]) if wrong else ""))
 
 
 def main():

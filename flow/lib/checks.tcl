@@ -32,7 +32,7 @@ proc count_unmatched_constraints {} {
 # apart from each other
 proc count_illegal_macros {} {
   set block [ord::get_db_block]
-  set grid [expr {int([[ord::get_db] getTech] getManufacturingGrid)}]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
   set core [$block getCoreArea]
   set macros {}
   foreach inst [$block getInsts] {

@@ -1,0 +1,195 @@
+# Top outline, partitions, memories, pins and taps
+
+source [file dirname [info script]]/setup.tcl
+
+read_kit
+read_verilog $::env(NETLIST)
+link_design $design
+read_constraints
+set_flow_dont_use
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc net_of {inst pin} {
+  return [[$inst findITerm $pin] getNet]
+}
+
+# Partitions, XI to YQ by instance number
+set lanes [lsort -command {apply {{a b} {
+  regexp {(\d+)$} [$a getName] -> first
+  regexp {(\d+)$} [$b getName] -> second
+  expr {$first - $second}
+}}} [instances_of txeq_lane]]
+if {[llength $lanes] != 4} {
+  error "floorplan: [llength $lanes] lane partitions"
+}
+
+# Memories
+# Each weight memory belongs to the lane whose wt_raddr it reads.
+set weight_memory {}
+foreach memory [instances_of fakeregfile_32x46] {
+  foreach lane $lanes {
+    if {[net_of $memory {raddr_in[0]}] eq [net_of $lane {wt_raddr[0]}]} {
+      dict set weight_memory [$lane getName] $memory
+    }
+  }
+}
+if {[dict size $weight_memory] != 4} {
+  error "floorplan: [dict size $weight_memory] weight memories found at lanes' wt_raddr"
+}
+foreach memory [instances_of fakeram_256x64] {
+  if {[string match *ref* [$memory getName]]} {
+    set reference_memory $memory
+  } elseif {[string match *loop* [$memory getName]]} {
+    set loopback_memory $memory
+  }
+}
+set accumulator_memory [lindex [instances_of fakeregfile_128x64] 0]
+
+# Outline
+# The north band grows until the top's own cells, as scan flops, fit at
+# top_utilization in the rows that the partitions and memories leave.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set twin [scan_twin $master]
+  if {$twin ne ""} {
+    set master $twin
+  }
+  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+set lane_master [[lindex $lanes 0] getMaster]
+set lane_width [microns [$lane_master getWidth]]
+set lane_height [microns [$lane_master getHeight]]
+set lane_pitch [snap_up [expr {$lane_width + $channel}] $lane_step_x]
+set lane_x [snap_up [expr {$core_margin + $west_column}] $lane_step_x]
+set lane_y [snap_up [expr {$core_margin + $south_strip}] $lane_step_y]
+set east_x [expr {$lane_x + 3 * $lane_pitch + $lane_width}]
+set die_width [snap_up [expr {$east_x + $east_column + $core_margin}] $lane_step_x]
+
+proc memory_width {memory} {
+  return [microns [[$memory getMaster] getWidth]]
+}
+proc memory_height {memory} {
+  return [microns [[$memory getMaster] getHeight]]
+}
+
+set blocked 0.0
+foreach memory [concat [dict values $weight_memory] $reference_memory $loopback_memory $accumulator_memory] {
+  set blocked [expr {$blocked + ([memory_width $memory] + 2 * $macro_halo_x) * ([memory_height $memory] + 2 * $macro_halo_y)}]
+}
+# Rows beside the column memories are too short for taps, so they count as blocked
+set blocked [expr {$blocked + $west_column * [memory_height $reference_memory]}]
+set blocked [expr {$blocked + $east_column * ([memory_height $loopback_memory] + [memory_height $accumulator_memory])}]
+set blocked [expr {$blocked + 4 * ($lane_width + 2 * $macro_halo_x) * ($lane_height + 2 * $macro_halo_y)}]
+set blocked [expr {$blocked + 3 * ($lane_pitch - $lane_width) * $lane_height}]
+
+while 1 {
+  set die_height [snap_up [expr {$lane_y + $lane_height + $north_band + $core_margin}] $lane_step_y]
+  set free [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin) - $blocked}]
+  if {$cell_area <= $top_utilization * $free} {
+    break
+  }
+  set north_band [expr {$north_band + 2.0}]
+}
+puts [format "top cells %.1f um2 with scan flops, die %.3f x %.3f um, north band %.1f um, %.0f%% of free rows" \
+  $cell_area $die_width $die_height $north_band [expr {100 * $cell_area / $free}]]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+
+# Partitions in a row along the south edge
+set index 0
+foreach lane $lanes {
+  place_macro -macro_name [$lane getName] -orientation R0 -exact \
+    -location [list [expr {$lane_x + $index * $lane_pitch}] $lane_y]
+  incr index
+}
+
+# Weight memories above their lanes' wt_* pins, which sit mid-edge
+set row_height 0.27
+set site_width 0.054
+foreach lane $lanes {
+  set memory [dict get $weight_memory [$lane getName]]
+  set box [$lane getBBox]
+  set x [snap_up [expr {([microns [$box xMin]] + [microns [$box xMax]] - [memory_width $memory]) / 2}] $site_width]
+  set y [snap_up [expr {[microns [$box yMax]] + 2 * $macro_halo_y}] $row_height]
+  place_macro -macro_name [$memory getName] -orientation R0 -exact -location [list $x $y]
+}
+
+# Column memories flush with the core edge, pins toward the partitions
+set core_top [expr {$die_height - $core_margin}]
+set core_right [expr {$die_width - $core_margin}]
+set y [snap_up [expr {$lane_y + ($lane_height - [memory_height $reference_memory]) / 2}] $row_height]
+place_macro -macro_name [$reference_memory getName] -orientation MY -exact -location [list $core_margin $y]
+
+set x [expr {$core_right - [memory_width $loopback_memory]}]
+set y [snap_up [expr {$lane_y + $lane_height - [memory_height $loopback_memory]}] $row_height]
+place_macro -macro_name [$loopback_memory getName] -orientation R0 -exact -location [list $x $y]
+
+set x [expr {$core_right - [memory_width $accumulator_memory]}]
+place_macro -macro_name [$accumulator_memory getName] -orientation R0 -exact -location [list $x $lane_y]
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Taps
+# Row pieces narrower than min_row_width would get no tap, so they are
+# dropped, which leaves the channels between partitions plain.
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y -row_min_width $min_row_width
+
+# Pins
+# Each lane's DAC port sits on the south edge in front of its partition.
+proc port_names {patterns} {
+  set names {}
+  foreach port [get_ports $patterns] {
+    lappend names [get_name $port]
+  }
+  return $names
+}
+set_io_pin_constraint -pin_names [port_names $west_pins] -region left:*
+set_io_pin_constraint -pin_names [port_names $east_pins] -region right:*
+set index 0
+foreach lane $lanes {
+  set box [$lane getBBox]
+  set_io_pin_constraint -pin_names [port_names [list dac_clk$index dac_rst_n$index dac_data$index* dac_valid$index]] \
+    -region bottom:[microns [$box xMin]]-[microns [$box xMax]]
+  incr index
+}
+place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer -corner_avoidance 2.0
+
+# Power grid
+source [file dirname [info script]]/pdn.tcl
+
+save_stage floorplan

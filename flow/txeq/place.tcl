@@ -1,0 +1,41 @@
+# Top placement: global placement around the fixed partitions and
+# memories, then repair and legal placement
+
+source [file dirname [info script]]/setup.tcl
+
+switch $::env(FLOW_STEP) {
+  global {
+    load_stage floorplan
+    global_placement -skip_io -density $place_density
+    place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer -corner_avoidance 2.0
+    global_placement -timing_driven -routability_driven -density $place_density
+    save_stage gplace
+  }
+  detail {
+    load_stage gplace
+
+    # Repair keeps to the Vt mix that synthesis chose, so that SLVT stays
+    # under its 25% share of the cells.
+    set_dont_use {*_ASAP7_75t_SL}
+
+    estimate_parasitics -placement
+    set_max_fanout $max_fanout [current_design]
+    repair_design
+    repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_R/L
+    repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_R/H
+    detailed_placement
+    estimate_parasitics -placement
+    repair_timing -setup
+    detailed_placement
+    optimize_mirroring
+    check_placement
+
+    estimate_parasitics -placement
+    report_stage_timing place
+    save_stage place
+    save_def place
+  }
+  default {
+    error "place step must be global or detail"
+  }
+}

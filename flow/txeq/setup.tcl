@@ -1,0 +1,48 @@
+# Top settings
+
+set design txeq
+source [file dirname [info script]]/../lib/common.tcl
+source [file dirname [info script]]/../lib/scan.tcl
+
+# Kit memories and the placed lane's abstract
+set memory_masters {fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46}
+foreach master $memory_masters {
+  lappend extra_lefs $platform_dir/lef/$master.lef
+  lappend extra_libs $platform_dir/lib/NLDM/$master.lib
+}
+lappend extra_lefs $::env(LANE_ABSTRACT).lef
+lappend extra_libs $::env(LANE_ABSTRACT).lib
+
+# Floorplan
+set site asap7sc7p5t
+set core_margin 0.54
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set channel 5.0
+set south_strip 3.0
+set west_column 22.0
+set east_column 22.0
+set north_band 20.0
+set top_utilization 0.55
+set macro_halo_x 2.0
+set macro_halo_y 1.0
+set min_row_width 14.0
+
+# Lanes land on the M5 track pitch and the row height in both kits' grids
+set lane_step_x 0.432
+set lane_step_y 2.16
+
+# Pins
+set west_pins {smp_* sts_* core_clk core_rst_n scan_clk scan_en scan_mode scan_in* scan_out*}
+set east_pins {lb_* mon_clk mon_rst_n}
+set horizontal_pin_layer M4
+set vertical_pin_layer M5
+
+# Routing
+set min_signal_layer M2
+set max_signal_layer M7
+set min_clock_layer M4
+
+# Placement
+set place_density 0.62
+set max_fanout 24
