@@ -170,7 +170,9 @@ Lane datapath
 
 Each lane turns every well-formed frame of N samples into (N - 8)/2 = 12
 output words of two samples. With every weight at unity, no bypass and
-``out_gain`` 0, the output is the frame's samples 8 to 31 up to rounding.
+``out_gain`` 0, the output is the frame's samples 8 to 31 within -1 to +2
+LSB. With the weights of a 4-sample delay (W[k] = D[k], see Gradient) it is
+samples 4 to 27, which is where an adapted block settles.
 
 Forward transform
   The frame forms z[n] = x[2n] + j x[2n+1], n = 0..M-1. A radix-2
@@ -288,8 +290,9 @@ Ownership of the inactive page
 
 Load and export format
   The 46 payload beats of a ``WT_LOAD`` carry a 2,944-bit string, beat b
-  holding bits 64b+63:64b. Word w of lane L is bits 736L+46w+45:736L+46w.
-  The export after an epoch uses the same string.
+  holding bits 64b+63:64b. Word w of lane L is bits 46(ML+w)+45:46(ML+w).
+  The export after an epoch uses the same string. At other transform
+  lengths the load has 4 x M x 46 / 64 payload beats.
 
 Adaptation
 ----------
@@ -312,28 +315,34 @@ Capture
   ``TIMEOUT`` cycles of the arm (``TIMEOUT``) aborts the epoch.
 
 Memory layout
-  Reference entry 16f + n holds ``smp_data`` beat n of frame f. Loopback
-  entry 16f + n holds words 2n (bits 31:0) and 2n+1 (bits 63:32) of burst f.
+  Reference entry Mf + n holds ``smp_data`` beat n of frame f. Loopback
+  entry Mf + n holds words 2n (bits 31:0) and 2n+1 (bits 63:32) of burst f.
 
 Gradient
-  For f = 0..15 and lane L = 0..3 in that order, R and L are that lane's
-  frames put through the forward transform and real split. For every bin
-  word k in bin order, with E = R - L::
+  For f = 0..15 and lane = 0..3 in that order, R and B are the lane's
+  reference and loopback frames put through the forward transform and real
+  split. The target is the reference delayed by half the overlap (4
+  samples), so that the adapted responses are centred in the 9 taps that the
+  window keeps. For every bin word k in bin order::
 
-      k = 1..M-1:  Gd = E[k] conj(R[k])      Gi = E[k] R[M-k]
-      word 0:      Gd = E0.re R0.re + j E0.im R0.im
-                   Gi = E0.re R0.im + j E0.im R0.re
+      k = 1..M-1:  E = cmul(R[k], D[k], 10) - B[k]
+                   Gd = E conj(R[k])      Gi = E R[M-k]
+      word 0:      E = R0 - B0
+                   Gd = E.re R0.re + j E.im R0.im
+                   Gi = E.re R0.im + j E.im R0.re
 
-  and accumulator entries 32L + k (direct) and 32L + 16 + k (image) take
-  ``sat32(a + rr(G, mu_shift))`` in each part, direct before image.
+  with ``D[k] = 1024 exp(-2 pi j 4k / N)`` and exact products. Accumulator
+  entries 2M lane + k (direct) and 2M lane + M + k (image) take
+  ``sat32(a + sat32(rr(G * 2**8, mu_shift)))`` in each part, direct before
+  image. With ``mu_shift`` at its reset value of 8 the step is G itself.
 
 Accumulators
   The 128 entries hold each part as a signed 32-bit value, with 2**30 as
   unity. ``ACC_WR`` sets them; they are unknown after power-up.
 
 Window constraint
-  After the last update, each of the eight responses (lane L, direct or
-  image) is held to 9 taps. With H[0] = word 0's real part, H[M] = its
+  After the last update, each of the eight responses (one lane's direct or
+  image entries) is held to 9 taps. With H[0] = word 0's real part, H[M] = its
   imaginary part, H[k] = word k for k = 1..M-1, ``C[i] = 2**17 cos(2 pi i/N)``
   and ``Sn[i] = 2**17 sin(2 pi i/N)``::
 
@@ -343,8 +352,10 @@ Window constraint
       Hc[k].re = sat32(rr(sum_{n=0}^{8} h[n] C[kn mod N], 22))
       Hc[k].im = sat32(rr(-sum_{n=0}^{8} h[n] Sn[kn mod N], 22))
 
-  Sums are exact. The entries take Hc (word 0 takes Hc[0].re and Hc[M].re),
-  at full precision, so small steps survive from epoch to epoch.
+  Sums are exact: h fits 40 bits, the sum that forms it 56 bits and the sums
+  of Hc 60 bits. The imaginary sum is negated before it is rounded. The
+  entries take Hc (word 0 takes Hc[0].re and Hc[M].re), at full precision, so
+  small steps survive from epoch to epoch.
 
 Weights from accumulators
   Each entry rounds to its field: direct parts ``sat12(rr(a, 20))``, image
@@ -365,7 +376,7 @@ Type Name       Length Words
 1    REG_RD     1      register value; header bits 7:0 the address
 2    ACC_RD     2      real part, then imaginary part; bits 6:0 the entry
 3    EXPORT     92     the load string, beat by beat, low word first;
-                       bits 15:0 the epoch count
+                       bits 15:0 the epochs completed before this one
 4    EVENT      0      bits 7:0 the event code, bits 11:8 the lane
 ==== ========== ====== ===============================================
 
