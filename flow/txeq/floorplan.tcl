@@ -45,13 +45,17 @@ if {[llength $lanes] != 4} {
 }
 
 # Memories
-# Each weight memory belongs to the lane whose wt_raddr it reads.
+# Each weight memory belongs to the lane whose wt_raddr it reads, or else
+# to the lane of its instance number.
 set weight_memory {}
 foreach memory [instances_of fakeregfile_32x46] {
+  set index 0
   foreach lane $lanes {
-    if {[net_of $memory {raddr_in[0]}] eq [net_of $lane {wt_raddr[0]}]} {
+    if {[net_of $memory {raddr_in[0]}] eq [net_of $lane {wt_raddr[0]}]
+        || [string match *weight_ram${index}* [$memory getName]]} {
       dict set weight_memory [$lane getName] $memory
     }
+    incr index
   }
 }
 if {[dict size $weight_memory] != 4} {

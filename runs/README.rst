@@ -1,0 +1,12 @@
+Runs
+====
+
+One row per run that reached a stage, newest last. Slacks are at the slow
+corner (setup) and fast corner (hold), in ps. A record of each run that
+decided something is beside this file.
+
+================================ ============== ======= ====== ====== ========= ===== ============ ==================
+Run                              Stage reached  WNS     TNS    Hold   Overflow  DRC   Area (um2)   Record
+================================ ============== ======= ====== ====== ========= ===== ============ ==================
+txeq_lane, first full netlist    placement      +6.2    0      --     0.0998    --    4,157        lane-placement-1
+================================ ============== ======= ====== ====== ========= ===== ============ ==================
