@@ -67,8 +67,12 @@ FIFO clearing
   the other side acknowledges that its pointer is zero. Both ports stay idle
   until every request is acknowledged and withdrawn, which needs a few edges
   of both clocks. While the far clock is stopped, the handshake waits. So
-  the first word out of a FIFO after any reset is always one written after
-  it, and never a stale entry.
+  the first word out of a FIFO after any reset is one written after it, and
+  never a stale entry, with one exception that needs the stopped clock
+  itself: a read side whose clock stopped while it held words can pass on
+  up to two of them on the first two edges after the clock returns, before
+  the write side's request has crossed. A DAC lane that restarts its clock
+  holds its own reset for at least four edges, which covers them.
 
 DAC realignment
   Lane N writes a frame's 12 output words into its DAC FIFO only if the FIFO

@@ -1,0 +1,74 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and got only the requirements and the plan. Each finding below came with a
+failing case, and the plan was fixed before the RTL was written. A second set
+of cases, found by reading the plan and the requirements, is listed as S1 to
+S5. Bench runs are named as in ``designs/txeq.json`` (``test=NAME``).
+
+================================================== ======== ============================================ =====================================
+Failing case                                       Severity Fix                                          Covered by
+================================================== ======== ============================================ =====================================
+R1. A tone at bin 1 with unity weights enters the  serious  Reorder into bit-reversed order in front of  bench ``tones`` (bins 1, 5, 15),
+inverse pipeline as indices 2 and 3 and leaves at           the inverse pipeline, which is decimation in  transform unit tests
+the wrong frequency, because bins leave the                 time and gives natural order
+equalizer in image-pair order
+R2. A full sample bus has no idle beat, so a       serious  The cost is stated (47 beats, three frame     bench ``loadcost``; throughput from
+weight load (2,944 bits, 46 beats) takes three              slots) and loads are packed densely           the frames-only ``workload``
+frame slots and their output is lost
+R3. Per-bin LMS grows responses past the 9 taps    serious  Each epoch holds every response to 9 taps     model window study and its test,
+that an 8-sample overlap holds, and the tail                (window constraint)                           bench ``adapt`` over several epochs
+wraps into the kept samples
+R4. Word 0 carries DC and Nyquist, and a complex   minor    Word 0 holds two real gains and two real      bench ``tones`` (DC-only and
+multiply couples them (Y0 = pX0 - qX16)                     image gains, with its own case in the         Nyquist-only frames with unequal
+                                                            equalizer and the gradient                    gains), equalizer unit test
+R5. A page taken at the frame builder flips in     serious  The page is a tag carried with each frame;    bench ``pageswap`` (swap at each of
+the middle of an earlier frame's weight reads               ``wt_page_act`` changes when the last         the 16 offsets in a frame)
+                                                            old-page frame leaves the equalizer
+R6. A DAC reset alone clears only the read         serious  Each FIFO clears as a whole through a clear   bench ``reset_core``, ``reset_dac``,
+pointer, and old entries are replayed with                  request and acknowledge in each direction     ``reset_mon``; FIFO unit test
+``dac_valid`` high
+R7. A clock that starts after its reset is         serious  Resets are held for four edges of a running   bench ``clocks`` (late DAC clock,
+released leaves pointers unknown; a stopped                 clock; the far side's reset is synchronized   stopped DAC clock, stopped
+``mon_clk`` hangs the epoch                                 in each FIFO side; the capture has a timeout  ``mon_clk``)
+R8. In shift mode the crossings' first stages are  minor    Shift constraints state that their            shift-mode hold report at FF
+``scan_clk`` paths between trees, about 300 ps              functional input is not selected while
+short of hold at FF                                         ``scan_en`` is 1
+R9. Nothing in the lane reads ``scan_mode``, and   minor    ``scan_mode`` is not a lane pin               early sign-off of the lane
+the structure check fails an unread input
+R10. The macros want 50 ps of hold on some 430     serious  Every macro clock pin is clocked about 60 ps  top FF hold with and without the
+inputs, and hold buffers would exceed 8% of the             early, and ``wmask_in`` is tied high          offsets, hold-buffer share
+top's cell area
+R11. The east column's macros give about 4% of     serious  The limit is split 0.5% in a partition and    static drop at both levels with the
+drop against a 2% share at the top                          2.5% at the top; feeds at a 40 um pitch on    real feed points
+                                                            the M9 straps
+R12. 26,000 cells in 55 x 110 um is 56%, and scan  minor    The outline is sized from the scan-inserted   floorplan check in CI
+flops add about 12%                                         netlist with 5% for tree and repair
+R13. The top's clock mux, buffer and port buffer   minor    The lane's outputs get about 290 ps from its  top SS report from ``dac_clkN`` to
+take about 85 ps of the 379 ps DAC output budget            ``dac_clk`` pin                               ``dac_dataN``
+R14. About 380 ps of unshared clock path on each   minor    Boundary paths are budgeted at 800 ps         flat timing of both levels at SS and
+side of the partition boundary costs 38 ps of               and their hold buffers counted at the top     FF
+setup with 5% OCV
+S1. Nothing pairs a loopback frame with its        serious  The monitor returns one burst of 32 words     bench ``adapt`` (pairing), ``reset_mon``
+reference frame, and a 32-sample frame takes 64             per reference frame in order; short or long   and ``clocks`` (aborts), capture unit
+core cycles against 16 for the next frame                   bursts, a monitor reset and a timeout abort   test
+                                                            the epoch
+S2. A weight load arriving while the LMS's page    serious  The inactive page has one owner from its      bench ``packets`` (``LOAD_REJECT``,
+waits for its swap overwrites it                            first write until every lane shows the new    ``SWAP_REJECT``), writer unit test
+                                                            page; a load meanwhile is rejected whole
+S3. Writing the constrained weights back through   serious  The window is computed on the accumulators    model window study (small steps
+a 16-bit transform rounds away the accumulators'            at full precision by an engine of its own     survive), window unit test
+low bits every epoch, and adaptation stops
+S4. A core reset while ``dac_clk0`` is stopped     serious  A clear request is held until the far side    FIFO unit test (core reset with the
+clears only the write pointer, and the DAC sends            acknowledges; both ports idle until done      read clock stopped), bench ``clocks``
+27 stale words when its clock returns
+S5. After a DAC reset the output resumes in mid-   serious  Only whole frames enter the DAC FIFO, and     bench ``reset_dac``
+frame, and the DAC lane misplaces every later               after a clear the lane starts at the next
+frame                                                       frame boundary
+================================================== ======== ============================================ =====================================
+
+The window constraint first went through the shared transform. S3 moved it
+onto the accumulators, which is an architecture change. It adds one
+multiplier and about 600 cycles a response to the epoch and removes the
+second use of the shared transform.
