@@ -2,7 +2,7 @@
 // A side in reset zeroes its pointer and raises a clear request, which it holds until the far side
 // acknowledges. The far side zeroes its own pointer, acknowledges, and holds the acknowledge until the
 // request is withdrawn, which makes one four-phase handshake per direction. Both ports stay idle while
-// any request or acknowledge is high, so the FIFO restarts empty on both sides however the clocks run.
+// any request or acknowledge is high, also while the far clock is stopped, so the FIFO restarts empty.
 module txeq_async_fifo #(
   parameter int WIDTH = 16,
   parameter int DEPTH_LOG2 = 4
@@ -149,6 +149,8 @@ module txeq_async_fifo #(
   end
 
   // read side
+  // A word that the read side has already counted can still leave on the first two edges after a
+  // stopped rclk returns, because the request needs those edges to cross. Later words never do.
   logic [PTR_W-1:0] read_count;
 
   assign rready = rrst_n & !(read_request | read_ack | write_request_r | write_ack_r);

@@ -139,8 +139,8 @@ module txeq_bin_eq
   end
 
   // multiplier inputs
-  // re = Wr a1 - Wi a2 + Vr a3 + Vi a4 and im = Wr b1 + Wi b2 + Vi b3 - Vr b4, where word 0 zeroes the
-  // cross terms and routes its two real bins so that the same sums give its own formula.
+  // The sums are re = Wr a1 - Wi a2 + Vr a3 + Vi a4 and im = Wr b1 + Wi b2 + Vi b3 - Vr b4. Word 0
+  // zeroes four operands and places its two real bins so that the same sums give its own formula.
   logic                    m_valid;
   logic                    m_start;
   logic                    m_bypass;

@@ -1,8 +1,7 @@
-// Frame builder: passes only frames of exactly HALF consecutive valid beats.
-// Beats run through a HALF-stage delay line while a counter checks the frame. When the last beat of a
-// good frame arrives, its first beat is at the end of the line and the frame is released whole. A cut
-// frame or a valid beat outside a frame is never released and raises frame_error for one cycle.
-// The page and control settings are sampled with the first beat and leave with the frame.
+// Frame builder: beats run through a HALF-stage delay line while a counter checks the frame.
+// When the last beat of a good frame arrives, its first beat is at the end of the line and the frame is
+// released whole, with the page and controls sampled at its first beat. A cut frame or a valid beat
+// outside a frame is never released and raises frame_error for one cycle.
 module txeq_frame_builder
   import txeq_pkg::*;
 (

@@ -1,4 +1,4 @@
-// Lane smoke test: frames in at frm_*, words out at the DAC port, against the model and the input samples
+// Lane test: frames in at frm_*, DAC words out against the model and the input samples, then resets
 `timescale 1ps/1ps
 
 module tb_lane;
@@ -36,9 +36,14 @@ module tb_lane;
   // DAC clock a little faster and out of phase
   always #455 core_clk = ~core_clk;
 
+  bit dac_run = 1'b1;
+
   initial begin
     #200;
-    forever #451 dac_clk = ~dac_clk;
+    forever begin
+      #451;
+      if (dac_run || dac_clk) dac_clk = ~dac_clk;
+    end
   end
 
   // vectors
@@ -62,6 +67,7 @@ module tb_lane;
 
   int frame_errors = 0;
   int fifo_drops = 0;
+  int first_after_reset = 0;
 
   always @(posedge core_clk) begin
     if (core_rst_n && lst_frm_err) frame_errors++;
@@ -73,8 +79,55 @@ module tb_lane;
   int worst_low = 0;
   int worst_high = 0;
 
+  // With resets and a stopped DAC clock, whole frames may be missing, and a reset may cut the frame
+  // that is leaving. Every word must still belong to a frame sent, in order, from its first word on.
+  bit resets_phase = 1'b0;
+  int sent [$];
+  bit sent_whole [$];
+  int next_sent = 0;
+  int current = -1;
+  int current_word = 0;
+  int current_mark = 0;
+  int reset_events = 0;
+  int frames_whole = 0;
+  int frames_cut = 0;
+
+  task automatic phase_word(input logic [15:0] data);
+    if (current >= 0 && data === expected[sent[current]*KEEP_WORDS+current_word]) begin
+      current_word++;
+    end else begin
+      int found;
+      if (current >= 0) begin
+        if (reset_events == current_mark) begin
+          fail($sformatf("sent frame %0d stops after %0d words with no reset", current, current_word));
+        end
+        frames_cut++;
+      end
+      found = -1;
+      for (int i = next_sent; i < sent.size() && found < 0; i++) begin
+        if (data === expected[sent[i]*KEEP_WORDS]) found = i;
+      end
+      if (found < 0) begin
+        fail($sformatf("word %h starts no frame that is still to come", data));
+        current = -1;
+        return;
+      end
+      current = found;
+      current_word = 1;
+      current_mark = reset_events;
+      next_sent = found + 1;
+    end
+    if (current_word == KEEP_WORDS) begin
+      sent_whole[current] = 1'b1;
+      frames_whole++;
+      current = -1;
+    end
+  endtask
+
   always @(posedge dac_clk) begin
-    if (dac_valid) begin
+    if (dac_valid && resets_phase) begin
+      phase_word(dac_data);
+    end else if (dac_valid) begin
       int frame;
       int word;
       frame = words_out / KEEP_WORDS;
@@ -106,6 +159,10 @@ module tb_lane;
 
   // stimulus on the falling edge; tags are random outside first beats
   task automatic send_frame(input int frame);
+    if (resets_phase) begin
+      sent.push_back(frame);
+      sent_whole.push_back(1'b0);
+    end
     for (int n = 0; n < HALF; n++) begin
       @(negedge core_clk);
       frm_valid = 1'b1;
@@ -160,9 +217,61 @@ module tb_lane;
     if (frame_errors != 0) fail($sformatf("%0d frame errors", frame_errors));
     if (fifo_drops != 0) fail($sformatf("%0d FIFO drops", fifo_drops));
     if (scan_out !== '0) fail("scan_out not tied low");
-
     $display("tb_lane: %0d frames, %0d DAC words, unity frames within %0d to +%0d of their samples",
              frames, words_out, worst_low, worst_high);
+
+    // Second part: a DAC reset, a core reset and a stopped DAC clock, each in mid-traffic. The unity
+    // frames are sent again, so their first words must tell them apart.
+    for (int a = 0; a < UNITY_FRAMES; a++) begin
+      for (int b = a + 1; b < UNITY_FRAMES; b++) begin
+        if (expected[a*KEEP_WORDS] === expected[b*KEEP_WORDS]) fail($sformatf("frames %0d and %0d start alike", a, b));
+      end
+    end
+    resets_phase = 1'b1;
+    for (int i = 0; i < 120; i++) begin
+      if (i == 20) begin
+        fork
+          begin
+            @(negedge dac_clk);
+            dac_rst_n = 1'b0;
+            reset_events++;
+            repeat (6) @(negedge dac_clk);
+            dac_rst_n = 1'b1;
+          end
+        join_none
+      end
+      if (i == 50) begin
+        core_rst_n = 1'b0;
+        reset_events++;
+        idle(6);
+        core_rst_n = 1'b1;
+        // The lane takes a beat from the fourth edge after its reset input is seen high.
+        idle(3);
+        first_after_reset = sent.size();
+      end
+      if (i == 80) begin
+        fork
+          begin
+            dac_run = 1'b0;
+            #300ns;
+            dac_run = 1'b1;
+          end
+        join_none
+      end
+      send_frame(i % UNITY_FRAMES);
+    end
+    idle(300);
+
+    if (current >= 0) fail($sformatf("sent frame %0d stops after %0d words", current, current_word));
+    if (!sent_whole[first_after_reset]) fail("the first frame after the core reset is missing");
+    for (int i = sent.size() - 10; i < sent.size(); i++) begin
+      if (!sent_whole[i]) fail($sformatf("sent frame %0d, after all events, is missing", i));
+    end
+    if (fifo_drops == 0) fail("no frame dropped at the FIFO");
+    if (frame_errors != 0) fail($sformatf("%0d frame errors", frame_errors));
+    $display("tb_lane: resets and a stopped DAC clock: %0d frames sent, %0d whole and %0d cut at the DAC, %0d dropped at the FIFO",
+             sent.size(), frames_whole, frames_cut, fifo_drops);
+
     if (errors == 0) begin
       $display("PASS tb_lane");
       $finish;
