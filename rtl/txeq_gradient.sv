@@ -1,11 +1,13 @@
 // Block LMS gradient of one epoch. For each frame and lane in turn, the
 // reference frame and then the loopback frame are read from the capture
 // memories into the forward transform, one pair every PAIR_CYCLES. The
-// reference bins are kept by word, each loopback bin gives its error word and
-// the direct update at once, and the image updates follow from the stored
-// errors in the gap before the next reference frame leaves the transform.
+// reference bins are kept by word. Each loopback bin is taken from the target,
+// the reference delayed by half the overlap, which gives its error word and
+// the direct update, and the image updates follow from the stored errors in
+// the gap before the next reference frame leaves the transform.
 module txeq_gradient
   import txeq_pkg::*;
+  import txeq_tables_pkg::*;
 (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -29,10 +31,14 @@ module txeq_gradient
   localparam int FRAME_W = $clog2(CAPTURE_FRAMES);
   localparam int PAIRS = CAPTURE_FRAMES * LANES;
   localparam int PAIR_W = $clog2(PAIRS);
-  localparam int PAIR_CYCLES = 3 * HALF + 4;
+  localparam int PAIR_CYCLES = 3 * HALF + 8;
   localparam int CYCLE_W = $clog2(PAIR_CYCLES);
-  localparam int ERROR_W = BIN_W + 1;
-  localparam int PRODUCT_W = 2 * ERROR_W;
+  localparam int ERROR_W = BIN_W + 2;
+  localparam int FACTOR_W = BIN_W + 1;
+  localparam int PRODUCT_W = ERROR_W + FACTOR_W;
+  localparam int TWIDDLE_W = 12;
+  localparam int ROTATED_W = BIN_W + TWIDDLE_W + 1;
+  localparam int STEP_W = PRODUCT_W + 9;
   localparam int UPDATES = PAIRS * 2 * HALF;
   localparam logic [STAGES-1:0] LAST_WORD = STAGES'(HALF - 1);
 
@@ -188,9 +194,130 @@ module txeq_gradient
       ref_re[word_index] <= word_re;
       ref_im[word_index] <= word_im;
     end
-    if (take_loop) begin
-      error_re[word_index] <= ERROR_W'(ref_re[word_index]) - ERROR_W'(word_re);
-      error_im[word_index] <= ERROR_W'(ref_im[word_index]) - ERROR_W'(word_im);
+  end
+
+  // D[k] = exp(-2 pi j 4k / N) is the forward twiddle at 2k.
+  logic signed [TWIDDLE_W-1:0] delay_re [HALF];
+  logic signed [TWIDDLE_W-1:0] delay_im [HALF];
+
+  for (genvar k = 0; k < HALF; k++) begin : g_delay
+    assign delay_re[k] = fwd_tw_re(FFT_POINTS, (2 * k) % HALF);
+    assign delay_im[k] = fwd_tw_im(FFT_POINTS, (2 * k) % HALF);
+  end
+
+  // target operands
+  logic                        target_valid;
+  logic                        target_last;
+  logic [1:0]                  target_lane;
+  logic [STAGES-1:0]           target_word;
+  logic signed [BIN_W-1:0]     target_r_re;
+  logic signed [BIN_W-1:0]     target_r_im;
+  logic signed [BIN_W-1:0]     target_b_re;
+  logic signed [BIN_W-1:0]     target_b_im;
+  logic signed [TWIDDLE_W-1:0] target_d_re;
+  logic signed [TWIDDLE_W-1:0] target_d_im;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      target_valid <= 1'b0;
+    else
+      target_valid <= take_loop;
+  end
+
+  always_ff @(posedge clk) begin
+    target_last <= word_count == LAST_WORD;
+    target_lane <= word_lane;
+    target_word <= word_index;
+    target_r_re <= ref_re[word_index];
+    target_r_im <= ref_im[word_index];
+    target_b_re <= word_re;
+    target_b_im <= word_im;
+    target_d_re <= delay_re[word_index];
+    target_d_im <= delay_im[word_index];
+  end
+
+  // target products
+  logic                        turn_valid;
+  logic                        turn_last;
+  logic [1:0]                  turn_lane;
+  logic [STAGES-1:0]           turn_word;
+  logic signed [BIN_W-1:0]     turn_r_re;
+  logic signed [BIN_W-1:0]     turn_r_im;
+  logic signed [BIN_W-1:0]     turn_b_re;
+  logic signed [BIN_W-1:0]     turn_b_im;
+  logic signed [ROTATED_W-1:0] turn_rere;
+  logic signed [ROTATED_W-1:0] turn_imim;
+  logic signed [ROTATED_W-1:0] turn_reim;
+  logic signed [ROTATED_W-1:0] turn_imre;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      turn_valid <= 1'b0;
+    else
+      turn_valid <= target_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    turn_last <= target_last;
+    turn_lane <= target_lane;
+    turn_word <= target_word;
+    turn_r_re <= target_r_re;
+    turn_r_im <= target_r_im;
+    turn_b_re <= target_b_re;
+    turn_b_im <= target_b_im;
+    turn_rere <= target_r_re * target_d_re;
+    turn_imim <= target_r_im * target_d_im;
+    turn_reim <= target_r_re * target_d_im;
+    turn_imre <= target_r_im * target_d_re;
+  end
+
+  // target sums with the rounding constant; word 0 is its own target
+  logic                        aim_valid;
+  logic                        aim_last;
+  logic [1:0]                  aim_lane;
+  logic [STAGES-1:0]           aim_word;
+  logic signed [BIN_W-1:0]     aim_r_re;
+  logic signed [BIN_W-1:0]     aim_r_im;
+  logic signed [BIN_W-1:0]     aim_b_re;
+  logic signed [BIN_W-1:0]     aim_b_im;
+  logic signed [ROTATED_W-1:0] aim_re;
+  logic signed [ROTATED_W-1:0] aim_im;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      aim_valid <= 1'b0;
+    else
+      aim_valid <= turn_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    aim_last <= turn_last;
+    aim_lane <= turn_lane;
+    aim_word <= turn_word;
+    aim_r_re <= turn_r_re;
+    aim_r_im <= turn_r_im;
+    aim_b_re <= turn_b_re;
+    aim_b_im <= turn_b_im;
+    if (turn_word == '0) begin
+      aim_re <= ROTATED_W'(turn_r_re) <<< 10;
+      aim_im <= ROTATED_W'(turn_r_im) <<< 10;
+    end else begin
+      aim_re <= turn_rere - turn_imim + ROTATED_W'(512);
+      aim_im <= turn_reim + turn_imre + ROTATED_W'(512);
+    end
+  end
+
+  // error words
+  logic signed [ERROR_W-1:0] error_now_re;
+  logic signed [ERROR_W-1:0] error_now_im;
+
+  assign error_now_re = ERROR_W'(aim_re >>> 10) - ERROR_W'(aim_b_re);
+  assign error_now_im = ERROR_W'(aim_im >>> 10) - ERROR_W'(aim_b_im);
+
+  always_ff @(posedge clk) begin
+    if (aim_valid) begin
+      error_re[aim_word] <= error_now_re;
+      error_im[aim_word] <= error_now_im;
     end
   end
 
@@ -206,7 +333,7 @@ module txeq_gradient
     if (!rst_n) begin
       image_active <= 1'b0;
       image_word <= '0;
-    end else if (take_loop && word_count == LAST_WORD) begin
+    end else if (aim_valid && aim_last) begin
       image_active <= 1'b1;
       image_word <= '0;
     end else if (image_active) begin
@@ -216,8 +343,8 @@ module txeq_gradient
   end
 
   always_ff @(posedge clk) begin
-    if (take_loop && word_count == LAST_WORD)
-      image_lane <= word_lane;
+    if (aim_valid && aim_last)
+      image_lane <= aim_lane;
   end
 
   // gradient operands
@@ -234,7 +361,7 @@ module txeq_gradient
     if (!rst_n)
       grad_valid <= 1'b0;
     else
-      grad_valid <= take_loop || image_active;
+      grad_valid <= aim_valid || image_active;
   end
 
   always_ff @(posedge clk) begin
@@ -248,12 +375,12 @@ module txeq_gradient
       grad_r_im <= ref_im[image_partner];
     end else begin
       grad_image <= 1'b0;
-      grad_first <= word_index == '0;
-      grad_addr <= {word_lane, 1'b0, word_index};
-      grad_e_re <= ERROR_W'(ref_re[word_index]) - ERROR_W'(word_re);
-      grad_e_im <= ERROR_W'(ref_im[word_index]) - ERROR_W'(word_im);
-      grad_r_re <= ref_re[word_index];
-      grad_r_im <= ref_im[word_index];
+      grad_first <= aim_word == '0;
+      grad_addr <= {aim_lane, 1'b0, aim_word};
+      grad_e_re <= error_now_re;
+      grad_e_im <= error_now_im;
+      grad_r_re <= aim_r_re;
+      grad_r_im <= aim_r_im;
     end
   end
 
@@ -262,10 +389,10 @@ module txeq_gradient
   logic [ACC_ADDR_W-1:0]     factor_addr;
   logic signed [ERROR_W-1:0] factor_e_re;
   logic signed [ERROR_W-1:0] factor_e_im;
-  logic signed [ERROR_W-1:0] factor_x;
-  logic signed [ERROR_W-1:0] factor_y;
-  logic signed [ERROR_W-1:0] factor_z;
-  logic signed [ERROR_W-1:0] factor_w;
+  logic signed [FACTOR_W-1:0] factor_x;
+  logic signed [FACTOR_W-1:0] factor_y;
+  logic signed [FACTOR_W-1:0] factor_z;
+  logic signed [FACTOR_W-1:0] factor_w;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -280,28 +407,28 @@ module txeq_gradient
     factor_e_im <= grad_e_im;
     case ({grad_first, grad_image})
       2'b10: begin
-        factor_x <= ERROR_W'(grad_r_re);
+        factor_x <= FACTOR_W'(grad_r_re);
         factor_y <= '0;
         factor_z <= '0;
-        factor_w <= ERROR_W'(grad_r_im);
+        factor_w <= FACTOR_W'(grad_r_im);
       end
       2'b11: begin
-        factor_x <= ERROR_W'(grad_r_im);
+        factor_x <= FACTOR_W'(grad_r_im);
         factor_y <= '0;
         factor_z <= '0;
-        factor_w <= ERROR_W'(grad_r_re);
+        factor_w <= FACTOR_W'(grad_r_re);
       end
       2'b01: begin
-        factor_x <= ERROR_W'(grad_r_re);
-        factor_y <= -ERROR_W'(grad_r_im);
-        factor_z <= ERROR_W'(grad_r_im);
-        factor_w <= ERROR_W'(grad_r_re);
+        factor_x <= FACTOR_W'(grad_r_re);
+        factor_y <= -FACTOR_W'(grad_r_im);
+        factor_z <= FACTOR_W'(grad_r_im);
+        factor_w <= FACTOR_W'(grad_r_re);
       end
       default: begin
-        factor_x <= ERROR_W'(grad_r_re);
-        factor_y <= ERROR_W'(grad_r_im);
-        factor_z <= -ERROR_W'(grad_r_im);
-        factor_w <= ERROR_W'(grad_r_re);
+        factor_x <= FACTOR_W'(grad_r_re);
+        factor_y <= FACTOR_W'(grad_r_im);
+        factor_z <= -FACTOR_W'(grad_r_im);
+        factor_w <= FACTOR_W'(grad_r_re);
       end
     endcase
   end
@@ -348,19 +475,24 @@ module txeq_gradient
     sum_im <= (PRODUCT_W + 1)'(product_c) + (PRODUCT_W + 1)'(product_d);
   end
 
-  // step size: rr(g, mu) taken as (g >>> mu) plus the last bit shifted out
-  function automatic logic shifted_out(input logic signed [PRODUCT_W:0] value, input logic [4:0] shift);
-    logic [PRODUCT_W+1:0] mask;
-    mask = (PRODUCT_W + 2)'(1) << shift >> 1;
-    return |({value[PRODUCT_W], value} & mask);
+  // step: sat32(rr(g * 2^8, mu)), taken as the scaled sum shifted right plus the last bit shifted out
+  function automatic logic shifted_out(input logic signed [STEP_W-1:0] value, input logic [4:0] shift);
+    logic [STEP_W-1:0] mask;
+    mask = STEP_W'(1) << shift >> 1;
+    return |(value & mask);
   endfunction
 
-  logic                      shift_valid;
-  logic [ACC_ADDR_W-1:0]     shift_addr;
-  logic signed [PRODUCT_W:0] shift_re;
-  logic signed [PRODUCT_W:0] shift_im;
-  logic                      round_re;
-  logic                      round_im;
+  logic signed [STEP_W-1:0] scaled_re;
+  logic signed [STEP_W-1:0] scaled_im;
+  logic                     shift_valid;
+  logic [ACC_ADDR_W-1:0]    shift_addr;
+  logic signed [STEP_W-1:0] shift_re;
+  logic signed [STEP_W-1:0] shift_im;
+  logic                     round_re;
+  logic                     round_im;
+
+  assign scaled_re = STEP_W'(sum_re) <<< 8;
+  assign scaled_im = STEP_W'(sum_im) <<< 8;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -371,11 +503,17 @@ module txeq_gradient
 
   always_ff @(posedge clk) begin
     shift_addr <= sum_addr;
-    shift_re <= sum_re >>> mu;
-    shift_im <= sum_im >>> mu;
-    round_re <= shifted_out(sum_re, mu);
-    round_im <= shifted_out(sum_im, mu);
+    shift_re <= scaled_re >>> mu;
+    shift_im <= scaled_im >>> mu;
+    round_re <= shifted_out(scaled_re, mu);
+    round_im <= shifted_out(scaled_im, mu);
   end
+
+  function automatic logic [ACC_W-1:0] saturate(input logic signed [STEP_W-1:0] value);
+    if (&value[STEP_W-1:ACC_W-1] || !(|value[STEP_W-1:ACC_W-1]))
+      return value[ACC_W-1:0];
+    return {value[STEP_W-1], {(ACC_W - 1){!value[STEP_W-1]}}};
+  endfunction
 
   // updates
   logic [$clog2(UPDATES + 1)-1:0] update_count;
@@ -397,7 +535,7 @@ module txeq_gradient
 
   always_ff @(posedge clk) begin
     req_addr <= shift_addr;
-    req_data <= {ACC_W'(shift_im) + ACC_W'(round_im), ACC_W'(shift_re) + ACC_W'(round_re)};
+    req_data <= {saturate(shift_im + STEP_W'(round_im)), saturate(shift_re + STEP_W'(round_re))};
   end
 
 endmodule
