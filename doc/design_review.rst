@@ -72,3 +72,11 @@ The window constraint first went through the shared transform. S3 moved it
 onto the accumulators, which is an architecture change. It adds one
 multiplier and about 600 cycles a response to the epoch and removes the
 second use of the shared transform.
+
+The model run that covers R3 showed one more fault, in the plan's LMS target
+rather than in its window. With the error taken against the reference at
+its own sample positions, the adapted responses are centred on tap 0, and
+the window keeps only their causal half. A lag of a quarter sample left
+14.7 LSB of residual with the window against 7.2 LSB without it. The target
+is now the reference delayed by 4 samples, which centres the responses in
+the 9 kept taps. The model's window study covers it.

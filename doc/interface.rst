@@ -156,9 +156,11 @@ Address Name      Reset  Fields
 0x02    MU        8      4:0 mu_shift, the LMS step as a right shift
 0x03    TIMEOUT   0x8000 23:0 capture timeout in core_clk cycles
 0x04    COMMAND   0      write only: bit 0 arms an epoch, bit 1 swaps pages
-0x05    STATUS    -      read only: 0 epoch active, 3:1 epoch phase,
-                         4 wt_page, 8:5 wt_page_act of lanes 3 to 0,
-                         9 inactive page owned, 10 loopback FIFO ready
+0x05    STATUS    -      read only: 0 epoch active, 3:1 epoch phase
+                         (0 idle, 1 capture, 2 gradient, 3 window,
+                         4 write-back, 5 swap), 4 wt_page, 8:5
+                         wt_page_act of lanes 3 to 0, 9 inactive page
+                         owned, 10 loopback FIFO ready
 0x06    ERRORS    0      sticky, write 1 to clear: see Events
 0x07    EPOCHS    0      15:0 epochs completed, 31:16 epochs aborted
 ======= ========= ====== ===================================================
@@ -306,17 +308,22 @@ arm while an epoch is active, or with ``adapt`` clear, is rejected
 (``ARM_REJECT``).
 
 Capture
-  From the arm on, the next 16 well-formed frames are the reference frames
-  R0 to R15. Any other beat (idle, packet, malformed frame) before all 16 are
-  taken aborts the epoch (``REF_ABORT``). The loopback monitor must return,
+  The arm is the header beat of the ``REG_WR`` that sets ``COMMAND`` bit 0.
+  The reference frames R0 to R15 are the first 16 frames whose first beat
+  comes at least four cycles after the arm, and they must follow each other
+  with no gap. A frame that started earlier is not taken. Any other beat
+  (idle, packet, malformed frame) between the start of R0 and the end of R15,
+  or between the arm and R0, aborts the epoch (``REF_ABORT``). ``MU`` and
+  ``TIMEOUT`` are taken at the arm. The loopback monitor must return,
   for each reference frame in order, the 32 samples of the DAC output at that
   frame's sample positions, as one burst of exactly 32 ``mon_clk`` cycles
   with ``lb_valid`` high and at least one cycle low between bursts. Word i of
   a burst carries sample i of lane N in ``lb_data[8N+7:8N]``. Bursts that
   arrive before the arm are ignored, and the first burst that starts after
-  the arm is loopback frame L0. A burst of another length
-  (``LB_FRAME_ERR``), a monitor reset (``MON_RESET``) or no 16th burst within
-  ``TIMEOUT`` cycles of the arm (``TIMEOUT``) aborts the epoch.
+  the arm is loopback frame B0. A burst of another length
+  (``LB_FRAME_ERR``), a monitor reset (``MON_RESET``) or a 16th burst that
+  has not ended ``TIMEOUT`` cycles after the arm (``TIMEOUT``) aborts the
+  epoch.
 
 Memory layout
   Reference entry Mf + n holds ``smp_data`` beat n of frame f. Loopback
