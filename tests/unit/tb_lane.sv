@@ -124,10 +124,21 @@ module tb_lane;
     end
   endtask
 
+  // Registers start unknown, so the port is watched from the end of the first DAC reset on. A reset
+  // must reach dac_valid within the four edges that it is held for.
+  bit dac_started = 1'b0;
+  int dac_reset_edges = 0;
+
   always @(posedge dac_clk) begin
-    if (dac_valid && resets_phase) begin
+    dac_reset_edges = dac_rst_n ? 0 : dac_reset_edges + 1;
+    if (dac_rst_n) dac_started = 1'b1;
+    if (dac_reset_edges >= 4 && dac_valid) fail("dac_valid high in DAC reset");
+  end
+
+  always @(posedge dac_clk) begin
+    if (dac_started && dac_valid && resets_phase) begin
       phase_word(dac_data);
-    end else if (dac_valid) begin
+    end else if (dac_started && dac_valid) begin
       int frame;
       int word;
       frame = words_out / KEEP_WORDS;
