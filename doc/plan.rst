@@ -77,8 +77,10 @@ Crossings all go through wrappers: the DAC FIFO in each lane (core to DAC
 clock), the loopback FIFO at the top (monitor to core clock), and two-flop
 synchronizers for resets and for the FIFOs' clear handshake. Each FIFO is
 cleared as a whole when either side is reset, through a request and
-acknowledge in each direction, so that no stale word leaves it even when the
-far clock is stopped.
+acknowledge in each direction, so that no stale word leaves it, even when
+the far clock is stopped during the reset. The one corner that needs the
+stopped clock itself (up to two words already counted by a stopped read
+side) is covered by the reset rule, as the interface document explains.
 
 Lane partition
 --------------
