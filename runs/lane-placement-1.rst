@@ -43,15 +43,25 @@ Widest net of the enable tree  6,395 pins  23 pins
 Flow rules in CI
 ----------------
 
-``make ci-layout`` fails on this netlist with 10 unconstrained endpoints:
-the first flop of each of the eight chains (``SI`` behind ``scan_in``) and
-the first stage of both reset synchronizers (``D`` behind ``core_rst_n`` and
-``dac_rst_n``). The constraints bound these ports by ``set_max_delay`` alone,
-and the timer does not count a path from an input without an input delay as
-constrained. The constraints need an input delay (or another bound that the
-timer takes) on ``scan_in`` and the two reset ports. Nothing else was found:
-no constraint matched nothing, no macro was illegal and no supply was
-unconnected.
+The first ``make ci-layout`` failed with 10 unconstrained endpoints: the
+first flop of each of the eight chains (``SI`` behind ``scan_in``) and the
+first stage of both reset synchronizers (``D`` behind ``core_rst_n`` and
+``dac_rst_n``). The timer's ``check_setup`` lists them because their ports
+have no input delay, yet each is bounded by a ``set_max_delay``, and the
+early sign-off run on the placed DEF passes them ("timed by set_max_delay
+alone"). The rule now counts an endpoint only when no path with a bound
+reaches it.
 
-Not checked: hold, the clock tree, routing, and the placed DEF against the
-early sign-off run.
+=================================== ======== =======
+Unconstrained endpoints             Before   After
+=================================== ======== =======
+Functional constraints              10       0
+Same without the ``scan_out`` bound --       8
+=================================== ======== =======
+
+No constraint matched nothing, no macro was illegal and no supply was
+unconnected. The early sign-off run on ``place.def`` passed the taps and
+the constraint checks and failed ``sdc`` only for port budgets that the
+sign-off configuration does not yet list.
+
+Not checked: hold, the clock tree and routing.

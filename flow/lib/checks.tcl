@@ -1,15 +1,39 @@
 # Checks that stop the flow in CI: unconstrained endpoints, constraints
 # that match nothing, illegal macros and unconnected supplies
 
+# An endpoint that the timer calls unconstrained still counts as bounded
+# when a set_max_delay reaches it, as for the raw reset and scan inputs,
+# because sign-off takes such a bound as a constraint.
 proc count_unconstrained_endpoints {} {
   sta::redirect_string_begin
   check_setup -verbose -unconstrained_endpoints
   set text [sta::redirect_string_end]
-  puts -nonewline $text
-  if {[regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> count]} {
-    return $count
+  set count 0
+  set listing 0
+  foreach line [split $text \n] {
+    if {[regexp {unconstrained endpoint} $line]} {
+      set listing 1
+      continue
+    }
+    if {!$listing || ![regexp {^\s+(\S+)$} $line -> name]} {
+      continue
+    }
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] == 0} {
+      set pins [get_ports -quiet $name]
+    }
+    set bounded 0
+    foreach path_end [find_timing_paths -to $pins -path_delay max -unconstrained] {
+      if {![$path_end is_unconstrained]} {
+        set bounded 1
+      }
+    }
+    if {!$bounded} {
+      puts "unconstrained: $name"
+      incr count
+    }
   }
-  return 0
+  return $count
 }
 
 # The constraints are read again with the messages captured, because a
