@@ -20,9 +20,9 @@ database.
 Stage        Script                       Does
 ============ ============================ =====================================
 floorplan    ``floorplan.tcl``, ``pdn.tcl`` outline, macros, taps, pins, grid
-swap         ``scan.tcl`` (lane)          plain flops become scan flops
+swap         ``scan.tcl``                 plain flops become scan flops
 gplace       ``place.tcl``                global placement, pins placed again
-stitch       ``scan.tcl`` (lane)          chains ordered by location
+stitch       ``scan.tcl``                 chains ordered by location
 place        ``place.tcl``                repair, legal placement, DEF,
                                           and the lane's abstract for the top
 ============ ============================ =====================================
@@ -98,6 +98,10 @@ Chain      Clock         Ports
 7          ``dac_clk``   ``scan_in[7]``, ``scan_out[7]``
 ========== ============= ============================
 
+The top's own flops get the same treatment, on ports 32 to 39: seven
+chains on ``core_clk`` (32 to 38) and one on ``mon_clk`` (39). The lanes'
+chains reach the top's ports 8N to 8N + 7 through the netlist.
+
 No chain ends on a flop that samples another clock or a raw reset port
 first. Those flops are found by tracing from the smaller clock domain both
 ways, and from ``core_rst_n`` and ``dac_rst_n``. The trace also counts the
@@ -151,8 +155,9 @@ level's settings, and fails on any of these:
   outside 58.0% to 63.0%;
 - a pin off its edge or layer, at either level;
 - a plain flop, a scan flop on no chain or on two, a chain that mixes
-  clocks, chain counts by clock other than seven and one, or a ``scan_en``
-  net with more than 25 pins;
+  clocks, chain counts by clock other than seven and one (``dac_clk`` in
+  the lane, ``mon_clk`` at the top), or a ``scan_en`` net with more than
+  25 pins;
 - a macro in another orientation than R0 or MY, lanes out of order or off
   one row, a channel over 10 um, a memory away from its side or lane, a
   halo under 1 um, or a cell in a keep-out or channel;

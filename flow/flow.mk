@@ -63,12 +63,22 @@ $(TOP)/floorplan.sha256: $(TOP_NETLIST) $(TOP_INPUTS) flow/txeq/floorplan.tcl fl
 $(TOP)/floorplan.odb: $(TOP)/floorplan.sha256
 	$(top_env) $(call layout_run,$(TOP)/floorplan.log,flow/txeq/floorplan.tcl)
 
-$(TOP)/gplace.sha256: $(TOP)/floorplan.odb $(TOP_INPUTS) flow/txeq/place.tcl FORCE
+$(TOP)/swap.sha256: $(TOP)/floorplan.odb $(TOP_INPUTS) flow/txeq/scan.tcl FORCE
+	$(input_sums)
+$(TOP)/swap.odb: $(TOP)/swap.sha256
+	$(top_env) FLOW_STEP=swap $(call layout_run,$(TOP)/swap.log,flow/txeq/scan.tcl)
+
+$(TOP)/gplace.sha256: $(TOP)/swap.odb $(TOP_INPUTS) flow/txeq/place.tcl FORCE
 	$(input_sums)
 $(TOP)/gplace.odb: $(TOP)/gplace.sha256
 	$(top_env) FLOW_STEP=global $(call layout_run,$(TOP)/gplace.log,flow/txeq/place.tcl)
 
-$(TOP)/place.sha256: $(TOP)/gplace.odb $(TOP_INPUTS) flow/txeq/place.tcl FORCE
+$(TOP)/stitch.sha256: $(TOP)/gplace.odb $(TOP_INPUTS) flow/txeq/scan.tcl FORCE
+	$(input_sums)
+$(TOP)/stitch.odb: $(TOP)/stitch.sha256
+	$(top_env) FLOW_STEP=stitch $(call layout_run,$(TOP)/stitch.log,flow/txeq/scan.tcl)
+
+$(TOP)/place.sha256: $(TOP)/stitch.odb $(TOP_INPUTS) flow/txeq/place.tcl FORCE
 	$(input_sums)
 $(TOP)/place.odb $(TOP)/place.def &: $(TOP)/place.sha256
 	$(top_env) FLOW_STEP=detail $(call layout_run,$(TOP)/place.log,flow/txeq/place.tcl)
@@ -81,9 +91,11 @@ gplace-txeq_lane: $(LANE)/gplace.odb
 stitch-txeq_lane: $(LANE)/stitch.odb
 place-txeq_lane: $(LANE)/place.odb
 
-.PHONY: floorplan-txeq gplace-txeq place-txeq place
+.PHONY: floorplan-txeq swap-txeq gplace-txeq stitch-txeq place-txeq place
 floorplan-txeq: $(TOP)/floorplan.odb
+swap-txeq: $(TOP)/swap.odb
 gplace-txeq: $(TOP)/gplace.odb
+stitch-txeq: $(TOP)/stitch.odb
 place-txeq: $(TOP)/place.odb
 place: place-txeq_lane place-txeq
 

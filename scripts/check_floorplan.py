@@ -19,6 +19,7 @@ LANE_NORTH = ["core_clk", "core_rst_n", "scan_en", "scan_in*", "scan_out*",
               "frm_*", "wt_*", "ctl_*", "lst_*"]
 LANE_SOUTH = ["dac_clk", "dac_rst_n", "dac_data*", "dac_valid"]
 LANE_CHAINS = {"core_clk": 7, "dac_clk": 1}
+TOP_CHAINS = {"core_clk": 7, "mon_clk": 1}
 TOP_WEST = ["smp_*", "sts_*", "core_clk", "core_rst_n", "scan_clk", "scan_en", "scan_mode", "scan_in*", "scan_out*"]
 TOP_EAST = ["lb_*", "mon_clk", "mon_rst_n"]
 TOP_SOUTH = ["dac_clk*", "dac_rst_n*", "dac_data*", "dac_valid*"]
@@ -163,9 +164,10 @@ def check_settings(report, settings, level):
         report.check(abs(float(settings.get("growth", 0)) * 100 - GROWTH) < 1e-6,
                      "lane outline leaves %.0f%% for tree and repair (setting %s)" % (GROWTH, settings.get("growth")))
         report.check(settings.get("pin_layer") == "M5", "lane pins on M5 (setting %s)" % settings.get("pin_layer"))
-        domains = settings.get("scan_domains", [])
-        chains = dict(zip(domains[0::2], [int(c) for c in domains[1::2]]))
-        report.check(chains == LANE_CHAINS, "scan chains by clock %s (setting %s)" % (LANE_CHAINS, chains))
+    expected = LANE_CHAINS if level == "txeq_lane" else TOP_CHAINS
+    domains = settings.get("scan_domains", [])
+    chains = dict(zip(domains[0::2], [int(c) for c in domains[1::2]]))
+    report.check(chains == expected, "scan chains by clock %s (setting %s)" % (expected, chains))
 
 
 def cell_area(design, masters, skip):
@@ -229,7 +231,7 @@ def drivers_and_loads(design, masters):
     return pin_net, driver
 
 
-def check_scan(report, design, masters, settings):
+def check_scan(report, design, masters, settings, expected):
     flops = {n for n, c in design["components"].items() if c["master"].startswith("SDFH")}
     plain = [n for n, c in design["components"].items() if re.match(r"DFF", c["master"])]
     report.check(not plain, "every flop is a scan flop (%d plain left)" % len(plain))
@@ -292,7 +294,7 @@ def check_scan(report, design, masters, settings):
             on_chain[member] = on_chain.get(member, 0) + 1
 
     complete = {k: v for k, v in chains.items() if v[1] is not None and v[0]}
-    report.check(len(complete) == sum(LANE_CHAINS.values()),
+    report.check(len(complete) == sum(expected.values()),
                  "%d complete chains from %s to %s" % (len(complete), scan_in, scan_out))
     missing = [f for f in flops if on_chain.get(f) != 1]
     report.check(not missing, "every scan flop on exactly one chain (%d not)" % len(missing))
@@ -308,7 +310,7 @@ def check_scan(report, design, masters, settings):
         clock = clocks.pop()
         per_domain[clock] = per_domain.get(clock, 0) + 1
     report.check(not mixed, "every chain on one clock%s" % (": " + "; ".join(mixed) if mixed else ""))
-    report.check(per_domain == LANE_CHAINS, "chains by clock %s" % per_domain)
+    report.check(per_domain == expected, "chains by clock %s" % per_domain)
 
     # Scan enable reaches every flop through a buffer tree
     enable = settings.get("scan_enable", "scan_en")
@@ -349,7 +351,7 @@ def check_lane(report, design, masters, settings):
                 and c["placed"][0] <= core[2] and c["placed"][1] <= core[3])]
     report.check(not outside, "every cell placed inside the core (%d not)" % len(outside))
     check_pins(report, design, LANE_NORTH, LANE_SOUTH, "M5")
-    check_scan(report, design, masters, settings)
+    check_scan(report, design, masters, settings, LANE_CHAINS)
     check_layers(report, design, LANE_LAYERS, ["M1", "M2", "M5"])
 
 
@@ -418,6 +420,7 @@ def check_top(report, design, masters, settings):
                 break
     report.check(not intruders, "no cell in a keep-out or channel (%d)" % len(intruders))
     check_top_pins(report, design, boxes)
+    check_scan(report, design, masters, settings, TOP_CHAINS)
     check_layers(report, design, TOP_LAYERS, TOP_LAYERS[:] + TOP_SUPPLY_LAYERS)
 
 

@@ -201,8 +201,8 @@ proc port_net {block port} {
 }
 
 # Stitch the chains in order: every domain of scan_domains (clock, chain
-# count) takes the next scan_in and scan_out bits.
-proc stitch_scan_chains {scan_domains scan_in scan_out raw_inputs} {
+# count) takes the next scan_in and scan_out bits from first_chain on.
+proc stitch_scan_chains {scan_domains scan_in scan_out raw_inputs {first_chain 0}} {
   set block [ord::get_db_block]
 
   # Flops by clock domain
@@ -232,7 +232,7 @@ proc stitch_scan_chains {scan_domains scan_in scan_out raw_inputs} {
   puts "scan: [dict size $first] first stages of crossings"
 
   # Chains
-  set chain 0
+  set chain $first_chain
   set old_nets {}
   foreach {clock count} $scan_domains {
     foreach order [order_chains [dict get $domain_flops $clock] $count $first] {
@@ -264,5 +264,5 @@ proc stitch_scan_chains {scan_domains scan_in scan_out raw_inputs} {
       odb::dbNet_destroy $net
     }
   }
-  return $chain
+  return [expr {$chain - $first_chain}]
 }

@@ -38,6 +38,14 @@ set east_pins {lb_* mon_clk mon_rst_n}
 set horizontal_pin_layer M4
 set vertical_pin_layer M5
 
+# Scan chains of the top's own flops, on scan_in and scan_out 32 to 39
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set first_chain 32
+set scan_domains {core_clk 7 mon_clk 1}
+set raw_inputs {core_rst_n mon_rst_n dac_rst_n0 dac_rst_n1 dac_rst_n2 dac_rst_n3}
+
 # Routing
 set min_signal_layer M2
 set max_signal_layer M7
