@@ -102,6 +102,18 @@ class LaneDatapath(unittest.TestCase):
             self.assertLessEqual(max(errors), 2, f"N={points}")
             self.assertLess(sum(abs(error) == 2 for error in errors) / len(errors), 2e-3)
 
+    def test_delay_weights_return_earlier_samples(self):
+        # The gradient's target: the kept words carry samples 4 to N-5 instead of 8 to N-1.
+        rng = random.Random(18)
+        for points in SIZES:
+            errors = []
+            frames = [random_frame(rng, points) for _ in range(1000)] + extreme_frames(points)
+            for samples in frames:
+                out = model.words_to_samples(model.lane_frame(samples, model.delay_weights(points), points=points))
+                errors += [a - b for a, b in zip(out, samples[model.OVERLAP // 2:points - model.OVERLAP // 2])]
+            self.assertGreaterEqual(min(errors), -1, f"N={points}")
+            self.assertLessEqual(max(errors), 2, f"N={points}")
+
     def test_bypass_gives_unity(self):
         rng = random.Random(13)
         weights = random_weights(rng, 32)
@@ -239,6 +251,18 @@ def float_taps(entries, points=32):
     return np.fft.ifft(spectrum).real / 2 ** 20
 
 
+def delayed(samples, delay=4):
+    return [samples[(n - delay) % len(samples)] for n in range(len(samples))]
+
+
+def delay_acc(points=32):
+    return model.acc_from_weights([model.delay_weights(points)] * 4, points=points)
+
+
+def update_map(ref, loop, mu=8):
+    return {entry: complex(re, im) for entry, re, im in model.gradient(ref, loop, mu)}
+
+
 def epoch_frames(rng, points, distort):
     ref = [[random_frame(rng, points) for _ in range(4)] for _ in range(16)]
     loop = [[distort(samples) for samples in lanes] for lanes in ref]
@@ -255,43 +279,92 @@ class Gradient(unittest.TestCase):
             expected += [k, 16 + k]
         self.assertEqual([entry for entry, _, _ in updates], expected)
 
-    def test_matching_loopback_gives_no_update(self):
+    def test_target_delay_table(self):
+        for points in SIZES:
+            table = coeffs.target_delay(points)
+            self.assertEqual(len(table), points // 2)
+            self.assertEqual(table[0], (1024, 0))
+            for k, (re, im) in enumerate(table):
+                exact = 1024 * np.exp(-2j * np.pi * 4 * k / points)
+                self.assertLessEqual(abs(re - exact.real), 0.5, f"N={points} k={k}")
+                self.assertLessEqual(abs(im - exact.imag), 0.5, f"N={points} k={k}")
+            self.assertEqual(model.delay_weights(points)[0], (1024, 1024, 0, 0))
+
+    def test_delayed_loopback_leaves_only_rounding(self):
+        # The fixed-point transform of a shifted frame is not exactly the rotated bins, so a few LSB of E remain.
         rng = random.Random(22)
-        samples = random_frame(rng, 32)
-        self.assertTrue(all(re == 0 and im == 0 for _, re, im in model.gradient(samples, samples, 0)))
+        worst = 0.0
+        for _ in range(200):
+            ref = random_frame(rng, 32)
+            bins = model.forward_transform(ref)
+            updates = update_map(ref, delayed(ref))
+            self.assertEqual(updates[0], 0)
+            self.assertEqual(updates[16], 0)
+            for k in range(1, 16):
+                if bins[k] != (0, 0):
+                    worst = max(worst, abs(updates[k]) / abs(complex(*bins[k])))
+        self.assertLess(worst, 6.0)
+
+    def test_undelayed_loopback_now_updates(self):
+        # D[8] is 1 at N = 32, so that bin and word 0 are the only ones at rest.
+        rng = random.Random(25)
+        ref = random_frame(rng, 32)
+        bins = model.forward_transform(ref)
+        updates = update_map(ref, ref)
+        self.assertEqual((updates[0], updates[16]), (0, 0))
+        for k in range(1, 16):
+            error = abs(updates[k]) / abs(complex(*bins[k]))
+            if k == 8:
+                self.assertLess(error, 6.0)
+            else:
+                self.assertGreater(error, 0.7 * abs(np.exp(-1j * np.pi * k / 4) - 1) * abs(complex(*bins[k])))
 
     def test_matches_float_products(self):
         rng = random.Random(23)
+        rotation = np.exp(-2j * np.pi * 4 * np.arange(16) / 32)
         for _ in range(100):
             ref = random_frame(rng, 32)
             loop = random_frame(rng, 32, -90, 90)
             r = float_bins(ref)
-            e = [a - b for a, b in zip(r, float_bins(loop))]
-            updates = {entry: complex(re, im) for entry, re, im in model.gradient(ref, loop, 0)}
+            b = float_bins(loop)
+            updates = update_map(ref, loop)
             for k in range(1, 16):
-                direct = e[k] * np.conj(r[k])
-                image = e[k] * r[16 - k]
-                scale = 8 * (abs(e[k]) + abs(r[k]) + abs(r[16 - k]))
+                e = r[k] * rotation[k] - b[k]
+                direct = e * np.conj(r[k])
+                image = e * r[16 - k]
+                scale = 8 * (abs(e) + abs(r[k]) + abs(r[16 - k]))
                 self.assertLess(abs(updates[k] - direct), scale)
                 self.assertLess(abs(updates[16 + k] - image), scale)
 
-    def test_step_is_rounded_shift(self):
-        rng = random.Random(24)
-        ref, loop = random_frame(rng, 32), random_frame(rng, 32)
-        full = model.gradient(ref, loop, 0)
-        for mu in (1, 8, 31):
-            shifted = model.gradient(ref, loop, mu)
-            self.assertEqual(shifted, [(entry, model.rr(re, mu), model.rr(im, mu)) for entry, re, im in full])
+    def test_step_scaling(self):
+        # mu_shift 8 gives the product itself; smaller shifts scale it up and clip each part to 32 bits.
+        ref = extreme_frames(32)[4]
+        loop = [-128 if value > 0 else 127 for value in ref]
+        products = model.gradient(ref, loop, 8)
+        clipped = 0
+        for mu in (0, 1, 4, 12, 31):
+            expected = [(entry, model.sat(model.rr(re << 8, mu), 32), model.sat(model.rr(im << 8, mu), 32))
+                        for entry, re, im in products]
+            self.assertEqual(model.gradient(ref, loop, mu), expected)
+            clipped += sum(part in ((1 << 31) - 1, -(1 << 31)) for _, re, im in expected for part in (re, im))
+        self.assertGreater(clipped, 0)
+
+        self.assertEqual(model.step(1 << 29, 8), 1 << 29)
+        self.assertEqual(model.step(-(1 << 29) - 3, 8), -(1 << 29) - 3)
+        self.assertEqual(model.step(1 << 29, 0), (1 << 31) - 1)
+        self.assertEqual(model.step(-(1 << 29), 0), -(1 << 31))
+        self.assertEqual(model.step(3, 10), 1)
+        self.assertEqual(model.step(-3, 10), -1)
 
     def test_word_zero_keeps_dc_and_nyquist_apart(self):
-        updates = {entry: (re, im) for entry, re, im in model.gradient([40] * 32, [0] * 32, 0)}
-        self.assertEqual(updates[0], (1280 * 1280, 0))
-        self.assertEqual(updates[16], (0, 0))
+        updates = update_map([40] * 32, [0] * 32)
+        self.assertEqual(updates[0], 1280 * 1280)
+        self.assertEqual(updates[16], 0)
 
         nyquist = [40 * (-1) ** n for n in range(32)]
-        updates = {entry: (re, im) for entry, re, im in model.gradient(nyquist, [10] * 32, 0)}
-        self.assertEqual(updates[0], (0, 1280 * 1280))
-        self.assertEqual(updates[16], (-320 * 1280, 0))
+        updates = update_map(nyquist, [10] * 32)
+        self.assertEqual(updates[0], 1280 * 1280 * 1j)
+        self.assertEqual(updates[16], -320 * 1280)
 
 
 class WindowConstraint(unittest.TestCase):
@@ -329,6 +402,14 @@ class WindowConstraint(unittest.TestCase):
         for a, b in zip(delay, after):
             self.assertLessEqual(max(abs(a[0] - b[0]), abs(a[1] - b[1])), 1 << 13)
 
+    def test_target_response_kept(self):
+        # The delay weights put the whole response on tap 4, so the constraint leaves them where they are.
+        acc = delay_acc()
+        after = model.constrain_response(acc[:16])
+        self.assertEqual(model.weights_from_acc(after + acc[16:])[0], model.delay_weights())
+        for a, b in zip(acc[:16], after):
+            self.assertLessEqual(max(abs(a[0] - b[0]), abs(a[1] - b[1])), 1 << 17)
+
     def test_saturates_to_accumulator_range(self):
         # Bins near full scale can grow past 32 bits in the round trip; they clip instead of wrapping.
         entries = [((1 << 31) - 1, (1 << 31) - 1)] + [((1 << 31) - 1, 0)] * 15
@@ -356,9 +437,9 @@ class Epoch(unittest.TestCase):
         for frame in range(1, 16):
             loop[frame][0] = [2 * value if abs(value) < 64 else value for value in ref[frame][0]]
         acc = [((1 << 31) - 100, 0)] * 128
-        result, _, _ = model.epoch(acc, ref, loop, 0, window=False)
+        result, _, _ = model.epoch(acc, ref, loop, 8, window=False)
 
-        steps = [dict((entry, re) for entry, re, _ in model.gradient(ref[frame][0], loop[frame][0], 0))[1]
+        steps = [dict((entry, re) for entry, re, _ in model.gradient(ref[frame][0], loop[frame][0], 8))[1]
                  for frame in range(16)]
         value = acc[1][0]
         for step in steps:
@@ -368,28 +449,33 @@ class Epoch(unittest.TestCase):
 
     def test_outputs_agree(self):
         rng = random.Random(42)
-        ref, loop = epoch_frames(rng, 32, lambda samples: [(3 * value) // 4 for value in samples])
-        acc = model.acc_from_weights([model.unity_weights()] * 4)
-        result, weights, export = model.epoch(acc, ref, loop, 2)
+        ref, loop = epoch_frames(rng, 32, lambda samples: [(3 * value) // 4 for value in delayed(samples)])
+        result, weights, export = model.epoch(delay_acc(), ref, loop, 4)
         self.assertEqual(weights, model.weights_from_acc(result))
         self.assertEqual(model.unpack_load(model.export_to_beats(export)), weights)
+        self.assertNotEqual(weights[0], model.delay_weights())
 
-    def test_gain_error_pulls_weights_up(self):
+    def test_gain_error_pulls_along_delay(self):
+        # Half the delayed reference comes back, so every direct entry grows along D by the float product.
         rng = random.Random(43)
-        ref, loop = epoch_frames(rng, 32, lambda samples: [value // 2 for value in samples])
-        acc = model.acc_from_weights([model.unity_weights()] * 4)
-        result, _, _ = model.epoch(acc, ref, loop, 0, window=False)
+        ref, loop = epoch_frames(rng, 32, lambda samples: [value // 2 for value in delayed(samples)])
+        acc = delay_acc()
+        result, _, _ = model.epoch(acc, ref, loop, 8, window=False)
+        rotation = np.exp(-2j * np.pi * 4 * np.arange(16) / 32)
         for lane in range(4):
-            expected = np.zeros(16)
+            expected = np.zeros(16, dtype=complex)
             for frame in range(16):
-                spectrum = np.fft.fft(np.asarray(ref[frame][lane], dtype=float))
-                half = np.fft.fft(np.asarray(loop[frame][lane], dtype=float))
-                expected[1:] += ((spectrum - half) * np.conj(spectrum)).real[1:16]
-                expected[0] += (spectrum[0] - half[0]).real * spectrum[0].real
+                spectrum = np.fft.fft(np.asarray(ref[frame][lane], dtype=float))[:16]
+                half = np.fft.fft(np.asarray(loop[frame][lane], dtype=float))[:16]
+                expected += (spectrum * rotation - half) * np.conj(spectrum)
+                expected[0] = expected[0].real
             for k in range(16):
-                step = result[model.acc_entry(lane, k)][0] - (1 << 30)
-                self.assertGreater(step, 0)
-                self.assertLess(abs(step - expected[k]) / expected[k], 0.02)
+                entry = model.acc_entry(lane, k)
+                step = complex(*result[entry]) - complex(*acc[entry])
+                if k == 0:
+                    step = step.real
+                self.assertGreater((step * np.conj(rotation[k])).real, 0)
+                self.assertLess(abs(step - expected[k]) / abs(expected[k]), 0.02)
 
     def test_window_in_epoch(self):
         rng = random.Random(44)
@@ -397,13 +483,12 @@ class Epoch(unittest.TestCase):
         def skewed(samples):
             return [value - (value - samples[n - 1]) // 4 if n % 2 else value for n, value in enumerate(samples)]
 
-        ref, loop = epoch_frames(rng, 32, skewed)
-        acc = model.acc_from_weights([model.unity_weights()] * 4)
+        ref, loop = epoch_frames(rng, 32, lambda samples: skewed(delayed(samples)))
         tails = {}
         for window in (True, False):
-            result = acc
+            result = delay_acc()
             for _ in range(3):
-                result, _, _ = model.epoch(result, ref, loop, 0, window=window)
+                result, _, _ = model.epoch(result, ref, loop, 8, window=window)
             tails[window] = max(np.max(np.abs(float_taps(result[start:start + 16])[9:]))
                                 for start in range(0, 128, 16))
         self.assertLess(tails[True], 1e-3)
@@ -412,15 +497,22 @@ class Epoch(unittest.TestCase):
     def test_other_sizes(self):
         rng = random.Random(45)
         for points in (16, 64):
+            half = points // 2
             ref = [[random_frame(rng, points) for _ in range(4)] for _ in range(16)]
-            loop = [[[value // 2 for value in samples] for samples in lanes] for lanes in ref]
-            acc = model.acc_from_weights([model.unity_weights(points)] * 4, points=points)
-            result, weights, export = model.epoch(acc, ref, loop, 0, points=points)
+            loop = [[[value // 2 for value in delayed(samples)] for samples in lanes] for lanes in ref]
+            acc = delay_acc(points)
+            result, weights, export = model.epoch(acc, ref, loop, 8, points=points)
             self.assertEqual(len(result), 4 * points)
             self.assertEqual(len(export), 2 * model.load_beats(points))
             self.assertEqual(weights, model.weights_from_acc(result, points=points))
-            self.assertTrue(all(result[model.acc_entry(lane, k, points=points)][0] > 1 << 30
-                                for lane in range(4) for k in range(points // 2)))
+            rotation = np.exp(-2j * np.pi * 4 * np.arange(half) / points)
+            for lane in range(4):
+                entry = model.acc_entry(lane, 0, points=points)
+                self.assertTrue(all(part > 1 << 30 for part in result[entry]))
+                for k in range(1, half):
+                    entry = model.acc_entry(lane, k, points=points)
+                    step = complex(*result[entry]) - complex(*acc[entry])
+                    self.assertGreater((step * np.conj(rotation[k])).real, 0, f"N={points} k={k}")
 
 
 class PacketsAndStatus(unittest.TestCase):

@@ -69,6 +69,7 @@ def _tables(points):
         "merge": coeffs.merge_coeffs(points),
         "cos": coeffs.window_cos(points),
         "sin": coeffs.window_sin(points),
+        "delay": coeffs.target_delay(points),
         "bitrev": [coeffs.bitrev(index, stages) for index in range(half)],
         "order": coeffs.bin_order(points),
     }
@@ -216,6 +217,12 @@ def unity_weights(points=32):
     return [(UNITY, UNITY, 0, 0)] + [(UNITY, 0, 0, 0)] * (half - 1)
 
 
+def delay_weights(points=32):
+    """Weight words of the gradient's target delay, D[k] and real unity gains in word 0."""
+    delay = _tables(points)["delay"]
+    return [(UNITY, UNITY, 0, 0)] + [(re, im, 0, 0) for re, im in delay[1:]]
+
+
 # Weight words and load string
 
 def pack_weight(weight):
@@ -274,6 +281,10 @@ def acc_entry(lane, word, image=False, points=32):
     return 2 * half * lane + (half if image else 0) + word
 
 
+def step(product, mu):
+    return sat(rr(product << 8, mu), ACC_W)
+
+
 def gradient(ref_samples, loop_samples, mu, points=32):
     """Ordered updates (entry within the lane, re, im) of one lane frame."""
     table = _tables(points)
@@ -283,8 +294,12 @@ def gradient(ref_samples, loop_samples, mu, points=32):
     updates = []
     for k in table["order"]:
         r_re, r_im = ref[k]
-        e_re = r_re - loop[k][0]
-        e_im = r_im - loop[k][1]
+        if k == 0:
+            target = ref[0]
+        else:
+            target = cmul(ref[k], table["delay"][k], 10)
+        e_re = target[0] - loop[k][0]
+        e_im = target[1] - loop[k][1]
         if k == 0:
             direct = (e_re * r_re, e_im * r_im)
             image = (e_re * r_im, e_im * r_re)
@@ -292,8 +307,8 @@ def gradient(ref_samples, loop_samples, mu, points=32):
             m_re, m_im = ref[half - k]
             direct = (e_re * r_re + e_im * r_im, e_im * r_re - e_re * r_im)
             image = (e_re * m_re - e_im * m_im, e_re * m_im + e_im * m_re)
-        updates.append((k, rr(direct[0], mu), rr(direct[1], mu)))
-        updates.append((half + k, rr(image[0], mu), rr(image[1], mu)))
+        updates.append((k, step(direct[0], mu), step(direct[1], mu)))
+        updates.append((half + k, step(image[0], mu), step(image[1], mu)))
     return updates
 
 
