@@ -177,8 +177,9 @@ Lane datapath
 Each lane turns every well-formed frame of N samples into (N - 8)/2 = 12
 output words of two samples. With every weight at unity, no bypass and
 ``out_gain`` 0, the output is the frame's samples 8 to 31 within -1 to +2
-LSB. With the weights of a 4-sample delay (W[k] = D[k], see Gradient) it is
-samples 4 to 27, which is where an adapted block settles.
+LSB. With the weights of a 4-sample delay (W[k] = 1024 exp(-2 pi j 4k/N),
+V = 0, word 0 unity) it is samples 4 to 27, which is where an adapted block
+settles.
 
 Forward transform
   The frame forms z[n] = x[2n] + j x[2n+1], n = 0..M-1. A radix-2
@@ -330,22 +331,26 @@ Memory layout
   entry Mf + n holds words 2n (bits 31:0) and 2n+1 (bits 63:32) of burst f.
 
 Gradient
-  For f = 0..15 and lane = 0..3 in that order, R and B are the lane's
-  reference and loopback frames put through the forward transform and real
-  split. The target is the reference delayed by half the overlap (4
-  samples), so that the adapted responses are centred in the 9 taps that the
-  window keeps. For every bin word k in bin order::
+  For f = 0..15 and lane = 0..3 in that order, r is the lane's reference
+  frame and b its loopback frame (N samples each). The target is the
+  reference delayed by half the overlap (4 samples), so that the adapted
+  responses are centred in the 9 taps that the window keeps. The error is
+  taken in time, at the kept positions only, as in overlap-save block LMS::
 
-      k = 1..M-1:  E = cmul(R[k], D[k], 10) - B[k]
-                   Gd = E conj(R[k])      Gi = E R[M-k]
-      word 0:      E = R0 - B0
-                   Gd = E.re R0.re + j E.im R0.im
-                   Gi = E.re R0.im + j E.im R0.re
+      e[n] = 0                          n = 0..7
+      e[n] = sat8(r[n-4] - b[n])        n = 8..N-1
 
-  with ``D[k] = 1024 exp(-2 pi j 4k / N)`` and exact products. Accumulator
-  entries 2M lane + k (direct) and 2M lane + M + k (image) take
-  ``sat32(a + sat32(rr(G * 2**8, mu_shift)))`` in each part, direct before
-  image. With ``mu_shift`` at its reset value of 8 the step is G itself.
+  R and E are r and e put through the forward transform and real split. For
+  every bin word k in bin order::
+
+      k = 1..M-1:  Gd = E[k] conj(R[k])      Gi = E[k] R[M-k]
+      word 0:      Gd = E0.re R0.re + j E0.im R0.im
+                   Gi = E0.re R0.im + j E0.im R0.re
+
+  with exact products. Accumulator entries 2M lane + k (direct) and
+  2M lane + M + k (image) take ``sat32(a + sat32(rr(G * 2**8, mu_shift)))``
+  in each part, direct before image. With ``mu_shift`` at its reset value
+  of 8 the step is G itself.
 
 Accumulators
   The 128 entries hold each part as a signed 32-bit value, with 2**30 as

@@ -130,8 +130,13 @@ The LMS target is the reference delayed by 4 samples, half the overlap. A
 response that corrects a lag or the sub-converters' skew needs taps on both
 sides of its centre, and with the target at tap 0 the window would cut away
 the acausal half. With the target at tap 4 the 9 kept taps reach 4 samples
-each way, and an adapted block delays its stream by 4 samples. The delay
-costs one complex multiply by a table of eighth turns in the gradient.
+each way, and an adapted block delays its stream by 4 samples. The error
+is formed in time at the 24 kept positions, with the first 8 set to zero,
+and goes through the shared transform in place of the loopback frame. A
+circular delay of the reference's bins would instead compare the last 4
+reference samples, wrapped to the front, with loopback samples of the
+previous frame, and the model showed that bias raising the centre tap to
+about 1.2.
 
 The plan first put the window constraint through the shared transform. That
 transform carries 13-bit words, so every epoch would round away the low bits
