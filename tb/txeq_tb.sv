@@ -10,6 +10,7 @@ module txeq_tb;
   localparam int OP_BURSTS = 5;
   localparam int OP_WAIT_STATUS = 6;
   localparam int OP_MARK = 7;
+  localparam int OP_DELAY = 8;
   localparam int OP_END = 255;
 
   // clock and reset domains
@@ -22,6 +23,7 @@ module txeq_tb;
   localparam int MARK_EPOCH = 3;
   localparam int MARK_COST_BEGIN = 4;
   localparam int MARK_COST_END = 5;
+  localparam int MARK_ARM = 6;
 
   // expected frame flags
   localparam int FLAG_NONE = 0;
@@ -308,6 +310,10 @@ module txeq_tb;
   int cost_stated = 0;
   int cost_count [4];
 
+  // arms and their exports, for a packet timed against the epoch's write-back
+  longint arm_cycles [$];
+  longint export_cycles [$];
+
   // epoch windows, stamped by the status monitor
   int epoch_window = 0;
   longint export_seen [WINDOWS];
@@ -493,6 +499,7 @@ module txeq_tb;
     status_word = 0;
 
     if (header[31:28] == 4'd3 && export_seen[epoch_window] < 0) export_seen[epoch_window] = now;
+    if (header[31:28] == 4'd3) export_cycles.push_back(now);
     if (header[31:28] == 4'd4 && header[7:0] == 8'h01 && done_seen[epoch_window] < 0)
       done_seen[epoch_window] = now;
     if (wait_armed && ((header ^ wait_value) & wait_mask) == 0) wait_ready = 1;
@@ -574,6 +581,7 @@ module txeq_tb;
             cost_stated = int'(entry[7:0]);
           end
           MARK_COST_END: cost_end = longint'(cycle) + 1;
+          MARK_ARM: arm_cycles.push_back(longint'(cycle) + 1);
           default: fail($sformatf("stimulus mark %0d unknown", argument));
         endcase
       end
@@ -599,6 +607,19 @@ module txeq_tb;
     end
   endtask
 
+  // Idles until the cycle at which the first epoch's export came, counted from the last arm, less an offset
+  task automatic delay_from_arm(int offset);
+    longint target;
+    if (arm_cycles.size() < 2 || export_cycles.size() < 1) begin
+      fail("stimulus delay without a measured epoch");
+      return;
+    end
+    target = arm_cycles[arm_cycles.size() - 1] + export_cycles[0] - arm_cycles[0] - offset;
+    $display("cycle %0d: packet placed %0d cycles before the expected export at %0d", cycle + 1, offset,
+             target + offset);
+    while (longint'(cycle) + 1 < target) drive_beat(1'b0, 1'b0, 64'd0, 0);
+  endtask
+
   task automatic run_stimulus();
     int line = 0;
     while (line < stim_lines) begin
@@ -607,6 +628,11 @@ module txeq_tb;
         fail($sformatf("stimulus line %0d: status header %08h/%08h not seen in time", line, wait_value,
                        wait_mask));
         wait_armed = 0;
+      end
+      if (entry[95:88] == OP_DELAY) begin
+        delay_from_arm(int'(entry[31:0]));
+        line++;
+        continue;
       end
       if (entry[95:88] != OP_BEAT) begin
         execute_directive(entry);

@@ -26,6 +26,7 @@ OP_CLOCK_RUN = 4
 OP_BURSTS = 5
 OP_WAIT_STATUS = 6
 OP_MARK = 7
+OP_DELAY = 8
 OP_END = 255
 
 CORE = 0
@@ -36,6 +37,7 @@ MARK_SUSTAIN_END = 2
 MARK_EPOCH = 3
 MARK_COST_BEGIN = 4
 MARK_COST_END = 5
+MARK_ARM = 6
 
 FLAG_NONE = 1 << 0
 FLAG_OLD = 1 << 1
@@ -44,7 +46,7 @@ FLAG_EPOCH = 1 << 3
 
 # A weight load's swap may take this long after its last payload beat, so
 # frames that start within it may use either page.
-LOAD_SETTLE = 40
+LOAD_SETTLE = 100
 # Frames that start at least this many cycles after a CTRL or COMMAND header
 # use the new setting.
 CTRL_SETTLE = 4
@@ -67,6 +69,7 @@ class Case:
         self.windows = 0
         self.transition = None
         self.position = 0
+        self.from_stream = False
         self.output_stream = [[] for _ in range(LANES)]
         self.power_up()
 
@@ -175,7 +178,7 @@ class Case:
         return [model.lane_frame(lanes[lane], None if bypass else weights[lane], bypass, gain)
                 for lane in range(LANES)]
 
-    def frame(self, lanes, cut=None, record=True):
+    def frame(self, lanes, cut=None):
         """Sends one frame (lanes[L] = 32 samples); cut = beats sent of a malformed frame."""
         frame_id = len(self.frames)
         start = self.edge
@@ -197,6 +200,8 @@ class Case:
             else:
                 entries = [(FLAG_OLD, new[lane], new[lane]) for lane in range(LANES)]
         self.frames.append(entries)
+        from_stream = self.from_stream
+        self.from_stream = False
 
         beats = model.sample_beats(lanes)
         count = len(beats) if cut is None else cut
@@ -211,7 +216,7 @@ class Case:
         elif start >= self.ready:
             if self.capture is not None and len(self.capture) < model.CAPTURE_FRAMES:
                 self.capture.append(lanes)
-            if record:
+            if from_stream:
                 for lane in range(LANES):
                     self.output_stream[lane] += model.words_to_samples(outputs[lane])
         return frame_id
@@ -233,6 +238,7 @@ class Case:
         """Frame of an overlap-save stream: positions 24f to 24f + 31."""
         start = self.position
         self.position += STEP
+        self.from_stream = True
         return [stream[lane][start:start + POINTS] for lane in range(LANES)]
 
     # Packets
@@ -256,6 +262,8 @@ class Case:
             self.timeout = value & 0xFFFFFF
         elif address == model.REG_ERRORS:
             self.errors &= ~value
+        elif address in (model.REG_ID, model.REG_STATUS, model.REG_EPOCHS):
+            raise ValueError("a write to a read-only register has no stated outcome")
         elif address == model.REG_COMMAND:
             if value & model.COMMAND_ARM:
                 if self.epoch_active or not self.ctrl & model.CTRL_ADAPT:
@@ -278,6 +286,7 @@ class Case:
         return transition is not None and transition.get("load") and self.edge <= transition["until"]
 
     def reg_value(self, address):
+        # STATUS is read only once the lanes have no frame in flight
         if address == model.REG_ID:
             return model.id_value(POINTS)
         if address == model.REG_CTRL:
@@ -294,9 +303,13 @@ class Case:
             return (self.page << 4) | ((0xF if self.page else 0) << 5) | (1 << 10)
         raise ValueError(address)
 
-    def reg_read(self, address, optional=False):
+    def reg_read(self, address, optional=False, gap=2):
+        """Reads a register; the idle gap lets the status queue drain."""
         self.packet(model.reg_read_packet(address))
-        if address > model.REG_EPOCHS or address == model.REG_COMMAND:
+        self.idle(gap)
+        if address == model.REG_COMMAND:
+            raise ValueError("COMMAND reads back no stated value")
+        if address > model.REG_EPOCHS:
             self.event(model.EV_PKT_ERR)
             return
         words = model.reg_read_message(address, self.reg_value(address))
@@ -328,8 +341,9 @@ class Case:
         for index, entry in enumerate(entries):
             self.acc[address + index] = entry
 
-    def acc_read(self, address):
+    def acc_read(self, address, gap=3):
         self.packet(model.acc_read_packet(address))
+        self.idle(gap)
         if self.epoch_active or address > 127:
             self.event(model.EV_PKT_ERR)
             return
@@ -359,6 +373,7 @@ class Case:
         return frames
 
     def arm(self):
+        self.mark(MARK_ARM)
         self.reg_write(model.REG_COMMAND, model.COMMAND_ARM)
 
     def finish_epoch(self, loops):
@@ -529,12 +544,12 @@ def workload():
 
     stream = smooth_stream(case.rng, STEP * 1200 + POINTS)
     case.new_stream()
-    case.mark(MARK_SUSTAIN_BEGIN)
     for _ in range(40):
         case.frame(case.stream_frame(stream))
 
     # One header beat, then the 16 reference frames back to back
     case.arm()
+    case.mark(MARK_SUSTAIN_BEGIN)
     first_position = case.position
     for _ in range(model.CAPTURE_FRAMES):
         case.frame(case.stream_frame(stream))
@@ -607,10 +622,10 @@ def packets():
     weights_b = mild_weights(case.rng)
     case.weight_load(weights_a)
     case.weight_load(weights_b)
-    case.idle(80)
+    case.idle(128)
     case.weight_load(weights_b)
     case.reg_write(model.REG_COMMAND, model.COMMAND_SWAP)
-    case.idle(80)
+    case.idle(128)
     for _ in range(4):
         case.frame(case.random_frame())
     case.idle(40)
@@ -618,7 +633,7 @@ def packets():
     case.idle(8)
     for _ in range(4):
         case.frame(case.random_frame())
-    case.idle(16)
+    case.idle(160)
     case.reg_read(model.REG_STATUS)
 
     # accumulators: a full write, then writes and reads back to back
@@ -628,9 +643,9 @@ def packets():
     for address in (0, 1, 63, 64, 127):
         case.acc_read(address)
     case.acc_write(17, [(0x12345678, -0x1234567)])
-    case.acc_read(17)
+    case.acc_read(17, gap=0)
     case.acc_write(126, [(-5, 7), (1 << 30, -(1 << 31))])
-    case.acc_read(127)
+    case.acc_read(127, gap=0)
     case.acc_read(126)
     case.idle(8)
 
@@ -696,6 +711,33 @@ def packets():
     case.reg_read(model.REG_EPOCHS)
     case.acc_read(5)
 
+    # A load timed to meet the epoch's write-back. It is either taken and the
+    # epoch waits for its swap, or rejected because the epoch owns the page
+    # already; either way the epoch's weights end up in use.
+    case.frame(case.stream_frame(stream))
+    position = case.position
+    case.arm()
+    for _ in range(model.CAPTURE_FRAMES):
+        case.frame(case.stream_frame(stream))
+    loops = case.loop_frames(position, model.CAPTURE_FRAMES, ideal_dac)
+    first = case.add_bursts([model.loop_burst(frame) for frame in loops])
+    case.send_bursts(first, model.CAPTURE_FRAMES)
+    case.line(OP_DELAY, 0, 110)
+    case.edge += 100000
+    case.packet(model.weight_load_packet(scaled(900)))
+    case.status.append((1, 0xFFFFFFFF, model.event_message(model.EV_LOAD_REJECT)[0]))
+    case.pages[case.page ^ 1] = scaled(900)
+    case.page ^= 1
+    old, _ = case.finish_epoch(loops)
+    case.idle_region(old, 12000)
+    case.idle(16)
+    for _ in range(4):
+        case.frame(case.random_frame())
+    case.idle(16)
+    case.reg_write(model.REG_ERRORS, 0xFFFFFFFF)
+    case.errors = 0
+    case.reg_read(model.REG_EPOCHS)
+
     # capture ended by a short burst, and bursts with no arm
     case.arm()
     for _ in range(model.CAPTURE_FRAMES):
@@ -714,7 +756,7 @@ def packets():
     # status queue: sixteen reads at once, the first four always kept
     cycle_addresses = (model.REG_ID, model.REG_CTRL, model.REG_MU, model.REG_TIMEOUT, model.REG_EPOCHS)
     for index in range(16):
-        case.reg_read(cycle_addresses[index % 5], optional=index >= 4)
+        case.reg_read(cycle_addresses[index % 5], optional=index >= 4, gap=0)
     case.errors |= 1 << model.ERR_STS_DROP
     case.idle(64)
     case.reg_read(model.REG_ERRORS)
@@ -725,7 +767,7 @@ def packets():
     case.frame(case.random_frame())
     case.idle(40)
     case.weight_load(scaled(1300))
-    case.idle(80)
+    case.idle(128)
     for _ in range(3):
         case.frame(case.random_frame())
     case.idle(40)
@@ -737,7 +779,7 @@ def loadcost():
     case = Case("loadcost", 303)
     case.start_up()
     case.weight_load(mild_weights(case.rng))
-    case.idle(80)
+    case.idle(128)
     for _ in range(24):
         case.frame(case.random_frame())
     case.mark(MARK_COST_BEGIN, 4)
@@ -763,9 +805,9 @@ def pageswap():
     case = Case("pageswap", 404)
     case.start_up()
     case.weight_load(unity())
-    case.idle(80)
+    case.idle(128)
     case.weight_load(scaled(2047))
-    case.idle(80)
+    case.idle(128)
     for offset in range(HALF):
         for _ in range(3):
             case.frame(case.random_frame(40))
@@ -773,7 +815,7 @@ def pageswap():
         case.reg_write(model.REG_COMMAND, model.COMMAND_SWAP)
         for _ in range(2):
             case.frame(case.random_frame(40))
-    case.idle(40)
+    case.idle(160)
     case.reg_read(model.REG_STATUS)
     case.reg_read(model.REG_ERRORS)
     return case
@@ -783,7 +825,7 @@ def tones():
     case = Case("tones", 505)
     case.start_up()
     case.weight_load(unity())
-    case.idle(80)
+    case.idle(128)
 
     # single-bin tones with unity weights come back as sent
     for bin_index in (1, 5, 15):
@@ -799,7 +841,7 @@ def tones():
         gains[lane][0] = (512 + 128 * lane, 1536 - 128 * lane, 0, 0)
     case.idle(16)
     case.weight_load(gains)
-    case.idle(80)
+    case.idle(128)
     dc = [[40 + 5 * lane] * POINTS for lane in range(LANES)]
     nyquist = [[(30 + 5 * lane) * (-1) ** n for n in range(POINTS)] for lane in range(LANES)]
     for lanes, field in ((dc, 0), (nyquist, 1)):
@@ -814,7 +856,7 @@ def tones():
         images[lane][11] = (1024, 0, -250, 100)
     case.idle(16)
     case.weight_load(images)
-    case.idle(80)
+    case.idle(128)
     case.frame(dc)
     case.frame(nyquist)
     case.frame([tone(5, 80, 0.3) for _ in range(LANES)])
@@ -845,7 +887,7 @@ def adapt():
     case.start_up()
     weights = unity()
     case.weight_load(weights)
-    case.idle(80)
+    case.idle(128)
     case.load_accumulators(weights)
     case.reg_write(model.REG_MU, 0)
     case.reg_write(model.REG_CTRL, model.ctrl_value(adapt=True))
@@ -882,9 +924,9 @@ def reset_core():
     case.start_up()
     weights = mild_weights(case.rng)
     case.weight_load(weights)
-    case.idle(80)
+    case.idle(128)
     case.weight_load(weights)
-    case.idle(80)
+    case.idle(128)
     for _ in range(20):
         case.frame(case.random_frame())
 
@@ -950,7 +992,7 @@ def reset_dac():
     case = Case("reset_dac", 808)
     case.start_up()
     case.weight_load(mild_weights(case.rng))
-    case.idle(80)
+    case.idle(128)
     for _ in range(12):
         case.frame(case.random_frame())
     for lane in range(LANES):
@@ -969,7 +1011,7 @@ def reset_mon():
     case.start_up()
     weights = unity()
     case.weight_load(weights)
-    case.idle(80)
+    case.idle(128)
     case.load_accumulators(weights)
     case.reg_write(model.REG_CTRL, model.ctrl_value(adapt=True))
     case.idle(8)
@@ -1014,11 +1056,11 @@ def clocks():
     case.start_up(held_clocks=(3,))
     weights = mild_weights(case.rng)
     case.weight_load(weights)
-    case.idle(80)
+    case.idle(128)
 
     # dac_clk2 starts late; its reset is released only after eight of its edges
-    for index in range(30):
-        if index == 6:
+    for index in range(40):
+        if index == 24:
             case.line(OP_CLOCK_RUN, 3)
         case.frame(case.random_frame())
     case.errors |= 1 << model.err_fifo_drop(2)
