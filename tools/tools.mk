@@ -82,8 +82,21 @@ $(BUILD)/synth/%/synth.v: $(BUILD)/synth/%/inputs.sha256
 lane_dir := $(BUILD)/synth/txeq_lane
 eq_dir := $(lane_dir)/eq
 
-$(eq_dir)/job.yaml: $(lane_dir)/synth.v tools-force
+$(eq_dir)/inputs.sha256: $(lane_dir)/synth.v tools-force
 	@mkdir -p $(@D)
+	@{ $(GATESYN) --version; $(EQCHECK) --version; \
+	   sha256sum $(lane_dir)/synth.v $$(cat $(lane_dir)/sources.f) $(tools_dir)/drop_ports.py; } > $@.new
+	@$(call replace_if_changed,$@)
+
+$(eq_dir)/ref.v: $(eq_dir)/inputs.sha256
+	$(GATESYN) ref --top txeq_lane --ignore-assertions --remove-port scan_out \
+	  -o $@ --findings $(@D)/ref.findings $$(cat $(lane_dir)/sources.f) 2> $(@D)/ref.log
+	$(PYTHON) $(tools_dir)/drop_ports.py $(lane_dir)/synth.v $(@D)/net.v txeq_lane scan_out
+
+# Where the reference holds an x (such as a read past the end of an array),
+# the netlist may take any value there, so the job lets such an x match
+# whatever serves. Without one the stricter golden_x: free stands.
+$(eq_dir)/job.yaml: $(eq_dir)/ref.v tools-force
 	@{ echo "input_paths:"; \
 	   echo "  - ['eq/ref.v', 'eq/ref.v.boxes']"; \
 	   echo "  - ['eq/net.v', 'eq/ref.v.boxes']"; \
@@ -91,7 +104,8 @@ $(eq_dir)/job.yaml: $(lane_dir)/synth.v tools-force
 	   echo "verilog_design2_top: 'txeq_lane'"; \
 	   echo "liberty_files: [$$(realpath $$(cat $(lane_dir)/libraries.txt) | sed "s/.*/'&'/" | paste -sd, -)]"; \
 	   echo "mode: replace"; \
-	   echo "golden_x: free"; \
+	   if grep -Eq '^(x|undriven|full_case|parallel_case) ' $(@D)/ref.findings; \
+	   then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
 	   echo "coarse_cells: true"; \
 	   echo "clock: ['core_clk', 'dac_clk']"; \
 	   echo "control_rule: off"; \
@@ -103,18 +117,10 @@ $(eq_dir)/job.yaml: $(lane_dir)/synth.v tools-force
 	   echo "log_file: 'eq/eqcheck.log'"; } > $@.new
 	@$(call replace_if_changed,$@)
 
-$(eq_dir)/inputs.sha256: $(eq_dir)/job.yaml tools-force
-	@{ $(GATESYN) --version; $(EQCHECK) --version; \
-	   sha256sum $(lane_dir)/synth.v $$(cat $(lane_dir)/sources.f) $< $(tools_dir)/drop_ports.py; } > $@.new
-	@$(call replace_if_changed,$@)
-
-$(eq_dir)/passed: $(eq_dir)/inputs.sha256
+$(eq_dir)/passed: $(eq_dir)/job.yaml $(eq_dir)/ref.v
 	@rm -f $@
-	$(GATESYN) ref --top txeq_lane --ignore-assertions --remove-port scan_out \
-	  -o $(@D)/ref.v --findings $(@D)/ref.findings $$(cat $(lane_dir)/sources.f) 2> $(@D)/ref.log
-	$(PYTHON) $(tools_dir)/drop_ports.py $(lane_dir)/synth.v $(@D)/net.v txeq_lane scan_out
 	cd $$(realpath $(lane_dir)) && $(EQCHECK) --config eq/job.yaml
-	@cp $< $@
+	@cp $(@D)/inputs.sha256 $@
 
 equiv-txeq_lane: $(eq_dir)/passed
 
