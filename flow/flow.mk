@@ -52,8 +52,14 @@ $(LANE)/stitch.odb: $(LANE)/stitch.sha256
 $(LANE)/place.sha256: $(LANE)/stitch.odb $(LANE_SDC) $(FLOW_LIB) flow/txeq_lane/setup.tcl \
     flow/txeq_lane/place.tcl FORCE
 	$(input_sums)
-$(LANE)/place.odb $(LANE)/place.def $(LANE)/txeq_lane.lef $(LANE)/txeq_lane.lib &: $(LANE)/place.sha256
+$(LANE)/place.odb $(LANE)/place.def &: $(LANE)/place.sha256
 	$(lane_env) FLOW_STEP=detail $(call layout_run,$(LANE)/place.log,flow/txeq_lane/place.tcl)
+
+$(LANE)/abstract.sha256: $(LANE)/place.odb $(LANE_SDC) $(FLOW_LIB) flow/txeq_lane/setup.tcl \
+    flow/txeq_lane/place.tcl FORCE
+	$(input_sums)
+$(LANE)/txeq_lane.lef $(LANE)/txeq_lane.lib &: $(LANE)/abstract.sha256
+	$(lane_env) FLOW_STEP=abstract $(call layout_run,$(LANE)/abstract.log,flow/txeq_lane/place.tcl)
 
 # Top
 TOP_INPUTS := $(TOP_SDC) $(FLOW_LIB) flow/txeq/setup.tcl $(LANE)/txeq_lane.lef $(LANE)/txeq_lane.lib

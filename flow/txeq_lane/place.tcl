@@ -39,12 +39,17 @@ switch $::env(FLOW_STEP) {
     report_stage_timing place
     save_stage place
     save_def place
-
-    # Abstract for the top
+  }
+  abstract {
+    # The top drives the lane's pins with its own cells, so the timing view
+    # is written from the constraints without their driving cells.
+    set ::timing_views 1
+    load_stage place
+    estimate_parasitics -placement
     write_abstract_lef -bloat_occupied_layers $flow_out/$design.lef
     write_timing_model -library_name $design $flow_out/$design.lib
   }
   default {
-    error "place step must be global or detail"
+    error "place step must be global, detail or abstract"
   }
 }
