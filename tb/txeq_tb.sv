@@ -399,14 +399,17 @@ module txeq_tb;
         if (current_word[lane] == KEEP) finish_frame(lane);
         return;
       end
-      in_frame[lane] = 0;
+      // A wrong word inside a frame is reported and the frame goes on, unless a reset may have cut it.
       if (!disturbed(lane, current_start[lane], 1'b1)) begin
         fail($sformatf("dac_data%0d cycle %0d frame %0d word %0d: expected %04h, got %04h",
                        lane, now, current_id[lane], current_word[lane],
                        expected_word(current_id[lane], lane, current_live[lane][0] ? 0 : 1,
                                      current_word[lane]), data));
+        current_word[lane]++;
+        if (current_word[lane] == KEEP) finish_frame(lane);
         return;
       end
+      in_frame[lane] = 0;
       frames_cut[lane]++;
     end
 

@@ -90,6 +90,8 @@ class Case:
         self.epochs_aborted = 0
         self.capture = None
         self.epoch_active = False
+        self.arm_edge = 0
+        self.epoch_mu = self.mu
         self.page = 0
         self.transition = None
 
@@ -214,7 +216,8 @@ class Case:
                 self.errors |= 0xF << model.err_frame_drop(0)
             self.other_beat()
         elif start >= self.ready:
-            if self.capture is not None and len(self.capture) < model.CAPTURE_FRAMES:
+            if (self.capture is not None and len(self.capture) < model.CAPTURE_FRAMES
+                    and start >= self.arm_edge + CTRL_SETTLE):
                 self.capture.append(lanes)
             if from_stream:
                 for lane in range(LANES):
@@ -271,6 +274,8 @@ class Case:
                 else:
                     self.epoch_active = True
                     self.capture = []
+                    self.arm_edge = header_edge
+                    self.epoch_mu = self.mu
             if value & model.COMMAND_SWAP:
                 if self.owned():
                     self.event(model.EV_SWAP_REJECT)
@@ -313,11 +318,6 @@ class Case:
             self.event(model.EV_PKT_ERR)
             return
         words = model.reg_read_message(address, self.reg_value(address))
-        if address == model.REG_STATUS:
-            # epoch phase has no stated idle code
-            self.status.append((0, 0xFFFFFFFF, words[0]))
-            self.status.append((0, 0xFFFFFFF1, words[1]))
-            return
         self.expect(words, optional)
 
     def weight_load(self, weights):
@@ -376,12 +376,26 @@ class Case:
         self.mark(MARK_ARM)
         self.reg_write(model.REG_COMMAND, model.COMMAND_ARM)
 
+    def arm_and_capture(self, source):
+        """Arm, then frames back to back: the first starts too soon to be taken, the next 16 are R0 to R15.
+
+        Returns the stream position of R0 for stream sources.
+        """
+        self.arm()
+        source()
+        position = self.position
+        for _ in range(model.CAPTURE_FRAMES):
+            source()
+        if self.capture is None or len(self.capture) != model.CAPTURE_FRAMES:
+            raise ValueError(f"{self.name}: capture incomplete")
+        return position
+
     def finish_epoch(self, loops):
         """Predicts the epoch from the captured frames and the loopback frames."""
         if any(entry is None for entry in self.acc):
             raise ValueError(f"{self.name}: epoch with unset accumulators")
-        self.acc, weights, _ = model.epoch(self.acc, self.capture, loops, self.mu)
-        self.expect(model.export_message(weights, self.epochs_done + 1))
+        self.acc, weights, _ = model.epoch(self.acc, self.capture, loops, self.epoch_mu)
+        self.expect(model.export_message(weights, self.epochs_done))
         old = self.state()
         self.pages[self.page ^ 1] = weights
         self.page ^= 1
@@ -445,6 +459,10 @@ def unity():
     return [model.unity_weights(POINTS) for _ in range(LANES)]
 
 
+def delayed():
+    return [model.delay_weights(POINTS) for _ in range(LANES)]
+
+
 def scaled(gain):
     """Every bin at one real gain (1024 is unity)."""
     return [[(gain, gain, 0, 0)] + [(gain, 0, 0, 0)] * (HALF - 1) for _ in range(LANES)]
@@ -503,7 +521,7 @@ def skewed_dac(gain=0.92, delay=0.3, skew=0.2):
 
 
 def loop_error(stream, weights, dac, frames=16):
-    """Squared error between sent and looped-back kept samples over a fixed stretch."""
+    """Squared error at the kept positions between the looped-back samples and the sent ones delayed by 4."""
     outputs = [[0] * model.OVERLAP for _ in range(LANES)]
     total = 0
     for index in range(frames + 1):
@@ -514,7 +532,8 @@ def loop_error(stream, weights, dac, frames=16):
         for lane in range(LANES):
             looped = dac(outputs[lane], STEP * index)
             sent = stream[lane][STEP * index:STEP * index + POINTS]
-            total += sum((a - b) ** 2 for a, b in zip(sent[model.OVERLAP:], looped[model.OVERLAP:]))
+            delay = model.OVERLAP // 2
+            total += sum((sent[n - delay] - looped[n]) ** 2 for n in range(model.OVERLAP, POINTS))
     return total
 
 
@@ -534,7 +553,7 @@ def close_to(outputs, samples, tolerance, scale=1.0):
 def workload():
     case = Case("workload", 101)
     case.start_up()
-    weights = unity()
+    weights = delayed()
     case.weight_load(weights)
     case.idle(64)
     case.load_accumulators(weights)
@@ -547,13 +566,10 @@ def workload():
     for _ in range(40):
         case.frame(case.stream_frame(stream))
 
-    # One header beat, then the 16 reference frames back to back
-    case.arm()
+    # One header beat, then frames back to back
     case.mark(MARK_SUSTAIN_BEGIN)
-    first_position = case.position
-    for _ in range(model.CAPTURE_FRAMES):
-        case.frame(case.stream_frame(stream))
-    loops = case.loop_frames(first_position, model.CAPTURE_FRAMES, ideal_dac)
+    position = case.arm_and_capture(lambda: case.frame(case.stream_frame(stream)))
+    loops = case.loop_frames(position, model.CAPTURE_FRAMES, ideal_dac)
     first = case.add_bursts([model.loop_burst(frame) for frame in loops])
     case.send_bursts(first, model.CAPTURE_FRAMES)
     for _ in range(8):
@@ -691,11 +707,8 @@ def packets():
     case.idle(8)
     stream = smooth_stream(case.rng, STEP * 40 + POINTS)
     case.new_stream()
-    case.frame(case.stream_frame(stream))
-    case.arm()
-    for _ in range(model.CAPTURE_FRAMES):
-        case.frame(case.stream_frame(stream))
-    loops = case.loop_frames(STEP, model.CAPTURE_FRAMES, ideal_dac)
+    position = case.arm_and_capture(lambda: case.frame(case.stream_frame(stream)))
+    loops = case.loop_frames(position, model.CAPTURE_FRAMES, ideal_dac)
     first = case.add_bursts([model.loop_burst(frame) for frame in loops])
     case.arm()
     case.acc_write(5, [(1, 1)])
@@ -714,11 +727,7 @@ def packets():
     # A load timed to meet the epoch's write-back. It is either taken and the
     # epoch waits for its swap, or rejected because the epoch owns the page
     # already; either way the epoch's weights end up in use.
-    case.frame(case.stream_frame(stream))
-    position = case.position
-    case.arm()
-    for _ in range(model.CAPTURE_FRAMES):
-        case.frame(case.stream_frame(stream))
+    position = case.arm_and_capture(lambda: case.frame(case.stream_frame(stream)))
     loops = case.loop_frames(position, model.CAPTURE_FRAMES, ideal_dac)
     first = case.add_bursts([model.loop_burst(frame) for frame in loops])
     case.send_bursts(first, model.CAPTURE_FRAMES)
@@ -739,9 +748,7 @@ def packets():
     case.reg_read(model.REG_EPOCHS)
 
     # capture ended by a short burst, and bursts with no arm
-    case.arm()
-    for _ in range(model.CAPTURE_FRAMES):
-        case.frame(case.random_frame())
+    case.arm_and_capture(lambda: case.frame(case.random_frame()))
     first = case.add_bursts([model.loop_burst(case.random_frame()) for _ in range(4)])
     case.send_bursts(first, 2)
     case.send_bursts(first + 2, 1, length=31)
@@ -885,7 +892,7 @@ def tones():
 def adapt():
     case = Case("adapt", 606)
     case.start_up()
-    weights = unity()
+    weights = delayed()
     case.weight_load(weights)
     case.idle(128)
     case.load_accumulators(weights)
@@ -899,11 +906,8 @@ def adapt():
     for _ in range(3):
         for _ in range(2):
             case.frame(case.stream_frame(stream))
-        case.arm()
-        first_position = case.position
-        for _ in range(model.CAPTURE_FRAMES):
-            case.frame(case.stream_frame(stream))
-        loops = case.loop_frames(first_position, model.CAPTURE_FRAMES, dac)
+        position = case.arm_and_capture(lambda: case.frame(case.stream_frame(stream)))
+        loops = case.loop_frames(position, model.CAPTURE_FRAMES, dac)
         first = case.add_bursts([model.loop_burst(frame) for frame in loops])
         case.send_bursts(first, model.CAPTURE_FRAMES)
         old, weights = case.finish_epoch(loops)
@@ -955,9 +959,7 @@ def reset_core():
     case.load_accumulators(weights)
     case.reg_write(model.REG_CTRL, model.ctrl_value(adapt=True))
     case.idle(8)
-    case.arm()
-    for _ in range(model.CAPTURE_FRAMES):
-        case.frame(case.random_frame())
+    case.arm_and_capture(lambda: case.frame(case.random_frame()))
     first = case.add_bursts([model.loop_burst(case.random_frame()) for _ in range(model.CAPTURE_FRAMES)])
     case.send_bursts(first, model.CAPTURE_FRAMES)
     case.idle(300)
@@ -970,11 +972,8 @@ def reset_core():
     case.load_accumulators(weights)
     case.reg_write(model.REG_CTRL, model.ctrl_value(adapt=True))
     case.idle(8)
-    case.frame(case.stream_frame(stream))
-    case.arm()
-    for _ in range(model.CAPTURE_FRAMES):
-        case.frame(case.stream_frame(stream))
-    loops = case.loop_frames(STEP, model.CAPTURE_FRAMES, ideal_dac)
+    position = case.arm_and_capture(lambda: case.frame(case.stream_frame(stream)))
+    loops = case.loop_frames(position, model.CAPTURE_FRAMES, ideal_dac)
     first = case.add_bursts([model.loop_burst(frame) for frame in loops])
     case.send_bursts(first, model.CAPTURE_FRAMES)
     old, _ = case.finish_epoch(loops)
@@ -1019,11 +1018,8 @@ def reset_mon():
     case.new_stream()
 
     # monitor reset in the middle of the sixth burst
-    case.frame(case.stream_frame(stream))
-    case.arm()
-    for _ in range(model.CAPTURE_FRAMES):
-        case.frame(case.stream_frame(stream))
-    loops = case.loop_frames(STEP, model.CAPTURE_FRAMES, ideal_dac)
+    position = case.arm_and_capture(lambda: case.frame(case.stream_frame(stream)))
+    loops = case.loop_frames(position, model.CAPTURE_FRAMES, ideal_dac)
     first = case.add_bursts([model.loop_burst(frame) for frame in loops])
     case.send_bursts(first, 6, reset_word=12)
     case.send_bursts(first + 6, 4)
@@ -1036,11 +1032,7 @@ def reset_mon():
     case.reg_read(model.REG_ERRORS)
 
     # a clean epoch after it
-    case.frame(case.stream_frame(stream))
-    position = case.position
-    case.arm()
-    for _ in range(model.CAPTURE_FRAMES):
-        case.frame(case.stream_frame(stream))
+    position = case.arm_and_capture(lambda: case.frame(case.stream_frame(stream)))
     loops = case.loop_frames(position, model.CAPTURE_FRAMES, ideal_dac)
     first = case.add_bursts([model.loop_burst(frame) for frame in loops])
     case.send_bursts(first, model.CAPTURE_FRAMES)
@@ -1078,9 +1070,7 @@ def clocks():
     case.reg_write(model.REG_TIMEOUT, 2500)
     case.reg_write(model.REG_CTRL, model.ctrl_value(adapt=True))
     case.idle(8)
-    case.arm()
-    for _ in range(model.CAPTURE_FRAMES):
-        case.frame(case.random_frame())
+    case.arm_and_capture(lambda: case.frame(case.random_frame()))
     first = case.add_bursts([model.loop_burst(case.random_frame()) for _ in range(model.CAPTURE_FRAMES)])
     case.send_bursts(first, model.CAPTURE_FRAMES)
     case.idle(200)
@@ -1093,9 +1083,7 @@ def clocks():
     case.reg_read(model.REG_EPOCHS)
 
     # core_clk stopped mid-capture fills the loopback FIFO
-    case.arm()
-    for _ in range(model.CAPTURE_FRAMES):
-        case.frame(case.random_frame())
+    case.arm_and_capture(lambda: case.frame(case.random_frame()))
     first = case.add_bursts([model.loop_burst(case.random_frame()) for _ in range(model.CAPTURE_FRAMES)])
     case.send_bursts(first, model.CAPTURE_FRAMES)
     case.idle(100)
