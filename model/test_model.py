@@ -269,6 +269,33 @@ def epoch_frames(rng, points, distort):
     return ref, loop
 
 
+def float_error(ref, loop):
+    points = len(ref)
+    error = np.zeros(points)
+    for n in range(model.OVERLAP, points):
+        error[n] = np.clip(ref[n - 4] - loop[n], -128, 127)
+    return error
+
+
+def float_gradient(ref, loop):
+    """Direct and image products by bin word, word 0 as (bin 0, bin M) pairs."""
+    points = len(ref)
+    half = points // 2
+    e = np.fft.fft(float_error(ref, loop))
+    r = np.fft.fft(np.asarray(ref, dtype=float))
+    direct = [complex(e[0].real * r[0].real, e[half].real * r[half].real)]
+    image = [complex(e[0].real * r[half].real, e[half].real * r[0].real)]
+    for k in range(1, half):
+        direct.append(e[k] * np.conj(r[k]))
+        image.append(e[k] * r[half - k])
+    return direct, image
+
+
+def overlap_loopback(rng, ref):
+    """Loopback equal to the reference delayed by 4 at the kept positions, random before them."""
+    return random_frame(rng, model.OVERLAP) + [ref[n - 4] for n in range(model.OVERLAP, len(ref))]
+
+
 class Gradient(unittest.TestCase):
 
     def test_update_order(self):
@@ -279,74 +306,118 @@ class Gradient(unittest.TestCase):
             expected += [k, 16 + k]
         self.assertEqual([entry for entry, _, _ in updates], expected)
 
-    def test_target_delay_table(self):
+    def test_delay_weights(self):
         for points in SIZES:
-            table = coeffs.target_delay(points)
-            self.assertEqual(len(table), points // 2)
-            self.assertEqual(table[0], (1024, 0))
-            for k, (re, im) in enumerate(table):
+            weights = model.delay_weights(points)
+            self.assertEqual(len(weights), points // 2)
+            self.assertEqual(weights[0], (1024, 1024, 0, 0))
+            for k in range(1, points // 2):
                 exact = 1024 * np.exp(-2j * np.pi * 4 * k / points)
-                self.assertLessEqual(abs(re - exact.real), 0.5, f"N={points} k={k}")
-                self.assertLessEqual(abs(im - exact.imag), 0.5, f"N={points} k={k}")
-            self.assertEqual(model.delay_weights(points)[0], (1024, 1024, 0, 0))
+                self.assertLessEqual(abs(weights[k][0] - exact.real), 0.5, f"N={points} k={k}")
+                self.assertLessEqual(abs(weights[k][1] - exact.imag), 0.5, f"N={points} k={k}")
+                self.assertEqual(weights[k][2:], (0, 0))
 
-    def test_delayed_loopback_leaves_only_rounding(self):
-        # The fixed-point transform of a shifted frame is not exactly the rotated bins, so a few LSB of E remain.
+    def test_error_at_kept_positions(self):
         rng = random.Random(22)
-        worst = 0.0
-        for _ in range(200):
-            ref = random_frame(rng, 32)
-            bins = model.forward_transform(ref)
-            updates = update_map(ref, delayed(ref))
-            self.assertEqual(updates[0], 0)
-            self.assertEqual(updates[16], 0)
-            for k in range(1, 16):
-                if bins[k] != (0, 0):
-                    worst = max(worst, abs(updates[k]) / abs(complex(*bins[k])))
-        self.assertLess(worst, 6.0)
+        clipped = 0
+        for points in SIZES:
+            for _ in range(50):
+                ref = random_frame(rng, points)
+                loop = random_frame(rng, points)
+                error = model.lms_error(ref, loop, points)
+                self.assertEqual(error, [int(value) for value in float_error(ref, loop)])
+                clipped += sum(abs(ref[n - 4] - loop[n]) > 127 for n in range(8, points))
+        self.assertGreater(clipped, 100)
 
-    def test_undelayed_loopback_now_updates(self):
-        # D[8] is 1 at N = 32, so that bin and word 0 are the only ones at rest.
-        rng = random.Random(25)
-        ref = random_frame(rng, 32)
-        bins = model.forward_transform(ref)
-        updates = update_map(ref, ref)
-        self.assertEqual((updates[0], updates[16]), (0, 0))
-        for k in range(1, 16):
-            error = abs(updates[k]) / abs(complex(*bins[k]))
-            if k == 8:
-                self.assertLess(error, 6.0)
-            else:
-                self.assertGreater(error, 0.7 * abs(np.exp(-1j * np.pi * k / 4) - 1) * abs(complex(*bins[k])))
+    def test_delayed_loopback_gives_no_update(self):
+        rng = random.Random(23)
+        for points in SIZES:
+            for _ in range(30):
+                ref = random_frame(rng, points)
+                for mu in (0, 8):
+                    updates = model.gradient(ref, overlap_loopback(rng, ref), mu, points)
+                    self.assertEqual(len(updates), points)
+                    self.assertTrue(all(re == 0 and im == 0 for _, re, im in updates), f"N={points}")
+
+    def test_overlap_samples_do_not_matter(self):
+        rng = random.Random(24)
+        for _ in range(50):
+            ref = random_frame(rng, 32, -60, 60)
+            loop = random_frame(rng, 32, -60, 60)
+            other = random_frame(rng, 8) + loop[8:]
+            self.assertEqual(model.gradient(ref, other, 4), model.gradient(ref, loop, 4))
+
+            moved = list(loop)
+            position = rng.randint(8, 31)
+            moved[position] += 8
+            self.assertNotEqual(model.gradient(ref, moved, 4), model.gradient(ref, loop, 4), position)
+
+    def test_error_saturates_at_8_bits(self):
+        # 227 and 255 both clip to 127, while 100 stays below the limit.
+        ref = [0] * 32
+        ref[20] = 127
+        ref[21] = -128
+        base = [0] * 32
+        far, farther = list(base), list(base)
+        far[24], far[25] = -100, 100
+        farther[24], farther[25] = -128, 127
+        self.assertEqual(model.lms_error(ref, far)[24:26], [127, -128])
+        self.assertEqual(model.gradient(ref, far, 8), model.gradient(ref, farther, 8))
+
+        inside, beyond = list(base), list(base)
+        inside[12] = -100
+        beyond[12] = -128
+        self.assertEqual(model.lms_error(ref, beyond)[12], 127)
+        self.assertNotEqual(model.gradient(ref, inside, 8), model.gradient(ref, beyond, 8))
 
     def test_matches_float_products(self):
-        rng = random.Random(23)
-        rotation = np.exp(-2j * np.pi * 4 * np.arange(16) / 32)
-        for _ in range(100):
-            ref = random_frame(rng, 32)
-            loop = random_frame(rng, 32, -90, 90)
-            r = float_bins(ref)
-            b = float_bins(loop)
-            updates = update_map(ref, loop)
-            for k in range(1, 16):
-                e = r[k] * rotation[k] - b[k]
-                direct = e * np.conj(r[k])
-                image = e * r[16 - k]
-                scale = 8 * (abs(e) + abs(r[k]) + abs(r[16 - k]))
-                self.assertLess(abs(updates[k] - direct), scale)
-                self.assertLess(abs(updates[16 + k] - image), scale)
+        # Bins carry a few LSB of twiddle rounding, so each product is off by a few LSB of the other factor.
+        rng = random.Random(25)
+        for points in SIZES:
+            half = points // 2
+            for _ in range(60):
+                ref = random_frame(rng, points)
+                loop = random_frame(rng, points)
+                updates = {entry: complex(re, im) for entry, re, im in model.gradient(ref, loop, 8, points)}
+                direct, image = float_gradient(ref, loop)
+                scale = 2 * np.abs(np.fft.fft(np.asarray(ref, dtype=float))).max() + 2 * 24 * 128
+                for k in range(half):
+                    self.assertLess(abs(updates[k] - direct[k]), scale, f"N={points} k={k}")
+                    self.assertLess(abs(updates[half + k] - image[k]), scale, f"N={points} k={k}")
+
+    def test_kept_taps_correlate_without_wrap(self):
+        # The error is zero before position 8, so taps 0 to 8 of the update are the plain correlation of
+        # e with r and with the alternated r, as in overlap-save block LMS.
+        rng = random.Random(26)
+        for points in SIZES:
+            half = points // 2
+            worst = 0.0
+            for _ in range(40):
+                ref = np.asarray(random_frame(rng, points), dtype=float)
+                loop = random_frame(rng, points)
+                error = float_error(list(ref), loop)
+                alternated = ref * (-1.0) ** np.arange(points)
+                updates = {entry: (re, im) for entry, re, im in model.gradient(list(ref), loop, 8, points)}
+                direct = float_taps([updates[k] for k in range(half)], points) * 2 ** 20
+                image = float_taps([updates[half + k] for k in range(half)], points) * 2 ** 20
+                for d in range(model.OVERLAP + 1):
+                    lags = np.arange(model.OVERLAP, points)
+                    expected_direct = np.sum(error[lags] * ref[lags - d])
+                    expected_image = np.sum(error[lags] * alternated[lags - d])
+                    worst = max(worst, abs(direct[d] - expected_direct), abs(image[d] - expected_image))
+            self.assertLess(worst, 0.003 * 128 * 128 * (points - 8), f"N={points}")
 
     def test_step_scaling(self):
         # mu_shift 8 gives the product itself; smaller shifts scale it up and clip each part to 32 bits.
-        ref = extreme_frames(32)[4]
-        loop = [-128 if value > 0 else 127 for value in ref]
-        products = model.gradient(ref, loop, 8)
         clipped = 0
-        for mu in (0, 1, 4, 12, 31):
-            expected = [(entry, model.sat(model.rr(re << 8, mu), 32), model.sat(model.rr(im << 8, mu), 32))
-                        for entry, re, im in products]
-            self.assertEqual(model.gradient(ref, loop, mu), expected)
-            clipped += sum(part in ((1 << 31) - 1, -(1 << 31)) for _, re, im in expected for part in (re, im))
+        for ref in (extreme_frames(32)[4], [127] * 32):
+            loop = [-value for value in delayed(ref)]
+            products = model.gradient(ref, loop, 8)
+            for mu in (0, 1, 4, 12, 31):
+                expected = [(entry, model.sat(model.rr(re << 8, mu), 32), model.sat(model.rr(im << 8, mu), 32))
+                            for entry, re, im in products]
+                self.assertEqual(model.gradient(ref, loop, mu), expected)
+                clipped += sum(part in ((1 << 31) - 1, -(1 << 31)) for _, re, im in expected for part in (re, im))
         self.assertGreater(clipped, 0)
 
         self.assertEqual(model.step(1 << 29, 8), 1 << 29)
@@ -357,14 +428,15 @@ class Gradient(unittest.TestCase):
         self.assertEqual(model.step(-3, 10), -1)
 
     def test_word_zero_keeps_dc_and_nyquist_apart(self):
+        # A DC reference against a silent loopback leaves 24 kept samples of 40 in the error.
         updates = update_map([40] * 32, [0] * 32)
-        self.assertEqual(updates[0], 1280 * 1280)
+        self.assertEqual(updates[0], 960 * 1280)
         self.assertEqual(updates[16], 0)
 
         nyquist = [40 * (-1) ** n for n in range(32)]
         updates = update_map(nyquist, [10] * 32)
-        self.assertEqual(updates[0], 1280 * 1280 * 1j)
-        self.assertEqual(updates[16], -320 * 1280)
+        self.assertEqual(updates[0], 960 * 1280 * 1j)
+        self.assertEqual(updates[16], -240 * 1280)
 
 
 class WindowConstraint(unittest.TestCase):
@@ -455,27 +527,23 @@ class Epoch(unittest.TestCase):
         self.assertEqual(model.unpack_load(model.export_to_beats(export)), weights)
         self.assertNotEqual(weights[0], model.delay_weights())
 
-    def test_gain_error_pulls_along_delay(self):
-        # Half the delayed reference comes back, so every direct entry grows along D by the float product.
+    def test_gain_error_pulls_centre_tap_up(self):
+        # Half the delayed reference comes back, so the direct responses step up at tap 4 by the float sum.
         rng = random.Random(43)
         ref, loop = epoch_frames(rng, 32, lambda samples: [value // 2 for value in delayed(samples)])
         acc = delay_acc()
         result, _, _ = model.epoch(acc, ref, loop, 8, window=False)
-        rotation = np.exp(-2j * np.pi * 4 * np.arange(16) / 32)
         for lane in range(4):
             expected = np.zeros(16, dtype=complex)
             for frame in range(16):
-                spectrum = np.fft.fft(np.asarray(ref[frame][lane], dtype=float))[:16]
-                half = np.fft.fft(np.asarray(loop[frame][lane], dtype=float))[:16]
-                expected += (spectrum * rotation - half) * np.conj(spectrum)
-                expected[0] = expected[0].real
+                expected += float_gradient(ref[frame][lane], loop[frame][lane])[0]
+            steps = []
             for k in range(16):
                 entry = model.acc_entry(lane, k)
-                step = complex(*result[entry]) - complex(*acc[entry])
-                if k == 0:
-                    step = step.real
-                self.assertGreater((step * np.conj(rotation[k])).real, 0)
-                self.assertLess(abs(step - expected[k]) / abs(expected[k]), 0.02)
+                steps.append((result[entry][0] - acc[entry][0], result[entry][1] - acc[entry][1]))
+                self.assertLess(abs(complex(*steps[k]) - expected[k]), 0.02 * np.max(np.abs(expected)), k)
+            taps = float_taps(steps)[:9] * 2 ** 20
+            self.assertGreater(taps[4], 5 * np.max(np.abs(np.delete(taps, 4))))
 
     def test_window_in_epoch(self):
         rng = random.Random(44)

@@ -39,13 +39,6 @@ def merge_coeffs(points):
              nearest(1024 * math.cos(2 * math.pi * k / points))) for k in range(points // 2)]
 
 
-def target_delay(points):
-    # D[k] = 1024 exp(-2 pi j 4 k / N), half the overlap
-    delay = OVERLAP // 2
-    return [(nearest(1024 * math.cos(2 * math.pi * delay * k / points)),
-             nearest(-1024 * math.sin(2 * math.pi * delay * k / points))) for k in range(points // 2)]
-
-
 def window_cos(points):
     return [nearest(2 ** 17 * math.cos(2 * math.pi * i / points)) for i in range(points)]
 

@@ -1,6 +1,7 @@
 """Bit-exact reference model of DUNSMUIR-TXEQ."""
 
 import functools
+import math
 
 import txeq_coeffs as coeffs
 
@@ -69,7 +70,6 @@ def _tables(points):
         "merge": coeffs.merge_coeffs(points),
         "cos": coeffs.window_cos(points),
         "sin": coeffs.window_sin(points),
-        "delay": coeffs.target_delay(points),
         "bitrev": [coeffs.bitrev(index, stages) for index in range(half)],
         "order": coeffs.bin_order(points),
     }
@@ -218,9 +218,12 @@ def unity_weights(points=32):
 
 
 def delay_weights(points=32):
-    """Weight words of the gradient's target delay, D[k] and real unity gains in word 0."""
-    delay = _tables(points)["delay"]
-    return [(UNITY, UNITY, 0, 0)] + [(re, im, 0, 0) for re, im in delay[1:]]
+    """Weight words of a delay by half the overlap, where an adapted lane settles."""
+    half = _tables(points)["half"]
+    turn = 2 * math.pi * (OVERLAP // 2) / points
+    return [(UNITY, UNITY, 0, 0)] + [(coeffs.nearest(UNITY * math.cos(turn * k)),
+                                      coeffs.nearest(-UNITY * math.sin(turn * k)), 0, 0)
+                                     for k in range(1, half)]
 
 
 # Weight words and load string
@@ -285,21 +288,25 @@ def step(product, mu):
     return sat(rr(product << 8, mu), ACC_W)
 
 
+def lms_error(ref_samples, loop_samples, points=32):
+    """Error e[n] of one lane frame against the reference delayed by half the overlap."""
+    delay = OVERLAP // 2
+    error = [0] * OVERLAP
+    for n in range(OVERLAP, points):
+        error.append(sat(int(ref_samples[n - delay]) - int(loop_samples[n]), SAMPLE_W))
+    return error
+
+
 def gradient(ref_samples, loop_samples, mu, points=32):
     """Ordered updates (entry within the lane, re, im) of one lane frame."""
     table = _tables(points)
     half = table["half"]
     ref = forward_transform(ref_samples, points)
-    loop = forward_transform(loop_samples, points)
+    error = forward_transform(lms_error(ref_samples, loop_samples, points), points)
     updates = []
     for k in table["order"]:
         r_re, r_im = ref[k]
-        if k == 0:
-            target = ref[0]
-        else:
-            target = cmul(ref[k], table["delay"][k], 10)
-        e_re = target[0] - loop[k][0]
-        e_im = target[1] - loop[k][1]
+        e_re, e_im = error[k]
         if k == 0:
             direct = (e_re * r_re, e_im * r_im)
             image = (e_re * r_im, e_im * r_re)

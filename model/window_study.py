@@ -22,6 +22,7 @@ PROCESSES = 3
 # sub-converter skew and output lag, in samples
 DACS = {"skew+lag": (0.1, 0.25), "skew only": (0.1, 0.0)}
 IDEAL_DAC = (0.0, 0.0)
+START_GAIN = 0.5
 
 
 def dac_output(stream, skew, lag):
@@ -98,11 +99,15 @@ def kept_positions(length):
     return np.concatenate([np.arange(STEP * f + model.OVERLAP, STEP * f + POINTS) for f in range(frames)])
 
 
-def adapt(window, epochs, dac, mu, seed):
-    """Runs epochs from the delay weights: (weights, centre tap after every epoch)."""
+def scaled_delay_weights(gain):
+    return [tuple(int(round(gain * field)) for field in word) for word in model.delay_weights()]
+
+
+def adapt(window, epochs, dac, mu, seed, gain=1.0):
+    """Runs epochs from the delay weights times gain: (weights, centre tap after every epoch)."""
     rng = np.random.default_rng(seed)
     length = STEP * (model.CAPTURE_FRAMES + 2 * MARGIN) + model.OVERLAP
-    weights = [model.delay_weights()] * model.LANES
+    weights = [scaled_delay_weights(gain)] * model.LANES
     acc = model.acc_from_weights(weights)
     track = [centre_tap(acc)]
 
@@ -169,12 +174,12 @@ def time_constant(track):
 
 def run_settle(case):
     mu, epochs, seed = case
-    _, track = adapt(True, epochs, IDEAL_DAC, mu, seed)
+    _, track = adapt(True, epochs, IDEAL_DAC, mu, seed, gain=START_GAIN)
     return mu, time_constant(track)
 
 
 def settle(mus, epochs, seed=7, processes=PROCESSES):
-    """Ideal DAC from the delay weights: how the centre tap moves to its settled value at each mu_shift."""
+    """Ideal DAC from half the delay weights: how the centre tap moves to its settled value at each mu_shift."""
     with multiprocessing.Pool(processes) as pool:
         return dict(pool.map(run_settle, [(mu, epochs, seed) for mu in mus]))
 
@@ -189,7 +194,7 @@ def main():
     args = parser.parse_args()
 
     if args.settle:
-        print(f"ideal DAC, full-scale white frames, {args.epochs} epochs")
+        print(f"ideal DAC from {START_GAIN} of the delay weights, full-scale white frames, {args.epochs} epochs")
         print(f"{'mu_shift':<9}{'tau':>6}{'settled':>9}{'jitter':>9}{'largest':>9}")
         for mu, figures in sorted(settle(args.settle, args.epochs, args.seed).items()):
             print(f"{mu:<9}{figures['tau']:>6}{figures['settled']:>9.4f}{figures['jitter']:>9.4f}"
