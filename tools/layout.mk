@@ -1,5 +1,4 @@
-# Layout tool runs: every layout stage is one batch session of the
-# router's Tcl, and the pictures come from OpenROAD's viewer
+# Layout tool calls
 
 LAYOUT_TOOL ?= laypnr
 VIEW_TOOL ?= openroad
