@@ -1,5 +1,4 @@
-# Checks that stop the flow in CI: unconstrained endpoints, constraints
-# that match nothing, illegal macros and unconnected supplies
+# Flow rules held in CI
 
 # An endpoint that the timer calls unconstrained still counts as bounded
 # when a set_max_delay reaches it, as for the raw reset and scan inputs,

@@ -1,5 +1,4 @@
-# Top power grid: rails, M5 to M7 straps, and an M8 and M9 mesh whose M9
-# straps take the chip's feed
+# Top power grid
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

@@ -1,5 +1,4 @@
-# Top placement: global placement around the fixed partitions and
-# memories, then repair and legal placement
+# Top placement
 
 source [file dirname [info script]]/setup.tcl
 

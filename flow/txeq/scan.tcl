@@ -1,5 +1,4 @@
-# Top scan: the top's own flops swapped after the floorplan, chains
-# stitched by location after the first global placement
+# Scan flops and chains of the top's own logic
 
 source [file dirname [info script]]/setup.tcl
 

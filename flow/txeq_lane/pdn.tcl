@@ -1,4 +1,4 @@
-# Lane power grid: M1 and M2 rails, M5 straps that the top joins as pins
+# Lane power grid
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

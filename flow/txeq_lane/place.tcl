@@ -1,5 +1,4 @@
-# Lane placement: global placement before the chains are stitched, then
-# repair and legal placement
+# Lane placement
 
 source [file dirname [info script]]/setup.tcl
 

@@ -1,5 +1,4 @@
-# Lane scan: flops swapped after the floorplan, chains stitched by
-# location after the first global placement
+# Lane scan flops and chains
 
 source [file dirname [info script]]/setup.tcl
 
