@@ -7,7 +7,7 @@ build=${BUILD_DIR:-$root/build/topctl}
 rtl=$root/rtl
 unit=$root/tests/unit
 
-tests=${*:-"tb_pkt_dec tb_status tb_wt_writer"}
+tests=${*:-"tb_pkt_dec tb_status tb_wt_writer tb_top_smoke"}
 
 sources() {
   common="$rtl/txeq_pkg.sv $rtl/txeq_ctl_pkg.sv"
@@ -16,6 +16,8 @@ sources() {
     $unit/tb_top_ctl_harness.sv"
   case $1 in
     tb_status) echo "$common $rtl/txeq_status.sv" ;;
+    tb_top_smoke) echo "$common $rtl/txeq_tables_pkg.sv $(ls $rtl/txeq_*_pkg.sv | grep -v -e txeq_tables_pkg -e txeq_ctl_pkg)
+      $(ls $rtl/txeq*.sv | grep -v _pkg.sv) $rtl/macros/*.v" ;;
     *) echo "$common $control" ;;
   esac
 }
