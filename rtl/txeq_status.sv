@@ -1,14 +1,9 @@
-// Status message queue and the sts_* stream.
-//
-// Every source raises a message as a one-cycle request. Requests of one cycle take
-// queue places in a fixed order, and a request that finds the four places full is
-// dropped and reported. The sender takes the queue head only when the last word of
-// the message before it goes out, so messages follow each other without a gap and
-// never interleave. An export packs the writer's 46-bit weight words into 32-bit
-// words through a small FIFO. The export header waits at the queue head until the
-// FIFO holds EXPORT_START words or the whole export, because the stream must not
-// stall inside a message. The default suits a source of one word every two cycles
-// with a little slack, which is how the epoch rounds its words.
+// Status message queue and the sts_* stream. Requests of one cycle take up to four
+// queue places in a fixed order and the rest are dropped, and the sender starts the
+// next message as the last word of the previous one leaves. An export packs the
+// writer's 46-bit words into 32-bit words, and its header waits until EXPORT_START
+// words are in the FIFO, so that a source of one word every two cycles never leaves
+// a gap inside the message.
 module txeq_status
   import txeq_pkg::*;
   import txeq_ctl_pkg::*;

@@ -1,12 +1,7 @@
-// Write side of the four weight memories and the page register.
-//
-// A weight load or an epoch owns the inactive page from its start until the lanes
-// have followed its swap. Load beats are unpacked into 46-bit words and queued per
-// lane pair, since one beat can complete two words of one lane while each memory
-// takes one word a cycle. Epoch words arrive over the wb handshake and go to the
-// export packer as they are written. After the last write the page toggles, and
-// ownership ends when every lane's wt_page_act shows the new page. A command swap
-// also holds the page until the lanes follow, to avoid writing a page in use.
+// Write side of the four weight memories and the page register. A load, an epoch or
+// a command swap owns the inactive page until every lane's wt_page_act shows the
+// page after its swap, so nothing writes a page that a lane still reads. Load words
+// are queued per lane pair, because one beat can complete two words of one lane.
 module txeq_wt_writer
   import txeq_pkg::*;
   import txeq_ctl_pkg::*;
