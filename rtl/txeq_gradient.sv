@@ -1,13 +1,12 @@
-// Block LMS gradient of one epoch. For each frame and lane in turn, the
-// reference frame and then the loopback frame are read from the capture
-// memories into the forward transform, one pair every PAIR_CYCLES. The
-// reference bins are kept by word. Each loopback bin is taken from the target,
-// the reference delayed by half the overlap, which gives its error word and
-// the direct update, and the image updates follow from the stored errors in
-// the gap before the next reference frame leaves the transform.
+// Block LMS gradient of one epoch. For each frame and lane in turn we feed the
+// shared forward transform the reference frame and then the error frame, which
+// is formed in time from both capture memories at the kept positions, so a pair
+// takes 2 x HALF cycles with no gap. Reference bins are kept by word in two banks
+// (one per lane parity), and each error bin is stored as it leaves the transform.
+// The updates then run at one a cycle, direct and image for every word in bin
+// order, while the transform already delivers the next pair.
 module txeq_gradient
   import txeq_pkg::*;
-  import txeq_tables_pkg::*;
 (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -28,29 +27,26 @@ module txeq_gradient
   output logic [2*ACC_W-1:0]      req_data
 );
 
-  localparam int FRAME_W = $clog2(CAPTURE_FRAMES);
   localparam int PAIRS = CAPTURE_FRAMES * LANES;
   localparam int PAIR_W = $clog2(PAIRS);
-  localparam int PAIR_CYCLES = 3 * HALF + 8;
-  localparam int CYCLE_W = $clog2(PAIR_CYCLES);
-  localparam int ERROR_W = BIN_W + 2;
-  localparam int FACTOR_W = BIN_W + 1;
-  localparam int PRODUCT_W = ERROR_W + FACTOR_W;
-  localparam int TWIDDLE_W = 12;
-  localparam int ROTATED_W = BIN_W + TWIDDLE_W + 1;
-  localparam int STEP_W = PRODUCT_W + 9;
+  localparam int CYCLE_W = STAGES + 1;
+  localparam int LAG_BEATS = OVERLAP / 4;
+  localparam int PRODUCT_W = 2 * BIN_W;
+  localparam int SUM_W = PRODUCT_W + 1;
+  localparam int STEP_W = SUM_W + 8;
   localparam int UPDATES = PAIRS * 2 * HALF;
-  localparam logic [STAGES-1:0] LAST_WORD = STAGES'(HALF - 1);
 
-  // feed schedule: reference reads, loopback reads, then a gap for the image updates
-  logic              feeding;
-  logic [PAIR_W-1:0] pair;
+  // feed schedule: reference beats, then error beats
+  logic               feeding;
+  logic [PAIR_W-1:0]  pair;
   logic [CYCLE_W-1:0] cycle;
-  logic              read_ref;
-  logic              read_loop;
+  logic               error_half;
+  logic [STAGES-1:0]  beat;
+  logic               kept;
 
-  assign read_ref = feeding && cycle < CYCLE_W'(HALF);
-  assign read_loop = feeding && cycle >= CYCLE_W'(HALF) && cycle < CYCLE_W'(2 * HALF);
+  assign error_half = cycle[STAGES];
+  assign beat = cycle[STAGES-1:0];
+  assign kept = beat >= STAGES'(DROP_WORDS);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -62,38 +58,73 @@ module txeq_gradient
       pair <= '0;
       cycle <= '0;
     end else if (feeding) begin
-      cycle <= cycle == CYCLE_W'(PAIR_CYCLES - 1) ? '0 : cycle + 1'b1;
-      if (cycle == CYCLE_W'(PAIR_CYCLES - 1)) begin
+      cycle <= cycle + 1'b1;
+      if (cycle == '1) begin
         pair <= pair + 1'b1;
         feeding <= pair != PAIR_W'(PAIRS - 1);
       end
     end
   end
 
-  assign ref_enable = read_ref;
-  assign loop_enable = read_loop;
-  assign ref_addr = {pair[PAIR_W-1:2], cycle[STAGES-1:0]};
-  assign loop_addr = {pair[PAIR_W-1:2], cycle[STAGES-1:0]};
+  // Error beat n takes reference entry n - 2 and loopback entry n; beats 0 to 3 are zero and read nothing.
+  assign ref_enable = feeding && (!error_half || kept);
+  assign ref_addr = {pair[PAIR_W-1:2], error_half ? beat - STAGES'(LAG_BEATS) : beat};
+  assign loop_enable = feeding && error_half && kept;
+  assign loop_addr = {pair[PAIR_W-1:2], beat};
 
-  // lane slice of each entry into the transform
+  // memory read
   logic       fetch_valid;
-  logic       fetch_loop;
   logic       fetch_first;
+  logic       fetch_error;
+  logic       fetch_kept;
   logic [1:0] fetch_lane;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       fetch_valid <= 1'b0;
-    end else begin
-      fetch_valid <= read_ref || read_loop;
-    end
+    else
+      fetch_valid <= feeding;
   end
 
   always_ff @(posedge clk) begin
-    fetch_loop <= read_loop;
-    fetch_first <= cycle[STAGES-1:0] == '0;
+    fetch_first <= beat == '0;
+    fetch_error <= error_half;
+    fetch_kept <= kept;
     fetch_lane <= pair[1:0];
   end
+
+  // lane slices of both memories
+  logic        slice_valid;
+  logic        slice_first;
+  logic        slice_error;
+  logic        slice_kept;
+  logic [15:0] slice_ref;
+  logic [15:0] slice_loop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      slice_valid <= 1'b0;
+    else
+      slice_valid <= fetch_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    slice_first <= fetch_first;
+    slice_error <= fetch_error;
+    slice_kept <= fetch_kept;
+    slice_ref <= ref_data[16 * fetch_lane +: 16];
+    slice_loop <= {loop_data[32 + 8 * fetch_lane +: 8], loop_data[8 * fetch_lane +: 8]};
+  end
+
+  // transform input: reference beat or error beat
+  function automatic logic [SAMPLE_W-1:0] error_sample(input logic signed [SAMPLE_W-1:0] target,
+                                                       input logic signed [SAMPLE_W-1:0] loop);
+    logic signed [SAMPLE_W:0] difference;
+    difference = (SAMPLE_W + 1)'(target) - (SAMPLE_W + 1)'(loop);
+    if (difference[SAMPLE_W] != difference[SAMPLE_W-1])
+      return {difference[SAMPLE_W], {(SAMPLE_W - 1){!difference[SAMPLE_W]}}};
+    return difference[SAMPLE_W-1:0];
+  endfunction
 
   logic        beat_valid;
   logic        beat_start;
@@ -103,15 +134,17 @@ module txeq_gradient
     if (!rst_n)
       beat_valid <= 1'b0;
     else
-      beat_valid <= fetch_valid;
+      beat_valid <= slice_valid;
   end
 
   always_ff @(posedge clk) begin
-    beat_start <= fetch_first;
-    if (fetch_loop)
-      beat_data <= {loop_data[32 + 8 * fetch_lane +: 8], loop_data[8 * fetch_lane +: 8]};
+    beat_start <= slice_first;
+    if (!slice_error)
+      beat_data <= slice_ref;
+    else if (slice_kept)
+      beat_data <= {error_sample(slice_ref[15:8], slice_loop[15:8]), error_sample(slice_ref[7:0], slice_loop[7:0])};
     else
-      beat_data <= ref_data[16 * fetch_lane +: 16];
+      beat_data <= '0;
   end
 
   // shared forward transform
@@ -134,30 +167,31 @@ module txeq_gradient
     .out_im    (bin_im)
   );
 
-  // bin words, tagged reference or loopback and with their lane
+  // bin words, tagged reference or error and with their lane
   logic                    word_valid;
-  logic                    word_loop;
+  logic                    word_error;
+  logic                    word_first;
   logic [1:0]              word_lane;
   logic [STAGES-1:0]       word_index;
-  logic [STAGES-1:0]       word_count;
+  logic [STAGES-1:0]       word_position;
   logic signed [BIN_W-1:0] word_re;
   logic signed [BIN_W-1:0] word_im;
-  logic                    expect_loop;
+  logic                    expect_error;
   logic [1:0]              lane_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
-      expect_loop <= 1'b0;
+      expect_error <= 1'b0;
       lane_count <= '0;
     end else begin
       word_valid <= bin_valid;
       if (start) begin
-        expect_loop <= 1'b0;
+        expect_error <= 1'b0;
         lane_count <= '0;
       end else if (bin_valid && bin_start) begin
-        expect_loop <= !expect_loop;
-        if (expect_loop)
+        expect_error <= !expect_error;
+        if (expect_error)
           lane_count <= lane_count + 1'b1;
       end
     end
@@ -166,275 +200,144 @@ module txeq_gradient
   always_ff @(posedge clk) begin
     if (bin_valid) begin
       if (bin_start) begin
-        word_loop <= expect_loop;
+        word_error <= expect_error;
         word_lane <= lane_count;
-        word_count <= '0;
+        word_position <= '0;
       end else begin
-        word_count <= word_count + 1'b1;
+        word_position <= word_position + 1'b1;
       end
     end
+    word_first <= bin_valid && bin_start;
     word_index <= bin_word;
     word_re <= bin_re;
     word_im <= bin_im;
   end
 
-  // reference bins and error words, both by bin word
-  logic signed [BIN_W-1:0]   ref_re [HALF];
-  logic signed [BIN_W-1:0]   ref_im [HALF];
-  logic signed [ERROR_W-1:0] error_re [HALF];
-  logic signed [ERROR_W-1:0] error_im [HALF];
-  logic                      take_ref;
-  logic                      take_loop;
-
-  assign take_ref = word_valid && !word_loop;
-  assign take_loop = word_valid && word_loop;
+  // reference bins by word, one bank per lane parity
+  logic signed [BIN_W-1:0] ref_re [2][HALF];
+  logic signed [BIN_W-1:0] ref_im [2][HALF];
 
   always_ff @(posedge clk) begin
-    if (take_ref) begin
-      ref_re[word_index] <= word_re;
-      ref_im[word_index] <= word_im;
+    if (word_valid && !word_error) begin
+      ref_re[word_lane[0]][word_index] <= word_re;
+      ref_im[word_lane[0]][word_index] <= word_im;
     end
   end
 
-  // D[k] = exp(-2 pi j 4k / N) is the forward twiddle at 2k.
-  logic signed [TWIDDLE_W-1:0] delay_re [HALF];
-  logic signed [TWIDDLE_W-1:0] delay_im [HALF];
-
-  for (genvar k = 0; k < HALF; k++) begin : g_delay
-    assign delay_re[k] = fwd_tw_re(FFT_POINTS, (2 * k) % HALF);
-    assign delay_im[k] = fwd_tw_im(FFT_POINTS, (2 * k) % HALF);
-  end
-
-  // target operands
-  logic                        target_valid;
-  logic                        target_last;
-  logic [1:0]                  target_lane;
-  logic [STAGES-1:0]           target_word;
-  logic signed [BIN_W-1:0]     target_r_re;
-  logic signed [BIN_W-1:0]     target_r_im;
-  logic signed [BIN_W-1:0]     target_b_re;
-  logic signed [BIN_W-1:0]     target_b_im;
-  logic signed [TWIDDLE_W-1:0] target_d_re;
-  logic signed [TWIDDLE_W-1:0] target_d_im;
+  // error bins by position, with their word
+  logic [STAGES-1:0]       error_word [HALF];
+  logic signed [BIN_W-1:0] error_re [HALF];
+  logic signed [BIN_W-1:0] error_im [HALF];
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      target_valid <= 1'b0;
-    else
-      target_valid <= take_loop;
-  end
-
-  always_ff @(posedge clk) begin
-    target_last <= word_count == LAST_WORD;
-    target_lane <= word_lane;
-    target_word <= word_index;
-    target_r_re <= ref_re[word_index];
-    target_r_im <= ref_im[word_index];
-    target_b_re <= word_re;
-    target_b_im <= word_im;
-    target_d_re <= delay_re[word_index];
-    target_d_im <= delay_im[word_index];
-  end
-
-  // target products
-  logic                        turn_valid;
-  logic                        turn_last;
-  logic [1:0]                  turn_lane;
-  logic [STAGES-1:0]           turn_word;
-  logic signed [BIN_W-1:0]     turn_r_re;
-  logic signed [BIN_W-1:0]     turn_r_im;
-  logic signed [BIN_W-1:0]     turn_b_re;
-  logic signed [BIN_W-1:0]     turn_b_im;
-  logic signed [ROTATED_W-1:0] turn_rere;
-  logic signed [ROTATED_W-1:0] turn_imim;
-  logic signed [ROTATED_W-1:0] turn_reim;
-  logic signed [ROTATED_W-1:0] turn_imre;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      turn_valid <= 1'b0;
-    else
-      turn_valid <= target_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    turn_last <= target_last;
-    turn_lane <= target_lane;
-    turn_word <= target_word;
-    turn_r_re <= target_r_re;
-    turn_r_im <= target_r_im;
-    turn_b_re <= target_b_re;
-    turn_b_im <= target_b_im;
-    turn_rere <= target_r_re * target_d_re;
-    turn_imim <= target_r_im * target_d_im;
-    turn_reim <= target_r_re * target_d_im;
-    turn_imre <= target_r_im * target_d_re;
-  end
-
-  // target sums with the rounding constant; word 0 is its own target
-  logic                        aim_valid;
-  logic                        aim_last;
-  logic [1:0]                  aim_lane;
-  logic [STAGES-1:0]           aim_word;
-  logic signed [BIN_W-1:0]     aim_r_re;
-  logic signed [BIN_W-1:0]     aim_r_im;
-  logic signed [BIN_W-1:0]     aim_b_re;
-  logic signed [BIN_W-1:0]     aim_b_im;
-  logic signed [ROTATED_W-1:0] aim_re;
-  logic signed [ROTATED_W-1:0] aim_im;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      aim_valid <= 1'b0;
-    else
-      aim_valid <= turn_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    aim_last <= turn_last;
-    aim_lane <= turn_lane;
-    aim_word <= turn_word;
-    aim_r_re <= turn_r_re;
-    aim_r_im <= turn_r_im;
-    aim_b_re <= turn_b_re;
-    aim_b_im <= turn_b_im;
-    if (turn_word == '0) begin
-      aim_re <= ROTATED_W'(turn_r_re) <<< 10;
-      aim_im <= ROTATED_W'(turn_r_im) <<< 10;
-    end else begin
-      aim_re <= turn_rere - turn_imim + ROTATED_W'(512);
-      aim_im <= turn_reim + turn_imre + ROTATED_W'(512);
+    if (word_valid && word_error) begin
+      error_word[word_position] <= word_index;
+      error_re[word_position] <= word_re;
+      error_im[word_position] <= word_im;
     end
   end
 
-  // error words
-  logic signed [ERROR_W-1:0] error_now_re;
-  logic signed [ERROR_W-1:0] error_now_im;
+  // Updates of a pair start on the cycle after its first error word and take two
+  // steps a position, so they never overtake the error words still arriving and
+  // end just as the next pair's first error word is stored.
+  logic                update_run;
+  logic [STAGES:0]     update_step;
+  logic [1:0]          update_lane;
+  logic [STAGES-1:0]   update_position;
+  logic                update_image;
 
-  assign error_now_re = ERROR_W'(aim_re >>> 10) - ERROR_W'(aim_b_re);
-  assign error_now_im = ERROR_W'(aim_im >>> 10) - ERROR_W'(aim_b_im);
-
-  always_ff @(posedge clk) begin
-    if (aim_valid) begin
-      error_re[aim_word] <= error_now_re;
-      error_im[aim_word] <= error_now_im;
-    end
-  end
-
-  // image updates once the loopback frame has left the transform
-  logic              image_active;
-  logic [STAGES-1:0] image_word;
-  logic [STAGES-1:0] image_partner;
-  logic [1:0]        image_lane;
-
-  assign image_partner = STAGES'(HALF) - image_word;
+  assign update_position = update_step[STAGES:1];
+  assign update_image = update_step[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      image_active <= 1'b0;
-      image_word <= '0;
-    end else if (aim_valid && aim_last) begin
-      image_active <= 1'b1;
-      image_word <= '0;
-    end else if (image_active) begin
-      image_active <= image_word != LAST_WORD;
-      image_word <= image_word + 1'b1;
+      update_run <= 1'b0;
+      update_step <= '0;
+    end else if (word_valid && word_error && word_first) begin
+      update_run <= 1'b1;
+      update_step <= '0;
+    end else if (update_run) begin
+      update_run <= update_step != '1;
+      update_step <= update_step + 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (aim_valid && aim_last)
-      image_lane <= aim_lane;
+    if (word_valid && word_error && word_first)
+      update_lane <= word_lane;
   end
 
-  // gradient operands
-  logic                      grad_valid;
-  logic                      grad_image;
-  logic                      grad_first;
-  logic [ACC_ADDR_W-1:0]     grad_addr;
-  logic signed [ERROR_W-1:0] grad_e_re;
-  logic signed [ERROR_W-1:0] grad_e_im;
-  logic signed [BIN_W-1:0]   grad_r_re;
-  logic signed [BIN_W-1:0]   grad_r_im;
+  // error operand
+  logic                    operand_valid;
+  logic                    operand_image;
+  logic [1:0]              operand_lane;
+  logic [STAGES-1:0]       operand_word;
+  logic signed [BIN_W-1:0] operand_e_re;
+  logic signed [BIN_W-1:0] operand_e_im;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      grad_valid <= 1'b0;
+      operand_valid <= 1'b0;
     else
-      grad_valid <= aim_valid || image_active;
+      operand_valid <= update_run;
   end
 
   always_ff @(posedge clk) begin
-    if (image_active) begin
-      grad_image <= 1'b1;
-      grad_first <= image_word == '0;
-      grad_addr <= {image_lane, 1'b1, image_word};
-      grad_e_re <= error_re[image_word];
-      grad_e_im <= error_im[image_word];
-      grad_r_re <= ref_re[image_partner];
-      grad_r_im <= ref_im[image_partner];
-    end else begin
-      grad_image <= 1'b0;
-      grad_first <= aim_word == '0;
-      grad_addr <= {aim_lane, 1'b0, aim_word};
-      grad_e_re <= error_now_re;
-      grad_e_im <= error_now_im;
-      grad_r_re <= aim_r_re;
-      grad_r_im <= aim_r_im;
-    end
+    operand_image <= update_image;
+    operand_lane <= update_lane;
+    operand_word <= error_word[update_position];
+    operand_e_re <= error_re[update_position];
+    operand_e_im <= error_im[update_position];
   end
 
-  // Word 0 holds two real bins, so its products pair the parts differently.
-  logic                      factor_valid;
-  logic [ACC_ADDR_W-1:0]     factor_addr;
-  logic signed [ERROR_W-1:0] factor_e_re;
-  logic signed [ERROR_W-1:0] factor_e_im;
-  logic signed [FACTOR_W-1:0] factor_x;
-  logic signed [FACTOR_W-1:0] factor_y;
-  logic signed [FACTOR_W-1:0] factor_z;
-  logic signed [FACTOR_W-1:0] factor_w;
+  // Reference factors. Direct takes R[k] and image R[M-k], with the same pairing of
+  // parts and only the signs of the sums swapped. Word 0 holds two real bins, so
+  // each of its parts takes one product and the image crosses the parts.
+  logic                    factor_valid;
+  logic                    factor_image;
+  logic [ACC_ADDR_W-1:0]   factor_addr;
+  logic signed [BIN_W-1:0] factor_e_re;
+  logic signed [BIN_W-1:0] factor_e_im;
+  logic signed [BIN_W-1:0] factor_x;
+  logic signed [BIN_W-1:0] factor_y;
+  logic signed [BIN_W-1:0] factor_z;
+  logic signed [BIN_W-1:0] factor_w;
+  logic [STAGES-1:0]       partner;
+  logic signed [BIN_W-1:0] partner_re;
+  logic signed [BIN_W-1:0] partner_im;
+
+  assign partner = operand_image ? STAGES'(HALF) - operand_word : operand_word;
+  assign partner_re = ref_re[operand_lane[0]][partner];
+  assign partner_im = ref_im[operand_lane[0]][partner];
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       factor_valid <= 1'b0;
     else
-      factor_valid <= grad_valid;
+      factor_valid <= operand_valid;
   end
 
   always_ff @(posedge clk) begin
-    factor_addr <= grad_addr;
-    factor_e_re <= grad_e_re;
-    factor_e_im <= grad_e_im;
-    case ({grad_first, grad_image})
-      2'b10: begin
-        factor_x <= FACTOR_W'(grad_r_re);
-        factor_y <= '0;
-        factor_z <= '0;
-        factor_w <= FACTOR_W'(grad_r_im);
-      end
-      2'b11: begin
-        factor_x <= FACTOR_W'(grad_r_im);
-        factor_y <= '0;
-        factor_z <= '0;
-        factor_w <= FACTOR_W'(grad_r_re);
-      end
-      2'b01: begin
-        factor_x <= FACTOR_W'(grad_r_re);
-        factor_y <= -FACTOR_W'(grad_r_im);
-        factor_z <= FACTOR_W'(grad_r_im);
-        factor_w <= FACTOR_W'(grad_r_re);
-      end
-      default: begin
-        factor_x <= FACTOR_W'(grad_r_re);
-        factor_y <= FACTOR_W'(grad_r_im);
-        factor_z <= -FACTOR_W'(grad_r_im);
-        factor_w <= FACTOR_W'(grad_r_re);
-      end
-    endcase
+    factor_image <= operand_image;
+    factor_addr <= {operand_lane, operand_image, operand_word};
+    factor_e_re <= operand_e_re;
+    factor_e_im <= operand_e_im;
+    if (operand_word == '0) begin
+      factor_x <= operand_image ? partner_im : partner_re;
+      factor_y <= '0;
+      factor_z <= '0;
+      factor_w <= operand_image ? partner_re : partner_im;
+    end else begin
+      factor_x <= partner_re;
+      factor_y <= partner_im;
+      factor_z <= partner_im;
+      factor_w <= partner_re;
+    end
   end
 
   // products
   logic                        product_valid;
+  logic                        product_image;
   logic [ACC_ADDR_W-1:0]       product_addr;
   logic signed [PRODUCT_W-1:0] product_a;
   logic signed [PRODUCT_W-1:0] product_b;
@@ -449,6 +352,7 @@ module txeq_gradient
   end
 
   always_ff @(posedge clk) begin
+    product_image <= factor_image;
     product_addr <= factor_addr;
     product_a <= factor_e_re * factor_x;
     product_b <= factor_e_im * factor_y;
@@ -457,10 +361,10 @@ module txeq_gradient
   end
 
   // gradient sums
-  logic                          sum_valid;
-  logic [ACC_ADDR_W-1:0]         sum_addr;
-  logic signed [PRODUCT_W:0]     sum_re;
-  logic signed [PRODUCT_W:0]     sum_im;
+  logic                    sum_valid;
+  logic [ACC_ADDR_W-1:0]   sum_addr;
+  logic signed [SUM_W-1:0] sum_re;
+  logic signed [SUM_W-1:0] sum_im;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -471,11 +375,16 @@ module txeq_gradient
 
   always_ff @(posedge clk) begin
     sum_addr <= product_addr;
-    sum_re <= (PRODUCT_W + 1)'(product_a) + (PRODUCT_W + 1)'(product_b);
-    sum_im <= (PRODUCT_W + 1)'(product_c) + (PRODUCT_W + 1)'(product_d);
+    if (product_image) begin
+      sum_re <= SUM_W'(product_a) - SUM_W'(product_b);
+      sum_im <= SUM_W'(product_d) + SUM_W'(product_c);
+    end else begin
+      sum_re <= SUM_W'(product_a) + SUM_W'(product_b);
+      sum_im <= SUM_W'(product_d) - SUM_W'(product_c);
+    end
   end
 
-  // step: sat32(rr(g * 2^8, mu)), taken as the scaled sum shifted right plus the last bit shifted out
+  // step sat32(rr(G * 2^8, mu)), taken as the scaled sum shifted right plus the last bit shifted out
   function automatic logic shifted_out(input logic signed [STEP_W-1:0] value, input logic [4:0] shift);
     logic [STEP_W-1:0] mask;
     mask = STEP_W'(1) << shift >> 1;
