@@ -153,7 +153,9 @@ module txeq_adapt
       mu <= cfg_mu;
   end
 
-  assign epoch_active = phase != PHASE_IDLE;
+  // The accepted arm counts as active at once, so that the decoder drops an
+  // accumulator packet whose header comes straight after the arm's.
+  assign epoch_active = phase != PHASE_IDLE || arm_accept;
   assign epoch_phase = phase;
 
   // events, an arm reject waits while an epoch event goes out

@@ -60,6 +60,41 @@ module txeq_capture
     beat_data <= smp_data;
   end
 
+  // frame in progress on the stream, whether or not it is taken
+  logic              frame_open;
+  logic [STAGES-1:0] frame_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_open <= 1'b0;
+      frame_next <= '0;
+    end else if (beat_valid && beat_start) begin
+      frame_open <= 1'b1;
+      frame_next <= STAGES'(1);
+    end else if (beat_valid && frame_open) begin
+      frame_open <= frame_next != LAST_BEAT;
+      frame_next <= frame_next + 1'b1;
+    end else begin
+      frame_open <= 1'b0;
+    end
+  end
+
+  // The start pulse comes a cycle after the arm's header beat, so the three beats
+  // after the header have already reached this point. They are skipped so that R0
+  // is the first frame to begin at least four cycles after the header.
+  localparam int ARM_HOLD = 3;
+
+  logic [1:0] holding;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      holding <= '0;
+    else if (start)
+      holding <= 2'(ARM_HOLD);
+    else if (holding != '0)
+      holding <= holding - 1'b1;
+  end
+
   // reference frames
   logic               ref_done;
   logic               ref_started;
@@ -73,14 +108,17 @@ module txeq_capture
   assign frame_start = beat_valid && beat_start;
   assign frame_beat = beat_valid && !beat_start;
 
-  // Before the first start, beats of a frame that began ahead of the arm are skipped.
+  // Before R0 the rest of a frame that began earlier is skipped, and anything else aborts.
   always_comb begin
     ref_take = 1'b0;
     ref_error = 1'b0;
-    if (active && !ref_done) begin
-      if (ref_beat == '0) begin
+    if (active && !ref_done && holding == '0) begin
+      if (!ref_started) begin
+        ref_take = frame_start && !frame_open;
+        ref_error = frame_open ? !frame_beat : !frame_start;
+      end else if (ref_beat == '0) begin
         ref_take = frame_start;
-        ref_error = !frame_start && !(frame_beat && !ref_started);
+        ref_error = !frame_start;
       end else begin
         ref_take = frame_beat;
         ref_error = !frame_beat;

@@ -7,12 +7,15 @@ build=${BUILD_DIR:-$root/build/adapt}
 rtl=$root/rtl
 cases=$root/tests/cases/unit_adapt
 
-tests=${*:-"tb_acc_pipe tb_window tb_capture tb_adapt"}
+tests=${*:-"tb_acc_pipe tb_window tb_capture tb_adapt tb_arm"}
 
 packages="$rtl/txeq_pkg.sv $rtl/txeq_tables_pkg.sv $rtl/txeq_adapt_pkg.sv"
 macros="$rtl/macros/fakeregfile_128x64.v $rtl/macros/fakeram_256x64.v"
 # the shared transform's own modules are found by file name
 transform="$rtl/txeq_xform_pkg.sv -y $rtl +libext+.sv"
+adapt="$rtl/txeq_sync.sv $rtl/txeq_async_fifo.sv $rtl/txeq_lb_framer.sv $rtl/txeq_capture.sv
+  $rtl/txeq_frame_ram.sv $rtl/txeq_gradient.sv $rtl/txeq_acc_pipe.sv $rtl/txeq_acc_ram.sv $rtl/txeq_window.sv
+  $rtl/txeq_weight_out.sv $rtl/txeq_adapt.sv $macros"
 
 sources() {
   case $1 in
@@ -21,9 +24,8 @@ sources() {
       $rtl/txeq_weight_out.sv $macros" ;;
     tb_capture) echo "$packages $rtl/txeq_sync.sv $rtl/txeq_async_fifo.sv $rtl/txeq_lb_framer.sv
       $rtl/txeq_capture.sv $rtl/txeq_frame_ram.sv $macros" ;;
-    tb_adapt) echo "$packages $transform $rtl/txeq_sync.sv $rtl/txeq_async_fifo.sv $rtl/txeq_lb_framer.sv
-      $rtl/txeq_capture.sv $rtl/txeq_frame_ram.sv $rtl/txeq_gradient.sv $rtl/txeq_acc_pipe.sv
-      $rtl/txeq_acc_ram.sv $rtl/txeq_window.sv $rtl/txeq_weight_out.sv $rtl/txeq_adapt.sv $macros" ;;
+    tb_adapt) echo "$packages $transform $adapt" ;;
+    tb_arm) echo "$packages $rtl/txeq_ctl_pkg.sv $transform $adapt $rtl/txeq_smp_rx.sv $rtl/txeq_pkt_dec.sv" ;;
   esac
 }
 

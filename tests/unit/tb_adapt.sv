@@ -171,11 +171,29 @@ module tb_adapt;
       errors++;
     end
 
-    // arm with the first reference beat, then a second arm that must be rejected
+    // Arm header, then a frame three cycles after it that must not be taken, then
+    // the reference frames. The arm pulse follows the header by a cycle, as from
+    // the packet decoder, and a second arm inside the capture must be rejected.
     fork
       begin
+        smp_start <= 1'b1;
+        smp_valid <= 1'b0;
+        smp_data <= 64'h1000_0004_0000_0001;
+        pause(1);
+        cmd_arm <= 1'b1;
+        smp_start <= 1'b0;
+        smp_data <= '0;
+        pause(1);
+        cmd_arm <= 1'b0;
+        pause(1);
+        for (int beat = 0; beat < HALF; beat++) begin
+          smp_start <= beat == 0;
+          smp_valid <= 1'b1;
+          smp_data <= ~beats[beat];
+          pause(1);
+        end
         for (int beat = 0; beat < FRAMES * HALF; beat++) begin
-          cmd_arm <= beat == 0 || beat == 100;
+          cmd_arm <= beat == 100;
           smp_start <= beat % HALF == 0;
           smp_valid <= 1'b1;
           smp_data <= beats[beat];

@@ -1,5 +1,5 @@
-// Capture of reference and loopback frames: a good epoch, reference aborts, short and long bursts,
-// timeout and monitor reset, each followed by a good capture. Stimulus changes on falling edges.
+// Capture of reference and loopback frames: the arm point, a good epoch, reference aborts, short and long
+// bursts, timeout and monitor reset, each followed by a good capture. Stimulus changes on falling edges.
 `timescale 1ps/1ps
 
 module tb_capture;
@@ -142,16 +142,35 @@ module tb_capture;
   logic [63:0] ref_expected [FRAMES * HALF];
   logic [31:0] loop_expected [FRAMES * FFT_POINTS];
 
-  task automatic beat(input logic first, input logic valid, input logic [63:0] data, input logic arm = 1'b0);
+  // The start pulse follows the arm's header beat by a cycle, as from the packet decoder.
+  logic arm_next = 1'b0;
+
+  task automatic beat(input logic first, input logic valid, input logic [63:0] data);
     @(negedge core_clk);
-    start <= arm;
+    start <= arm_next;
+    arm_next = 1'b0;
     smp_start <= first;
     smp_valid <= valid;
     smp_data <= data;
   endtask
 
-  // Reference frames back to back, the first beat on the cycle of the arm
-  task automatic reference(input int frames, input int cut_frame, input logic arm_first = 1'b1);
+  task automatic header();
+    beat(1'b1, 1'b0, 64'h1000_0004_0000_0001);
+    arm_next = 1'b1;
+  endtask
+
+  task automatic idle(input int beats);
+    repeat (beats) beat(1'b0, 1'b0, '0);
+  endtask
+
+  // a frame that must not be captured, cut after the given number of beats
+  task automatic other_frame(input int beats = HALF);
+    for (int n = 0; n < beats; n++)
+      beat(n == 0, 1'b1, '1);
+  endtask
+
+  // reference frames back to back, then an idle beat
+  task automatic reference(input int frames, input int cut_frame);
     for (int frame = 0; frame < frames; frame++) begin
       for (int n = 0; n < HALF; n++) begin
         logic [63:0] data;
@@ -160,10 +179,17 @@ module tb_capture;
           break;
         if (frame < FRAMES)
           ref_expected[frame * HALF + n] = data;
-        beat(n == 0, 1'b1, data, arm_first && frame == 0 && n == 0);
+        beat(n == 0, 1'b1, data);
       end
     end
-    beat(1'b0, 1'b0, '0);
+    idle(1);
+  endtask
+
+  // R0 four cycles after the header
+  task automatic armed_reference(input int frames, input int cut_frame);
+    header();
+    idle(3);
+    reference(frames, cut_frame);
   endtask
 
   task automatic burst(input int length, input int frame);
@@ -230,7 +256,7 @@ module tb_capture;
 
   task automatic good_capture(input string name);
     fork
-      reference(FRAMES, -1);
+      armed_reference(FRAMES, -1);
       begin
         repeat (40) @(posedge core_clk);
         loopback(FRAMES, -1, 0);
@@ -247,20 +273,18 @@ module tb_capture;
     mon_rst_n <= 1'b1;
     repeat (40) @(posedge core_clk);
 
-    // a good capture, armed inside a frame and after a short burst
-    fork
-      begin
-        for (int n = 0; n < HALF; n++)
-          beat(n == 0, 1'b1, '1);
-      end
-      burst(FFT_POINTS / 2, -1);
-    join
+    // a good capture after a short burst, R0 four cycles after the header
+    burst(FFT_POINTS / 2, -1);
     repeat (40) @(posedge core_clk);
+    good_capture("good");
+
+    // a frame three cycles after the header is not taken, R0 follows it
     fork
       begin
-        for (int n = 0; n < HALF; n++)
-          beat(n == 0, 1'b1, '1, n == HALF / 2);
-        reference(FRAMES, -1, 1'b0);
+        header();
+        idle(2);
+        other_frame();
+        reference(FRAMES, -1);
       end
       begin
         repeat (20) @(posedge core_clk);
@@ -268,38 +292,70 @@ module tb_capture;
       end
     join
     wait_end(5000);
-    expect_outcome("good", 1'b1, '0);
-    check_memories("good");
+    expect_outcome("frame at three cycles", 1'b1, '0);
+    check_memories("frame at three cycles");
+
+    // a frame right after the header is not taken either
+    fork
+      begin
+        header();
+        other_frame();
+        reference(FRAMES, -1);
+      end
+      begin
+        repeat (20) @(posedge core_clk);
+        loopback(FRAMES, -1, 0);
+      end
+    join
+    wait_end(5000);
+    expect_outcome("frame at one cycle", 1'b1, '0);
+    check_memories("frame at one cycle");
+
+    // an idle beat four cycles after the header
+    header();
+    idle(4);
+    reference(2, -1);
+    wait_end(200);
+    expect_outcome("idle before R0", 1'b0, EV_REF_ABORT);
+
+    // a frame that began after the header, cut short by the next start
+    header();
+    idle(1);
+    other_frame(HALF / 2);
+    reference(2, -1);
+    wait_end(200);
+    expect_outcome("cut frame before R0", 1'b0, EV_REF_ABORT);
+    good_capture("after cut frame before R0");
 
     // an idle beat between reference frames
-    reference(5, -1);
+    armed_reference(5, -1);
     wait_end(200);
     expect_outcome("idle beat", 1'b0, EV_REF_ABORT);
     good_capture("after idle beat");
 
     // a frame cut short by the next start
-    reference(FRAMES, 3);
+    armed_reference(FRAMES, 3);
     wait_end(200);
     expect_outcome("cut frame", 1'b0, EV_REF_ABORT);
     good_capture("after cut frame");
 
     // short and long bursts
     fork
-      reference(FRAMES, -1);
+      armed_reference(FRAMES, -1);
       loopback(FRAMES, 4, FFT_POINTS - 1);
     join
     wait_end(2000);
     expect_outcome("short burst", 1'b0, EV_LB_FRAME_ERR);
     good_capture("after short burst");
     fork
-      reference(FRAMES, -1);
+      armed_reference(FRAMES, -1);
       loopback(FRAMES, 7, FFT_POINTS + 1);
     join
     wait_end(2000);
     expect_outcome("long burst", 1'b0, EV_LB_FRAME_ERR);
     good_capture("after long burst");
     fork
-      reference(FRAMES, -1);
+      armed_reference(FRAMES, -1);
       loopback(FRAMES, 15, FFT_POINTS + 1);
     join
     wait_end(2000);
@@ -309,7 +365,7 @@ module tb_capture;
     // Timeout: the 16th burst had to end within TIMEOUT cycles of the arm, and the event is registered.
     timeout <= 24'd1500;
     fork
-      reference(FRAMES, -1);
+      armed_reference(FRAMES, -1);
       loopback(5, -1, 0);
     join
     wait_end(5000);
@@ -323,7 +379,7 @@ module tb_capture;
 
     // monitor reset in the middle of a burst
     fork
-      reference(FRAMES, -1);
+      armed_reference(FRAMES, -1);
       begin
         loopback(3, -1, 0);
         repeat (10) @(negedge mon_clk);
@@ -343,8 +399,8 @@ module tb_capture;
 
     if (errors != 0)
       $fatal(1, "FAIL tb_capture: %0d errors", errors);
-    $display("PASS tb_capture: good capture, idle beat, cut frame, short, long and long last burst, timeout,",
-             " monitor reset");
+    $display("PASS tb_capture: good capture, frames at one and three cycles skipped, idle and cut frame before R0,",
+             " idle beat, cut frame, short, long and long last burst, timeout, monitor reset");
     $finish;
   end
 
