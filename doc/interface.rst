@@ -56,9 +56,9 @@ mon_rst_n    Clears the loopback input and the write side of the loopback
 ============ ================================================================
 
 Readiness after ``core_rst_n``
-  The sample input accepts a beat on the rising edge of ``core_clk`` that is
-  the fifth after the first rising edge at which ``core_rst_n`` is sampled
-  high. Beats before it are ignored. The bench drives its first beat there.
+  Count as edge 1 the first rising edge of ``core_clk`` at which
+  ``core_rst_n`` is sampled high. The sample input takes its first beat at
+  edge 5, and ignores beats before it.
 
 FIFO clearing
   Each asynchronous FIFO (lane N's DAC FIFO, the loopback FIFO) is cleared
@@ -109,8 +109,11 @@ Frames
 Packets
   A header beat is followed by exactly ``length`` payload beats with
   ``smp_start`` and ``smp_valid`` both low. A beat with either high inside
-  the payload cuts the packet, which is then dropped whole (``PKT_ERR``) and
-  the beat is taken as what it is. Header fields:
+  the payload cuts the packet (``PKT_ERR``), and the beat is taken as what it
+  is. A cut register or read packet has no effect. A cut ``ACC_WR`` keeps the
+  entries written by its earlier payload beats. A cut ``WT_LOAD`` leaves
+  partial data in the inactive page, releases it and does not swap.
+  Header fields:
 
   ======== ===============================================================
   Bits     Field
@@ -289,10 +292,12 @@ Ownership of the inactive page
   The page opposite ``wt_page`` is inactive. Its first write makes it owned
   by that writer (a ``WT_LOAD`` packet or an epoch), and it stays owned until
   the writer has requested the swap and every lane's ``wt_page_act`` shows
-  the new page. A ``WT_LOAD`` that arrives while the page is owned is
-  rejected whole (event ``LOAD_REJECT``). An epoch that is ready to write
-  while the page is owned by a load waits for it. A ``COMMAND`` page swap
-  while the page is owned is rejected (``SWAP_REJECT``); otherwise it toggles
+  the new page. A ``COMMAND`` page swap owns it the same way from the swap
+  until every lane follows, since frames in flight still read the old page.
+  A ``WT_LOAD`` that arrives while the page is owned is rejected whole
+  (event ``LOAD_REJECT``). An epoch that is ready to write while the page is
+  owned by a load or a swap waits for it. A ``COMMAND`` page swap while the
+  page is owned is rejected (``SWAP_REJECT``); otherwise it toggles
   ``wt_page`` at once.
 
 Load and export format
@@ -312,9 +317,11 @@ Capture
   The arm is the header beat of the ``REG_WR`` that sets ``COMMAND`` bit 0.
   The reference frames R0 to R15 are the first 16 frames whose first beat
   comes at least four cycles after the arm, and they must follow each other
-  with no gap. A frame that started earlier is not taken. Any other beat
-  (idle, packet, malformed frame) between the start of R0 and the end of R15,
-  or between the arm and R0, aborts the epoch (``REF_ABORT``). ``MU`` and
+  with no gap. The three beats after the arm are not looked at, and a frame
+  that starts among them is skipped whole. From the fourth cycle after the
+  arm to the end of R15, any beat that is not a beat of such a skipped frame
+  or of R0 to R15 (idle, packet, malformed frame) aborts the epoch
+  (``REF_ABORT``). ``MU`` and
   ``TIMEOUT`` are taken at the arm. The loopback monitor must return,
   for each reference frame in order, the 32 samples of the DAC output at that
   frame's sample positions, as one burst of exactly 32 ``mon_clk`` cycles
