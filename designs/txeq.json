@@ -2,27 +2,23 @@
  "top": "txeq",
  "files": [
   "rtl/txeq_pkg.sv",
-  "rtl/txeq_tables_pkg.sv",
-  "rtl/txeq_xform_pkg.sv",
   "rtl/txeq_adapt_pkg.sv",
   "rtl/txeq_ctl_pkg.sv",
+  "rtl/txeq_tables_pkg.sv",
+  "rtl/txeq_xform_pkg.sv",
+  "rtl/txeq.sv",
   "rtl/txeq_acc_pipe.sv",
   "rtl/txeq_acc_ram.sv",
   "rtl/txeq_adapt.sv",
   "rtl/txeq_async_fifo.sv",
-  "rtl/txeq_bin_eq.sv",
   "rtl/txeq_capture.sv",
   "rtl/txeq_clk_mux.sv",
   "rtl/txeq_cmul.sv",
-  "rtl/txeq_dac_port.sv",
-  "rtl/txeq_frame_builder.sv",
   "rtl/txeq_frame_ram.sv",
   "rtl/txeq_fwd_transform.sv",
   "rtl/txeq_gradient.sv",
-  "rtl/txeq_inv_transform.sv",
   "rtl/txeq_lane.sv",
   "rtl/txeq_lb_framer.sv",
-  "rtl/txeq_out_stage.sv",
   "rtl/txeq_pkt_dec.sv",
   "rtl/txeq_real_split.sv",
   "rtl/txeq_regs.sv",
@@ -31,15 +27,20 @@
   "rtl/txeq_rst_sync.sv",
   "rtl/txeq_sdf_butterfly.sv",
   "rtl/txeq_sdf_dif_stage.sv",
-  "rtl/txeq_sdf_dit_stage.sv",
   "rtl/txeq_smp_rx.sv",
   "rtl/txeq_status.sv",
   "rtl/txeq_sync.sv",
-  "rtl/txeq_tag_queue.sv",
   "rtl/txeq_weight_out.sv",
   "rtl/txeq_window.sv",
   "rtl/txeq_wt_ram.sv",
-  "rtl/txeq_wt_writer.sv"
+  "rtl/txeq_wt_writer.sv",
+  "rtl/txeq_bin_eq.sv",
+  "rtl/txeq_dac_port.sv",
+  "rtl/txeq_frame_builder.sv",
+  "rtl/txeq_inv_transform.sv",
+  "rtl/txeq_out_stage.sv",
+  "rtl/txeq_sdf_dit_stage.sv",
+  "rtl/txeq_tag_queue.sv"
  ],
  "inc": [],
  "clocks": [

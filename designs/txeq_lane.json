@@ -53,6 +53,7 @@
   "files": [
    "rtl/txeq_adapt_pkg.sv",
    "rtl/txeq_ctl_pkg.sv",
+   "rtl/txeq.sv",
    "rtl/txeq_acc_pipe.sv",
    "rtl/txeq_acc_ram.sv",
    "rtl/txeq_adapt.sv",
