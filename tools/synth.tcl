@@ -1,6 +1,6 @@
 # Synthesis of one level at the slow corner
 
-set options [dict merge {blackbox {} resets {} threads 4} $argv]
+set options [dict merge {blackbox {} views {} resets {} threads 4} $argv]
 set top [dict get $options top]
 set out [dict get $options out]
 file mkdir $out
@@ -8,7 +8,8 @@ set_thread_count [dict get $options threads]
 
 # Kit views, slow corner
 # LVT is named first, so the flops are LVT, as in the layout's clock tree.
-# The macros come last because the first library sets the time unit (ps).
+# The memories, and the lane's view from layout where it is given, come
+# last because the first library sets the time unit (ps).
 set platform $::env(FLOW_HOME)/platforms/asap7
 set libraries {}
 foreach vt {LVT RVT SLVT} {
@@ -19,6 +20,7 @@ foreach vt {LVT RVT SLVT} {
 foreach macro {fakeregfile_32x46 fakeregfile_128x64 fakeram_256x64} {
   lappend libraries $platform/lib/NLDM/$macro.lib
 }
+lappend libraries {*}[dict get $options views]
 read_liberty $libraries
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -76,33 +78,40 @@ report_checks -path_count 20 > $out/timing.txt
 report_estimate -path_count 4 > $out/estimate.txt
 write_register_record $out/registers.tsv
 
-# Counts for the run records: all cells, cells without buffers, flops, and
-# the share of each threshold voltage
-set cells [get_cells *]
+# Counts for the run records: standard cells, those without buffers, flops,
+# and the share of each Vt. Memories and black boxes are counted apart.
+set cells 0
 set buffers 0
-set flops [llength [all_registers -cells]]
+set blocks {}
+set flops 0
 array set by_vt {L 0 R 0 SL 0}
 set area 0.0
-foreach cell $cells {
+foreach cell [get_cells *] {
   set master [get_property $cell ref_name]
+  if {![regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt]} {
+    lappend blocks $master
+    continue
+  }
+  incr cells
+  incr by_vt($vt)
+  if {[string match DFF* $master]} {
+    incr flops
+  }
   set area [expr {$area + [get_property $cell area]}]
   if {[get_property $cell is_buffer]} {
     incr buffers
   }
-  if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt]} {
-    incr by_vt($vt)
-  }
 }
-set total [llength $cells]
 set file [open $out/counts.txt w]
-puts $file "cells $total"
-puts $file "cells_without_buffers [expr {$total - $buffers}]"
+puts $file "cells $cells"
+puts $file "cells_without_buffers [expr {$cells - $buffers}]"
 puts $file "buffers $buffers"
 puts $file "flops $flops"
 puts $file [format "area_um2 %.1f" $area]
 foreach vt {L R SL} {
-  puts $file [format "vt_%s %d %.1f%%" $vt $by_vt($vt) [expr {100.0 * $by_vt($vt) / max($total, 1)}]]
+  puts $file [format "vt_%s %d %.1f%%" $vt $by_vt($vt) [expr {100.0 * $by_vt($vt) / max($cells, 1)}]]
 }
+puts $file "blocks [llength $blocks] [lsort -unique $blocks]"
 puts $file [format "worst_slack_ps %.1f" [worst_slack -max]]
 close $file
 
