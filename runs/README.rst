@@ -5,8 +5,10 @@ One row per run that reached a stage, newest last. Slacks are at the slow
 corner (setup) and fast corner (hold), in ps. A record of each run that
 decided something is beside this file.
 
-================================ ============== ======= ====== ====== ========= ===== ============ ==================
+================================ ============== ======= ====== ====== ========= ===== ============ ============================
 Run                              Stage reached  WNS     TNS    Hold   Overflow  DRC   Area (um2)   Record
-================================ ============== ======= ====== ====== ========= ===== ============ ==================
+================================ ============== ======= ====== ====== ========= ===== ============ ============================
+txeq_lane, first synthesis       synthesis      -72.7   -3,538 --     --        --    3,624        2026-12-20-first-synthesis
+txeq, first synthesis            synthesis      -52.9   -1,230 --     --        --    5,847        2026-12-20-first-synthesis
 txeq_lane, first full netlist    placement      +6.2    0      --     0.0998    --    4,157        lane-placement-1
-================================ ============== ======= ====== ====== ========= ===== ============ ==================
+================================ ============== ======= ====== ====== ========= ===== ============ ============================
