@@ -144,10 +144,11 @@ pictures: doc/layout/txeq_lane.png doc/layout/txeq.png
 
 doc/layout/txeq_lane.png: $(LANE)/place.def flow/lib/picture.tcl
 	@mkdir -p $(@D)
-	DEF_FILE=$< EXTRA_LEFS="" PICTURE=$@ PICTURE_WIDTH=240 \
+	DEF_FILE=$< EXTRA_LEFS="" PICTURE=$@ PICTURE_WIDTH=240 PICTURE_HIDDEN_LAYERS="M1 M2" \
 	  $(call view_run,$(LANE)/picture.log,flow/lib/picture.tcl)
 
 doc/layout/txeq.png: $(TOP)/place.def $(LANE)/txeq_lane.lef flow/lib/picture.tcl
 	@mkdir -p $(@D)
-	DEF_FILE=$< EXTRA_LEFS="$(MEMORY_LEFS) $(LANE)/txeq_lane.lef" PICTURE=$@ PICTURE_WIDTH=700 \
+	DEF_FILE=$< EXTRA_LEFS="$(MEMORY_LEFS) $(LANE)/txeq_lane.lef" PICTURE=$@ PICTURE_WIDTH=900 \
+	  PICTURE_HIDDEN_LAYERS="" \
 	  $(call view_run,$(TOP)/picture.log,flow/lib/picture.tcl)

@@ -299,11 +299,32 @@ def check_scan(report, design, masters, settings, expected):
     missing = [f for f in flops if on_chain.get(f) != 1]
     report.check(not missing, "every scan flop on exactly one chain (%d not)" % len(missing))
 
+    def clocks_behind(net):
+        """Clock ports behind a clock net, through buffers and the clock muxes,
+        leaving out the scan clock and mode select that every mux also sees."""
+        ports = set()
+        todo = [net]
+        seen = set()
+        while todo:
+            net = todo.pop()
+            if net is None or net in seen or len(seen) > 64:
+                continue
+            seen.add(net)
+            inst, pin = driver.get(net, (None, None))
+            if inst == "PIN":
+                ports.add(pin)
+            elif inst is not None:
+                inputs = masters[design["components"][inst]["master"]]["pins"]
+                todo += [inputs_of[inst].get(p) for p, d in inputs.items() if d == "INPUT"]
+        return frozenset(ports - {"scan_clk", "scan_mode"})
+
     # Clock-domain purity
     per_domain = {}
     mixed = []
     for name, (members, end) in sorted(complete.items()):
-        clocks = {port_behind(pin_net.get((m, "CLK"))) for m in members}
+        clocks = set()
+        for member in members:
+            clocks |= clocks_behind(pin_net.get((member, "CLK")))
         if len(clocks) != 1:
             mixed.append("%s: %s" % (name, ",".join(sorted(str(c) for c in clocks))))
             continue

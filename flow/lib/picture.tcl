@@ -10,8 +10,12 @@ foreach lef $::env(EXTRA_LEFS) {
 }
 read_def $::env(DEF_FILE)
 
-# Cell outlines only: supply nets and pin shapes would hide the placement
-save_image -width $::env(PICTURE_WIDTH) -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} -display_option {Misc/Instances/Pins false} \
-  -display_option {Misc/Instances/Names false} -display_option {Layers/M1 false} \
-  -display_option {Layers/M2 false} $::env(PICTURE)
+# Supply nets would hide the placement
+set options {}
+foreach option {Nets/Power Nets/Ground Misc/Instances/Pins Misc/Instances/Names} {
+  lappend options -display_option [list $option false]
+}
+foreach layer $::env(PICTURE_HIDDEN_LAYERS) {
+  lappend options -display_option [list Layers/$layer false]
+}
+save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE)
