@@ -116,9 +116,10 @@ Top floorplan
 The four partitions stand in a row along the south edge, XI to YQ from west
 to east (``u_lane0`` to ``u_lane3``). Each is placed on a 0.432 um step in x
 and a 2.16 um step in y, so that its M5 pins and rows land on the top's
-tracks. The channels between them are 5.4 um and hold no rows, since a row
-piece narrower than 14 um would get no tap. The south strip under the
-partitions is about 4 um tall and holds the DAC port buffers and clock muxes.
+tracks. The channels between them are 5.02 um and hold no rows, since a
+row piece narrower than 14 um would get no tap. The south strip under the
+partitions is 3.78 um tall (4.32 um from the die edge) and holds the DAC
+port buffers and clock muxes.
 
 ============================ ================= ===========================
 Memory                       Place             Orientation
@@ -132,8 +133,13 @@ Memory                       Place             Orientation
 
 The column memories are flush with the core edge, so that no short row
 piece is left outside them. Rows keep 2 um from every macro in x and 1 um in
-y. The north band starts at 20 um and grows until the top's own cells, counted
-as scan flops, fill at most 55% of the rows that the macros leave.
+y. The side columns are 22 um wide. The north band starts at 20 um and grows
+in 2 um steps until the top's own cells, counted as scan flops, fill at most
+55% of the rows that the macros leave.
+
+For the first full top netlist (39,159 cells, 9,753 flops, 6,558 um2 as scan
+flops) the band grew to 46 um and the die is 299.808 x 170.640 um. After
+repair the top's cells fill 44% of its 16,120 um2 of rows.
 
 The top's signals route on M2 to M7. Its grid has M1 and M2 rails, M5 and M6
 straps at 5.4 um, M7 straps at 10.8 um, and an M8 and M9 mesh of 1.6 um

@@ -11,4 +11,5 @@ Run                              Stage reached  WNS     TNS    Hold   Overflow  
 txeq_lane, first synthesis       synthesis      -72.7   -3,538 --     --        --    3,624        2026-12-20-first-synthesis
 txeq, first synthesis            synthesis      -52.9   -1,230 --     --        --    5,847        2026-12-20-first-synthesis
 txeq_lane, first full netlist    placement      +6.2    0      --     0.0998    --    4,157        lane-placement-1
+txeq, first full netlist         placement      +48.1   0      --     0.0998    --    7,077        top-placement-1
 ================================ ============== ======= ====== ====== ========= ===== ============ ============================
