@@ -25,6 +25,9 @@ TOP_EAST = ["lb_*", "mon_clk", "mon_rst_n"]
 TOP_SOUTH = ["dac_clk*", "dac_rst_n*", "dac_data*", "dac_valid*"]
 MACRO_ORIENTATIONS = {"N": "R0", "FN": "MY"}
 MAX_CHANNEL = 10.0
+# The lanes stand on a 2.16 um grid, so the strip may exceed 3 um by one step
+SOUTH_STRIP = 3.0
+LANE_STEP_Y = 2.16
 MIN_HALO = 1.0
 
 # Placed utilization before the tree and repair: the outline leaves 5% for
@@ -400,14 +403,12 @@ def check_top(report, design, masters, settings):
     channels = [boxes[i + 1][0] - boxes[i][2] for i in range(len(boxes) - 1)]
     report.check(all(0 < c <= MAX_CHANNEL for c in channels),
                  "channels between lanes %s um, at most %.0f" % (", ".join("%.2f" % c for c in channels), MAX_CHANNEL))
-    core = core_box(design)
     strip = min(b[1] for b in boxes) - design["die"][1]
-    report.check(0 < strip <= 3.0 + 2.2, "south strip %.2f um" % strip)
+    report.check(0 < strip <= SOUTH_STRIP + LANE_STEP_Y, "south strip %.2f um" % strip)
 
     # Memories at their sides
     def find(pattern):
         return [n for n in blocks if fnmatch.fnmatchcase(n, pattern)]
-    width = design["die"][2]
     for name in find("*ref_ram*"):
         report.check(box(name)[2] < boxes[0][0] and blocks[name]["orient"] == "FN",
                      "%s in the west column, pins east (%s)" % (name, blocks[name]["orient"]))
