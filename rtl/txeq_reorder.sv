@@ -25,10 +25,11 @@ module txeq_reorder
   localparam int DELAY = reorder_delay(TO_BIN_ORDER);
   localparam int PERIOD = reorder_period(TO_BIN_ORDER);
   localparam int PHASE_W = PERIOD > 1 ? $clog2(PERIOD) : 1;
+  localparam int PHASE_ROWS = 1 << PHASE_W;
 
   logic [WIDTH-1:0]   slot_data [HALF];
-  logic [STAGES-1:0]  write_slot [PERIOD][HALF];
-  logic [STAGES-1:0]  read_slot [PERIOD][HALF];
+  logic [STAGES-1:0]  write_slot [PHASE_ROWS][HALF];
+  logic [STAGES-1:0]  read_slot [PHASE_ROWS][HALF];
   logic [PHASE_W-1:0] write_phase;
   logic [PHASE_W-1:0] read_phase;
   logic               reading;
@@ -36,10 +37,12 @@ module txeq_reorder
   logic               read_start;
 
   // frame f writes word i to slot s^f(i) and reads position p from slot s^(f+1)(p)
-  for (genvar phase = 0; phase < PERIOD; phase++) begin : g_phase
+  // Rows past PERIOD are never selected. They repeat the first rows so that every index of the phase
+  // counter reads a defined table.
+  for (genvar phase = 0; phase < PHASE_ROWS; phase++) begin : g_phase
     for (genvar position = 0; position < HALF; position++) begin : g_position
-      assign write_slot[phase][position] = STAGES'(reorder_slot_power(TO_BIN_ORDER, phase, position));
-      assign read_slot[phase][position] = STAGES'(reorder_slot_power(TO_BIN_ORDER, phase + 1, position));
+      assign write_slot[phase][position] = STAGES'(reorder_slot_power(TO_BIN_ORDER, phase % PERIOD, position));
+      assign read_slot[phase][position] = STAGES'(reorder_slot_power(TO_BIN_ORDER, phase % PERIOD + 1, position));
     end
   end
 

@@ -133,6 +133,7 @@ module txeq_status
   logic [FIFO_W-1:0]   fifo_count_next;
   logic [FIFO_W-1:0]   fifo_write;
   logic [FIFO_W-1:0]   fifo_read;
+  logic [FIFO_W-1:0]   fifo_read_row;
   logic                fifo_push;
   logic                fifo_pop;
   logic                discard;
@@ -154,6 +155,9 @@ module txeq_status
   end
 
   assign fifo_count_next = fifo_count + FIFO_W'(fifo_push) - FIFO_W'(fifo_pop);
+  // Clamp the row so that no state of the counter selects past the array, to avoid an unknown word.
+  assign fifo_read_row = fifo_read > FIFO_W'(EXPORT_DEPTH - 1) ? FIFO_W'(EXPORT_DEPTH - 1) : fifo_read;
+
   assign exp_room = discard_next | (fifo_count_next < FIFO_W'(EXPORT_DEPTH));
 
   always_ff @(posedge clk) begin
@@ -229,7 +233,7 @@ module txeq_status
       pack_bits <= '0;
       pack_count <= '0;
     end else if (fifo_pop) begin
-      pack_bits <= pack_shifted | (PACK_W'(fifo_word[fifo_read]) << pack_left[4:0]);
+      pack_bits <= pack_shifted | (PACK_W'(fifo_word[fifo_read_row]) << pack_left[4:0]);
       pack_count <= pack_left + 7'(WEIGHT_W);
     end else begin
       pack_bits <= pack_shifted;

@@ -210,7 +210,7 @@ module txeq_window
       slot_tap = bin_tap;
       slot_bin = bin;
       slot_cos = !bin_imag;
-      slot_operand = taps[bin_tap];
+      slot_operand = taps[bin_tap > LAST_TAP ? LAST_TAP : bin_tap];
     end else if (word_first) begin
       slot_valid = 1'b1;
       slot_first = word_index == '0;
