@@ -3,3 +3,4 @@
 -include tools/tools.mk
 include tools/layout.mk
 include flow/flow.mk
+include tools/sim.mk
