@@ -39,7 +39,6 @@ module txeq_tb;
   localparam int BURST_WORDS = 64;
   localparam int BURST_DEPTH = 256;
   localparam int WINDOWS = 256;
-  localparam int MAX_ERRORS = 12;
 
   // Frames near a reset or a clock stop may be lost, so the scoreboard widens
   // each disturbance by the measured latency and these margins (core cycles).
@@ -55,6 +54,8 @@ module txeq_tb;
   real core_period_ns = 0.909;
   int seed = 1;
   int drain_cycles = 800;
+  bit verbose = 0;
+  int max_errors = 24;
 
   // vectors
   logic [95:0] stim [STIM_DEPTH];
@@ -129,7 +130,7 @@ module txeq_tb;
   function automatic void fail(string message);
     errors++;
     $display("ERROR %s", message);
-    if (errors >= MAX_ERRORS && !finished) begin
+    if (errors >= max_errors && !finished) begin
       finished = 1;
       $display("BENCH FAIL after %0d errors", errors);
       $finish;
@@ -244,12 +245,15 @@ module txeq_tb;
 
   burst_request_t burst_requests [$];
   longint bursts_sent = 0;
+  longint burst_end_cycle = 0;
+  bit monitor_busy = 0;
 
   initial begin : monitor
     burst_request_t request;
     forever begin
       while (burst_requests.size() == 0) @(posedge mon_clk);
       request = burst_requests.pop_front();
+      monitor_busy = 1;
       for (int burst = 0; burst < request.count; burst++) begin
         bit reset_now = 0;
         for (int word = 0; word < request.length; word++) begin
@@ -264,6 +268,7 @@ module txeq_tb;
         lb_valid <= 1'b0;
         lb_data <= '0;
         bursts_sent++;
+        burst_end_cycle = longint'(cycle);
 
         // The next request starts on the first edge that samples the reset high.
         if (reset_now) begin
@@ -274,6 +279,7 @@ module txeq_tb;
         end
         repeat (request.gap) @(posedge mon_clk);
       end
+      monitor_busy = 0;
     end
   end
 
@@ -289,6 +295,7 @@ module txeq_tb;
   int current_id [4];
   int current_word [4];
   bit [1:0] current_live [4];
+  bit current_failed [4];
   longint current_start [4];
   longint latency = -1;
   int frames_done [4];
@@ -310,9 +317,9 @@ module txeq_tb;
   int cost_stated = 0;
   int cost_count [4];
 
-  // arms and their exports, for a packet timed against the epoch's write-back
-  longint arm_cycles [$];
-  longint export_cycles [$];
+  // exports counted from the last burst, for a packet timed against an epoch's write-back
+  longint export_gaps [$];
+  longint predicted_export = -1;
 
   // epoch windows, stamped by the status monitor
   int epoch_window = 0;
@@ -399,12 +406,13 @@ module txeq_tb;
         if (current_word[lane] == KEEP) finish_frame(lane);
         return;
       end
-      // A wrong word inside a frame is reported and the frame goes on, unless a reset may have cut it.
+      // A wrong word inside a frame is reported once and the frame goes on, unless a reset may have cut it.
       if (!disturbed(lane, current_start[lane], 1'b1)) begin
-        fail($sformatf("dac_data%0d cycle %0d frame %0d word %0d: expected %04h, got %04h",
+        if (!current_failed[lane]) fail($sformatf("dac_data%0d cycle %0d frame %0d word %0d: expected %04h, got %04h",
                        lane, now, current_id[lane], current_word[lane],
                        expected_word(current_id[lane], lane, current_live[lane][0] ? 0 : 1,
                                      current_word[lane]), data));
+        current_failed[lane] = 1;
         current_word[lane]++;
         if (current_word[lane] == KEEP) finish_frame(lane);
         return;
@@ -427,6 +435,7 @@ module txeq_tb;
         void'(pending[lane].pop_front());
         if (latency < 0) latency = now - next.start;
         in_frame[lane] = 1;
+        current_failed[lane] = 0;
         current_id[lane] = next.id;
         current_word[lane] = 1;
         current_live[lane] = live;
@@ -441,7 +450,15 @@ module txeq_tb;
       fail($sformatf("dac_data%0d cycle %0d frame %0d word 0 (pages %b allowed): expected %04h/%04h, got %04h",
                      lane, now, next.id, allowed, expected_word(next.id, lane, 0, 0),
                      expected_word(next.id, lane, 1, 0), data));
+
+      // Take the word as the start of that frame so that its other words raise no further errors.
       void'(pending[lane].pop_front());
+      in_frame[lane] = 1;
+      current_failed[lane] = 1;
+      current_id[lane] = next.id;
+      current_word[lane] = 1;
+      current_live[lane] = allowed == 0 ? 2'b11 : allowed;
+      current_start[lane] = next.start;
       return;
     end
     fail($sformatf("dac_data%0d cycle %0d: unexpected word %04h with no frame due", lane, now, data));
@@ -479,6 +496,7 @@ module txeq_tb;
   function automatic void status_header(logic [31:0] header);
     longint now = longint'(cycle);
     messages_seen++;
+    if (verbose) $display("cycle %0d: status message %0d header %08h", now, messages_seen, header);
     while (status_pointer < status_lines) begin
       logic [67:0] entry = status[status_pointer];
       if (status_match(entry, header)) break;
@@ -502,7 +520,12 @@ module txeq_tb;
     status_word = 0;
 
     if (header[31:28] == 4'd3 && export_seen[epoch_window] < 0) export_seen[epoch_window] = now;
-    if (header[31:28] == 4'd3) export_cycles.push_back(now);
+    if (header[31:28] == 4'd3) begin
+      export_gaps.push_back(now - burst_end_cycle);
+      if (predicted_export >= 0)
+        $display("cycle %0d: export %0d cycles after its time without the packet", now, now - predicted_export);
+      predicted_export = -1;
+    end
     if (header[31:28] == 4'd4 && header[7:0] == 8'h01 && done_seen[epoch_window] < 0)
       done_seen[epoch_window] = now;
     if (wait_armed && ((header ^ wait_value) & wait_mask) == 0) wait_ready = 1;
@@ -517,6 +540,7 @@ module txeq_tb;
           status_words_left = 0;
         end else begin
           status_word++;
+          if (verbose) $display("cycle %0d: status word %0d %08h", cycle, status_word, sts_data);
           if (status_pointer < status_lines && !status_match(status[status_pointer], sts_data))
             fail($sformatf("sts_data cycle %0d message %0d word %0d: expected %08h, got %08h", cycle,
                            messages_seen, status_word, status[status_pointer][31:0], sts_data));
@@ -584,7 +608,7 @@ module txeq_tb;
             cost_stated = int'(entry[7:0]);
           end
           MARK_COST_END: cost_end = longint'(cycle) + 1;
-          MARK_ARM: arm_cycles.push_back(longint'(cycle) + 1);
+          MARK_ARM: if (verbose) $display("cycle %0d: arm", cycle + 1);
           default: fail($sformatf("stimulus mark %0d unknown", argument));
         endcase
       end
@@ -610,17 +634,19 @@ module txeq_tb;
     end
   endtask
 
-  // Idles until the cycle at which the first epoch's export came, counted from the last arm, less an offset
-  task automatic delay_from_arm(int offset);
+  // Idles until the first epoch's export time, counted from the end of the last burst, less an offset
+  task automatic delay_from_bursts(int offset);
     longint target;
-    if (arm_cycles.size() < 2 || export_cycles.size() < 1) begin
+    if (export_gaps.size() < 1) begin
       fail("stimulus delay without a measured epoch");
       return;
     end
-    target = arm_cycles[arm_cycles.size() - 1] + export_cycles[0] - arm_cycles[0] - offset;
+    while (monitor_busy || burst_requests.size() > 0) drive_beat(1'b0, 1'b0, 64'd0, 0);
+    target = burst_end_cycle + export_gaps[0] - offset;
+    predicted_export = target + offset;
+    while (longint'(cycle) + 1 < target) drive_beat(1'b0, 1'b0, 64'd0, 0);
     $display("cycle %0d: packet placed %0d cycles before the expected export at %0d", cycle + 1, offset,
              target + offset);
-    while (longint'(cycle) + 1 < target) drive_beat(1'b0, 1'b0, 64'd0, 0);
   endtask
 
   task automatic run_stimulus();
@@ -633,7 +659,7 @@ module txeq_tb;
         wait_armed = 0;
       end
       if (entry[95:88] == OP_DELAY) begin
-        delay_from_arm(int'(entry[31:0]));
+        delay_from_bursts(int'(entry[31:0]));
         line++;
         continue;
       end
@@ -732,6 +758,8 @@ module txeq_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", core_period_ns));
     void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    void'($value$plusargs("max_errors=%d", max_errors));
     if (!$value$plusargs("cases=%s", case_dir)) case_dir = {"tests/cases/", test_name};
     void'($urandom(seed));
     foreach (export_seen[index]) export_seen[index] = -1;

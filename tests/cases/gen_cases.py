@@ -419,11 +419,17 @@ class Case:
         # The jump leaves the stimulus at an unknown edge.
         self.edge += 100000
 
-    def idle_region(self, old, max_cycles):
+    def wait_for_epoch(self, old):
+        """Starts the stretch that the bench leaves as soon as EPOCH_DONE arrives."""
         window = self.begin_transition(old, None, epoch=True)
         self.mark(MARK_EPOCH, window)
         wait_index = len(self.stim)
         self.line(OP_WAIT_STATUS, 0, (0xFFFF_FFFF << 32) | model.event_message(model.EV_EPOCH_DONE)[0])
+        return wait_index
+
+    def idle_region(self, old, max_cycles, wait_index=None):
+        if wait_index is None:
+            wait_index = self.wait_for_epoch(old)
         for index in range(max_cycles // 16):
             self.beat(0, boundary=True)
             for _ in range(15):
@@ -588,6 +594,7 @@ def workload():
 def packets():
     case = Case("packets", 202)
     case.start_up()
+    case.idle(64)
 
     # register file after reset
     for address in (model.REG_ID, model.REG_CTRL, model.REG_MU, model.REG_TIMEOUT, model.REG_STATUS,
@@ -652,6 +659,13 @@ def packets():
     case.idle(160)
     case.reg_read(model.REG_STATUS)
 
+    # fresh weights in both pages, so that a fault above does not spread
+    weights_c = mild_weights(case.rng)
+    case.weight_load(weights_c)
+    case.idle(128)
+    case.weight_load(weights_c)
+    case.idle(128)
+
     # accumulators: a full write, then writes and reads back to back
     acc = [(case.rng.getrandbits(32) - (1 << 31), case.rng.getrandbits(32) - (1 << 31))
            for _ in range(2 * HALF * LANES)]
@@ -711,6 +725,7 @@ def packets():
     loops = case.loop_frames(position, model.CAPTURE_FRAMES, ideal_dac)
     first = case.add_bursts([model.loop_burst(frame) for frame in loops])
     case.arm()
+    case.idle(8)
     case.acc_write(5, [(1, 1)])
     case.acc_read(5)
     case.send_bursts(first, model.CAPTURE_FRAMES)
@@ -731,14 +746,16 @@ def packets():
     loops = case.loop_frames(position, model.CAPTURE_FRAMES, ideal_dac)
     first = case.add_bursts([model.loop_burst(frame) for frame in loops])
     case.send_bursts(first, model.CAPTURE_FRAMES)
-    case.line(OP_DELAY, 0, 110)
+    old = case.state()
+    wait_index = case.wait_for_epoch(old)
+    case.line(OP_DELAY, 0, 90)
     case.edge += 100000
     case.packet(model.weight_load_packet(scaled(900)))
     case.status.append((1, 0xFFFFFFFF, model.event_message(model.EV_LOAD_REJECT)[0]))
     case.pages[case.page ^ 1] = scaled(900)
     case.page ^= 1
-    old, _ = case.finish_epoch(loops)
-    case.idle_region(old, 12000)
+    case.finish_epoch(loops)
+    case.idle_region(old, 12000, wait_index)
     case.idle(16)
     for _ in range(4):
         case.frame(case.random_frame())
@@ -779,6 +796,19 @@ def packets():
         case.frame(case.random_frame())
     case.idle(40)
     case.reg_read(model.REG_ERRORS)
+
+    # a swap while the lanes still show the old page: no write, so the page is not owned
+    for _ in range(4):
+        case.frame(case.random_frame())
+    case.reg_write(model.REG_COMMAND, model.COMMAND_SWAP)
+    for _ in range(3):
+        case.frame(case.random_frame())
+    case.reg_write(model.REG_COMMAND, model.COMMAND_SWAP)
+    for _ in range(8):
+        case.frame(case.random_frame())
+    case.idle(160)
+    case.reg_read(model.REG_STATUS)
+    case.reg_read(model.REG_ERRORS)
     return case
 
 
@@ -816,7 +846,7 @@ def pageswap():
     case.weight_load(scaled(2047))
     case.idle(128)
     for offset in range(HALF):
-        for _ in range(3):
+        for _ in range(8):
             case.frame(case.random_frame(40))
         case.idle(offset)
         case.reg_write(model.REG_COMMAND, model.COMMAND_SWAP)
