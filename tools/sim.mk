@@ -56,3 +56,70 @@ xprop-rtl xprop-lane-netlist xprop-netlist: xprop-%: $(XPROP)/cases/integration.
 	@grep "xprop PASS" $(XPROP)/$*/integration.log
 	$(call sim_run,$(XPROP)/$*/late_dac_clk2.log,$(XPROP)/$*/sources.f $(XPROP)/cases/late_dac_clk2.args,tb_xprop,$(xprop_options_$*))
 	@grep "late clock on lane 2" $(XPROP)/$*/late_dac_clk2.log
+
+# Scan shift
+# The netlist is written from the stitched layout on every call. The chain
+# table comes from tracing that netlist, and the shift run must match it.
+# Two broken copies must then fail: one flop with SE low, which the shift
+# run must catch, and one SI tied low, which the trace must catch.
+
+SCANSIM := build/scansim
+SCAN_DB_txeq_lane ?= build/pnr/txeq_lane/place.odb
+SCAN_DB_txeq ?= build/pnr/txeq/place.odb
+
+scan_tb_txeq_lane := tb_scan_lane
+scan_tb_txeq := tb_scan_top
+scan_netlists_txeq_lane = $(SCANSIM)/txeq_lane/netlist.v
+scan_netlists_txeq = $(SCANSIM)/txeq/netlist.v $(SCANSIM)/txeq_lane/netlist.v
+scan_models_txeq = $(sim_macros)
+scan_enable_case_txeq_lane := 3
+scan_enable_case_txeq := 35
+scan_cut_case_txeq_lane := 5
+scan_cut_case_txeq := 38
+
+.PHONY: scansim scansim-txeq_lane scansim-txeq sim-force
+
+scansim: scansim-txeq_lane
+
+$(SCANSIM)/cells.v: scripts/cell_models.py
+	$(PYTHON) scripts/cell_models.py $(CELL_MODEL_DIR) $@
+
+$(SCANSIM)/%/netlist.v: sim-force
+	@[ -f $(SCAN_DB_$*) ] || { echo "no stitched layout $(SCAN_DB_$*)"; exit 1; }
+	@mkdir -p $(@D)
+	LAYOUT_DB=$(SCAN_DB_$*) NETLIST=$@ $(call layout_run,$(@D)/netlist.log,scripts/write_netlist.tcl)
+
+scansim-txeq_lane: $(SCANSIM)/txeq_lane/netlist.v
+scansim-txeq: $(SCANSIM)/txeq/netlist.v $(SCANSIM)/txeq_lane/netlist.v
+
+# $(call scan_trace,LEVEL,NETLISTS,TABLE)
+scan_trace = $(PYTHON) scripts/scan_chains.py $(2) --top $(1) --cells $(SCANSIM)/cells.v --out $(3)
+
+# $(call scan_sources,LEVEL,NETLISTS)
+scan_sources = printf '%s\n' tests/scansim/scan_checker.sv tests/scansim/$(scan_tb_$(1)).sv $(2) \
+  $(scan_models_$(1)) $(SCANSIM)/cells.v
+
+scansim-txeq_lane scansim-txeq: scansim-%: $(SCANSIM)/cells.v
+	@mkdir -p $(SCANSIM)/$*/cases
+	$(call scan_trace,$*,$(scan_netlists_$*),$(SCANSIM)/$*/chains.txt) --report $(SCANSIM)/$*/chains.rpt
+	@$(call scan_sources,$*,$(scan_netlists_$*)) > $(SCANSIM)/$*/sources.f
+	$(call sim_run,$(SCANSIM)/$*/shift.log,$(SCANSIM)/$*/sources.f,$(scan_tb_$*),-nospecify +chains=$(SCANSIM)/$*/chains.txt)
+	@grep "scan shift PASS" $(SCANSIM)/$*/shift.log
+
+	$(PYTHON) tests/cases/scansim/break_chain.py $(SCANSIM)/$*/netlist.v $(SCANSIM)/$*/cases/enable_low.v \
+	  --top $* --cells $(SCANSIM)/cells.v --chain $(scan_enable_case_$*) --fault enable-low
+	@$(call scan_trace,$*,$(SCANSIM)/$*/cases/enable_low.v $(filter-out $(SCANSIM)/$*/%,$(scan_netlists_$*)),$(SCANSIM)/$*/cases/enable_low.txt) > /dev/null
+	@$(call scan_sources,$*,$(SCANSIM)/$*/cases/enable_low.v $(filter-out $(SCANSIM)/$*/%,$(scan_netlists_$*))) \
+	  > $(SCANSIM)/$*/cases/enable_low.f
+	@if $(SIM) sim -f $(SCANSIM)/$*/cases/enable_low.f --top $(scan_tb_$*) $(sim_options) -nospecify \
+	  +chains=$(SCANSIM)/$*/cases/enable_low.txt > $(SCANSIM)/$*/cases/enable_low.log 2>&1; then \
+	  echo "shift run missed the flop with SE low on chain $(scan_enable_case_$*)"; exit 1; fi
+	@grep "chain $(scan_enable_case_$*) FAIL" $(SCANSIM)/$*/cases/enable_low.log
+
+	$(PYTHON) tests/cases/scansim/break_chain.py $(SCANSIM)/$*/netlist.v $(SCANSIM)/$*/cases/cut.v \
+	  --top $* --cells $(SCANSIM)/cells.v --chain $(scan_cut_case_$*) --fault cut
+	@if $(call scan_trace,$*,$(SCANSIM)/$*/cases/cut.v $(filter-out $(SCANSIM)/$*/%,$(scan_netlists_$*)),$(SCANSIM)/$*/cases/cut.txt) \
+	  > $(SCANSIM)/$*/cases/cut.log; then echo "trace missed the cut on chain $(scan_cut_case_$*)"; exit 1; fi
+	@grep "FAIL: chain $(scan_cut_case_$*):" $(SCANSIM)/$*/cases/cut.log
+
+sim-force:
