@@ -58,11 +58,11 @@ $(LANE)/place.odb $(LANE)/place.def &: $(LANE)/place.sha256
 $(LANE)/abstract.sha256: $(LANE)/place.odb $(LANE_SDC) $(FLOW_LIB) flow/txeq_lane/setup.tcl \
     flow/txeq_lane/place.tcl FORCE
 	$(input_sums)
-$(LANE)/txeq_lane.lef $(LANE)/txeq_lane.lib &: $(LANE)/abstract.sha256
+$(LANE)/txeq_lane.lef $(LANE)/txeq_lane_slow.lib &: $(LANE)/abstract.sha256
 	$(lane_env) FLOW_STEP=abstract $(call layout_run,$(LANE)/abstract.log,flow/txeq_lane/place.tcl)
 
 # Top
-TOP_INPUTS := $(TOP_SDC) $(FLOW_LIB) flow/txeq/setup.tcl $(LANE)/txeq_lane.lef $(LANE)/txeq_lane.lib
+TOP_INPUTS := $(TOP_SDC) $(FLOW_LIB) flow/txeq/setup.tcl $(LANE)/txeq_lane.lef $(LANE)/txeq_lane_slow.lib
 
 $(TOP)/floorplan.sha256: $(TOP_NETLIST) $(TOP_INPUTS) flow/txeq/floorplan.tcl flow/txeq/pdn.tcl FORCE
 	$(input_sums)
@@ -147,8 +147,10 @@ doc/layout/txeq_lane.png: $(LANE)/place.def flow/lib/picture.tcl
 	DEF_FILE=$< EXTRA_LEFS="" PICTURE=$@ PICTURE_WIDTH=240 PICTURE_HIDDEN_LAYERS="M1 M2" \
 	  $(call view_run,$(LANE)/picture.log,flow/lib/picture.tcl)
 
+# The viewer leaves out standard cells below about 4 pixels a micron, so
+# the top is drawn 1200 pixels wide.
 doc/layout/txeq.png: $(TOP)/place.def $(LANE)/txeq_lane.lef flow/lib/picture.tcl
 	@mkdir -p $(@D)
-	DEF_FILE=$< EXTRA_LEFS="$(MEMORY_LEFS) $(LANE)/txeq_lane.lef" PICTURE=$@ PICTURE_WIDTH=900 \
+	DEF_FILE=$< EXTRA_LEFS="$(MEMORY_LEFS) $(LANE)/txeq_lane.lef" PICTURE=$@ PICTURE_WIDTH=1200 \
 	  PICTURE_HIDDEN_LAYERS="" \
 	  $(call view_run,$(TOP)/picture.log,flow/lib/picture.tcl)

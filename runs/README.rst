@@ -12,4 +12,6 @@ txeq_lane, first synthesis       synthesis      -72.7   -3,538 --     --        
 txeq, first synthesis            synthesis      -52.9   -1,230 --     --        --    5,847        2026-12-20-first-synthesis
 txeq_lane, first full netlist    placement      +6.2    0      --     0.0998    --    4,157        lane-placement-1
 txeq, first full netlist         placement      +48.1   0      --     0.0998    --    7,077        top-placement-1
+txeq_lane, second netlist        placement      +23.8   0      --     0.0991    --    4,166        lane-placement-1
+txeq, second netlist             placement      +39.8   0      --     0.0985    --    7,087        top-placement-1
 ================================ ============== ======= ====== ====== ========= ===== ============ ============================

@@ -11,7 +11,7 @@ foreach master $memory_masters {
   lappend extra_libs $platform_dir/lib/NLDM/$master.lib
 }
 lappend extra_lefs $::env(LANE_ABSTRACT).lef
-lappend extra_libs $::env(LANE_ABSTRACT).lib
+lappend extra_libs $::env(LANE_ABSTRACT)_slow.lib
 
 # Floorplan
 set site asap7sc7p5t

@@ -46,7 +46,7 @@ switch $::env(FLOW_STEP) {
     load_stage place
     estimate_parasitics -placement
     write_abstract_lef -bloat_occupied_layers $flow_out/$design.lef
-    write_timing_model -library_name $design $flow_out/$design.lib
+    write_timing_model -library_name $design $flow_out/${design}_slow.lib
   }
   default {
     error "place step must be global, detail or abstract"
