@@ -41,8 +41,6 @@ module txeq
   input  logic        mon_rst_n
 );
 
-  // chains are stitched after synthesis
-  assign scan_out = '0;
 
   // clocks, scan_clk in shift mode
   logic clk;
@@ -289,6 +287,10 @@ module txeq
   logic [LANES-1:0] wt_ren;
   logic [LANES-1:0][WEIGHT_W-1:0] wt_rdata;
   logic [LANES-1:0][LANE_CHAINS-1:0] lane_scan_out;
+
+  // The lanes' chains come straight out on ports 0 to 31. The top's own chains on ports 32 to 39 are
+  // stitched after synthesis, so the RTL ties them low.
+  assign scan_out = {{TOP_CHAINS{1'b0}}, lane_scan_out};
 
   txeq_wt_ram u_weight_ram0 (
     .clk(clk), .ren(wt_ren[0]), .raddr(wt_raddr[0]), .rdata(wt_rdata[0]),
