@@ -41,7 +41,6 @@ module txeq
   input  logic        mon_rst_n
 );
 
-
   // clocks, scan_clk in shift mode
   logic clk;
   logic mon_clock;
