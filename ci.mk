@@ -1,0 +1,29 @@
+# Continuous integration: every check that runs on a landing
+
+SIGNOFF ?= signoff
+CI_OUT := build/ci
+
+.PHONY: ci ci-model ci-unit ci-function ci-early
+
+ci: ci-model ci-unit ci-function ci-layout equiv-txeq_lane ci-early check-floorplan
+
+# Reference model
+ci-model:
+	python3 -m unittest discover -s model -p 'test_*.py'
+
+# Unit testbenches
+ci-unit:
+	bash tests/unit/run_transforms.sh
+	bash tests/unit/run_lane.sh
+	bash tests/unit/run_adapt.sh
+	bash tests/unit/run_top.sh
+
+# Lock, design description and the top-level testbench at both levels
+ci-function:
+	$(SIGNOFF) run signoff/txeq_lane.toml --only lock,design,bench --out $(CI_OUT)/txeq_lane-function
+	$(SIGNOFF) run signoff/txeq.toml --only lock,design,bench --out $(CI_OUT)/txeq-function
+
+# Constraints and taps of each level before routing
+ci-early: $(LANE)/place.def build/synth/txeq/synth.v
+	$(SIGNOFF) run signoff/txeq_lane.toml --early $(LANE)/place.def --out $(CI_OUT)/txeq_lane-early
+	$(SIGNOFF) run signoff/txeq.toml --early build/synth/txeq/synth.v --out $(CI_OUT)/txeq-early
