@@ -14,4 +14,5 @@ txeq_lane, first full netlist    placement      +6.2    0      --     0.0998    
 txeq, first full netlist         placement      +48.1   0      --     0.0998    --    7,077        top-placement-1
 txeq_lane, second netlist        placement      +23.8   0      --     0.0991    --    4,166        lane-placement-1
 txeq, second netlist             placement      +39.8   0      --     0.0985    --    7,087        top-placement-1
+txeq, third netlist              placement      +32.9   0      --     0.0999    --    7,086        top-placement-1
 ================================ ============== ======= ====== ====== ========= ===== ============ ============================

@@ -40,5 +40,21 @@ The floorplan check passes at both levels (18 and 27 items), and the CI
 rules find no unconstrained endpoint, no constraint that matches nothing, no
 illegal macro and no unconnected supply on the stitched top.
 
+Two later netlists of the top (39,098 and 39,210 cells, 9,753 flops each)
+placed at +39.8 ps and +32.9 ps in the same outline. The worst path of the
+latter runs inside the window constraint engine::
+
+  Startpoint: u_adapt.u_window.product_flags[3]$_DFF_P_
+  Endpoint: u_adapt.u_window.carry$_DFFE_PP_
+  32.9 slack (MET)
+
+The first clean rebuild of both levels also showed a fault of the
+floorplan check rather than the layout: the chain on ``scan_in[38]`` starts
+about 250 um from its port, behind nine repeaters, and the check followed
+at most eight. It now follows up to 64. The top's chains are ordered in
+strips from west to east like the lane's, while its scan ports sit on the
+west edge, so the eastern chains have long wires to their ports. Scan
+shifts at 100 MHz, so this costs only repeaters.
+
 Not checked: hold, the clock tree, routing, the grid's drop, and timing
 flat across the lanes.

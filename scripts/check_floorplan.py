@@ -263,7 +263,8 @@ def check_scan(report, design, masters, settings, expected):
     scan_in = settings.get("scan_in_port", "scan_in")
     scan_out = settings.get("scan_out_port", "scan_out")
     def reached(net, depth=0):
-        """Scan inputs and scan outputs behind a net, through buffers and inverters."""
+        """Scan inputs and scan outputs behind a net, through buffers and inverters.
+        A chain far from its port at the top starts behind a dozen repeaters."""
         found, outs = [], []
         for inst, pin in loads_of.get(net, []):
             if inst == "PIN":
@@ -271,7 +272,7 @@ def check_scan(report, design, masters, settings, expected):
                     outs.append(pin)
             elif pin == "SI" and inst in flops:
                 found.append(inst)
-            elif pin == "A" and depth < 8 and re.match(r"(BUF|INV|HB)", design["components"][inst]["master"]):
+            elif pin == "A" and depth < 64 and re.match(r"(BUF|INV|HB)", design["components"][inst]["master"]):
                 more, more_outs = reached(pin_net.get((inst, "Y")), depth + 1)
                 found += more
                 outs += more_outs

@@ -9,8 +9,8 @@ file mkdir $flow_out
 
 # Four threads, so that runs can share the machine
 set threads 4
-if {[info exists ::env(FLOW_THREADS)]} {
-  set threads $::env(FLOW_THREADS)
+if {[info exists ::env(THREADS)]} {
+  set threads $::env(THREADS)
 }
 set_thread_count $threads
 
