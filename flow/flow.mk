@@ -121,21 +121,18 @@ ci-layout: $(LANE)/stitch.odb
 # that the check must catch
 CASES := $(PNR)/cases
 .PHONY: check-floorplan
-check-floorplan: $(LANE)/place.def
+check-floorplan: $(LANE)/place.def $(TOP)/place.def $(LANE)/txeq_lane.lef
 	@mkdir -p $(CASES)
 	python3 scripts/check_floorplan.py txeq_lane $(LANE)/place.def
+	python3 scripts/check_floorplan.py txeq $(TOP)/place.def --lef $(LANE)/txeq_lane.lef
 	python3 tests/cases/floorplan/make_bad_def.py $(LANE)/place.def $(CASES)/lane_pin_north.def --pin-north dac_valid
 	@if python3 scripts/check_floorplan.py txeq_lane $(CASES)/lane_pin_north.def > $(CASES)/lane_pin_north.txt; then \
 	  echo "check missed dac_valid on the north edge"; exit 1; fi
-	@grep "FAIL" $(CASES)/lane_pin_north.txt
-	@grep -q "FAIL  pins on their edges.*dac_valid" $(CASES)/lane_pin_north.txt
-	@if [ -f $(TOP)/place.def ]; then \
-	  python3 scripts/check_floorplan.py txeq $(TOP)/place.def --lef $(LANE)/txeq_lane.lef && \
-	  python3 tests/cases/floorplan/make_bad_def.py $(TOP)/place.def $(CASES)/top_macro_r90.def --macro-r90 u_lane1 && \
-	  if python3 scripts/check_floorplan.py txeq $(CASES)/top_macro_r90.def --lef $(LANE)/txeq_lane.lef \
-	    > $(CASES)/top_macro_r90.txt; then echo "check missed a macro in R90"; exit 1; fi && \
-	  grep "FAIL  macros in R0 or MY" $(CASES)/top_macro_r90.txt; \
-	else echo "no placed top yet: top not checked"; exit 1; fi
+	grep "FAIL  pins on their edges.*dac_valid" $(CASES)/lane_pin_north.txt
+	python3 tests/cases/floorplan/make_bad_def.py $(TOP)/place.def $(CASES)/top_macro_r90.def --macro-r90 u_lane1
+	@if python3 scripts/check_floorplan.py txeq $(CASES)/top_macro_r90.def --lef $(LANE)/txeq_lane.lef \
+	  > $(CASES)/top_macro_r90.txt; then echo "check missed a macro in R90"; exit 1; fi
+	grep "FAIL  macros in R0 or MY: u_lane1 in W" $(CASES)/top_macro_r90.txt
 
 # Pictures of the placed levels
 MEMORY_LEFS := $(foreach master,fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46,$(FLOW_HOME)/platforms/asap7/lef/$(master).lef)
