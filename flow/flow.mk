@@ -151,3 +151,7 @@ doc/layout/txeq.png: $(TOP)/place.def $(LANE)/txeq_lane.lef flow/lib/picture.tcl
 	DEF_FILE=$< EXTRA_LEFS="$(MEMORY_LEFS) $(LANE)/txeq_lane.lef" PICTURE=$@ PICTURE_WIDTH=1200 \
 	  PICTURE_HIDDEN_LAYERS="" \
 	  $(call view_run,$(TOP)/picture.log,flow/lib/picture.tcl)
+
+# Clock tree, routing and the finished views
+-include flow/lane_backend.mk
+-include flow/top_backend.mk
