@@ -380,7 +380,12 @@ module txeq_tb;
     int variant = current_live[lane] == 2'b10 ? 1 : current_live[lane] == 2'b01 ? 0 : 2;
     in_frame[lane] = 0;
     frames_done[lane]++;
-    if (window != 0 && variant == 1) committed_new[lane][window] = 1;
+    if (window != 0 && variant == 1 && !committed_new[lane][window]) begin
+      committed_new[lane][window] = 1;
+      if (verbose || frame_flags(id, lane)[FLAG_EPOCH])
+        $display("cycle %0d: lane %0d takes the new page from frame %0d, started at cycle %0d", cycle, lane, id,
+                 current_start[lane]);
+    end
     variant_seen[lane][id] = variant;
     if (sustain_begin >= 0 && current_start[lane] >= sustain_begin
         && (sustain_end < 0 || current_start[lane] < sustain_end)) begin

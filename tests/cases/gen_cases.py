@@ -563,7 +563,7 @@ def workload():
     case.weight_load(weights)
     case.idle(64)
     case.load_accumulators(weights)
-    case.reg_write(model.REG_MU, 10)
+    case.reg_write(model.REG_MU, 0)
     case.reg_write(model.REG_CTRL, model.ctrl_value(adapt=True))
     case.idle(16)
 
@@ -575,7 +575,7 @@ def workload():
     # One header beat, then frames back to back
     case.mark(MARK_SUSTAIN_BEGIN)
     position = case.arm_and_capture(lambda: case.frame(case.stream_frame(stream)))
-    loops = case.loop_frames(position, model.CAPTURE_FRAMES, ideal_dac)
+    loops = case.loop_frames(position, model.CAPTURE_FRAMES, skewed_dac(gain=0.9, delay=0.1, skew=0.15))
     first = case.add_bursts([model.loop_burst(frame) for frame in loops])
     case.send_bursts(first, model.CAPTURE_FRAMES)
     for _ in range(8):
