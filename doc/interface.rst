@@ -66,21 +66,28 @@ FIFO clearing
   clear request to the other side through a synchronizer, and holds it until
   the other side acknowledges that its pointer is zero. Both ports stay idle
   until every request is acknowledged and withdrawn, which needs a few edges
-  of both clocks. While the far clock is stopped, the handshake waits. So
+  of both clocks. The pointers cross one synchronizer stage behind the
+  requests, so a far side never sees a cleared pointer before the request
+  that comes with it. While the far clock is stopped, the handshake waits. So
   the first word out of a FIFO after any reset is one written after it, and
   never a stale entry, with one exception that needs the stopped clock
   itself: a read side whose clock stopped while it held words can pass on
   up to two of them on the first two edges after the clock returns, before
-  the write side's request has crossed. A DAC lane that restarts its clock
-  holds its own reset for at least four edges, which covers them.
+  the write side's request has crossed. The block's own reset synchronizer
+  needs the same edges, so those words can leave with ``dac_valid`` high even
+  while ``dac_rst_nN`` is low. The converter must therefore ignore its port
+  while it is itself in reset, which the integration notes require.
 
 DAC realignment
   Lane N writes a frame's 12 output words into its DAC FIFO only if the FIFO
   is out of clearing and has room for all 12 when the frame's first word is
   ready. Otherwise the whole frame is dropped and ``lst_fifo_drop`` pulses.
   So the DAC port always starts on the first kept word of a frame, and words
-  leave in whole frames. A core reset can cut short the frame that is being
-  written; the DAC then sees a short last frame, followed by whole ones.
+  leave in whole frames. When a clear (from a core reset, or from a DAC reset
+  alone) cuts a frame that the DAC port has begun, the port completes it with
+  zero words (``dac_valid`` high, ``dac_data`` 0) before it goes idle, so a
+  converter that was not reset keeps its framing. A DAC reset clears the
+  port's word count with the rest of the DAC side.
 
 Sample input
 ------------
@@ -148,7 +155,13 @@ Packets
 Registers
 ---------
 
-Registers are 32 bits wide. Unused bits read 0 and ignore writes.
+Registers are 32 bits wide. Unused bits read 0 and ignore writes, and so
+do read-only registers. An event that sets an ``ERRORS`` bit in the cycle
+of a write that clears it leaves the bit set. ``EPOCHS`` counters wrap.
+After a core reset ``wt_page`` is 0, every lane shows page 0 and the weight
+and accumulator memories hold whatever they held, which is unknown after
+power-up. While an epoch waits for the inactive page, ``STATUS`` shows
+phase 4.
 
 ======= ========= ====== ===================================================
 Address Name      Reset  Fields
@@ -285,8 +298,11 @@ Pages
   it with the first beat of each frame and carries it with the frame as the
   weight address' bit 4, so every frame is equalized with one page. Lane N
   reports ``wt_page_act``, the page of the last frame to leave its
-  equalizer; with no frame between its frame builder and its equalizer it
-  follows ``wt_page`` within a few cycles.
+  equalizer. With no frame in the lane from the first beat at its frame
+  builder to the end of its equalizer, ``wt_page_act`` follows ``wt_page``
+  within a few cycles. A frame counts from the cycle of its first beat at
+  ``frm_*``, so a frame that took the old page holds ``wt_page_act`` on the
+  old page until it has left the equalizer.
 
 Ownership of the inactive page
   The page opposite ``wt_page`` is inactive. Its first write makes it owned
@@ -294,11 +310,13 @@ Ownership of the inactive page
   the writer has requested the swap and every lane's ``wt_page_act`` shows
   the new page. A ``COMMAND`` page swap owns it the same way from the swap
   until every lane follows, since frames in flight still read the old page.
-  A ``WT_LOAD`` that arrives while the page is owned is rejected whole
-  (event ``LOAD_REJECT``). An epoch that is ready to write while the page is
-  owned by a load or a swap waits for it. A ``COMMAND`` page swap while the
-  page is owned is rejected (``SWAP_REJECT``); otherwise it toggles
-  ``wt_page`` at once.
+  A load claims the page with its header, an epoch with its write-back
+  request, and a swap with its ``COMMAND`` write. Claims are decided one a
+  cycle; in one cycle a load comes before a swap, and a swap before an
+  epoch. A ``WT_LOAD`` that finds the page owned is rejected whole (event
+  ``LOAD_REJECT``). An epoch that finds it owned waits, so loads that keep
+  coming can hold it off. A ``COMMAND`` swap that finds it owned is rejected
+  (``SWAP_REJECT``); otherwise it toggles ``wt_page`` at once.
 
 Load and export format
   The 46 payload beats of a ``WT_LOAD`` carry a 2,944-bit string, beat b
@@ -309,26 +327,34 @@ Load and export format
 Adaptation
 ----------
 
-An epoch runs only with ``CTRL.adapt`` set. ``COMMAND`` bit 0 arms it; an
-arm while an epoch is active, or with ``adapt`` clear, is rejected
-(``ARM_REJECT``).
+An epoch runs only with ``CTRL.adapt`` set. ``COMMAND`` bit 0 arms it. An
+arm is rejected (``ARM_REJECT``) while an epoch is active, with ``adapt``
+clear, with ``eq_bypass`` set, or while the loopback FIFO is not ready
+(``STATUS`` bit 10 low). ``CTRL`` must not change during an epoch; ``adapt``
+is read only at the arm.
 
 Capture
   The arm is the header beat of the ``REG_WR`` that sets ``COMMAND`` bit 0.
   The reference frames R0 to R15 are the first 16 frames whose first beat
   comes at least four cycles after the arm, and they must follow each other
-  with no gap. The three beats after the arm are not looked at, and a frame
-  that starts among them is skipped whole. From the fourth cycle after the
-  arm to the end of R15, any beat that is not a beat of such a skipped frame
-  or of R0 to R15 (idle, packet, malformed frame) aborts the epoch
-  (``REF_ABORT``). ``MU`` and
+  with no gap. Beats between the arm and R0 are not looked at, so the
+  sender may place idle beats or a partly sent frame there. From the start
+  of R0 to the end of R15, any other beat (idle, packet, malformed frame)
+  aborts the epoch (``REF_ABORT``). ``MU`` and
   ``TIMEOUT`` are taken at the arm. The loopback monitor must return,
   for each reference frame in order, the 32 samples of the DAC output at that
   frame's sample positions, as one burst of exactly 32 ``mon_clk`` cycles
   with ``lb_valid`` high and at least one cycle low between bursts. Word i of
-  a burst carries sample i of lane N in ``lb_data[8N+7:8N]``. Bursts that
-  arrive before the arm are ignored, and the first burst that starts after
-  the arm is loopback frame B0. A burst of another length
+  a burst carries sample i of lane N in ``lb_data[8N+7:8N]``. A burst
+  counts as starting when its first word leaves the loopback FIFO on the
+  core side. Bursts that start before the arm are ignored, and the first
+  burst that starts after the arm is loopback frame B0. Because the monitor's
+  clock is asynchronous, the chip must start no burst in the 32 ``core_clk``
+  cycles before an arm. Bursts carry no identity, so after an abort the chip
+  must let the monitor finish the aborted epoch's bursts before it arms
+  again. Words that reach the loopback input while its FIFO is clearing are
+  dropped, and a burst cut that way is a wrong-length burst. After the 16th
+  burst the loopback input is ignored until the next arm. A burst of another length
   (``LB_FRAME_ERR``), a monitor reset (``MON_RESET``) or a 16th burst that
   has not ended ``TIMEOUT`` cycles after the arm (``TIMEOUT``) aborts the
   epoch.
@@ -344,10 +370,12 @@ Gradient
   responses are centred in the 9 taps that the window keeps. The error is
   taken in time, at the kept positions only, as in overlap-save block LMS::
 
-      e[n] = 0                          n = 0..7
-      e[n] = sat8(r[n-4] - b[n])        n = 8..N-1
+      e[n] = 0                                n = 0..7
+      e[n] = sat8(sat8(r[n-4] << g) - b[n])   n = 8..N-1
 
-  R and E are r and e put through the forward transform and real split. For
+  where g is ``CTRL.out_gain`` at the arm, so that the adapted weights do not
+  cancel the output gain. R and E are r and e put through the forward
+  transform and real split. For
   every bin word k in bin order::
 
       k = 1..M-1:  Gd = E[k] conj(R[k])      Gi = E[k] R[M-k]
@@ -403,8 +431,12 @@ Type Name       Length Words
 4    EVENT      0      bits 7:0 the event code, bits 11:8 the lane
 ==== ========== ====== ===============================================
 
-Header bits 31:28 are the type and bits 27:20 the length. Up to four
-messages wait; a fifth is dropped and ``ERRORS.STS_DROP`` is set.
+Header bits 31:28 are the type and bits 27:20 the length. Besides the
+message being sent, up to four messages wait; a fifth is dropped and
+``ERRORS.STS_DROP`` is set. Messages raised in one cycle are queued in the
+order packet error, register read, writer event, export, adaptation event,
+accumulator read. An ``EXPORT`` is never dropped: the epoch's write-back
+waits until the queue has a place for it.
 
 Events
   ========= ====================== ========= ====================
