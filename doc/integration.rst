@@ -23,6 +23,11 @@ rises, the first beat on ``smp_*`` is taken on the fifth ``core_clk`` edge.
 A DAC lane that is reset together with its ``dac_rst_nN`` can take the first
 ``dac_valid`` word as the first kept word of a frame: the block writes only
 whole frames into its DAC FIFO, and starts after a clear at a frame boundary.
+A DAC lane that is not reset keeps its framing too, because a frame that a
+clear cuts is completed with zero words. The converter must ignore
+``dac_valid`` while it is itself in reset, because a DAC clock that restarts
+can carry up to two old words before the block's synchronizers see the
+reset.
 
 Sample bus and packets
 ----------------------
@@ -40,7 +45,11 @@ Loopback monitor
 After arming an epoch in the adapting copy, the chip returns for each of the
 next 16 frames of that copy the 32 DAC output samples at the frame's sample
 positions, one burst per frame, in order, with a low cycle between bursts.
-The bursts must all arrive within ``TIMEOUT`` core cycles of the arm.
+The bursts must all arrive within ``TIMEOUT`` core cycles of the arm. No
+burst may start in the 32 core cycles before an arm, and after an aborted
+epoch the monitor must finish that epoch's bursts before the next arm,
+because bursts carry no identity. ``CTRL`` must stay unchanged during an
+epoch.
 
 Weight distribution
 -------------------

@@ -212,7 +212,8 @@ Weight read
   The macro's clock-to-output is 218 ps, plus 10% as a typical-only view. A
   path across the partition boundary has about 380 ps of clock path on each
   side that the two levels do not share, and 5% OCV on it costs about 38 ps
-  of setup and 23 ps of hold, so boundary paths are budgeted at 800 ps.
+  of setup and 23 ps of hold, so boundary paths are budgeted at about
+  790 ps.
 
 Accumulator loop
   The bypass mux, 32-bit add and saturation must close in one cycle because
@@ -220,9 +221,10 @@ Accumulator loop
 
 DAC outputs
   Outputs are timed from the ``dac_clkN`` pin with 500 ps of output delay.
-  The top's clock mux and buffer and its port buffer take about 85 ps, so of
-  909 - 500 - 30 = 379 ps the lane gets about 290 ps from its ``dac_clk``
-  pin to its ``dac_data`` pins.
+  The top's clock mux and buffer and its port buffer take about 85 ps, and
+  5% OCV on the launch path about 19 ps more, so of 909 - 500 - 30 = 379 ps
+  the lane gets about 275 ps from its ``dac_clk`` pin to its ``dac_data``
+  pins.
 
 Macro clocks
   Every macro clock pin is scheduled about 60 ps early. The macros want
