@@ -22,12 +22,14 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
-# The lane's inputs are driven by the top's buffers or straight by a macro.
-# Clock ports get no driving cell, because the timing views written from
-# this file would count it into every arc of the lane.
+# The lane's inputs are driven by the top's buffers or straight by a macro,
+# and its clock pins by a clock buffer of the top. Timing views are written
+# without any driving cell, because write_timing_model would count a clock
+# port's driver into every arc of the lane.
 set data_inputs [get_ports {frm_* wt_rdata* wt_page ctl_* core_rst_n dac_rst_n scan_in*}]
 if {![info exists ::timing_views] || !$::timing_views} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $data_inputs
+  set_driving_cell -lib_cell BUFx4f_ASAP7_75t_L -pin Y [get_ports {core_clk dac_clk}]
 }
 set_load 8 [get_ports {wt_raddr* wt_ren wt_page_act lst_* scan_out*}]
 set_load 4 [get_ports {dac_data* dac_valid}]

@@ -26,6 +26,7 @@ set_case_analysis 1 [get_ports scan_en]
 set data_inputs [get_ports {frm_* wt_rdata* wt_page ctl_* core_rst_n dac_rst_n scan_in*}]
 if {![info exists ::timing_views] || !$::timing_views} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $data_inputs
+  set_driving_cell -lib_cell BUFx4f_ASAP7_75t_L -pin Y [get_ports {core_clk dac_clk}]
 }
 set_load 8 [get_ports {wt_raddr* wt_ren wt_page_act lst_* scan_out*}]
 set_load 4 [get_ports {dac_data* dac_valid}]
