@@ -12,3 +12,9 @@ layout_run = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) $(2) > $(1) 2>&
 # $(call view_run,LOG,SCRIPT)
 view_run = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -exit -no_splash -threads $(THREADS) $(2) > $(1) 2>&1 \
   || { tail -n 20 $(1); exit 1; }
+
+# Stream and merge of the GDS, in KLayout's batch mode
+GDS_TOOL ?= klayout
+
+# $(call gds_run,LOG,SCRIPT)
+gds_run = $(GDS_TOOL) -zz -r $(2) > $(1) 2>&1 || { tail -n 20 $(1); exit 1; }
