@@ -339,6 +339,38 @@ class Gradient(unittest.TestCase):
                     self.assertEqual(len(updates), points)
                     self.assertTrue(all(re == 0 and im == 0 for _, re, im in updates), f"N={points}")
 
+    def test_gain_in_target(self):
+        rng = random.Random(27)
+        clipped = 0
+        for points in SIZES:
+            for gain in (1, 2, 3):
+                for _ in range(20):
+                    ref = random_frame(rng, points)
+                    loop = random_frame(rng, points)
+                    error = model.lms_error(ref, loop, points, gain)
+                    expected = [0] * 8 + [int(np.clip(np.clip(ref[n - 4] * 2 ** gain, -128, 127) - loop[n],
+                                                      -128, 127)) for n in range(8, points)]
+                    self.assertEqual(error, expected, f"N={points} gain={gain}")
+                    clipped += sum(abs(ref[n - 4] << gain) > 127 for n in range(8, points))
+        self.assertGreater(clipped, 100)
+
+    def test_gained_loopback_gives_no_update(self):
+        # The DAC samples carry sat8(v << g), so a lane that matches the delayed reference through the output
+        # gain must not be pulled back to unity gain. The plain delayed reference must give an update.
+        rng = random.Random(28)
+        for points in SIZES:
+            for gain in (1, 2, 3):
+                for _ in range(10):
+                    ref = random_frame(rng, points)
+                    gained = random_frame(rng, model.OVERLAP) + [model.sat(ref[n - 4] << gain, 8)
+                                                                 for n in range(model.OVERLAP, points)]
+                    for mu in (0, 8):
+                        updates = model.gradient(ref, gained, mu, points, gain)
+                        self.assertTrue(all(re == 0 and im == 0 for _, re, im in updates),
+                                        f"N={points} gain={gain}")
+                    plain = model.gradient(ref, overlap_loopback(rng, ref), 8, points, gain)
+                    self.assertTrue(any(re != 0 or im != 0 for _, re, im in plain), f"N={points} gain={gain}")
+
     def test_overlap_samples_do_not_matter(self):
         rng = random.Random(24)
         for _ in range(50):
@@ -544,6 +576,18 @@ class Epoch(unittest.TestCase):
                 self.assertLess(abs(complex(*steps[k]) - expected[k]), 0.02 * np.max(np.abs(expected)), k)
             taps = float_taps(steps)[:9] * 2 ** 20
             self.assertGreater(taps[4], 5 * np.max(np.abs(np.delete(taps, 4))))
+
+    def test_gain_epoch_keeps_accumulators(self):
+        rng = random.Random(46)
+        for gain in (1, 3):
+            ref, loop = epoch_frames(rng, 32, lambda samples: [model.sat(value << gain, 8)
+                                                               for value in delayed(samples)])
+            acc = delay_acc()
+            result, weights, _ = model.epoch(acc, ref, loop, 8, window=False, gain=gain)
+            self.assertEqual(result, acc, f"gain={gain}")
+            self.assertEqual(weights, [model.delay_weights()] * 4)
+            unity, _, _ = model.epoch(acc, ref, loop, 8, window=False)
+            self.assertNotEqual(unity, acc, f"gain={gain}")
 
     def test_window_in_epoch(self):
         rng = random.Random(44)

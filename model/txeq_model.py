@@ -288,21 +288,25 @@ def step(product, mu):
     return sat(rr(product << 8, mu), ACC_W)
 
 
-def lms_error(ref_samples, loop_samples, points=32):
-    """Error e[n] of one lane frame against the reference delayed by half the overlap."""
+def lms_error(ref_samples, loop_samples, points=32, gain=0):
+    """Error e[n] of one lane frame against the reference delayed by half the overlap.
+
+    The target is scaled by the output gain latched at the arm, as the DAC samples are.
+    """
     delay = OVERLAP // 2
     error = [0] * OVERLAP
     for n in range(OVERLAP, points):
-        error.append(sat(int(ref_samples[n - delay]) - int(loop_samples[n]), SAMPLE_W))
+        target = sat(int(ref_samples[n - delay]) << gain, SAMPLE_W)
+        error.append(sat(target - int(loop_samples[n]), SAMPLE_W))
     return error
 
 
-def gradient(ref_samples, loop_samples, mu, points=32):
+def gradient(ref_samples, loop_samples, mu, points=32, gain=0):
     """Ordered updates (entry within the lane, re, im) of one lane frame."""
     table = _tables(points)
     half = table["half"]
     ref = forward_transform(ref_samples, points)
-    error = forward_transform(lms_error(ref_samples, loop_samples, points), points)
+    error = forward_transform(lms_error(ref_samples, loop_samples, points, gain), points)
     updates = []
     for k in table["order"]:
         r_re, r_im = ref[k]
@@ -371,11 +375,11 @@ def acc_from_weights(weights_by_lane, points=32):
     return acc
 
 
-def epoch(acc, ref_frames, loop_frames, mu, points=32, window=True):
+def epoch(acc, ref_frames, loop_frames, mu, points=32, window=True, gain=0):
     """One epoch: (accumulators, weight words by lane, export words).
 
     ref_frames[f][lane] and loop_frames[f][lane] are the lane's N samples of
-    reference and loopback frame f.
+    reference and loopback frame f, and gain is CTRL.out_gain at the arm.
     """
     half = _tables(points)["half"]
     acc = [(int(re), int(im)) for re, im in acc]
@@ -383,7 +387,7 @@ def epoch(acc, ref_frames, loop_frames, mu, points=32, window=True):
         for lane in range(LANES):
             base = 2 * half * lane
             for entry, re, im in gradient(ref_frames[frame][lane], loop_frames[frame][lane],
-                                          mu, points):
+                                          mu, points, gain):
                 old = acc[base + entry]
                 acc[base + entry] = (sat(old[0] + re, ACC_W), sat(old[1] + im, ACC_W))
 
