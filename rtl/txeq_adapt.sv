@@ -20,6 +20,8 @@ module txeq_adapt
   input  logic                  lb_valid,
 
   input  logic                  cfg_adapt,
+  input  logic                  cfg_bypass,
+  input  logic [1:0]            cfg_gain,
   input  logic [4:0]            cfg_mu,
   input  logic [23:0]           cfg_timeout,
   input  logic                  cmd_arm,
@@ -100,6 +102,7 @@ module txeq_adapt
   // epoch sequence
   logic [2:0] phase;
   logic [4:0] mu;
+  logic [1:0] gain;
   logic       arm_accept;
   logic       arm_reject;
   logic       capture_done;
@@ -110,7 +113,7 @@ module txeq_adapt
   logic       write_swapping;
   logic       write_done;
 
-  assign arm_accept = cmd_arm && cfg_adapt && phase == PHASE_IDLE;
+  assign arm_accept = cmd_arm && cfg_adapt && !cfg_bypass && fifo_ready && phase == PHASE_IDLE;
   assign arm_reject = cmd_arm && !arm_accept;
 
   always_ff @(posedge core_clk) begin
@@ -149,8 +152,10 @@ module txeq_adapt
   end
 
   always_ff @(posedge core_clk) begin
-    if (arm_accept)
+    if (arm_accept) begin
       mu <= cfg_mu;
+      gain <= cfg_gain;
+    end
   end
 
   // The accepted arm counts as active at once, so that the decoder drops an
@@ -250,6 +255,7 @@ module txeq_adapt
     .rst_n       (core_rst_n),
     .start       (capture_done),
     .mu          (mu),
+    .gain        (gain),
     .done        (gradient_done),
     .ref_enable  (ref_read),
     .ref_addr    (ref_read_addr),

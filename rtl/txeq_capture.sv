@@ -1,7 +1,8 @@
-// Capture of the reference and loopback frames of one epoch. After start the
-// registered sample stream must carry CAPTURE_FRAMES well-formed frames back to
-// back, which are written beat by beat to the reference memory. Loopback words
-// leave the FIFO as they come, and the bursts that begin after start are packed
+// Capture of the reference and loopback frames of one epoch. The first frame that
+// starts four or more cycles after the arm is R0, and from there the registered
+// sample stream must carry CAPTURE_FRAMES well-formed frames back to back, which
+// are written beat by beat to the reference memory. Loopback words leave the FIFO
+// as they come, and the bursts whose first word leaves it after the arm are packed
 // two words an entry into the loopback memory. The capture ends with done once
 // both are complete, or with cancel and the reason.
 module txeq_capture
@@ -60,28 +61,9 @@ module txeq_capture
     beat_data <= smp_data;
   end
 
-  // frame in progress on the stream, whether or not it is taken
-  logic              frame_open;
-  logic [STAGES-1:0] frame_next;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      frame_open <= 1'b0;
-      frame_next <= '0;
-    end else if (beat_valid && beat_start) begin
-      frame_open <= 1'b1;
-      frame_next <= STAGES'(1);
-    end else if (beat_valid && frame_open) begin
-      frame_open <= frame_next != LAST_BEAT;
-      frame_next <= frame_next + 1'b1;
-    end else begin
-      frame_open <= 1'b0;
-    end
-  end
-
   // The start pulse comes a cycle after the arm's header beat, so the three beats
-  // after the header have already reached this point. They are skipped so that R0
-  // is the first frame to begin at least four cycles after the header.
+  // after the header have already reached this point. They are passed over so that
+  // R0 is the first frame to begin at least four cycles after the header.
   localparam int ARM_HOLD = 3;
 
   logic [1:0] holding;
@@ -108,14 +90,13 @@ module txeq_capture
   assign frame_start = beat_valid && beat_start;
   assign frame_beat = beat_valid && !beat_start;
 
-  // Before R0 the rest of a frame that began earlier is skipped, and anything else aborts.
+  // Nothing before R0 is checked, so a frame start there may cut a frame or packet.
   always_comb begin
     ref_take = 1'b0;
     ref_error = 1'b0;
     if (active && !ref_done && holding == '0) begin
       if (!ref_started) begin
-        ref_take = frame_start && !frame_open;
-        ref_error = frame_open ? !frame_beat : !frame_start;
+        ref_take = frame_start;
       end else if (ref_beat == '0) begin
         ref_take = frame_start;
         ref_error = !frame_start;

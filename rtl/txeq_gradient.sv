@@ -13,6 +13,7 @@ module txeq_gradient
 
   input  logic                    start,
   input  logic [4:0]              mu,
+  input  logic [1:0]              gain,
   output logic                    done,
 
   output logic                    ref_enable,
@@ -116,6 +117,42 @@ module txeq_gradient
     slice_loop <= {loop_data[32 + 8 * fetch_lane +: 8], loop_data[8 * fetch_lane +: 8]};
   end
 
+  // Error beats compare the loopback with the reference through the output gain,
+  // which the DAC samples carry too. The shift gets its own stage.
+  function automatic logic [SAMPLE_W-1:0] amplified(input logic signed [SAMPLE_W-1:0] sample,
+                                                    input logic [1:0] shift);
+    logic signed [SAMPLE_W+2:0] wide;
+    wide = (SAMPLE_W + 3)'(sample) <<< shift;
+    if (wide[SAMPLE_W+2:SAMPLE_W-1] != '0 && wide[SAMPLE_W+2:SAMPLE_W-1] != '1)
+      return {wide[SAMPLE_W+2], {(SAMPLE_W - 1){!wide[SAMPLE_W+2]}}};
+    return wide[SAMPLE_W-1:0];
+  endfunction
+
+  logic        target_valid;
+  logic        target_first;
+  logic        target_error;
+  logic        target_kept;
+  logic [15:0] target_ref;
+  logic [15:0] target_loop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      target_valid <= 1'b0;
+    else
+      target_valid <= slice_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    target_first <= slice_first;
+    target_error <= slice_error;
+    target_kept <= slice_kept;
+    target_loop <= slice_loop;
+    if (slice_error)
+      target_ref <= {amplified(slice_ref[15:8], gain), amplified(slice_ref[7:0], gain)};
+    else
+      target_ref <= slice_ref;
+  end
+
   // transform input: reference beat or error beat
   function automatic logic [SAMPLE_W-1:0] error_sample(input logic signed [SAMPLE_W-1:0] target,
                                                        input logic signed [SAMPLE_W-1:0] loop);
@@ -134,15 +171,16 @@ module txeq_gradient
     if (!rst_n)
       beat_valid <= 1'b0;
     else
-      beat_valid <= slice_valid;
+      beat_valid <= target_valid;
   end
 
   always_ff @(posedge clk) begin
-    beat_start <= slice_first;
-    if (!slice_error)
-      beat_data <= slice_ref;
-    else if (slice_kept)
-      beat_data <= {error_sample(slice_ref[15:8], slice_loop[15:8]), error_sample(slice_ref[7:0], slice_loop[7:0])};
+    beat_start <= target_first;
+    if (!target_error)
+      beat_data <= target_ref;
+    else if (target_kept)
+      beat_data <= {error_sample(target_ref[15:8], target_loop[15:8]),
+                    error_sample(target_ref[7:0], target_loop[7:0])};
     else
       beat_data <= '0;
   end

@@ -2,7 +2,9 @@
 // cycle, so that its kind (first, middle, last) is known when it is written to
 // the loopback FIFO. A burst of the wrong length, or one that loses a word to a
 // full or clearing FIFO, is replaced from that point by one broken marker and
-// the rest of it is dropped until lb_valid goes low.
+// the rest of it is dropped until lb_valid goes low. A word counts as lost to a
+// clear when the FIFO was clearing as it reached the input, even if the FIFO is
+// ready again by the time the word would be written.
 module txeq_lb_framer
   import txeq_pkg::*;
   import txeq_adapt_pkg::*;
@@ -26,13 +28,17 @@ module txeq_lb_framer
 
   // port registers
   logic        in_valid;
+  logic        in_cleared;
   logic [31:0] in_data;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       in_valid <= 1'b0;
-    else
+      in_cleared <= 1'b1;
+    end else begin
       in_valid <= lb_valid;
+      in_cleared <= !fifo_ready;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -41,15 +47,18 @@ module txeq_lb_framer
 
   // held word
   logic                  held_valid;
+  logic                  held_cleared;
   logic [31:0]           held_data;
   logic [POSITION_W-1:0] held_position;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
+      held_cleared <= 1'b1;
       held_position <= '0;
     end else begin
       held_valid <= in_valid;
+      held_cleared <= in_cleared;
       if (in_valid)
         held_position <= held_valid ? held_position + 1'b1 : '0;
     end
@@ -91,11 +100,13 @@ module txeq_lb_framer
 
   // FIFO write
   logic wanted;
+  logic dropped;
   logic lost;
 
   assign wanted = pending || want_word || want_marker;
-  assign lost = wanted && !room;
-  assign fifo_write = wanted && room;
+  assign dropped = want_word && held_cleared;
+  assign lost = wanted && (!room || dropped);
+  assign fifo_write = wanted && room && !dropped;
   assign fifo_data = pending || want_marker ? {LB_BROKEN, 32'd0} : {kind, held_data};
 
   // Dropping lasts until a gap in lb_valid with no marker left to write.

@@ -1,4 +1,5 @@
-// One whole epoch of the adaptation block against the reference model. Stimulus changes on falling edges.
+// Whole epochs of the adaptation block against the reference model, at out_gain 0 and 1. Stimulus changes on
+// falling edges.
 `timescale 1ps/1ps
 
 module tb_adapt;
@@ -22,6 +23,8 @@ module tb_adapt;
   logic [31:0]           lb_data = '0;
   logic                  lb_valid = 1'b0;
   logic                  cfg_adapt = 1'b1;
+  logic                  cfg_bypass = 1'b0;
+  logic [1:0]            cfg_gain = '0;
   logic [4:0]            cfg_mu = '0;
   logic [23:0]           cfg_timeout = 24'd100000;
   logic                  cmd_arm = 1'b0;
@@ -51,6 +54,7 @@ module tb_adapt;
   txeq_adapt dut (.*);
 
   logic [7:0]          mu_file [1];
+  int                  gain;
   logic [63:0]         beats [FRAMES * HALF];
   logic [31:0]         bursts [FRAMES * FFT_POINTS];
   logic [2*ACC_W-1:0]  acc_start [ACC_ENTRIES];
@@ -72,7 +76,7 @@ module tb_adapt;
   // monitors
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
-    if (cmd_arm && arm_cycle == 0)
+    if (cmd_arm && epoch_phase == PHASE_IDLE)
       arm_cycle <= cycle;
     if (phase_seen.size() == 0 || phase_seen[$] != epoch_phase)
       phase_seen.push_back(epoch_phase);
@@ -95,8 +99,8 @@ module tb_adapt;
       if (taken >= WORDS || wb_data !== weights[taken] || {wb_lane, wb_word} !== 6'(taken)
           || wb_last !== (taken == WORDS - 1)) begin
         if (errors < 10)
-          $display("ERROR: write-back word %0d: lane %0d word %0d data %h last %b, expected %h", taken, wb_lane,
-                   wb_word, wb_data, wb_last, weights[taken]);
+          $display("ERROR: gain %0d: write-back word %0d: lane %0d word %0d data %h last %b, expected %h", gain,
+                   taken, wb_lane, wb_word, wb_data, wb_last, weights[taken]);
         errors++;
       end
       taken <= taken + 1;
@@ -126,36 +130,21 @@ module tb_adapt;
     repeat (cycles) @(negedge core_clk);
   endtask
 
-  initial begin
-    $readmemh("mu.hex", mu_file);
-    $readmemh("beats.hex", beats);
-    $readmemh("bursts.hex", bursts);
-    $readmemh("acc_start.hex", acc_start);
-    $readmemh("acc_final.hex", acc_final);
-    $readmemh("weights.hex", weights);
-    cfg_mu = mu_file[0][4:0];
+  function automatic string case_file(input string name);
+    return $sformatf("%s_g%0d.hex", name, gain);
+  endfunction
 
-    repeat (6) @(posedge mon_clk);
-    @(negedge core_clk);
-    core_rst_n <= 1'b1;
-    mon_rst_n <= 1'b1;
-    pause(40);
-
-    // packet write then read of one entry, back to back
-    acc_wr_valid <= 1'b1;
-    acc_wr_addr <= 7'd77;
-    acc_wr_data <= 64'h0123_4567_89ab_cdef;
-    pause(1);
-    acc_wr_valid <= 1'b0;
-    acc_rd_valid <= 1'b1;
-    acc_rd_addr <= 7'd77;
-    pause(1);
-    acc_rd_valid <= 1'b0;
-    pause(6);
-    if (read_count != 1 || read_back[77] !== 64'h0123_4567_89ab_cdef) begin
-      $display("ERROR: packet read after write gave %h", read_back[77]);
-      errors++;
-    end
+  // one epoch from the accumulator load to the read-back
+  task automatic run_epoch();
+    $readmemh(case_file("beats"), beats);
+    $readmemh(case_file("bursts"), bursts);
+    $readmemh(case_file("acc_start"), acc_start);
+    $readmemh(case_file("acc_final"), acc_final);
+    $readmemh(case_file("weights"), weights);
+    taken = 0;
+    done_count = 0;
+    reject_count = 0;
+    other_events = 0;
 
     // starting accumulators
     for (int entry = 0; entry < ACC_ENTRIES; entry++) begin
@@ -170,10 +159,14 @@ module tb_adapt;
       $display("ERROR: loopback FIFO not ready");
       errors++;
     end
+    phase_seen.delete();
+    cfg_gain <= 2'(gain);
+    pause(1);
 
     // Arm header, then a frame three cycles after it that must not be taken, then
     // the reference frames. The arm pulse follows the header by a cycle, as from
     // the packet decoder, and a second arm inside the capture must be rejected.
+    // The gain moves away after the arm to show that the epoch keeps the value of the arm.
     fork
       begin
         smp_start <= 1'b1;
@@ -185,6 +178,7 @@ module tb_adapt;
         smp_data <= '0;
         pause(1);
         cmd_arm <= 1'b0;
+        cfg_gain <= ~cfg_gain;
         pause(1);
         for (int beat = 0; beat < HALF; beat++) begin
           smp_start <= beat == 0;
@@ -223,18 +217,18 @@ module tb_adapt;
       pause(1);
     pause(4);
     if (done_count != 1 || reject_count != 1 || other_events != 0 || epoch_active) begin
-      $display("ERROR: %0d EPOCH_DONE, %0d ARM_REJECT, %0d others, active %b", done_count, reject_count,
-               other_events, epoch_active);
+      $display("ERROR: gain %0d: %0d EPOCH_DONE, %0d ARM_REJECT, %0d others, active %b", gain, done_count,
+               reject_count, other_events, epoch_active);
       errors++;
     end
     if (taken != WORDS) begin
-      $display("ERROR: %0d words written back", taken);
+      $display("ERROR: gain %0d: %0d words written back", gain, taken);
       errors++;
     end
     if (phase_seen.size() != 7 || phase_seen[0] != PHASE_IDLE || phase_seen[1] != PHASE_CAPTURE
         || phase_seen[2] != PHASE_GRADIENT || phase_seen[3] != PHASE_WINDOW || phase_seen[4] != PHASE_WRITE
         || phase_seen[5] != PHASE_SWAP || phase_seen[6] != PHASE_IDLE) begin
-      $display("ERROR: phases %p", phase_seen);
+      $display("ERROR: gain %0d: phases %p", gain, phase_seen);
       errors++;
     end
 
@@ -248,21 +242,56 @@ module tb_adapt;
     acc_rd_valid <= 1'b0;
     pause(6);
     if (read_count != ACC_ENTRIES) begin
-      $display("ERROR: %0d entries read back", read_count);
+      $display("ERROR: gain %0d: %0d entries read back", gain, read_count);
       errors++;
     end
     for (int entry = 0; entry < ACC_ENTRIES; entry++) begin
       if (read_back[entry] !== acc_final[entry]) begin
         if (errors < 20)
-          $display("ERROR: entry %0d is %h, expected %h", entry, read_back[entry], acc_final[entry]);
+          $display("ERROR: gain %0d: entry %0d is %h, expected %h", gain, entry, read_back[entry],
+                   acc_final[entry]);
         errors++;
       end
     end
+    $display("tb_adapt: epoch at gain %0d took %0d cycles from the arm to EPOCH_DONE", gain,
+             done_cycle - arm_cycle);
+  endtask
 
-    $display("tb_adapt: epoch took %0d cycles from the arm to EPOCH_DONE", done_cycle - arm_cycle);
+  initial begin
+    $readmemh("mu.hex", mu_file);
+    cfg_mu = mu_file[0][4:0];
+
+    repeat (6) @(posedge mon_clk);
+    @(negedge core_clk);
+    core_rst_n <= 1'b1;
+    mon_rst_n <= 1'b1;
+    pause(40);
+
+    // packet write then read of one entry, back to back
+    acc_wr_valid <= 1'b1;
+    acc_wr_addr <= 7'd77;
+    acc_wr_data <= 64'h0123_4567_89ab_cdef;
+    pause(1);
+    acc_wr_valid <= 1'b0;
+    acc_rd_valid <= 1'b1;
+    acc_rd_addr <= 7'd77;
+    pause(1);
+    acc_rd_valid <= 1'b0;
+    pause(6);
+    if (read_count != 1 || read_back[77] !== 64'h0123_4567_89ab_cdef) begin
+      $display("ERROR: packet read after write gave %h", read_back[77]);
+      errors++;
+    end
+
+    gain = 0;
+    run_epoch();
+    gain = 1;
+    run_epoch();
+
     if (errors != 0)
       $fatal(1, "FAIL tb_adapt: %0d errors", errors);
-    $display("PASS tb_adapt: %0d accumulators and %0d weight words match the model", ACC_ENTRIES, WORDS);
+    $display("PASS tb_adapt: %0d accumulators and %0d weight words match the model at out_gain 0 and 1",
+             ACC_ENTRIES, WORDS);
     $finish;
   end
 

@@ -1,4 +1,4 @@
-// Arm point at the sample port: the adaptation block behind the sample registers and packet decoder.
+// Arm point and arm rules at the sample port: the adaptation block behind the sample registers and packet decoder.
 `timescale 1ps/1ps
 
 module tb_arm;
@@ -12,6 +12,9 @@ module tb_arm;
   logic core_clk = 1'b0;
   logic mon_clk = 1'b0;
   logic rst_n = 1'b0;
+  logic mon_rst_n = 1'b0;
+  logic cfg_adapt = 1'b1;
+  logic cfg_bypass = 1'b0;
 
   always #500 core_clk = !core_clk;
   always #909 mon_clk = !mon_clk;
@@ -110,13 +113,15 @@ module tb_arm;
     .core_clk          (core_clk),
     .core_rst_n        (rst_n),
     .mon_clk           (mon_clk),
-    .mon_rst_n         (rst_n),
+    .mon_rst_n         (mon_rst_n),
     .smp_data          (beat_data),
     .smp_start         (beat_start),
     .smp_valid         (beat_valid),
     .lb_data           (32'd0),
     .lb_valid          (1'b0),
-    .cfg_adapt         (1'b1),
+    .cfg_adapt         (cfg_adapt),
+    .cfg_bypass        (cfg_bypass),
+    .cfg_gain          (2'd0),
     .cfg_mu            (5'd8),
     .cfg_timeout       (24'd400),
     .cmd_arm           (cmd_arm),
@@ -206,6 +211,7 @@ module tb_arm;
     repeat (6) @(posedge core_clk);
     @(negedge core_clk);
     rst_n <= 1'b1;
+    mon_rst_n <= 1'b1;
     repeat (20) @(posedge core_clk);
 
     // Captures end by the timeout, since no loopback arrives.
@@ -235,16 +241,59 @@ module tb_arm;
       errors++;
     end
 
-    // an idle beat four cycles after the header
+    // idle beats and a packet before R0 are passed over
     beat(1'b1, 1'b0, ARM_HEADER);
     idle(4);
+    beat(1'b1, 1'b0, ACC_WR_HEADER);
+    idle(3);
     reference();
-    expect_outcome("idle at four cycles", EV_REF_ABORT, 1'b0);
+    expect_outcome("idle beats and packet before R0", EV_TIMEOUT, 1'b1);
+
+    // Rejected arms. Each is followed by frames that a wrongly accepted arm would capture until its timeout.
+    cfg_adapt <= 1'b0;
+    beat(1'b1, 1'b0, ARM_HEADER);
+    idle(3);
+    reference();
+    expect_outcome("arm with adapt clear", EV_ARM_REJECT, 1'b0);
+    cfg_adapt <= 1'b1;
+
+    cfg_bypass <= 1'b1;
+    beat(1'b1, 1'b0, ARM_HEADER);
+    idle(3);
+    reference();
+    expect_outcome("arm with bypass", EV_ARM_REJECT, 1'b0);
+    cfg_bypass <= 1'b0;
+
+    @(negedge mon_clk);
+    mon_rst_n <= 1'b0;
+    repeat (10) @(posedge core_clk);
+    if (lb_ready) begin
+      $display("ERROR: loopback FIFO ready during a monitor reset");
+      errors++;
+    end
+    beat(1'b1, 1'b0, ARM_HEADER);
+    idle(3);
+    reference();
+    expect_outcome("arm with the loopback FIFO not ready", EV_ARM_REJECT, 1'b0);
+    @(negedge mon_clk);
+    mon_rst_n <= 1'b1;
+    repeat (40) @(posedge core_clk);
+    if (!lb_ready) begin
+      $display("ERROR: loopback FIFO not ready after a monitor reset");
+      errors++;
+    end
+
+    // the same arm is taken once every rule is met
+    beat(1'b1, 1'b0, ARM_HEADER);
+    idle(3);
+    reference();
+    expect_outcome("arm after the rejects", EV_TIMEOUT, 1'b1);
 
     if (errors != 0)
       $fatal(1, "FAIL tb_arm: %0d errors", errors);
     $display("PASS tb_arm: R0 at four cycles after the header, frame at three skipped, packet after the arm",
-             " dropped, idle at four aborts");
+             " dropped, idle beats and packet before R0 passed over, arm rejected with adapt clear, with bypass",
+             " and with the loopback FIFO not ready");
     $finish;
   end
 

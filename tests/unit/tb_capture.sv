@@ -1,5 +1,5 @@
 // Capture of reference and loopback frames: the arm point, a good epoch, reference aborts, short and long
-// bursts, timeout and monitor reset, each followed by a good capture. Stimulus changes on falling edges.
+// bursts, timeout, monitor reset and bursts that meet a FIFO clear. Stimulus changes on falling edges.
 `timescale 1ps/1ps
 
 module tb_capture;
@@ -138,6 +138,14 @@ module tb_capture;
     end
   end
 
+  // kinds of the loopback words that leave the FIFO
+  int kind_count [4] = '{default: 0};
+
+  always @(posedge core_clk) begin
+    if (fifo_read && fifo_valid)
+      kind_count[fifo_read_data[33:32]] <= kind_count[fifo_read_data[33:32]] + 1;
+  end
+
   // expected memory contents
   logic [63:0] ref_expected [FRAMES * HALF];
   logic [31:0] loop_expected [FRAMES * FFT_POINTS];
@@ -161,6 +169,13 @@ module tb_capture;
 
   task automatic idle(input int beats);
     repeat (beats) beat(1'b0, 1'b0, '0);
+  endtask
+
+  // an accumulator write packet, whose payload beats look idle to the capture
+  task automatic packet(input int length);
+    beat(1'b1, 1'b0, 64'h4000_0000_0000_0000 | (64'(length) << 52));
+    for (int n = 0; n < length; n++)
+      beat(1'b0, 1'b0, {$urandom, $urandom});
   endtask
 
   // a frame that must not be captured, cut after the given number of beats
@@ -254,6 +269,43 @@ module tb_capture;
     end
   endtask
 
+  int clear_bursts = 0;
+  int ready_bursts = 0;
+
+  // A burst whose first word reaches the input n cycles after a monitor reset. It must come out whole if
+  // the FIFO was ready as that word arrived, and as one broken marker if it was still clearing.
+  task automatic burst_after_clear(input int delay);
+    logic clearing;
+    @(negedge mon_clk);
+    mon_rst_n <= 1'b0;
+    repeat (4) @(negedge mon_clk);
+    mon_rst_n <= 1'b1;
+    repeat (delay) @(negedge mon_clk);
+    kind_count = '{default: 0};
+    lb_valid <= 1'b1;
+    lb_data <= $urandom;
+    #1 clearing = !fifo_write_ready;
+    for (int i = 1; i < FFT_POINTS; i++) begin
+      @(negedge mon_clk);
+      lb_data <= $urandom;
+    end
+    @(negedge mon_clk);
+    lb_valid <= 1'b0;
+    repeat (60) @(posedge core_clk);
+    if (clearing && (kind_count[LB_BROKEN] != 1 || kind_count[LB_FIRST] + kind_count[LB_MIDDLE]
+                     + kind_count[LB_LAST] != 0)) begin
+      $display("ERROR: burst %0d cycles after a monitor reset, into a clearing FIFO: %p", delay, kind_count);
+      errors++;
+    end
+    if (!clearing && (kind_count[LB_BROKEN] != 0 || kind_count[LB_FIRST] != 1 || kind_count[LB_LAST] != 1
+                      || kind_count[LB_MIDDLE] != FFT_POINTS - 2)) begin
+      $display("ERROR: burst %0d cycles after a monitor reset, into a ready FIFO: %p", delay, kind_count);
+      errors++;
+    end
+    clear_bursts += clearing;
+    ready_bursts += !clearing;
+  endtask
+
   task automatic good_capture(input string name);
     fork
       armed_reference(FRAMES, -1);
@@ -295,6 +347,23 @@ module tb_capture;
     expect_outcome("frame at three cycles", 1'b1, '0);
     check_memories("frame at three cycles");
 
+    // a frame three cycles after the header, cut by R0
+    fork
+      begin
+        header();
+        idle(2);
+        other_frame(HALF / 2);
+        reference(FRAMES, -1);
+      end
+      begin
+        repeat (20) @(posedge core_clk);
+        loopback(FRAMES, -1, 0);
+      end
+    join
+    wait_end(5000);
+    expect_outcome("frame at three cycles cut by R0", 1'b1, '0);
+    check_memories("frame at three cycles cut by R0");
+
     // a frame right after the header is not taken either
     fork
       begin
@@ -311,21 +380,66 @@ module tb_capture;
     expect_outcome("frame at one cycle", 1'b1, '0);
     check_memories("frame at one cycle");
 
-    // an idle beat four cycles after the header
-    header();
-    idle(4);
-    reference(2, -1);
-    wait_end(200);
-    expect_outcome("idle before R0", 1'b0, EV_REF_ABORT);
+    // idle beats, a packet and a frame cut short by R0, all before R0
+    fork
+      begin
+        header();
+        idle(7);
+        reference(FRAMES, -1);
+      end
+      begin
+        repeat (20) @(posedge core_clk);
+        loopback(FRAMES, -1, 0);
+      end
+    join
+    wait_end(5000);
+    expect_outcome("idle beats before R0", 1'b1, '0);
+    check_memories("idle beats before R0");
+    fork
+      begin
+        header();
+        idle(2);
+        packet(3);
+        idle(1);
+        reference(FRAMES, -1);
+      end
+      begin
+        repeat (20) @(posedge core_clk);
+        loopback(FRAMES, -1, 0);
+      end
+    join
+    wait_end(5000);
+    expect_outcome("packet before R0", 1'b1, '0);
+    check_memories("packet before R0");
+    fork
+      begin
+        header();
+        idle(1);
+        other_frame(HALF / 2);
+        reference(FRAMES, -1);
+      end
+      begin
+        repeat (20) @(posedge core_clk);
+        loopback(FRAMES, -1, 0);
+      end
+    join
+    wait_end(5000);
+    expect_outcome("cut frame before R0", 1'b1, '0);
+    check_memories("cut frame before R0");
 
-    // a frame that began after the header, cut short by the next start
+    // An idle beat inside R0 after idle beats before it. The abort must come from the beat inside R0,
+    // two cycles after it reaches the capture.
     header();
-    idle(1);
-    other_frame(HALF / 2);
-    reference(2, -1);
+    idle(6);
+    reference(1, 0);
     wait_end(200);
-    expect_outcome("cut frame before R0", 1'b0, EV_REF_ABORT);
-    good_capture("after cut frame before R0");
+    expect_outcome("idle beat inside R0", 1'b0, EV_REF_ABORT);
+    if (end_cycle - start_cycle != 6 + HALF / 2 + 2) begin
+      $display("ERROR: idle beat inside R0 aborted %0d cycles after the arm, expected %0d",
+               end_cycle - start_cycle, 6 + HALF / 2 + 2);
+      errors++;
+    end
+    good_capture("after idle beat inside R0");
 
     // an idle beat between reference frames
     armed_reference(5, -1);
@@ -397,10 +511,22 @@ module tb_capture;
     repeat (20) @(posedge core_clk);
     good_capture("after monitor reset");
 
+    // bursts starting on either side of the end of a FIFO clear
+    for (int delay = 0; delay < 14; delay++)
+      burst_after_clear(delay);
+    if (clear_bursts == 0 || ready_bursts == 0) begin
+      $display("ERROR: %0d bursts into a clearing FIFO and %0d into a ready one", clear_bursts, ready_bursts);
+      errors++;
+    end
+    repeat (20) @(posedge core_clk);
+    good_capture("after bursts around a clear");
+
     if (errors != 0)
       $fatal(1, "FAIL tb_capture: %0d errors", errors);
-    $display("PASS tb_capture: good capture, frames at one and three cycles skipped, idle and cut frame before R0,",
-             " idle beat, cut frame, short, long and long last burst, timeout, monitor reset");
+    $display("PASS tb_capture: good capture, frames at one and three cycles skipped, idle beats, packet and",
+             " cut frame before R0 passed over, idle beat inside R0, idle beat, cut frame, short, long and long",
+             " last burst, timeout, monitor reset, %0d bursts into a clearing FIFO and %0d into a ready one",
+             clear_bursts, ready_bursts);
     $finish;
   end
 
