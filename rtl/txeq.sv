@@ -361,6 +361,8 @@ module txeq
     .lb_data           (lb_data),
     .lb_valid          (lb_valid),
     .cfg_adapt         (cfg_adapt),
+    .cfg_bypass        (ctl_bypass),
+    .cfg_gain          (ctl_gain),
     .cfg_mu            (cfg_mu),
     .cfg_timeout       (cfg_timeout),
     .cmd_arm           (cmd_arm),
