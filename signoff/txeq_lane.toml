@@ -184,12 +184,6 @@ from = ["core_rst_n", "dac_rst_n"]
 reason = "raw reset pins, each taken into its own clock by a two-flop reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["core_rst_n", "dac_rst_n"]
-reason = "the tester holds both resets high while the chains shift, and scan_en deselects the synchronizers' D"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_dac_fifo.write_gray", "u_dac_fifo.read_gray"]
 reason = "Gray-coded pointers of the DAC FIFO, one bit changes a step"
