@@ -210,6 +210,7 @@ module txeq_lane
   logic        fifo_read;
   logic [15:0] fifo_read_data;
   logic        fifo_read_valid;
+  logic        fifo_read_ready;
 
   txeq_async_fifo #(.WIDTH(16), .DEPTH_LOG2(FIFO_LOG2)) u_dac_fifo (
     .wclk   (core_clk),
@@ -223,12 +224,13 @@ module txeq_lane
     .rinc   (fifo_read),
     .rdata  (fifo_read_data),
     .rvalid (fifo_read_valid),
-    .rready ()
+    .rready (fifo_read_ready)
   );
 
   txeq_dac_port u_dac_port (
     .clk        (dac_clk),
     .rst_n      (dac_rst_sync_n),
+    .fifo_ready (fifo_read_ready),
     .fifo_valid (fifo_read_valid),
     .fifo_data  (fifo_read_data),
     .fifo_take  (fifo_read),

@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/lane}
 rtl=$root/rtl
 
-tests=${*:-"tb_async_fifo tb_frame_builder tb_bin_eq tb_out_stage tb_lane"}
+tests=${*:-"tb_async_fifo tb_dac_port tb_frame_builder tb_bin_eq tb_out_stage tb_lane"}
 
 transforms="$rtl/txeq_tables_pkg.sv $rtl/txeq_xform_pkg.sv $rtl/txeq_cmul.sv $rtl/txeq_rotate_eighth.sv
   $rtl/txeq_sdf_butterfly.sv $rtl/txeq_reorder.sv $rtl/txeq_real_split.sv $rtl/txeq_sdf_dif_stage.sv
@@ -15,6 +15,7 @@ transforms="$rtl/txeq_tables_pkg.sv $rtl/txeq_xform_pkg.sv $rtl/txeq_cmul.sv $rt
 sources() {
   case $1 in
     tb_async_fifo) echo "$rtl/txeq_sync.sv $rtl/txeq_async_fifo.sv" ;;
+    tb_dac_port) echo "$rtl/txeq_pkg.sv $rtl/txeq_sync.sv $rtl/txeq_async_fifo.sv $rtl/txeq_dac_port.sv" ;;
     tb_frame_builder) echo "$rtl/txeq_pkg.sv $rtl/txeq_frame_builder.sv" ;;
     tb_bin_eq) echo "$rtl/txeq_pkg.sv $rtl/txeq_bin_eq.sv" ;;
     tb_out_stage) echo "$rtl/txeq_pkg.sv $rtl/txeq_out_stage.sv" ;;

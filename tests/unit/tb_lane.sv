@@ -1,4 +1,4 @@
-// Lane test: frames in at frm_*, DAC words out against the model and the input samples, then resets
+// Lane test: frames in at frm_*, DAC words out against the model and the input samples, page swaps, then resets
 `timescale 1ps/1ps
 
 module tb_lane;
@@ -74,6 +74,41 @@ module tb_lane;
     if (core_rst_n && lst_fifo_drop) fifo_drops++;
   end
 
+  // page watch
+  // A frame counts from the cycle of its first beat at frm_* until the memory has taken its last weight
+  // address. While a frame that took the page opposite wt_page is counted, wt_page_act must show it.
+  bit page_watch = 1'b0;
+  bit watch_page [$];
+  int watch_reads [$];
+  int old_page_cycles = 0;
+
+  always @(posedge core_clk) begin
+    if (page_watch && frm_valid && frm_start) begin
+      watch_page.push_back(wt_page);
+      watch_reads.push_back(0);
+    end
+    foreach (watch_page[i]) begin
+      if (watch_page[i] != wt_page) begin
+        old_page_cycles++;
+        if (wt_page_act !== watch_page[i]) begin
+          fail($sformatf("wt_page_act %b while a frame of page %b is in the lane", wt_page_act, watch_page[i]));
+        end
+      end
+    end
+    if (page_watch && wt_ren) begin
+      if (watch_page.size() == 0) begin
+        fail("weight read with no frame in the lane");
+      end else begin
+        if (wt_raddr[STAGES] !== watch_page[0]) fail($sformatf("frame of page %b reads page %b", watch_page[0], wt_raddr[STAGES]));
+        watch_reads[0]++;
+        if (watch_reads[0] == HALF) begin
+          void'(watch_page.pop_front());
+          void'(watch_reads.pop_front());
+        end
+      end
+    end
+  end
+
   // DAC monitor
   int words_out = 0;
   int worst_low = 0;
@@ -89,17 +124,35 @@ module tb_lane;
   int current_word = 0;
   int current_mark = 0;
   int reset_events = 0;
+  int core_resets = 0;
   int frames_whole = 0;
   int frames_cut = 0;
+  int frames_padded = 0;
+  int pad_words = 0;
+  bit padding = 1'b0;
+  int current_core_mark = 0;
 
+  // A frame that a core reset cuts at the DAC must run on in zero words to KEEP_WORDS, and a DAC reset
+  // drops the frame that is leaving without padding.
   task automatic phase_word(input logic [15:0] data);
-    if (current >= 0 && data === expected[sent[current]*KEEP_WORDS+current_word]) begin
+    if (padding) begin
+      if (data !== '0) fail($sformatf("word %h inside the padding of a cut frame", data));
+      pad_words++;
+      current_word++;
+    end else if (current >= 0 && data === expected[sent[current]*KEEP_WORDS+current_word]) begin
+      current_word++;
+    end else if (current >= 0 && data === '0 && core_resets != current_core_mark) begin
+      padding = 1'b1;
+      frames_padded++;
+      pad_words++;
       current_word++;
     end else begin
       int found;
       if (current >= 0) begin
         if (reset_events == current_mark) begin
           fail($sformatf("sent frame %0d stops after %0d words with no reset", current, current_word));
+        end else if (core_resets != current_core_mark) begin
+          fail($sformatf("sent frame %0d, cut by a core reset, stops after %0d words unpadded", current, current_word));
         end
         frames_cut++;
       end
@@ -115,11 +168,16 @@ module tb_lane;
       current = found;
       current_word = 1;
       current_mark = reset_events;
+      current_core_mark = core_resets;
       next_sent = found + 1;
     end
     if (current_word == KEEP_WORDS) begin
-      sent_whole[current] = 1'b1;
-      frames_whole++;
+      if (padding) begin
+        padding = 1'b0;
+      end else begin
+        sent_whole[current] = 1'b1;
+        frames_whole++;
+      end
       current = -1;
     end
   endtask
@@ -133,6 +191,11 @@ module tb_lane;
     dac_reset_edges = dac_rst_n ? 0 : dac_reset_edges + 1;
     if (dac_rst_n) dac_started = 1'b1;
     if (dac_reset_edges >= 4 && dac_valid) fail("dac_valid high in DAC reset");
+    if (dac_reset_edges == 4 && current >= 0) begin
+      frames_cut++;
+      padding = 1'b0;
+      current = -1;
+    end
   end
 
   always @(posedge dac_clk) begin
@@ -185,6 +248,28 @@ module tb_lane;
     end
   endtask
 
+  // The page request toggles `offset` cycles after the frame's first beat, or before it when negative,
+  // and holds otherwise. The frame is picked to match the page that it will take.
+  task automatic send_page_frame(input int offset, input int pick);
+    logic page;
+    int frame;
+    page = offset <= 0 ? !wt_page : wt_page;
+    frame = page ? UNITY_FRAMES + 2 * (pick % 5) : pick % UNITY_FRAMES;
+    sent.push_back(frame);
+    sent_whole.push_back(1'b0);
+    for (int n = -3; n < HALF + 3; n++) begin
+      @(negedge core_clk);
+      if (n == offset) wt_page = !wt_page;
+      frm_valid = n >= 0 && n < HALF;
+      frm_start = n == 0;
+      frm_data = frm_valid ? beats[frame*HALF+n] : 16'($urandom);
+      if (n == 0) begin
+        ctl_gain = control[frame+1][1:0];
+        ctl_bypass = control[frame+1][3];
+      end
+    end
+  endtask
+
   task automatic idle(input int cycles);
     repeat (cycles) begin
       @(negedge core_clk);
@@ -231,6 +316,25 @@ module tb_lane;
     $display("tb_lane: %0d frames, %0d DAC words, unity frames within %0d to +%0d of their samples",
              frames, words_out, worst_low, worst_high);
 
+    // Page swaps next to a first beat. With the swap one or two cycles after it, the frame has taken
+    // the old page while it is still in the frame builder, and wt_page_act must stay there until the
+    // frame has read its last weight.
+    resets_phase = 1'b1;
+    page_watch = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      for (int offset = -2; offset <= 2; offset++) begin
+        send_page_frame(offset, 5 * round + offset + 2);
+        idle(120);
+        if (watch_page.size() != 0) fail($sformatf("swap at %0d: frame still counted after 120 cycles", offset));
+        if (wt_page_act !== wt_page) fail($sformatf("swap at %0d: wt_page_act %b does not follow %b", offset, wt_page_act, wt_page));
+      end
+    end
+    page_watch = 1'b0;
+    if (old_page_cycles < 4 * 20) fail($sformatf("old-page frames counted for only %0d cycles", old_page_cycles));
+    if (current >= 0 || frames_whole != 10) fail($sformatf("%0d of 10 swap frames whole at the DAC", frames_whole));
+    $display("tb_lane: swaps from two cycles before to two after a first beat, old page held for %0d cycles",
+             old_page_cycles);
+
     // Second part: a DAC reset, a core reset and a stopped DAC clock, each in mid-traffic. The unity
     // frames are sent again, so their first words must tell them apart.
     for (int a = 0; a < UNITY_FRAMES; a++) begin
@@ -238,7 +342,7 @@ module tb_lane;
         if (expected[a*KEEP_WORDS] === expected[b*KEEP_WORDS]) fail($sformatf("frames %0d and %0d start alike", a, b));
       end
     end
-    resets_phase = 1'b1;
+    frames_whole = 0;
     for (int i = 0; i < 120; i++) begin
       if (i == 20) begin
         fork
@@ -252,8 +356,17 @@ module tb_lane;
         join_none
       end
       if (i == 50) begin
+        // a core reset alone, three words into a frame at the DAC
+        int wait_cycles;
+        wait_cycles = 0;
+        while (!(current >= 0 && current_word == 3) && wait_cycles < 200) begin
+          idle(1);
+          wait_cycles++;
+        end
+        if (wait_cycles == 200) fail("no frame leaving the DAC port for the core reset");
         core_rst_n = 1'b0;
         reset_events++;
+        core_resets++;
         idle(6);
         core_rst_n = 1'b1;
         // The lane takes a beat from the fourth edge after its reset input is seen high.
@@ -274,14 +387,15 @@ module tb_lane;
     idle(300);
 
     if (current >= 0) fail($sformatf("sent frame %0d stops after %0d words", current, current_word));
+    if (frames_padded != 1) fail($sformatf("%0d frames padded after the core reset, expected 1", frames_padded));
     if (!sent_whole[first_after_reset]) fail("the first frame after the core reset is missing");
     for (int i = sent.size() - 10; i < sent.size(); i++) begin
       if (!sent_whole[i]) fail($sformatf("sent frame %0d, after all events, is missing", i));
     end
     if (fifo_drops == 0) fail("no frame dropped at the FIFO");
     if (frame_errors != 0) fail($sformatf("%0d frame errors", frame_errors));
-    $display("tb_lane: resets and a stopped DAC clock: %0d frames sent, %0d whole and %0d cut at the DAC, %0d dropped at the FIFO",
-             sent.size(), frames_whole, frames_cut, fifo_drops);
+    $display("tb_lane: resets and a stopped DAC clock: %0d frames sent, %0d whole, %0d cut and %0d padded with %0d zero words at the DAC, %0d dropped at the FIFO",
+             sent.size(), frames_whole, frames_cut, frames_padded, pad_words, fifo_drops);
 
     if (errors == 0) begin
       $display("PASS tb_lane");
