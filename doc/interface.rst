@@ -275,7 +275,8 @@ DAC port
   ``dac_data[15:0]`` and ``dac_valid`` change on ``dac_clk`` from registers.
   The FIFO holds 16 words and is read one word a cycle whenever it holds
   one, so a frame's words leave in order, possibly with gaps. ``dac_valid``
-  is 0 while the DAC side or the FIFO is clearing.
+  is 0 while the DAC side is in reset, and while the FIFO is clearing once a
+  cut frame has been completed (see DAC realignment).
 
 Weights
 -------
