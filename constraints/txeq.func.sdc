@@ -30,11 +30,16 @@ set_timing_derate -late 1.10 -cell_delay $memories
 set_case_analysis 0 [get_ports scan_mode]
 # scan_en is 0, so every flop takes its functional input.
 set_case_analysis 0 [get_ports scan_en]
+# The tester holds scan_clk low outside shift. It reaches only the clock
+# muxes, which deselect it here, so it is no input of this mode.
+set_case_analysis 0 [get_ports scan_clk]
 
 # Drivers and loads
 set data_inputs [get_ports {smp_* lb_* core_rst_n dac_rst_n* mon_rst_n scan_in*}]
+set clock_inputs [get_ports {core_clk dac_clk* mon_clk scan_clk}]
 if {![info exists ::timing_views] || !$::timing_views} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $data_inputs
+  set_driving_cell -lib_cell BUFx4f_ASAP7_75t_L -pin Y $clock_inputs
 }
 set_load 10 [all_outputs]
 
