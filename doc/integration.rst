@@ -64,4 +64,6 @@ Scan
 ``scan_in[39:0]`` and ``scan_out[39:0]`` carry 40 chains: lane N uses bits
 8N+7 to 8N (bit 8N+7 on ``dac_clkN``), and the top's own logic bits 32 to 39
 (bit 39 on ``mon_clk``). In shift mode ``scan_mode`` and ``scan_en`` are 1
-and every clock pin carries ``scan_clk`` at up to 100 MHz.
+and every clock pin carries ``scan_clk`` at up to 100 MHz. The tester holds
+``scan_clk`` low outside shift mode, and the functional clocks must be
+stopped while the chains shift; the constraints of each mode rely on both.
