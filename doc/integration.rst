@@ -66,4 +66,4 @@ Scan
 (bit 39 on ``mon_clk``). In shift mode ``scan_mode`` and ``scan_en`` are 1
 and every clock pin carries ``scan_clk`` at up to 100 MHz. The tester holds
 ``scan_clk`` low outside shift mode, and the functional clocks must be
-stopped while the chains shift; the constraints of each mode rely on both.
+stopped while the chains shift. The constraints of each mode rely on both.
