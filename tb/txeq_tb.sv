@@ -43,7 +43,7 @@ module txeq_tb;
   // Frames near a reset or a clock stop may be lost, so the scoreboard widens
   // each disturbance by the measured latency and these margins (core cycles).
   localparam int MARGIN_BEFORE = 48;
-  localparam int CORE_SETTLE = 4;
+  localparam int CORE_SETTLE = 3;
   localparam int CLEAR_SETTLE = 40;
   localparam int STOP_SETTLE = 24;
   localparam int EXPORT_SLACK = 16;
@@ -296,6 +296,7 @@ module txeq_tb;
   int current_word [4];
   bit [1:0] current_live [4];
   bit current_failed [4];
+  bit padding [4];
   longint current_start [4];
   longint latency = -1;
   int frames_done [4];
@@ -349,17 +350,31 @@ module txeq_tb;
     return latency < 0 ? 400 : latency;
   endfunction
 
+  function automatic bit near(disturbance_t entry, longint start);
+    if (start + assumed_latency() + MARGIN_BEFORE < entry.t0) return 0;
+    if (entry.by_arrival) return start + assumed_latency() <= entry.t1 + entry.settle;
+    return start <= entry.t1 + entry.settle;
+  endfunction
+
   function automatic bit disturbed(int lane, longint start, bit need_cut);
     foreach (disturbances[index]) begin
-      disturbance_t entry = disturbances[index];
-      if (!entry.lanes[lane]) continue;
-      if (need_cut && !entry.cut) continue;
-      if (start + assumed_latency() + MARGIN_BEFORE < entry.t0) continue;
-      if (entry.by_arrival && start + assumed_latency() > entry.t1 + entry.settle) continue;
-      if (!entry.by_arrival && start > entry.t1 + entry.settle) continue;
-      return 1;
+      if (!disturbances[index].lanes[lane]) continue;
+      if (need_cut && !disturbances[index].cut) continue;
+      if (near(disturbances[index], start)) return 1;
     end
     return 0;
+  endfunction
+
+  // A core reset alone clears the DAC FIFO under a running DAC port, which then pads a begun frame with
+  // zero words. A DAC reset clears the port too, so a frame it cuts just stops.
+  function automatic bit padding_required(int lane, longint start);
+    bit core_near = 0;
+    foreach (disturbances[index]) begin
+      if (!disturbances[index].lanes[lane] || !near(disturbances[index], start)) continue;
+      if (disturbances[index].by_arrival) return 0;
+      core_near = 1;
+    end
+    return core_near;
   endfunction
 
   function automatic bit [1:0] allowed_variants(int lane, int id, longint start);
@@ -402,6 +417,23 @@ module txeq_tb;
     bit [1:0] live;
     longint now = longint'(cycle);
 
+    // zero words that complete a cut frame
+    if (in_frame[lane] && padding[lane]) begin
+      if (data == 16'h0000) begin
+        current_word[lane]++;
+        if (current_word[lane] == KEEP) begin
+          in_frame[lane] = 0;
+          padding[lane] = 0;
+        end
+        return;
+      end
+      in_frame[lane] = 0;
+      padding[lane] = 0;
+      if (padding_required(lane, current_start[lane]))
+        fail($sformatf("dac_data%0d cycle %0d: frame %0d cut at word %0d, then %04h before its zero padding ended",
+                       lane, now, current_id[lane], current_word[lane], data));
+    end
+
     // word inside a frame
     if (in_frame[lane]) begin
       live = current_live[lane] & word_matches(current_id[lane], lane, current_word[lane], data);
@@ -422,8 +454,20 @@ module txeq_tb;
         if (current_word[lane] == KEEP) finish_frame(lane);
         return;
       end
-      in_frame[lane] = 0;
       frames_cut[lane]++;
+      if (data == 16'h0000) begin
+        padding[lane] = 1;
+        current_word[lane]++;
+        if (current_word[lane] == KEEP) begin
+          in_frame[lane] = 0;
+          padding[lane] = 0;
+        end
+        return;
+      end
+      in_frame[lane] = 0;
+      if (padding_required(lane, current_start[lane]))
+        fail($sformatf("dac_data%0d cycle %0d: frame %0d cut at word %0d without zero padding, next word %04h",
+                       lane, now, current_id[lane], current_word[lane], data));
     end
 
     // first word of a frame
@@ -771,6 +815,7 @@ module txeq_tb;
     foreach (done_seen[index]) done_seen[index] = -1;
     for (int lane = 0; lane < 4; lane++) begin
       in_frame[lane] = 0;
+      padding[lane] = 0;
       frames_done[lane] = 0;
       frames_dropped[lane] = 0;
       frames_cut[lane] = 0;

@@ -50,6 +50,10 @@ LOAD_SETTLE = 100
 # Frames that start at least this many cycles after a CTRL or COMMAND header
 # use the new setting.
 CTRL_SETTLE = 4
+# A load or swap owns the inactive page until the lanes follow, which takes
+# up to about a lane's latency with frames in flight. The runs place no
+# claim near the end of this time.
+OWNED_SETTLE = 100
 
 BURST_GAP = 2
 
@@ -78,6 +82,7 @@ class Case:
     def power_up(self):
         self.pages = [None, None]
         self.page = 0
+        self.owned_until = 0
         self.acc = [None] * (2 * HALF * LANES)
         self.core_state()
 
@@ -92,6 +97,7 @@ class Case:
         self.epoch_active = False
         self.arm_edge = 0
         self.epoch_mu = self.mu
+        self.epoch_gain = 0
         self.page = 0
         self.transition = None
 
@@ -134,7 +140,7 @@ class Case:
 
     def reset_core(self, edges=8):
         self.reset(CORE, edges)
-        self.ready = self.edge + edges + 5
+        self.ready = self.edge + edges + 4
         self.core_state()
         self.epoch_active = False
 
@@ -167,8 +173,8 @@ class Case:
     # Frames
 
     def other_beat(self):
-        """Any beat that is not part of a well-formed frame ends a reference capture."""
-        if self.capture is not None and len(self.capture) < model.CAPTURE_FRAMES:
+        """Any beat that is not part of a well-formed frame ends a reference capture that has begun."""
+        if self.capture and len(self.capture) < model.CAPTURE_FRAMES:
             self.capture = None
             self.epoch_active = False
             self.event(model.EV_REF_ABORT)
@@ -265,17 +271,20 @@ class Case:
             self.timeout = value & 0xFFFFFF
         elif address == model.REG_ERRORS:
             self.errors &= ~value
-        elif address in (model.REG_ID, model.REG_STATUS, model.REG_EPOCHS):
-            raise ValueError("a write to a read-only register has no stated outcome")
+        elif address in (model.REG_ID, model.REG_STATUS):
+            pass
+        elif address == model.REG_EPOCHS:
+            raise ValueError("a write to EPOCHS has no stated outcome")
         elif address == model.REG_COMMAND:
             if value & model.COMMAND_ARM:
-                if self.epoch_active or not self.ctrl & model.CTRL_ADAPT:
+                if self.epoch_active or not self.ctrl & model.CTRL_ADAPT or self.ctrl & model.CTRL_BYPASS:
                     self.event(model.EV_ARM_REJECT)
                 else:
                     self.epoch_active = True
                     self.capture = []
                     self.arm_edge = header_edge
                     self.epoch_mu = self.mu
+                    self.epoch_gain = (self.ctrl >> model.CTRL_GAIN_SHIFT) & 3
             if value & model.COMMAND_SWAP:
                 if self.owned():
                     self.event(model.EV_SWAP_REJECT)
@@ -283,12 +292,12 @@ class Case:
                     old = self.state()
                     self.page ^= 1
                     self.begin_transition(old, header_edge + CTRL_SETTLE - 1)
+                    self.owned_until = header_edge + OWNED_SETTLE
         else:
             self.event(model.EV_PKT_ERR)
 
     def owned(self):
-        transition = self.transition
-        return transition is not None and transition.get("load") and self.edge <= transition["until"]
+        return self.edge <= self.owned_until
 
     def reg_value(self, address):
         # STATUS is read only once the lanes have no frame in flight
@@ -330,7 +339,7 @@ class Case:
         self.pages[self.page ^ 1] = weights
         self.page ^= 1
         window = self.begin_transition(old, self.edge - 1 + LOAD_SETTLE)
-        self.transition["load"] = True
+        self.owned_until = self.edge - 1 + OWNED_SETTLE
         return window
 
     def acc_write(self, address, entries):
@@ -394,7 +403,7 @@ class Case:
         """Predicts the epoch from the captured frames and the loopback frames."""
         if any(entry is None for entry in self.acc):
             raise ValueError(f"{self.name}: epoch with unset accumulators")
-        self.acc, weights, _ = model.epoch(self.acc, self.capture, loops, self.epoch_mu)
+        self.acc, weights, _ = model.epoch(self.acc, self.capture, loops, self.epoch_mu, gain=self.epoch_gain)
         self.expect(model.export_message(weights, self.epochs_done))
         old = self.state()
         self.pages[self.page ^ 1] = weights
@@ -612,6 +621,9 @@ def packets():
     case.reg_read(model.REG_MU)
     case.reg_write(model.REG_CTRL, 0xFFFFFFF0)
     case.reg_read(model.REG_CTRL)
+    case.reg_write(model.REG_ID, 0xFFFFFFFF)
+    case.reg_write(model.REG_STATUS, 0xFFFFFFFF)
+    case.reg_read(model.REG_ID)
     case.idle(8)
 
     # malformed packets
@@ -689,15 +701,18 @@ def packets():
     case.idle(4)
     case.reg_read(model.REG_ERRORS)
 
-    # packets cut by a frame, by a header and by a stray beat
+    # packets cut by a frame, by a header and by a stray beat; a cut ACC_WR keeps what it wrote
     case.packet(model.acc_write_packet(40, [(1, 2), (3, 4), (5, 6), (7, 8)])[:3])
+    case.acc[40], case.acc[41] = (1, 2), (3, 4)
     case.event(model.EV_PKT_ERR)
     case.frame(case.random_frame())
     case.packet(model.acc_write_packet(41, [(9, 9), (9, 9)])[:2])
+    case.acc[41] = (9, 9)
     case.event(model.EV_PKT_ERR)
     case.acc_read(40)
     case.acc_read(41)
     case.packet(model.acc_write_packet(42, [(9, 9), (9, 9)])[:2])
+    case.acc[42] = (9, 9)
     case.event(model.EV_PKT_ERR)
     case.stray_beat()
     case.idle(4)
@@ -705,8 +720,12 @@ def packets():
     case.reg_write(model.REG_ERRORS, 0xFFFFFFFF)
     case.idle(4)
 
-    # arm without adapt, and an abort by an idle beat
+    # arm without adapt, arm in bypass, and an abort by an idle beat after R0
     case.arm()
+    case.reg_write(model.REG_CTRL, model.ctrl_value(adapt=True, bypass=True))
+    case.idle(8)
+    case.arm()
+    case.idle(8)
     case.reg_write(model.REG_MU, 9)
     case.reg_write(model.REG_CTRL, model.ctrl_value(adapt=True))
     case.idle(8)
@@ -777,10 +796,10 @@ def packets():
     case.idle(200)
     case.reg_read(model.REG_EPOCHS)
 
-    # status queue: sixteen reads at once, the first four always kept
+    # status queue: sixteen reads at once, the first five always kept
     cycle_addresses = (model.REG_ID, model.REG_CTRL, model.REG_MU, model.REG_TIMEOUT, model.REG_EPOCHS)
     for index in range(16):
-        case.reg_read(cycle_addresses[index % 5], optional=index >= 4, gap=0)
+        case.reg_read(cycle_addresses[index % 5], optional=index >= 5, gap=0)
     case.errors |= 1 << model.ERR_STS_DROP
     case.idle(64)
     case.reg_read(model.REG_ERRORS)
@@ -797,7 +816,7 @@ def packets():
     case.idle(40)
     case.reg_read(model.REG_ERRORS)
 
-    # a swap while the lanes still show the old page: no write, so the page is not owned
+    # a second swap while the lanes still show the first one's old page is rejected
     for _ in range(4):
         case.frame(case.random_frame())
     case.reg_write(model.REG_COMMAND, model.COMMAND_SWAP)
