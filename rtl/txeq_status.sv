@@ -1,9 +1,9 @@
-// Status message queue and the sts_* stream. Requests of one cycle take up to four
-// queue places in a fixed order and the rest are dropped, and the sender starts the
-// next message as the last word of the previous one leaves. An export packs the
-// writer's 46-bit words into 32-bit words, and its header waits until EXPORT_START
-// words are in the FIFO, so that a source of one word every two cycles never leaves
-// a gap inside the message.
+// Status message queue and the sts_* stream. Requests of one cycle take the free
+// queue places in a fixed order and the rest are dropped, except the export, which
+// is held by the writer and waits for a place. The sender starts the next message as
+// the last word of the previous one leaves. An export packs the writer's 46-bit words
+// into 32-bit words, and its header waits until EXPORT_START words are in the FIFO,
+// so that a source of one word every two cycles never leaves a gap inside it.
 module txeq_status
   import txeq_pkg::*;
   import txeq_ctl_pkg::*;
@@ -40,6 +40,7 @@ module txeq_status
 );
 
   localparam int SOURCES = 7;
+  localparam int EXPORT_SOURCE = 4;
   localparam int QUEUE = 4;
   localparam int FIFO_W = $clog2(EXPORT_DEPTH + 1);
   localparam int PACK_W = WEIGHT_W + 32;
@@ -50,8 +51,10 @@ module txeq_status
   logic [15:0]        src_field [SOURCES];
   logic [63:0]        src_data [SOURCES];
 
+  logic export_open;
+
   always_comb begin
-    src_valid = {acc_rd_resp_valid, adapt_ev_valid, export_raise, writer_ev_valid,
+    src_valid = {acc_rd_resp_valid, adapt_ev_valid, export_raise & ~export_open, writer_ev_valid,
                  reg_rd_valid, pkt_hdr_err, pkt_cut_err};
 
     src_type[0] = MSG_EVENT;
@@ -123,7 +126,7 @@ module txeq_status
     end else begin
       head <= head + {1'b0, pop};
       count <= count + accepted - {2'd0, pop};
-      sts_drop <= |(src_valid & ~accept);
+      sts_drop <= |(src_valid & ~accept & ~(SOURCES'(1) << EXPORT_SOURCE));
     end
   end
 
@@ -136,21 +139,19 @@ module txeq_status
   logic [FIFO_W-1:0]   fifo_read_row;
   logic                fifo_push;
   logic                fifo_pop;
-  logic                discard;
-  logic                discard_next;
   logic                all_in;
   logic                export_ready;
-  logic                export_dropped;
 
-  assign export_dropped = export_raise & ~accept[4];
-  assign fifo_push = exp_push & ~discard & ~export_dropped;
+  assign fifo_push = exp_push;
 
-  always_comb begin
-    discard_next = discard;
-    if (export_dropped) begin
-      discard_next = 1'b1;
+  // queued export, until its last word is in
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      export_open <= 1'b0;
+    end else if (accept[EXPORT_SOURCE]) begin
+      export_open <= 1'b1;
     end else if (exp_push && exp_last) begin
-      discard_next = 1'b0;
+      export_open <= 1'b0;
     end
   end
 
@@ -158,7 +159,7 @@ module txeq_status
   // Clamp the row so that no state of the counter selects past the array, to avoid an unknown word.
   assign fifo_read_row = fifo_read > FIFO_W'(EXPORT_DEPTH - 1) ? FIFO_W'(EXPORT_DEPTH - 1) : fifo_read;
 
-  assign exp_room = discard_next | (fifo_count_next < FIFO_W'(EXPORT_DEPTH));
+  assign exp_room = export_open & (fifo_count_next < FIFO_W'(EXPORT_DEPTH));
 
   always_ff @(posedge clk) begin
     if (fifo_push) begin
@@ -171,7 +172,6 @@ module txeq_status
       fifo_write <= '0;
       fifo_read <= '0;
       fifo_count <= '0;
-      discard <= 1'b0;
     end else begin
       if (fifo_push) begin
         fifo_write <= (fifo_write == FIFO_W'(EXPORT_DEPTH - 1)) ? '0 : fifo_write + 1'b1;
@@ -180,7 +180,6 @@ module txeq_status
         fifo_read <= (fifo_read == FIFO_W'(EXPORT_DEPTH - 1)) ? '0 : fifo_read + 1'b1;
       end
       fifo_count <= fifo_count_next;
-      discard <= discard_next;
     end
   end
 

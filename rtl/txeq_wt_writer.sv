@@ -1,7 +1,9 @@
 // Write side of the four weight memories and the page register. A load, an epoch or
 // a command swap owns the inactive page until every lane's wt_page_act shows the
-// page after its swap, so nothing writes a page that a lane still reads. Load words
-// are queued per lane pair, because one beat can complete two words of one lane.
+// page after its swap, so nothing writes a page that a lane still reads. Claims are
+// taken one a cycle, a load before a swap before an epoch, and an epoch streams its
+// words only once the status queue has taken its export. Load words are queued per
+// lane pair, because one beat can complete two words of one lane.
 module txeq_wt_writer
   import txeq_pkg::*;
   import txeq_ctl_pkg::*;
@@ -60,7 +62,8 @@ module txeq_wt_writer
   logic   swap_epoch;
   logic   req_low_seen;
   logic   wb_open;
-  logic   load_all_in;
+  logic   load_open;
+  logic   load_cut_own;
   logic   toggle;
   logic   free;
   logic   load_accept;
@@ -85,8 +88,13 @@ module txeq_wt_writer
   assign page_owned = (state != IDLE);
   assign writes_idle = ~|ram_wen;
   assign wb_take = wb_valid & wb_ready;
+
+  // The decoder streams and cuts the payload of a rejected load as well, so only
+  // the beats and the cut of the load that holds the page are taken here.
+  assign load_cut_own = load_open & load_cut;
+
   // a cut load frees the page in the cycle of the header that cut it
-  assign free = (state == IDLE) | ((state == LOAD) & load_cut);
+  assign free = (state == IDLE) | load_cut_own;
   assign load_accept = load_start & free;
   assign swap_accept = cmd_swap & free;
   assign grant = (state == IDLE) & ~load_start & ~cmd_swap & wb_req & req_low_seen;
@@ -104,8 +112,8 @@ module txeq_wt_writer
   logic               unpack;
   logic               flush;
 
-  assign unpack = (state == LOAD) & load_beat_valid & ~load_cut;
-  assign flush = (state == LOAD) & load_cut;
+  assign unpack = load_open & load_beat_valid;
+  assign flush = load_cut_own;
 
   always_comb begin
     pack_merged = pack_bits | (PACK_W'(load_beat_data) << pack_count[5:0]);
@@ -204,7 +212,7 @@ module txeq_wt_writer
   end
 
   // completion of the writes
-  assign toggle = ((state == LOAD) & load_all_in & unpack_empty & writes_idle)
+  assign toggle = ((state == LOAD) & ~load_open & unpack_empty & writes_idle)
                 | ((state == EPOCH) & ~wb_open & writes_idle);
 
   // ownership
@@ -213,13 +221,11 @@ module txeq_wt_writer
       state <= IDLE;
       swap_epoch <= 1'b0;
       wt_page <= 1'b0;
-      load_all_in <= 1'b0;
     end else begin
       case (state)
         IDLE, LOAD: begin
           if (load_accept) begin
             state <= LOAD;
-            load_all_in <= 1'b0;
           end else if (swap_accept) begin
             state <= SWAP;
             swap_epoch <= 1'b0;
@@ -232,8 +238,6 @@ module txeq_wt_writer
             state <= SWAP;
             swap_epoch <= 1'b0;
             wt_page <= ~wt_page;
-          end else if (unpack && load_beat_last) begin
-            load_all_in <= 1'b1;
           end
         end
         EPOCH: begin
@@ -253,7 +257,20 @@ module txeq_wt_writer
     end
   end
 
-  // epoch handshake
+  // payload of the accepted load
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_open <= 1'b0;
+    end else if (load_accept) begin
+      load_open <= 1'b1;
+    end else if (flush || (unpack && load_beat_last)) begin
+      load_open <= 1'b0;
+    end
+  end
+
+  // Epoch handshake. The export request is held from the claim until the last word
+  // is taken, and the status unit keeps exp_room low until it has queued the
+  // export, so the write-back waits for a place instead of losing its message.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wb_grant <= 1'b0;
@@ -261,7 +278,6 @@ module txeq_wt_writer
       wb_ready <= 1'b0;
       wb_done <= 1'b0;
       req_low_seen <= 1'b1;
-      export_raise <= 1'b0;
     end else begin
       if (grant) begin
         wb_grant <= 1'b1;
@@ -275,9 +291,8 @@ module txeq_wt_writer
         wb_open <= 1'b0;
       end
 
-      wb_ready <= (grant | (wb_open & ~(wb_take & wb_last))) & exp_room;
+      wb_ready <= wb_open & ~(wb_take & wb_last) & exp_room;
       wb_done <= (state == SWAP) & swap_epoch & lanes_follow;
-      export_raise <= grant;
 
       if (grant) begin
         req_low_seen <= 1'b0;
@@ -287,6 +302,7 @@ module txeq_wt_writer
     end
   end
 
+  assign export_raise = wb_open;
   assign exp_push = wb_take;
   assign exp_data = wb_data;
   assign exp_last = wb_last;

@@ -1,4 +1,4 @@
-// Packet decoder with the register file: every opcode, malformed packets, register access and W1C
+// Packet decoder with the register file: every opcode, malformed packets, register access, W1C and counter wrap
 `timescale 1ns/1ps
 
 module tb_pkt_dec;
@@ -346,9 +346,25 @@ module tb_pkt_dec;
     read_reg(REG_ERRORS, 32'h0000_0080);
     wait_status_idle();
 
+    // both epoch counters wrap
+    write_reg(REG_EPOCHS, 32'hFFFF_FFFF);
+    idle(6);
+    foreach (wrap_codes[i]) begin
+      @(negedge clk);
+      adapt_ev_valid = 1'b1;
+      adapt_ev_code = wrap_codes[i];
+      expect_event(wrap_codes[i]);
+    end
+    @(negedge clk);
+    adapt_ev_valid = 1'b0;
+    wait_status_idle();
+    read_reg(REG_EPOCHS, 32'h0000_0000);
+    wait_status_idle();
+
     finish();
   end
 
+  logic [7:0] wrap_codes [2] = '{EV_EPOCH_DONE, EV_MON_RESET};
   logic [7:0] adapt_codes [7] = '{EV_EPOCH_DONE, EV_ARM_REJECT, EV_REF_ABORT, EV_LB_FRAME_ERR,
                                   EV_MON_RESET, EV_TIMEOUT, EV_EPOCH_DONE};
 

@@ -1,4 +1,4 @@
-// Status queue and stream: raising order, no interleaving, overflow and export packing
+// Status queue and stream: raising order, no interleaving, overflow, an export that waits for a place, export packing
 `timescale 1ns/1ps
 
 module tb_status;
@@ -51,7 +51,6 @@ module tb_status;
     pkt_hdr_err = 1'b0;
     reg_rd_valid = 1'b0;
     writer_ev_valid = 1'b0;
-    export_raise = 1'b0;
     adapt_ev_valid = 1'b0;
     acc_rd_resp_valid = 1'b0;
   endtask
@@ -93,15 +92,16 @@ module tb_status;
     end
   endtask
 
-  // export words at one word every period cycles while the status takes them
-  task automatic feed_export(input int period);
+  // Export words at one word every period cycles while the status takes them. Like
+  // the writer, the request is held until the last word is in.
+  task automatic feed_export(input int period, input int phase = 0);
     int index;
     index = 0;
     while (index < LOAD_WORDS) begin
       @(negedge clk);
       exp_push = 1'b0;
       exp_last = 1'b0;
-      if (room_seen && (cycle % period == 0)) begin
+      if (room_seen && (cycle % period == phase)) begin
         exp_push = 1'b1;
         exp_data = words[index];
         exp_last = (index == LOAD_WORDS - 1);
@@ -111,6 +111,7 @@ module tb_status;
     @(negedge clk);
     exp_push = 1'b0;
     exp_last = 1'b0;
+    export_raise = 1'b0;
   endtask
 
   // the writer registers exp_room into its ready
@@ -132,7 +133,6 @@ module tb_status;
     export_raise = 1'b1;
     epochs_done = epochs;
     @(negedge clk);
-    export_raise = 1'b0;
   endtask
 
   initial begin
@@ -198,15 +198,41 @@ module tb_status;
     join
     wait_status_idle();
 
-    // an export at one word every two cycles, the epoch's rate
-    expect_export(16'h0008);
-    raise_export(16'h0008);
-    feed_export(2);
-    wait_status_idle();
+    // an export at one word every two cycles, the epoch's rate, in both phases
+    for (int phase = 0; phase < 2; phase++) begin
+      expect_export(16'h0008);
+      raise_export(16'h0008);
+      feed_export(2, phase);
+      wait_status_idle();
+    end
 
-    // an export that finds the queue full is dropped and its words are taken and thrown away
+    // the same behind up to five long messages, so that words come in before the header leaves
+    for (int ahead = 1; ahead <= 5; ahead++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        for (int i = 0; i < ahead; i++) begin
+          expect_all(6'b100000, 8'(8'h48 + i), 4);
+        end
+        expect_export(16'h0008);
+        for (int i = 0; i < ahead; i++) begin
+          @(negedge clk);
+          acc_rd_resp_valid = 1'b1;
+          acc_rd_resp_addr = 7'(8'h48 + i);
+          acc_rd_resp_data = {24'hABCDEF, 8'(8'h48 + i), 24'h123456, 8'(8'h48 + i)};
+        end
+        @(negedge clk);
+        clear_requests();
+        raise_export(16'h0008);
+        feed_export(2, phase);
+        wait_status_idle();
+      end
+    end
+
+    // An export that finds the queue full waits for a place and is not dropped. The
+    // higher sources of its cycle go first, the lower ones are dropped, and no word
+    // is taken before the export has its place.
     drops = 0;
     expect_all(6'b001111, 8'h70, 4);
+    expect_export(16'h0009);
     @(negedge clk);
     export_raise = 1'b1;
     epochs_done = 16'h0009;
@@ -217,11 +243,51 @@ module tb_status;
     reg_rd_data = {24'hD00D00, 8'h70};
     writer_ev_valid = 1'b1;
     writer_ev_code = EV_SWAP_REJECT;
+    adapt_ev_valid = 1'b1;
+    adapt_ev_code = 8'h11;
+    acc_rd_resp_valid = 1'b1;
     @(negedge clk);
     clear_requests();
-    feed_export(1);
+    check32("room before the export has a place", 32'(exp_room), 32'd0);
+    feed_export(2);
     wait_status_idle();
-    check32("drops with the export", 32'(drops), 32'd1);
+    check32("drops with the export waiting", 32'(drops), 32'd1);
+
+    // A waiting export goes ahead of the lower sources raised in the cycle that frees
+    // its place, and they are dropped. Six accumulator reads fill the queue first.
+    drops = 0;
+    for (int i = 0; i < 6; i++) begin
+      expect_all(6'b100000, 8'(8'h40 + i), 4);
+    end
+    expect_export(16'h000C);
+    for (int i = 0; i < 6; i++) begin
+      @(negedge clk);
+      acc_rd_resp_valid = 1'b1;
+      acc_rd_resp_addr = 7'(8'h40 + i);
+      acc_rd_resp_data = {24'hABCDEF, 8'(8'h40 + i), 24'h123456, 8'(8'h40 + i)};
+    end
+    @(negedge clk);
+    clear_requests();
+    export_raise = 1'b1;
+    epochs_done = 16'h000C;
+    @(negedge clk);
+    check32("queue places before the export", 32'(u_status.count), 32'd4);
+    fork
+      feed_export(2);
+      begin
+        while (!u_status.pop) begin
+          @(negedge clk);
+        end
+        adapt_ev_valid = 1'b1;
+        adapt_ev_code = 8'h12;
+        acc_rd_resp_valid = 1'b1;
+        @(negedge clk);
+        adapt_ev_valid = 1'b0;
+        acc_rd_resp_valid = 1'b0;
+      end
+    join
+    wait_status_idle();
+    check32("drops behind a waiting export", 32'(drops), 32'd1);
 
     // and the next export goes out whole
     expect_export(16'h000A);
