@@ -8,8 +8,11 @@ module txeq_status
   import txeq_pkg::*;
   import txeq_ctl_pkg::*;
 #(
-  parameter int EXPORT_DEPTH = 22,
-  parameter int EXPORT_START = 21
+  // While the 92 status words of an export go out one a cycle, the writer adds only
+  // 46 of its 64 weight words, so the header waits for 18 in the FIFO (17 underruns).
+  // The one spare place keeps the writer from stalling before the header leaves.
+  parameter int EXPORT_DEPTH = 19,
+  parameter int EXPORT_START = 18
 ) (
   input  logic        clk,
   input  logic        rst_n,
