@@ -5,8 +5,11 @@ VIEW_TOOL ?= openroad
 THREADS ?= 4
 LAYOUT_VERSION := $(shell $(LAYOUT_TOOL) --version 2>/dev/null | head -n 1)
 
+# Options of laypnr's own that the flow takes through procs
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # $(call layout_run,LOG,SCRIPT)
-layout_run = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) $(2) > $(1) 2>&1 \
+layout_run = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) $(2) > $(1) 2>&1 \
   || { tail -n 20 $(1); exit 1; }
 
 # $(call view_run,LOG,SCRIPT)
