@@ -1,7 +1,7 @@
 # Lane clock tree, routing and finished views
 
 LANE_SHIFT_SDC ?= constraints/txeq_lane.shift.sdc
-LANE_BACKEND_LIB := $(FLOW_LIB) flow/lib/backend.tcl flow/txeq_lane/setup.tcl
+LANE_BACKEND_LIB := $(FLOW_LIB) flow/lib/backend.tcl flow/txeq_lane/setup.tcl $(LAYOUT_HOOKS)
 lane_shift_env = $(lane_env) SDC_FILE=$(LANE_SHIFT_SDC)
 
 # Clock tree, repaired in functional mode and then for hold in shift mode
@@ -88,3 +88,12 @@ check-lane-layout: $(LANE)/final.def $(LANE)/final.clock.tsv
 	@if $(call check_clocks,$(LANE_CASES)/bad_skew.tsv) > $(LANE_CASES)/bad_skew.txt; then \
 	  echo "check missed a DAC register 150 ps early"; exit 1; fi
 	grep -o "^FAIL  dac_clk at fast: .* skew [0-9.]* ps" $(LANE_CASES)/bad_skew.txt
+
+# Picture of the routed lane
+doc/layout/txeq_lane_routed.png: $(LANE)/final.def flow/lib/picture.tcl
+	@mkdir -p $(@D)
+	DEF_FILE=$< EXTRA_LEFS="" PICTURE=$@ PICTURE_WIDTH=300 PICTURE_HIDDEN_LAYERS="M1" \
+	  $(call view_run,$(LANE)/picture_routed.log,flow/lib/picture.tcl)
+
+.PHONY: picture-txeq_lane
+picture-txeq_lane: doc/layout/txeq_lane_routed.png

@@ -1,5 +1,14 @@
 # Corners and stage loading after placement
 
+# Bounds on the clock tree beyond OpenROAD's options come from the layout
+# tool's hooks, where it has them.
+proc clock_tree_bounds {skew sink_slew} {
+  return {}
+}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 set ::clock_tree_built 1
 
 # Kit Liberty of one corner (SS, FF or TT) in every Vt
@@ -50,9 +59,9 @@ proc load_stage_corner {stage corner} {
 proc report_corner_timing {stage} {
   global flow_out
   set report $flow_out/$stage.timing.rpt
-  report_checks -corner slow -path_delay max -group_path_count 10 -sort_by_slack \
+  report_checks -scenes slow -path_delay max -group_path_count 10 -sort_by_slack \
     -fields {slew cap fanout} -digits 1 > $report
-  report_checks -corner fast -path_delay min -group_path_count 10 -sort_by_slack \
+  report_checks -scenes fast -path_delay min -group_path_count 10 -sort_by_slack \
     -fields {slew cap fanout} -digits 1 >> $report
   report_worst_slack -max -digits 1 >> $report
   report_worst_slack -min -digits 1 >> $report

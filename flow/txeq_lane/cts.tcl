@@ -24,7 +24,7 @@ switch $::env(FLOW_STEP) {
     set clock_max_skew 40
     estimate_parasitics -placement
     clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-      -max_sink_slew $clock_sink_slew -max_skew $clock_max_skew
+      {*}[clock_tree_bounds $clock_max_skew $clock_sink_slew]
     detailed_placement
 
     # Port budgets follow the tree's mean arrival
