@@ -15,4 +15,5 @@ txeq, first full netlist         placement      +48.1   0      --     0.0998    
 txeq_lane, second netlist        placement      +23.8   0      --     0.0991    --    4,166        lane-placement-1
 txeq, second netlist             placement      +39.8   0      --     0.0985    --    7,087        top-placement-1
 txeq, third netlist              placement      +32.9   0      --     0.0999    --    7,086        top-placement-1
+txeq_lane, routed                sign-off       +19.8   0      +8.3   0         0     4,252        lane-route-1
 ================================ ============== ======= ====== ====== ========= ===== ============ ============================

@@ -1,0 +1,134 @@
+Lane layout after placement
+===========================
+
+The placed lane (``doc/layout.rst``) is given its clock trees, repaired,
+routed, filled and streamed by ``flow/txeq_lane/cts.tcl``, ``route.tcl``
+and ``finish.tcl``, with shared procedures in ``flow/lib/backend.tcl``.
+Every step after placement loads the slow (SS) and fast (FF) libraries of
+all three Vts, so that repair sees setup at SS and hold at FF in one
+session. Repair keeps off SLVT, as placement does.
+
+Stages
+------
+
+Each stage saves its database under ``build/pnr/txeq_lane/`` and runs again
+only when the content of its inputs changes, as the stages up to placement
+do.
+
+============ ===================== ===============================================
+Stage        Database              Does
+============ ===================== ===============================================
+cts          ``tree``, ``cts``     port buffers, clock trees, DAC tree delay,
+                                   setup and hold repair, then hold in shift mode
+groute       ``global``,           global route, repair on its routes, then hold
+             ``groute``            in shift mode with incremental routes
+route        ``route``             detailed route
+final        ``final``             fill, DEF, extraction, timing at both corners,
+                                   clock arrivals
+views        ``views.done``        abstract LEF and the three timing views
+gds          ``final.gds``         the DEF streamed with the kit's cell layouts
+============ ===================== ===============================================
+
+=========================== ======================================================
+Target                      Does
+=========================== ======================================================
+``cts-txeq_lane``           Through the clock tree
+``groute-txeq_lane``        Through the global route, to be judged before the
+                            detailed route
+``route-txeq_lane``         Through the detailed route
+``finish-txeq_lane``        Final database, DEF, GDS and hand-off views
+``check-lane-layout``       The figures below on the routed lane, and the broken
+                            copies that the checks must fail
+``picture-txeq_lane``       ``doc/layout/txeq_lane_routed.png``
+=========================== ======================================================
+
+Clock trees
+-----------
+
+Both trees are built from LVT buffers (``BUFx4f`` to ``BUFx12f``) with clock
+wires priced on M5, a skew bound of 40 ps and a sink slew of 60 ps at SS,
+which keeps the clock pins well inside sign-off's 60 ps at the typical
+corner. The core tree reaches its 5,269 registers in about 167 ps at SS.
+
+In shift mode ``scan_clk`` drives both trees, and the shift constraints time
+``dac_data`` and ``dac_valid`` against the core tree's mean arrival. The
+plain DAC tree (55 registers) is about 67 ps earlier than the core tree at
+FF, so those outputs would miss hold there by some 30 ps. Delay cells on the
+outputs do not fit: a chain of ``BUFx2`` costs about 2.8 times its FF delay
+at SS, and 40 ps at FF would take over 110 ps of the outputs' 290 ps
+functional budget, whose slack is about 120 ps. Buffers at the root of the
+DAC tree cost only about 1.9 times their FF delay at SS, so ``BUFx4f`` cells
+are added there until the DAC tree is within 15 ps of the core tree at FF.
+That takes six cells and leaves the DAC outputs about 10 ps of slack in
+either mode. The shift-mode hold repair is told to leave these outputs
+alone, so that it does not add delay cells that the functional budget can
+not carry.
+
+========================= =========== ===========
+DAC tree                  FF          SS
+========================= =========== ===========
+Plain                     about 29 ps about 57 ps
+With six root buffers     94 ps       163 ps
+========================= =========== ===========
+
+Repair
+------
+
+Setup is repaired with 10 ps of margin and hold with 10 ps, after the tree
+and again on the global routes. ``scan_en`` is freed while repairing, so
+that every SI path gets its hold repair on the same trees that shift mode
+uses. A separate session then repairs hold in shift mode alone, because
+only its constraints time ``scan_in`` and ``scan_out`` against the core
+tree's mean arrival. Shift mode is not repaired after the detailed route.
+
+Every input and output gets a ``BUFx2`` before the tree, because sign-off
+wants a buffer at each port that switches.
+
+Hand-off views
+--------------
+
+The views are written from the extracted final layout, each corner in a
+session of its own with ``::timing_views`` set, so that the constraints
+leave out their driving cells. Their names are those that the top's
+sign-off configuration reads.
+
+========================== ==============================================
+File                       Contents
+========================== ==============================================
+``txeq_lane.lef``          Abstract, occupied layers blocked
+``txeq_lane_slow.lib``     Timing at SS, library ``txeq_lane_slow``
+``txeq_lane_fast.lib``     Timing at FF, library ``txeq_lane_fast``
+``txeq_lane_typical.lib``  Timing at TT, library ``txeq_lane_typical``
+``final.def``              Routed and filled layout
+``final.gds``              The same, with the kit's cell layouts
+========================== ==============================================
+
+Note that the placement stage writes ``txeq_lane.lef`` and
+``txeq_lane_slow.lib`` under the same names from the placed lane, so the
+top reads whichever was written last.
+
+Checks
+------
+
+Sign-off does not measure the figures below, so ``check-lane-layout``
+measures them on ``final.def`` and on the clock arrivals that the final
+stage writes. It also makes broken copies of both files
+(``tests/cases/lane_layout/make_bad_inputs.py``) and fails unless each check
+fails on its copy.
+
+=============================== ================================ =================================
+Figure                          Limit                            Broken copy
+=============================== ================================ =================================
+Utilization (cells, taps and    62% within one point             a fifth of the rows taken away
+buffers over the core)
+SLVT share of the cells         at most 25%                      every third cell made SLVT
+Hold buffers (``hold*``)        under 8% of the cell area        every buffer and inverter named
+                                                                 as a hold buffer
+Insertion delay per clock       at most 600 ps                   the core tree 450 ps later at SS
+Skew per clock                  at most 100 ps                   one DAC register 150 ps early
+=============================== ================================ =================================
+
+Fill and taps are left out of the cell count for the SLVT share, and fill
+out of every area. Insertion is the latest late arrival at a register clock
+pin. Skew is taken between the midpoints of early and late arrival, so that
+the 5% derates do not count twice. Both are judged at SS and at FF.
