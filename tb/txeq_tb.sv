@@ -244,7 +244,6 @@ module txeq_tb;
   } burst_request_t;
 
   burst_request_t burst_requests [$];
-  longint bursts_sent = 0;
   longint burst_end_cycle = 0;
   bit monitor_busy = 0;
 
@@ -267,7 +266,6 @@ module txeq_tb;
         end
         lb_valid <= 1'b0;
         lb_data <= '0;
-        bursts_sent++;
         burst_end_cycle = longint'(cycle);
 
         // The next request starts on the first edge that samples the reset high.
@@ -445,10 +443,11 @@ module txeq_tb;
       end
       // A wrong word inside a frame is reported once and the frame goes on, unless a reset may have cut it.
       if (!disturbed(lane, current_start[lane], 1'b1)) begin
-        if (!current_failed[lane]) fail($sformatf("dac_data%0d cycle %0d frame %0d word %0d: expected %04h, got %04h",
-                       lane, now, current_id[lane], current_word[lane],
-                       expected_word(current_id[lane], lane, current_live[lane][0] ? 0 : 1,
-                                     current_word[lane]), data));
+        if (!current_failed[lane])
+          fail($sformatf("dac_data%0d cycle %0d frame %0d word %0d: expected %04h, got %04h", lane, now,
+                         current_id[lane], current_word[lane],
+                         expected_word(current_id[lane], lane, current_live[lane][0] ? 0 : 1, current_word[lane]),
+                         data));
         current_failed[lane] = 1;
         current_word[lane]++;
         if (current_word[lane] == KEEP) finish_frame(lane);
