@@ -51,8 +51,10 @@ KIT_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 KIT_GDS := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(LANE)/final.gds: $(LANE)/final.def flow/lib/merge_gds.py
-	PLATFORM_DIR=$(KIT_DIR) LEF_FILES="$(KIT_LEFS)" CELL_GDS="$(KIT_GDS)" DEF_FILE=$< GDS_FILE=$@ \
+$(LANE)/gds.sha256: $(LANE)/final.def flow/lib/merge_gds.py FORCE
+	$(input_sums)
+$(LANE)/final.gds: $(LANE)/gds.sha256
+	PLATFORM_DIR=$(KIT_DIR) LEF_FILES="$(KIT_LEFS)" CELL_GDS="$(KIT_GDS)" DEF_FILE=$(LANE)/final.def GDS_FILE=$@ \
 	  $(call gds_run,$(LANE)/gds.log,flow/lib/merge_gds.py)
 
 .PHONY: final-txeq_lane views-txeq_lane gds-txeq_lane finish-txeq_lane

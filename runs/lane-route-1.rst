@@ -72,8 +72,12 @@ Sign-off gave the hold at the plain tree and both figures of the delayed
 tree. The others are the flow's own, on the global routes for the plain
 tree and extracted for the delay cells, since those layouts were not kept.
 
-Global route
-------------
+Placement and global route
+--------------------------
+
+The placed lane met setup by 26.0 ps with ideal clocks, at 60.3%, and its
+worst paths were the twiddle multipliers of the inverse transform, as in
+the earlier placements. Nothing there called for a change before the tree.
 
 The global route closed without overflow, so no congestion report was
 written, and the detailed route ended with no violation. Before repair on

@@ -1,6 +1,8 @@
 # Layout of a routed level from its DEF, with the kit's cell layouts merged in
 
 import os
+import sys
+
 import pya
 
 platform = os.environ["PLATFORM_DIR"]
@@ -15,7 +17,6 @@ options = technology.load_layout_options
 # The technology names its LEF files relative to the DEF, so they are
 # given here with full paths.
 options.lefdef_config.lef_files = lefs
-options.lefdef_config.macro_resolution_mode = 1
 
 layout = pya.Layout()
 layout.read(def_file, options)
@@ -25,18 +26,22 @@ used = {layout.cell(index).name for index in top.called_cells()}
 # Cell layouts replace the LEF outlines of the same name
 merge = pya.LoadLayoutOptions()
 merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+drawn = set()
 for gds in cell_gds:
+    library = pya.Layout()
+    library.read(gds)
+    drawn.update(cell.name for cell in library.each_cell())
     layout.read(gds, merge)
 
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.delete()
 
-missing = sorted(name for name in used
-                 if layout.cell(name) is not None and layout.cell(name).is_empty()
-                 and not name.startswith("VIA"))
+# Vias come from the DEF itself
+missing = sorted(name for name in used - drawn if not name.startswith("VIA"))
 if missing:
-    raise SystemExit("cells without a layout: " + " ".join(missing[:20]))
+    print("cells without a layout: " + " ".join(missing[:20]), file=sys.stderr)
+    sys.exit(1)
 
 layout.write(out_file)
 print(f"wrote {out_file}: top {top.name}, {len(used)} cells used")
