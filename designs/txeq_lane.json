@@ -70,6 +70,9 @@
    "rtl/txeq_window.sv",
    "rtl/txeq_wt_ram.sv",
    "rtl/txeq_wt_writer.sv",
+   "rtl/macros/fakeram_256x64.v",
+   "rtl/macros/fakeregfile_128x64.v",
+   "rtl/macros/fakeregfile_32x46.v",
    "tb/txeq_tb.sv"
   ],
   "inc": [],
