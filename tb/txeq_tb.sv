@@ -249,12 +249,13 @@ module txeq_tb;
 
   initial begin : monitor
     burst_request_t request;
+    bit reset_now;
     forever begin
       while (burst_requests.size() == 0) @(posedge mon_clk);
       request = burst_requests.pop_front();
       monitor_busy = 1;
       for (int burst = 0; burst < request.count; burst++) begin
-        bit reset_now = 0;
+        reset_now = 0;
         for (int word = 0; word < request.length; word++) begin
           if (request.reset_word != 0 && burst == request.count - 1 && word == request.reset_word) begin
             reset_now = 1;
