@@ -9,8 +9,6 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
 }
 
-set ::clock_tree_built 1
-
 # Kit Liberty of one corner (SS, FF or TT) in every Vt
 proc corner_libraries {corner} {
   global platform_dir
@@ -74,8 +72,8 @@ proc report_corner_timing {stage} {
     [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 }
 
-# Clock arrival midway between early and late at each register clock
-# pin of a clock, as {pin early late} at one corner
+# Early and late clock arrival at each register clock pin of a clock, at
+# one corner, as {pin early late}
 proc clock_arrivals {clock corner} {
   set head "([get_name $clock] ^) r "
   set arrivals {}
@@ -120,6 +118,7 @@ proc write_clock_arrivals {file} {
 # Ports in tree_timed_ports get no delay cells, because their hold is
 # set by the clock tree.
 proc repair_shift_hold {from to parasitics {tree_timed_ports {}}} {
+  set ::clock_tree_built 1
   load_stage_corners $from
   set_dont_use {*_ASAP7_75t_SL}
   if {[llength $tree_timed_ports] > 0} {
