@@ -83,6 +83,7 @@ class Case:
         self.pages = [None, None]
         self.page = 0
         self.owned_until = 0
+        self.loop_clearing = False
         self.acc = [None] * (2 * HALF * LANES)
         self.core_state()
 
@@ -156,10 +157,6 @@ class Case:
         for index, word in enumerate(words):
             flags = 1 if optional and index == 0 else 0
             self.status.append((flags, 0xFFFFFFFF, word))
-
-    def expect_masked(self, words, masks):
-        for word, mask in zip(words, masks):
-            self.status.append((0, mask, word))
 
     def event(self, code):
         self.expect(model.event_message(code))
@@ -277,7 +274,8 @@ class Case:
             raise ValueError("a write to EPOCHS has no stated outcome")
         elif address == model.REG_COMMAND:
             if value & model.COMMAND_ARM:
-                if self.epoch_active or not self.ctrl & model.CTRL_ADAPT or self.ctrl & model.CTRL_BYPASS:
+                if (self.epoch_active or self.loop_clearing or not self.ctrl & model.CTRL_ADAPT
+                        or self.ctrl & model.CTRL_BYPASS):
                     self.event(model.EV_ARM_REJECT)
                 else:
                     self.epoch_active = True
@@ -415,18 +413,10 @@ class Case:
 
     def epoch_region(self, old, frame_source, max_frames):
         """Frames that run until EPOCH_DONE, each allowed either page."""
-        window = self.begin_transition(old, None, epoch=True)
-        self.mark(MARK_EPOCH, window)
-        wait_index = len(self.stim)
-        self.line(OP_WAIT_STATUS, 0, (0xFFFF_FFFF << 32) | model.event_message(model.EV_EPOCH_DONE)[0])
+        wait_index = self.wait_for_epoch(old)
         for _ in range(max_frames):
             frame_source()
-        target = len(self.stim)
-        op = self.stim[wait_index] >> 88
-        self.stim[wait_index] = (op << 88) | (target << 64) | (self.stim[wait_index] & ((1 << 64) - 1))
-        self.transition = None
-        # The jump leaves the stimulus at an unknown edge.
-        self.edge += 100000
+        self.end_wait(wait_index)
 
     def wait_for_epoch(self, old):
         """Starts the stretch that the bench leaves as soon as EPOCH_DONE arrives."""
@@ -443,9 +433,12 @@ class Case:
             self.beat(0, boundary=True)
             for _ in range(15):
                 self.beat(0)
-        target = len(self.stim)
-        self.stim[wait_index] |= target << 64
+        self.end_wait(wait_index)
+
+    def end_wait(self, wait_index):
+        self.stim[wait_index] |= len(self.stim) << 64
         self.transition = None
+        # The jump leaves the stimulus at an unknown edge.
         self.edge += 100000
 
     # Output files
@@ -1078,6 +1071,15 @@ def reset_mon():
     case.event(model.EV_MON_RESET)
     case.idle(800)
     case.reg_read(model.REG_EPOCHS)
+    case.reg_read(model.REG_ERRORS)
+
+    # an arm while the loopback FIFO clears under a long monitor reset
+    case.reset(MON, 40)
+    case.idle(30)
+    case.loop_clearing = True
+    case.arm()
+    case.loop_clearing = False
+    case.idle(200)
     case.reg_read(model.REG_ERRORS)
 
     # a clean epoch after it
