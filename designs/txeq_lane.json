@@ -91,7 +91,9 @@
    "+test=reset_core",
    "+test=reset_dac",
    "+test=reset_mon",
-   "+test=clocks"
+   "+test=clocks",
+   "+test=clocks +seed=7",
+   "+test=reset_dac +seed=5"
   ]
  },
  "spec": "doc/interface.rst",
