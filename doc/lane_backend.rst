@@ -59,10 +59,10 @@ at SS, and 40 ps at FF would take over 110 ps of the outputs' 290 ps
 functional budget, whose slack is about 120 ps. Buffers at the root of the
 DAC tree cost only about 1.9 times their FF delay at SS, so ``BUFx4f`` cells
 are added there until the DAC tree is within 15 ps of the core tree at FF.
-That takes six cells and leaves the DAC outputs about 10 ps of slack in
-either mode. The shift-mode hold repair is told to leave these outputs
-alone, so that it does not add delay cells that the functional budget can
-not carry.
+That takes six cells, and on the global routes the flow then reads about
+10 ps of slack at the DAC outputs in either mode. The shift-mode hold
+repair is told to leave these outputs alone, so that it does not add delay
+cells that the functional budget cannot carry.
 
 ========================= =========== ===========
 DAC tree                  FF          SS

@@ -21,6 +21,7 @@ dac_clk insertion and skew     163 ps and 0.8 ps at SS, 94 ps and 0.8 ps
 Hold buffers                   727, 1.3% of the cell area
 SLVT share                     3.1% of the cells
 Utilization                    62.0% (4,291 of 6,916 um2)
+Static drop (sign-off)         0.47% on VSS, 0.42% on VDD, at 19.1 mW
 Router violations, DRC         0, 0
 Wire length                    89,208 um (M2 24,617, M3 33,688, M4
                                20,560, M5 10,342)
@@ -94,9 +95,9 @@ flow against sign-off's 19.8 ps.
 Sign-off
 --------
 
-The whole run failed. Everything that needs the bench failed because the
-lane's configuration has no ``[[macro]]`` entries for the top's memories,
-which the top's testbench instantiates::
+The first whole run failed. Everything that needs the bench failed because
+the lane's configuration had no models of the top's memories, which the
+top's testbench instantiates, and no figures were recorded yet::
 
   ERROR bench        0 of 1 items passed, 2 s
           error run: the bench does not build: %Error-MODMISSING:
@@ -104,15 +105,29 @@ which the top's testbench instantiates::
           'fakeram_256x64'
   ERROR record       0 of 1 items passed, 0 s
           error run: runs/signoff.csv has no row for txeq_lane
-  PASS  slack        30 of 30 items passed, 114 s
-  PASS  routing      6 of 6 items passed, 138 s
-  PASS  lvs          7 of 7 items passed, 146 s
-  PASS  clocks       13 of 13 items passed, 318 s
-  PASS  drc          3 of 3 items passed, 405 s
   SIGNOFF FAIL txeq_lane (not signed off): 20 passed; failed: bench,
   coverage, mutants, gatesim, power, ir, record
 
-Not checked: the static drop and power (they need the bench), the gate-level
-simulation, and DRC outside the 36 of 72 windows that the deck ran on.
-Shift mode is repaired after the tree and on the global routes, not after
-the detailed route.
+Once the bench was given the memory models, the second whole run on the
+same layout passed and recorded its figures in ``runs/signoff.csv``::
+
+  PASS  slack        30 of 30 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  ir           2 of 2 items passed, 682 s
+  ir drop/VSS | 0.47229 % (at most 0.5), 3.31 mV at
+  u_frame_builder.line[6][2]$_DFF_P_ (58.509, 103.68)
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS txeq_lane: 26 passed; not applicable: frozen, macros,
+  antenna, rebuilt, levels, goals, faults, record
+
+The worst drop lies at the east edge of the core. The M5 straps start
+0.3 um inside the west edge at a 5.4 um pitch, so the last pair stands at
+55 um and the east 4.3 um of the 59.8 um die have none. The 0.5% limit is
+met with little to spare. Centring the straps in the core would halve the
+longest run of the rails to a strap, which has not been tried.
+
+Not checked: DRC outside the 36 of 72 windows that the deck ran on. Shift
+mode is repaired after the tree and on the global routes, not after the
+detailed route.

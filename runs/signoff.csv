@@ -1,0 +1,15 @@
+name,figure,value
+txeq_lane,bench_frame_cycles,16
+txeq_lane,cell_area_um2,4252.36
+txeq_lane,core_area_um2,6916.29
+txeq_lane,die_area_um2,7108.04
+txeq_lane,excepted_endpoints,130
+txeq_lane,exceptions,15
+txeq_lane,hold_slack_ns,0.008291
+txeq_lane,max_delays_ns,10.909
+txeq_lane,period_ns,0.909
+txeq_lane,power_mw,19.1029
+txeq_lane,setup_slack_ns,0.019787
+txeq_lane,synth_cells,24812
+txeq_lane,timed_endpoints,21352
+txeq_lane,wire_length_um,89207.7
