@@ -132,7 +132,9 @@ Memory                       Place             Orientation
 ============================ ================= ===========================
 
 The column memories are flush with the core edge, so that no short row
-piece is left outside them. Rows keep 2 um from every macro in x and 1 um in
+piece is left outside them. Every memory stands on the lanes' 2.16 um step
+in y as well, because its M4 pins are only 24 nm tall and the router reaches
+none that lies off its tracks. Rows keep 2 um from every macro in x and 1 um in
 y. The side columns are 22 um wide. The north band starts at 20 um and grows
 in 2 um steps until the top's own cells, counted as scan flops, fill at most
 55% of the rows that the macros leave.

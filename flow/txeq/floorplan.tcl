@@ -138,24 +138,25 @@ foreach lane $lanes {
 }
 
 # Weight memories above their lanes' wt_* pins, which sit mid-edge
-set row_height 0.27
+# Memories stand on the lanes' 2.16 um grid in y, because their M4 pins are
+# only 24 nm tall and the router reaches none that lies off its tracks.
 set site_width 0.054
 foreach lane $lanes {
   set memory [dict get $weight_memory [$lane getName]]
   set box [$lane getBBox]
   set x [snap_up [expr {([microns [$box xMin]] + [microns [$box xMax]] - [memory_width $memory]) / 2}] $site_width]
-  set y [snap_up [expr {[microns [$box yMax]] + 2 * $macro_halo_y}] $row_height]
+  set y [snap_up [expr {[microns [$box yMax]] + 2 * $macro_halo_y}] $lane_step_y]
   place_macro -macro_name [$memory getName] -orientation R0 -exact -location [list $x $y]
 }
 
 # Column memories flush with the core edge, pins toward the partitions
 set core_top [expr {$die_height - $core_margin}]
 set core_right [expr {$die_width - $core_margin}]
-set y [snap_up [expr {$lane_y + ($lane_height - [memory_height $reference_memory]) / 2}] $row_height]
+set y [snap_up [expr {$lane_y + ($lane_height - [memory_height $reference_memory]) / 2}] $lane_step_y]
 place_macro -macro_name [$reference_memory getName] -orientation MY -exact -location [list $core_margin $y]
 
 set x [expr {$core_right - [memory_width $loopback_memory]}]
-set y [snap_up [expr {$lane_y + $lane_height - [memory_height $loopback_memory]}] $row_height]
+set y [snap_up [expr {$lane_y + $lane_height - [memory_height $loopback_memory]}] $lane_step_y]
 place_macro -macro_name [$loopback_memory getName] -orientation R0 -exact -location [list $x $y]
 
 set x [expr {$core_right - [memory_width $accumulator_memory]}]
