@@ -993,6 +993,28 @@ def reset_core():
     case.idle_until(case.ready)
     for _ in range(12):
         case.frame(case.random_frame())
+
+    # Resets of the shortest legal length, one at each beat of a frame, with frames back to back.
+    # Two of these phases find the inverse transform halfway through a frame, whose word indices are
+    # still in flight when the reset ends.
+    for phase in range(HALF):
+        for _ in range(8):
+            case.frame(case.random_frame())
+        beats = model.sample_beats(case.random_frame())
+        frame_id = len(case.frames)
+        case.frames.append([(FLAG_NONE, [0] * KEEP, [0] * KEEP)] * LANES)
+        for index in range(phase):
+            data, first, valid = beats[index]
+            case.beat(data, first, valid, boundary=index == 0, frame_id=frame_id)
+        case.reset_core(4)
+        for index in range(phase, HALF):
+            if case.edge >= case.ready:
+                break
+            data, first, valid = beats[index]
+            case.beat(data, first, valid, boundary=index == phase, frame_id=frame_id)
+        case.idle_until(case.ready)
+    for _ in range(8):
+        case.frame(case.random_frame())
     case.idle(16)
     for address in (model.REG_CTRL, model.REG_MU, model.REG_ERRORS, model.REG_EPOCHS):
         case.reg_read(address)
