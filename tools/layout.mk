@@ -12,6 +12,10 @@ LAYOUT_HOOKS := tools/layout_hooks.tcl
 layout_run = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) $(2) > $(1) 2>&1 \
   || { tail -n 20 $(1); exit 1; }
 
+# $(call layout_status,LOG,SCRIPT): the session alone, whose exit status a
+# check that must fail on a broken copy tests
+layout_status = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) $(2) > $(1) 2>&1
+
 # $(call view_run,LOG,SCRIPT)
 view_run = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -exit -no_splash -threads $(THREADS) $(2) > $(1) 2>&1 \
   || { tail -n 20 $(1); exit 1; }
