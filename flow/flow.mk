@@ -144,12 +144,12 @@ doc/layout/txeq_lane.png: $(LANE)/place.def flow/lib/picture.tcl
 	DEF_FILE=$< EXTRA_LEFS="" PICTURE=$@ PICTURE_WIDTH=240 PICTURE_HIDDEN_LAYERS="M1 M2" \
 	  $(call view_run,$(LANE)/picture.log,flow/lib/picture.tcl)
 
-# The viewer leaves out standard cells below about 4 pixels a micron, so
-# the top is drawn 1200 pixels wide.
-doc/layout/txeq.png: $(TOP)/place.def $(LANE)/txeq_lane.lef flow/lib/picture.tcl
+# The routed top is drawn small, with its routes from M3 up, since the
+# lower layers only fill the picture with grey.
+doc/layout/txeq.png: $(TOP)/final.def $(LANE)/txeq_lane.lef flow/lib/picture.tcl
 	@mkdir -p $(@D)
-	DEF_FILE=$< EXTRA_LEFS="$(MEMORY_LEFS) $(LANE)/txeq_lane.lef" PICTURE=$@ PICTURE_WIDTH=1200 \
-	  PICTURE_HIDDEN_LAYERS="" \
+	DEF_FILE=$< EXTRA_LEFS="$(MEMORY_LEFS) $(LANE)/txeq_lane.lef" PICTURE=$@ PICTURE_WIDTH=640 \
+	  PICTURE_HIDDEN_LAYERS="M1 M2" \
 	  $(call view_run,$(TOP)/picture.log,flow/lib/picture.tcl)
 
 # Clock tree, routing and the finished views

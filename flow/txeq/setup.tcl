@@ -54,3 +54,23 @@ set min_clock_layer M4
 # Placement
 set place_density 0.62
 set max_fanout 24
+
+# Clock trees
+set clock_ports {core_clk dac_clk* mon_clk scan_clk}
+set mode_ports {scan_mode scan_clk}
+set clock_port_buffer BUFx12f_ASAP7_75t_SL
+set dac_port_buffer BUFx12f_ASAP7_75t_SL
+set tree_clock_ports {core_clk mon_clk}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 25
+set clock_sink_slew 60
+set memory_clock_offset 60
+set memory_clock_buffer BUFx8_ASAP7_75t_L
+set clock_trim_buffer BUFx4_ASAP7_75t_L
+set lane_balance 12
+
+# Repair after the tree
+# The margin covers the step from estimated to extracted wires. The
+# memories' own 50 ps of hold is in their views.
+set hold_margin 10

@@ -1,0 +1,405 @@
+# Corners, clock tree queries and reports of the top after placement
+
+# Bounds on the clock tree beyond OpenROAD's options come from the layout
+# tool's hooks, where it has them.
+proc clock_tree_bounds {skew sink_slew} {
+  return {}
+}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+
+# Both corners
+# The memories ship only a typical view, so it stands at both corners. The
+# lane brings one view a corner, each written in a session of its own.
+proc read_top_corners {} {
+  global platform_dir extra_lefs memory_masters
+  define_corners slow fast
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach lef $extra_lefs {
+    read_lef $lef
+  }
+  foreach {corner kit_corner lane_view} [list slow SS $::env(LANE_SLOW_VIEW) fast FF $::env(LANE_FAST_VIEW)] {
+    foreach vt {RVT LVT SLVT} {
+      foreach group {AO INVBUF OA SEQ SIMPLE} {
+        set files [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_*]]
+        read_liberty -corner $corner [lindex $files 0]
+      }
+    }
+    foreach master $memory_masters {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/$master.lib
+    }
+    read_liberty -corner $corner $lane_view
+  }
+}
+
+proc set_top_rc {} {
+  set_flow_rc
+  # M8 and M9 carry no resistance in the platform's values
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+proc read_top_constraints {} {
+  read_sdc $::env(SDC_FILE)
+  set_top_rc
+}
+
+# Every stage after the tree reads the constraints with it built
+proc load_top_stage {stage} {
+  global min_signal_layer max_signal_layer min_clock_layer
+  read_top_corners
+  read_db [stage_db $stage]
+  set ::clock_tree_built [expr {$stage ne "place"}]
+  read_top_constraints
+  set_flow_dont_use
+  set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+}
+
+# Memories and their clock pins
+proc memory_instances {} {
+  global memory_masters
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $memory_masters} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc memory_clock_pins {} {
+  set pins {}
+  foreach inst [memory_instances] {
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      if {[get_property $pin is_clock]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+proc odb_iterm {pin} {
+  set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+  return [$inst findITerm [get_property $pin lib_pin_name]]
+}
+
+# Clock arrival at a pin in ps, late and rising, at one corner
+proc clock_arrival {pin corner {clock *}} {
+  sta::redirect_string_begin
+  report_arrival -scene $corner -digits 3 $pin
+  set text [sta::redirect_string_end]
+  set times {}
+  foreach line [split $text \n] {
+    if {[regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $line -> name early late]
+        && [string match $clock $name]} {
+      lappend times $late
+    }
+  }
+  if {[llength $times] == 0} {
+    return ""
+  }
+  return [tcl::mathfunc::max {*}$times]
+}
+
+# Top registers of a clock, without memories and partitions
+proc register_clock_pins {clock} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    if {![[$inst getMaster] isBlock]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Mean, least and greatest clock arrival of a set of pins
+proc arrival_spread {pins corner} {
+  set values {}
+  foreach pin $pins {
+    set time [clock_arrival $pin $corner]
+    if {$time ne ""} {
+      lappend values $time
+    }
+  }
+  if {[llength $values] == 0} {
+    return {}
+  }
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return [list $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
+}
+
+# Slow-corner setup and fast-corner hold, with a line for the log
+proc report_top_timing {stage} {
+  global flow_out
+  set report $flow_out/$stage.timing.rpt
+  report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack \
+    -fields {slew cap fanout} -digits 1 > $report
+  report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack \
+    -fields {slew cap fanout} -digits 1 >> $report
+  report_worst_slack -max -digits 1 >> $report
+  report_worst_slack -min -digits 1 >> $report
+  report_tns -digits 1 >> $report
+  report_design_area >> $report
+  puts [format "%s: setup slack %.1f ps, hold slack %.1f ps, setup TNS %.1f ps" $stage \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
+    [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+}
+
+# Nets of a clock's tree, each with its driver's pin and location
+proc clock_tree_drivers {clock corner} {
+  set block [ord::get_db_block]
+  set drivers {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if {![sta::is_clock $pin]} {
+        continue
+      }
+      set time [clock_arrival $pin $corner $clock]
+      if {$time eq ""} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend drivers [list [$iterm getNet] $time $x $y]
+    }
+  }
+  return $drivers
+}
+
+# Memories clocked early
+# Each memory gets a clock buffer of its own beside its clock pins, because
+# the pins load a tree net with 25 fF each at the end of a long wire. Of the
+# tree nets that are early enough, the buffer's input takes the one that
+# brings the pins closest to the register mean less the offset, and never
+# more than 8 ps later. Repair keeps off the buffer.
+proc hang_memories_early {clock pins offset} {
+  global memory_clock_buffer
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set registers [arrival_spread [register_clock_pins $clock] slow]
+  set target [expr {[lindex $registers 0] - $offset}]
+  set drivers [clock_tree_drivers $clock slow]
+
+  set by_memory {}
+  foreach pin $pins {
+    dict lappend by_memory [get_full_name [$pin instance]] $pin
+  }
+  dict for {name memory_pins} $by_memory {
+    set first [lindex $memory_pins 0]
+    lassign [[odb_iterm $first] getAvgXY] found x y
+    set buffer [odb::dbInst_create $block [$db findMaster $memory_clock_buffer] ${name}_clock_buffer]
+    $buffer setLocation [expr {$x - 4 * $dbu}] $y
+    $buffer setPlacementStatus PLACED
+    set memory_net [odb::dbNet_create $block ${name}_clock]
+    [$buffer findITerm Y] connect $memory_net
+    foreach pin $memory_pins {
+      [odb_iterm $pin] connect $memory_net
+    }
+    global_connect
+    set input [$buffer findITerm A]
+
+    # The latest candidates first, nearer ones first among equals. The
+    # first twelve are all tried for the closest, and further ones only
+    # until one is early enough.
+    set candidates {}
+    foreach driver $drivers {
+      lassign $driver net time driver_x driver_y
+      set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+      if {$time < $target - 10} {
+        lappend candidates [list $net [expr {$time - 0.1 * $distance}]]
+      }
+    }
+    set best ""
+    set tried 0
+    foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+      if {[incr tried] > 12 && $best ne ""} {
+        break
+      }
+      set net [lindex $candidate 0]
+      $input connect $net
+      estimate_parasitics -placement
+      set time [clock_arrival $first slow $clock]
+      $input disconnect
+      if {$time <= $target + 8 && ($best eq "" || abs($time - $target) < abs($best_time - $target))} {
+        set best $net
+        set best_time $time
+      }
+    }
+    if {$best eq ""} {
+      error "cts: no tree net is early enough for $name"
+    }
+    $input connect $best
+    set_dont_touch [get_cells [$buffer getName]]
+    puts [format "cts: %s from %s at %.1f ps for %.1f ps" $name [$best getName] $best_time $target]
+  }
+  estimate_parasitics -placement
+}
+
+# Offset of every memory clock pin from the register mean, at both corners
+proc report_memory_offsets {clock pins report} {
+  set channel [open $report w]
+  foreach corner {slow fast} {
+    lassign [arrival_spread [register_clock_pins $clock] $corner] mean least greatest count
+    puts $channel [format "%s: %d registers, mean %.1f ps, from %.1f to %.1f ps" \
+      $corner $count $mean $least $greatest]
+    foreach pin $pins {
+      set time [clock_arrival $pin $corner $clock]
+      puts $channel [format "  %-40s %8.1f ps  offset %7.1f ps" [get_full_name $pin] $time [expr {$time - $mean}]]
+    }
+  }
+  close $channel
+}
+
+# A laid-out top for the reports: DB_FILE, with SPEF_FILE where the
+# wires are extracted and estimates from the routes or cells otherwise
+proc load_top_layout {} {
+  global min_signal_layer max_signal_layer min_clock_layer
+  read_top_corners
+  read_db $::env(DB_FILE)
+  set ::clock_tree_built 1
+  read_top_constraints
+  if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
+    read_spef $::env(SPEF_FILE)
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+# Insertion delay of a partition's clock pin, as its view for a corner
+# gives it. The view's table is read at 20 ps of slew at the pin, about
+# what the top's tree leaves there.
+proc view_insertion {view pin} {
+  set text [read [open $view]]
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    return 0.0
+  }
+  set end [string first "pin(" $text [expr {$start + 4}]]
+  set body [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+  set pattern {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)}
+  if {![regexp $pattern $body -> template values]} {
+    return 0.0
+  }
+  set values [split $values ,]
+  if {$template eq "scalar"} {
+    return [lindex $values 0]
+  }
+  set table [string range $text [string first "lu_table_template($template)" $text] end]
+  regexp {index_1\("([^"]+)"\)} $table -> index
+  set index [split $index ,]
+  set slew 20.0
+  for {set i 1} {$i < [llength $index] - 1 && $slew > [lindex $index $i]} {incr i} {}
+  lassign [lrange $index [expr {$i - 1}] $i] x0 x1
+  lassign [lrange $values [expr {$i - 1}] $i] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+}
+
+# The net behind the clock mux that a clock port feeds, past the port's
+# buffer
+proc clock_mux_output {port} {
+  set net [get_nets -of_objects [get_ports $port]]
+  while 1 {
+    set load [lindex [get_pins -of_objects $net -filter "direction == input"] 0]
+    set cell [get_cells -of_objects $load]
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    if {![string match BUF* [get_property $cell ref_name]]} {
+      return $net
+    }
+  }
+}
+
+# Partitions brought back to the register mean
+# The tree builder can leave a lane's pin early of the others, since it
+# weighs the lanes' insertion delay as one sink among thousands. Buffers in
+# front of such a pin bring the lane's registers, at the pin's arrival plus
+# the view's insertion delay, to within tolerance of the top's mean.
+proc trim_partitions {clock view tolerance} {
+  global clock_trim_buffer
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set mean [lindex [arrival_spread [register_clock_pins $clock] slow] 0]
+  foreach pin [get_pins -quiet u_lane*/*clk] {
+    set time [clock_arrival $pin slow $clock]
+    if {$time eq ""} {
+      continue
+    }
+    set inside [view_insertion $view [get_property $pin lib_pin_name]]
+    lassign [[odb_iterm $pin] getAvgXY] found x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0}]]
+    set trims 0
+    while {$mean - ($time + $inside) > $tolerance && $trims < 6} {
+      set trim [insert_buffer -buffer_cell $clock_trim_buffer -load_pins $pin \
+        -buffer_name [get_full_name [$pin instance]]_clock_trim -location $location]
+      set_dont_touch $trim
+      incr trims
+      estimate_parasitics -placement
+      set time [clock_arrival $pin slow $clock]
+    }
+    puts [format "cts: %s at %.1f ps with %d trim buffers, mean %.1f ps" [get_full_name $pin] \
+      [expr {$time + $inside}] $trims $mean]
+  }
+}
+
+# Hold in shift mode
+# Only the shift constraints time the inputs against the trees in shift
+# mode, so each functional repair is followed by a session of its own, with
+# SDC_FILE naming the shift constraints. Paths that start at registers are
+# left out. Sign-off found them met on the extracted layout, while the
+# estimates here put some far short, and padding a lane's scan_out broke
+# that port's functional bound. On global routes the new buffers are routed
+# incrementally.
+proc repair_shift_hold {from to parasitics} {
+  global hold_margin
+  load_top_stage $from
+  set_dont_use {*_ASAP7_75t_SL}
+  set_false_path -hold -from [all_registers]
+  if {$parasitics eq "global_routing"} {
+    global_route -start_incremental
+  }
+  estimate_parasitics -$parasitics
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  check_placement
+  if {$parasitics eq "global_routing"} {
+    global_route -end_incremental
+  }
+  estimate_parasitics -$parasitics
+  report_top_timing $to.shift
+  save_stage $to
+}
+
+# Buffers and inverters behind ports, kept from later repair
+# The mode ports are constant in functional mode, so setup repair would
+# take away the buffers that repair_design gave their long nets.
+proc keep_port_trees {ports} {
+  set nets [get_nets -of_objects [get_ports $ports]]
+  set kept 0
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach pin [get_pins -quiet -of_objects $nets -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[regexp {^(BUF|INV)} [get_property $cell ref_name]]} {
+        set_dont_touch $cell
+        incr kept
+        lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      }
+    }
+    set nets $next
+  }
+  puts "cts: $kept buffers and inverters behind $ports kept"
+}

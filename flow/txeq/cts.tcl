@@ -1,0 +1,120 @@
+# Top clock trees, early memory clocks and repair at both corners
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../lib/top_backend.tcl
+
+switch $::env(FLOW_STEP) {
+  shift {
+    repair_shift_hold tree cts placement
+    exit
+  }
+  tree {}
+  default {
+    error "cts step must be tree or shift"
+  }
+}
+
+load_top_stage place
+
+# Port buffers
+# Sign-off wants a buffer between every switching port and the logic, and
+# placement left some ports on cells or straight on the lanes' pins. Clock
+# ports, which the buffering leaves out, get theirs by hand.
+buffer_ports -inputs -outputs
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set port_buffers {}
+foreach port [get_ports $clock_ports] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set buffer [insert_buffer -buffer_cell $clock_port_buffer -net [get_nets -of_objects $port] \
+    -buffer_name [get_full_name $port]_port_buffer -location $location]
+  set_dont_touch $buffer
+  dict set port_buffers [get_full_name $port] [get_full_name $buffer]
+}
+detailed_placement
+
+# Memory clock pins off the tree
+# The tree builder would put the memories on a tree of their own with the
+# partitions, clocked well apart from the registers. They are hung on the
+# register tree once it stands.
+set memory_pins [memory_clock_pins]
+foreach pin $memory_pins {
+  [odb_iterm $pin] disconnect
+}
+puts "cts: [llength $memory_pins] memory clock pins taken off the tree"
+
+# Trees of core_clk and mon_clk
+# The lanes' clock pins carry the insertion delay of their views, so the
+# builder reaches them early by that much and the top's registers line up
+# with the lanes' own.
+set tree_nets {}
+foreach port $tree_clock_ports {
+  lappend tree_nets [get_full_name [clock_mux_output $port]]
+}
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  {*}[clock_tree_bounds $clock_max_skew $clock_sink_slew]
+set ::clock_tree_built 1
+read_top_constraints
+estimate_parasitics -placement
+
+# DAC clocks
+# Each DAC clock reaches only its lane's pin, and every picosecond in front
+# of the pin counts against the lane's DAC ports. The port moves in front of
+# the pin with its buffer, and the mux beside the pin takes the fastest Vt.
+foreach lane_pin [get_pins u_lane*/dac_clk] {
+  set port dac_clk[string index [get_full_name [$lane_pin instance]] end]
+  lassign [[odb_iterm $lane_pin] getAvgXY] found x y
+  place_pin -pin_name $port -layer $vertical_pin_layer -location [list [expr {double($x) / $dbu}] 0] \
+    -force_to_die_boundary
+  set port_buffer [$block findInst [dict get $port_buffers $port]]
+  $port_buffer setLocation $x [expr {$y - 3 * $dbu}]
+  set mux [get_cells -of_objects [get_pins -of_objects [clock_mux_output $port] -filter "direction == output"]]
+  [$block findInst [get_full_name $mux]] setLocation [expr {$x - 2 * $dbu}] [expr {$y - 2 * $dbu}]
+  regsub {_ASAP7_75t_\w+$} [get_property $mux ref_name] _ASAP7_75t_SL fast_mux
+  replace_cell $mux $fast_mux
+}
+
+# The DAC ports' own buffers drive the converters' 10 fF, and the smallest
+# buffer took 45 ps of the top's 89 ps there. Repair would leave them,
+# because the ports meet their constraints with the lanes' spare time.
+foreach port [get_ports {dac_data* dac_valid*}] {
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]]
+  replace_cell $driver $dac_port_buffer
+  set_dont_touch $driver
+}
+detailed_placement
+
+# Lanes brought back to the register mean
+trim_partitions core_clk $::env(LANE_SLOW_VIEW) $lane_balance
+detailed_placement
+
+# Memories on the register tree
+# The study of the hold cells that the offset saves sets it to 0.
+if {[info exists ::env(MEMORY_CLOCK_OFFSET)]} {
+  set memory_clock_offset $::env(MEMORY_CLOCK_OFFSET)
+}
+hang_memories_early core_clk $memory_pins $memory_clock_offset
+detailed_placement
+
+# Repair at both corners
+# Repair keeps to the Vt mix of synthesis, as placement does. The mode
+# ports are held by case analysis, and repair leaves a constant net alone,
+# so their cases are lifted while repair_design buffers their nets, and
+# the buffers are then kept from setup repair.
+set_dont_use {*_ASAP7_75t_SL}
+unset_case_analysis [get_ports $mode_ports]
+estimate_parasitics -placement
+repair_design
+keep_port_trees $mode_ports
+read_top_constraints
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_memory_offsets core_clk $memory_pins $flow_out/cts.offsets.rpt
+report_top_timing cts
+save_stage tree
