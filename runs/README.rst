@@ -16,4 +16,7 @@ txeq_lane, second netlist        placement      +23.8   0      --     0.0991    
 txeq, second netlist             placement      +39.8   0      --     0.0985    --    7,087        top-placement-1
 txeq, third netlist              placement      +32.9   0      --     0.0999    --    7,086        top-placement-1
 txeq_lane, routed                sign-off       +19.8   0      +8.3   0         0     4,252        lane-route-1
+txeq, placed lane views          global route   -169.7  -15145 +12.6  0         --    --           top-route-1
+txeq, routed lane views          first routed   +18.4   0      +11.2  0         0     7,554        top-route-1
+txeq, routed lane views, final   sign-off       +31.4   0      +10.8  0         0     7,642        top-route-1
 ================================ ============== ======= ====== ====== ========= ===== ============ ============================

@@ -1,0 +1,134 @@
+Top layout after placement
+==========================
+
+The placed top (``doc/layout.rst``) is given its clock trees, repaired,
+routed, filled and streamed by ``flow/txeq/cts.tcl``, ``route.tcl`` and
+``finish.tcl``, with shared procedures in ``flow/lib/top_backend.tcl``.
+Every step loads the kit's slow (SS) and fast (FF) libraries of all three
+Vts, the memories' typical view at both corners, and the lane's slow and
+fast views, so that one session repairs setup at SS and hold at FF. Until
+the lane is routed it has only a slow view, which then stands at both
+corners. Repair keeps off SLVT, as placement does.
+
+Stages
+------
+
+Each stage saves its database under ``build/pnr/txeq/`` and runs again only
+when the content of its inputs changes, the lane's views among them.
+
+============ ===================== ===============================================
+Stage        Database              Does
+============ ===================== ===============================================
+cts          ``tree``, ``cts``     port buffers, clock trees, DAC clock paths,
+                                   lane trim, early memory clocks, setup and
+                                   hold repair, then hold in shift mode
+groute       ``global``,           global route, repair on its routes, then hold
+             ``groute``            in shift mode with incremental routes
+route        ``route``             detailed route
+final        ``final``             fill, DEF, extraction, timing at both corners
+gds          ``final.gds``         the DEF streamed with the kit's cells and the
+                                   lane's layout
+============ ===================== ===============================================
+
+=========================== ======================================================
+Target                      Does
+=========================== ======================================================
+``cts-txeq``                Through the clock tree
+``groute-txeq``             Through the global route, to be judged before the
+                            detailed route
+``route-txeq``              Through the detailed route
+``final-txeq``              Final database, DEF and SPEF
+``gds-txeq``                ``final.gds``
+``check-backend-txeq``      The checks below on the final layout, and the broken
+                            copies that they must fail
+``doc/layout/txeq.png``     Picture of the routed top
+=========================== ======================================================
+
+Clock trees
+-----------
+
+``core_clk`` and ``mon_clk`` get trees behind their clock muxes, built from
+LVT buffers (``BUFx4`` to ``BUFx16f``, ``BUFx24`` at the root) with a skew
+bound of 25 ps and a sink slew of 60 ps at SS. Each lane's ``core_clk`` pin
+is a sink whose view gives its insertion delay, so the builder reaches the
+pin early by that much and the lane's registers line up with the top's.
+The builder weighs that delay as one sink among thousands, and it left
+three of the lanes about 32 ps early of the top's mean at SS. One
+``BUFx4`` in front of each pin that is more than 12 ps early brings it back.
+
+The memories' clock pins are taken off the net before the tree is built,
+because the builder would otherwise put them on a tree of their own with
+the lanes. Once the tree stands, each memory gets a ``BUFx8`` beside its
+clock pins, and its input goes to the tree net that brings the pins closest
+to the register mean less 60 ps, never more than 8 ps later. The pins of a
+memory load a net with 25 fF each, so without the buffer a long wire to them
+cost over 100 ps. Repair and routing then move the registers' mean later
+while the memories' buffers stay, so the offsets end near 80 ps at SS and
+50 ps at FF, inside the 120 ps allowance.
+
+Each DAC clock reaches only its lane's pin through its clock mux, so it gets
+no tree. Its port is moved in front of the lane's pin, and the mux is moved
+beside the pin and takes the SLVT cell. The budget from ``dac_clkN`` to the
+data ports is 909 - 500 - 30 = 379 ps, of which the lane's constraints give
+it 290 ps from its ``dac_clk`` pin, which leaves 89 ps for the top's port
+buffer and mux in front of the lane and its port buffer behind it.
+
+Every port has a buffer, because sign-off wants one between each switching
+port and the logic: ``buffer_ports`` for data ports and a ``BUFx12f`` by
+hand for each clock port.
+
+Repair
+------
+
+Setup and hold are repaired after the tree and again on the global routes,
+hold with a margin of 10 ps (the memories' own 50 ps of hold is in their
+views). ``scan_mode`` and ``scan_clk`` are held by case analysis in
+functional mode, so their cases are lifted while ``repair_design`` buffers
+their nets. A session of its own then repairs hold in shift mode, where
+only the shift constraints time the inputs against the trees. It leaves out
+the paths that start at registers: sign-off found those met on the
+extracted layout, while the estimates put some far short, and padding a
+lane's ``scan_out`` there broke that port's functional bound of 909 ps.
+
+Routing
+-------
+
+Signals route on M2 to M7, with 25% of every layer's tracks kept back in
+global routing. The global route is judged before the detailed one from
+its worst paths and from ``groute.congestion.rpt``, which
+``scripts/congestion_map.py`` draws as a map of 10 um tiles. The edges over
+the reserve gather under the weight memories, where the lanes' ``wt_*`` and
+``frm_*`` pins meet the north band, and none is over its real capacity. M8 and M9 carry only the supply mesh, and get the
+extraction rules' resistance by ``set_layer_rc`` in every session. Fill is
+plain filler cells of each row's Vt, since decap cells placed after the
+routes can break the spacing to their wires. The GDS merge lets the
+memories' cells stay empty, because the kit has no layout for them.
+
+Checks
+------
+
+``check-backend-txeq`` measures the figures below on the final layout with
+its extracted wires, then plants one fault in a copy of the layout for
+each check (``tests/cases/backend/``) and fails unless the check fails on
+it.
+
+=============================== ================================= ===================================
+Check                           Limit                             Planted fault
+=============================== ================================= ===================================
+Channels between partitions     at most 10 um, lanes in one row   ``u_lane3`` moved 6 um east
+Skew per clock                  at most 60 ps at SS and FF        one register 6 buffers late
+Lanes against the top's mean    within 30 ps                      (same copy)
+Memory clock offsets            30 to 120 ps early, the paths     weight memory 2 behind 8 buffers
+                                they serve met
+Hold cells                      at most 8% of the top's own area  2,000 ``BUFx16f`` named as hold
+                                                                  cells
+DAC paths at SS                 lane 290 ps, top 89 ps, slack     5 buffers in front of
+                                met                               ``u_lane1/dac_clk``
+=============================== ================================= ===================================
+
+Sign-off holds registers on port paths to 30 ps of their clock's mean, so
+the registers of a clock may spread by twice that. A lane's registers
+count at its pin's arrival plus the insertion delay of its view, read at
+20 ps of slew. The skew schedule lists, for each offset, the worst path
+that it serves and the worst that pays for it, with the slack with the
+offset and without it (the same path moved by the offset).
