@@ -4,22 +4,22 @@
 # both corners.
 LANE_SLOW_VIEW := $(LANE)/txeq_lane_slow.lib
 LANE_FAST_VIEW := $(or $(wildcard $(LANE)/txeq_lane_fast.lib),$(LANE_SLOW_VIEW))
+TOP_SHIFT_SDC ?= constraints/txeq.shift.sdc
 TOP_BACKEND_LIB := $(FLOW_LIB) flow/lib/top_backend.tcl flow/txeq/setup.tcl $(LAYOUT_HOOKS)
 TOP_BACKEND_INPUTS := $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_BACKEND_LIB) $(LANE)/txeq_lane.lef $(LANE_SLOW_VIEW) $(LANE_FAST_VIEW)
 top_backend_env = $(top_env) LANE_SLOW_VIEW=$(LANE_SLOW_VIEW) LANE_FAST_VIEW=$(LANE_FAST_VIEW)
-TOP_SHIFT_SDC ?= constraints/txeq.shift.sdc
 top_shift_env = $(top_backend_env) SDC_FILE=$(TOP_SHIFT_SDC)
 
+# Clock trees, repaired in functional mode and then for hold in shift mode
 $(TOP)/cts.sha256: $(TOP)/place.odb $(TOP_BACKEND_INPUTS) flow/txeq/cts.tcl FORCE
 	$(input_sums)
-# Clock trees, repaired in functional mode and then for hold in shift mode
 $(TOP)/cts.odb: $(TOP)/cts.sha256
 	$(top_backend_env) FLOW_STEP=tree $(call layout_run,$(TOP)/cts.log,flow/txeq/cts.tcl)
 	$(top_shift_env) FLOW_STEP=shift $(call layout_run,$(TOP)/cts.shift.log,flow/txeq/cts.tcl)
 
+# Global routes, repaired in both modes and judged before the detailed route
 $(TOP)/groute.sha256: $(TOP)/cts.odb $(TOP_BACKEND_INPUTS) flow/txeq/route.tcl FORCE
 	$(input_sums)
-# Global routes, repaired in both modes and judged before the detailed route
 $(TOP)/groute.odb: $(TOP)/groute.sha256
 	$(top_backend_env) FLOW_STEP=global $(call layout_run,$(TOP)/groute.log,flow/txeq/route.tcl)
 	$(top_shift_env) FLOW_STEP=shift $(call layout_run,$(TOP)/groute.shift.log,flow/txeq/route.tcl)
@@ -42,7 +42,7 @@ TOP_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 
 $(TOP)/final.gds: $(TOP)/final.def $(LANE)/final.gds scripts/merge_gds.py
 	TECH=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt IN_DEF=$(TOP)/final.def IN_LEFS="$(TOP_LEFS)" \
-	   IN_GDS="$(TOP_CELL_GDS) $(LANE)/final.gds" \
+	  IN_GDS="$(TOP_CELL_GDS) $(LANE)/final.gds" \
 	  ALLOW_EMPTY="fake.*" OUT_GDS=$@ DESIGN=txeq \
 	  $(call gds_run,$(TOP)/gds.log,scripts/merge_gds.py)
 
