@@ -5,3 +5,4 @@ include tools/layout.mk
 include flow/flow.mk
 include tools/sim.mk
 include ci.mk
+include signoff.mk

@@ -1,0 +1,20 @@
+# Whole sign-off: every level rebuilt from the checkout to GDS, then the
+# sign-off command and the project's own checks
+
+SIGNOFF_OUT := build/signoff
+
+.PHONY: signoff layout-all signoff-txeq_lane signoff-txeq own-checks
+
+layout-all: finish-txeq_lane gds-txeq
+
+signoff-txeq_lane: finish-txeq_lane
+	$(SIGNOFF) run signoff/txeq_lane.toml --out $(SIGNOFF_OUT)/txeq_lane
+
+# The top's levels check reads the lane's whole run, so the lane goes first.
+signoff-txeq: gds-txeq signoff-txeq_lane
+	$(SIGNOFF) run signoff/txeq.toml --out $(SIGNOFF_OUT)/txeq
+
+own-checks: layout-all
+	$(MAKE) check-lane-layout check-backend-txeq check-floorplan xprop scansim-txeq_lane scansim-txeq
+
+signoff: signoff-txeq own-checks
