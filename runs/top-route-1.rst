@@ -109,7 +109,7 @@ Sign-off electrical                slew, port buffers    pass
 The early memory clocks save less than the plan feared. After the
 functional repair of the tree, the hold cells take 3.31% of the top's own
 area with the offsets and 3.88% without them (244 and 288 um2), so the
-offsets save about 570 cells. The offsets came out near 80 ps at SS and
+offsets save about 580 cells. The offsets came out near 80 ps at SS and
 50 ps at FF rather than 60, because the register mean moved later in repair
 and routing while the memories' own buffers stayed. The schedule in
 ``build/pnr/txeq/reports/skew_schedule.rpt`` shows every memory's worst
@@ -121,8 +121,12 @@ hold path 3 to 28 ps short without its offset::
 No register needed an offset of its own, since no path failed.
 
 On the final layout ``signoff run signoff/txeq.toml --only slack,electrical``
-passed both groups (36 and 13 items), and ``make check-backend-txeq`` passed
-every check and failed each on its planted fault::
+passed both groups (36 and 13 items). A rebuild of every stage from the
+committed flow gave the same DEF, byte for byte. ``--only clocks`` could not
+run, because the configuration's ``[[timing.offset]]`` names the memories'
+clock pins where sign-off matches register instances. ``make
+check-backend-txeq`` passed every check and failed each on its planted
+fault::
 
   FAIL  core_clk at slow: skew 158.3 ps over 60.0
   FAIL  u_weight_ram2.u_macro/wclk offset 154.1 ps (slow), 79.1 ps (fast), over 120
