@@ -120,14 +120,12 @@ output_ns = [0.0, 4.0]
 # Every memory clock pin is scheduled early
 [[timing.offset]]
 name = [
-  "u_weight_ram*.u_macro/rclk",
-  "u_weight_ram*.u_macro/wclk",
-  "u_adapt.u_accum_ram.u_macro/rclk",
-  "u_adapt.u_accum_ram.u_macro/wclk",
-  "u_adapt.u_ref_ram.u_macro/clk",
-  "u_adapt.u_loop_ram.u_macro/clk",
+  "u_weight_ram*.u_macro",
+  "u_adapt.u_accum_ram.u_macro",
+  "u_adapt.u_ref_ram.u_macro",
+  "u_adapt.u_loop_ram.u_macro",
 ]
-reason = "the memories are clocked about 60 ps before the registers, so their 50 ps of input hold needs no delay buffers on some 430 write inputs, and the weight and accumulator reads gain the same time"
+reason = "the memories are clocked 60 to 100 ps before the registers, so their 50 ps of input hold needs no delay buffers on some 430 write inputs, and the weight and accumulator reads gain the same time"
 
 # Crossings
 [[crossing]]
