@@ -12,7 +12,7 @@ TOP_SDC ?= constraints/txeq.func.sdc
 
 lane_env = FLOW_OUT=$(LANE) NETLIST=$(LANE_NETLIST) SDC_FILE=$(LANE_SDC) THREADS=$(THREADS)
 top_env = FLOW_OUT=$(TOP) NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) THREADS=$(THREADS) \
-  LANE_ABSTRACT=$(LANE)/txeq_lane
+  LANE_ABSTRACT=$(LANE)/placed/txeq_lane
 
 # A stage's sums file is written anew only when the content of its inputs
 # changes, so a stage runs again only then, whatever the file dates say.
@@ -58,11 +58,11 @@ $(LANE)/place.odb $(LANE)/place.def &: $(LANE)/place.sha256
 $(LANE)/abstract.sha256: $(LANE)/place.odb $(LANE_SDC) $(FLOW_LIB) flow/txeq_lane/setup.tcl \
     flow/txeq_lane/place.tcl FORCE
 	$(input_sums)
-$(LANE)/txeq_lane.lef $(LANE)/txeq_lane_slow.lib &: $(LANE)/abstract.sha256
+$(LANE)/placed/txeq_lane.lef $(LANE)/placed/txeq_lane_slow.lib &: $(LANE)/abstract.sha256
 	$(lane_env) FLOW_STEP=abstract $(call layout_run,$(LANE)/abstract.log,flow/txeq_lane/place.tcl)
 
 # Top
-TOP_INPUTS := $(TOP_SDC) $(FLOW_LIB) flow/txeq/setup.tcl $(LANE)/txeq_lane.lef $(LANE)/txeq_lane_slow.lib
+TOP_INPUTS := $(TOP_SDC) $(FLOW_LIB) flow/txeq/setup.tcl $(LANE)/placed/txeq_lane.lef $(LANE)/placed/txeq_lane_slow.lib
 
 $(TOP)/floorplan.sha256: $(TOP_NETLIST) $(TOP_INPUTS) flow/txeq/floorplan.tcl flow/txeq/pdn.tcl FORCE
 	$(input_sums)
@@ -121,16 +121,16 @@ ci-layout: $(LANE)/stitch.odb
 # that the check must catch
 CASES := $(PNR)/cases
 .PHONY: check-floorplan
-check-floorplan: $(LANE)/place.def $(TOP)/place.def $(LANE)/txeq_lane.lef
+check-floorplan: $(LANE)/place.def $(TOP)/place.def $(LANE)/placed/txeq_lane.lef
 	@mkdir -p $(CASES)
 	python3 scripts/check_floorplan.py txeq_lane $(LANE)/place.def
-	python3 scripts/check_floorplan.py txeq $(TOP)/place.def --lef $(LANE)/txeq_lane.lef
+	python3 scripts/check_floorplan.py txeq $(TOP)/place.def --lef $(LANE)/placed/txeq_lane.lef
 	python3 tests/cases/floorplan/make_bad_def.py $(LANE)/place.def $(CASES)/lane_pin_north.def --pin-north dac_valid
 	@if python3 scripts/check_floorplan.py txeq_lane $(CASES)/lane_pin_north.def > $(CASES)/lane_pin_north.txt; then \
 	  echo "check missed dac_valid on the north edge"; exit 1; fi
 	grep "FAIL  pins on their edges.*dac_valid" $(CASES)/lane_pin_north.txt
 	python3 tests/cases/floorplan/make_bad_def.py $(TOP)/place.def $(CASES)/top_macro_r90.def --macro-r90 u_lane1
-	@if python3 scripts/check_floorplan.py txeq $(CASES)/top_macro_r90.def --lef $(LANE)/txeq_lane.lef \
+	@if python3 scripts/check_floorplan.py txeq $(CASES)/top_macro_r90.def --lef $(LANE)/placed/txeq_lane.lef \
 	  > $(CASES)/top_macro_r90.txt; then echo "check missed a macro in R90"; exit 1; fi
 	grep "FAIL  macros in R0 or MY: u_lane1 in W" $(CASES)/top_macro_r90.txt
 

@@ -1,13 +1,16 @@
 # Top clock trees, routing and finished views
 
-# Until the lane is routed it has only a slow view, which then stands at
-# both corners.
+# The routed lane's hand-off views, written one corner a session
 LANE_SLOW_VIEW := $(LANE)/txeq_lane_slow.lib
-LANE_FAST_VIEW := $(or $(wildcard $(LANE)/txeq_lane_fast.lib),$(LANE_SLOW_VIEW))
+LANE_FAST_VIEW := $(LANE)/txeq_lane_fast.lib
+
+$(LANE)/txeq_lane.lef $(LANE)/txeq_lane_slow.lib $(LANE)/txeq_lane_fast.lib $(LANE)/txeq_lane_typical.lib: $(LANE)/views.done ;
 TOP_SHIFT_SDC ?= constraints/txeq.shift.sdc
 TOP_BACKEND_LIB := $(FLOW_LIB) flow/lib/top_backend.tcl flow/txeq/setup.tcl $(LAYOUT_HOOKS)
 TOP_BACKEND_INPUTS := $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_BACKEND_LIB) $(LANE)/txeq_lane.lef $(LANE_SLOW_VIEW) $(LANE_FAST_VIEW)
-top_backend_env = $(top_env) LANE_SLOW_VIEW=$(LANE_SLOW_VIEW) LANE_FAST_VIEW=$(LANE_FAST_VIEW)
+# From the clock tree on, the top reads the routed lane's abstract, whose
+# obstructions cover the lane's own wires.
+top_backend_env = $(top_env) LANE_ABSTRACT=$(LANE)/txeq_lane LANE_SLOW_VIEW=$(LANE_SLOW_VIEW) LANE_FAST_VIEW=$(LANE_FAST_VIEW)
 top_shift_env = $(top_backend_env) SDC_FILE=$(TOP_SHIFT_SDC)
 
 # Clock trees, repaired in functional mode and then for hold in shift mode

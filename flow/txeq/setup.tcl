@@ -4,7 +4,7 @@ set design txeq
 source [file dirname [info script]]/../lib/common.tcl
 source [file dirname [info script]]/../lib/scan.tcl
 
-# Kit memories and the placed lane's abstract
+# Kit memories and the lane's abstract
 set memory_masters {fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46}
 foreach master $memory_masters {
   lappend extra_lefs $platform_dir/lef/$master.lef

@@ -45,8 +45,11 @@ switch $::env(FLOW_STEP) {
     set ::timing_views 1
     load_stage place
     estimate_parasitics -placement
-    write_abstract_lef -bloat_occupied_layers $flow_out/$design.lef
-    write_timing_model -library_name $design $flow_out/${design}_slow.lib
+    # The placed views stand apart from the routed hand-off views, which
+    # carry the same names one folder up.
+    file mkdir $flow_out/placed
+    write_abstract_lef -bloat_occupied_layers $flow_out/placed/$design.lef
+    write_timing_model -library_name $design $flow_out/placed/${design}_slow.lib
   }
   default {
     error "place step must be global, detail or abstract"
