@@ -67,5 +67,6 @@ set_false_path -hold -from [get_ports {core_rst_n dac_rst_n}]
 # functional D inputs would miss hold at the fast corner by some 300 ps.
 # scan_en is 1 here and deselects D on every scan flop, so no hold check is
 # made there and no delay cells are spent on it. SI, which does shift, keeps
-# its check.
+# its check. The scan shift simulation (make scansim) shifts a pattern through
+# every chain with scan_en at 1 and finds every flop taking SI, never D.
 set_false_path -hold -to [get_pins {u_dac_fifo.u_sync_*.first*/D u_dac_port.dac_data*/D}]
