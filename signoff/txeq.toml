@@ -37,6 +37,7 @@ model = ["rtl/macros/fakeram_256x64.v"]
 name = "txeq_lane"
 lef = "build/pnr/txeq_lane/txeq_lane.lef"
 gds = "build/pnr/txeq_lane/final.gds"
+lib = { slow = "build/pnr/txeq_lane/txeq_lane_slow.lib", fast = "build/pnr/txeq_lane/txeq_lane_fast.lib", typical = "build/pnr/txeq_lane/txeq_lane_typical.lib" }
 
 # Port drivers and loads; the budgets of smp_*, sts_*, dac_* and lb_* are locked
 [[timing.port]]
@@ -131,8 +132,8 @@ reason = "the memories are clocked 60 to 100 ps before the registers, so their 5
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["core_rst_n", "mon_rst_n", "dac_rst_n*"]
-reason = "raw reset pins, each taken into its own clock by a two-flop reset synchronizer here or in its lane"
+from = ["core_rst_n", "mon_rst_n"]
+reason = "raw reset pins, each taken into its own clock by a two-flop reset synchronizer; dac_rst_n0 to 3 go straight to the lanes, whose own runs hold their synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
