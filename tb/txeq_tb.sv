@@ -17,6 +17,11 @@ module txeq_tb;
   localparam int CORE = 0;
   localparam int MON = 5;
 
+  // input delays after the rising edge (ps)
+  localparam int CORE_INPUT_PS = 410;
+  localparam int DAC_INPUT_PS = 410;
+  localparam int MON_INPUT_PS = 910;
+
   // marks
   localparam int MARK_SUSTAIN_BEGIN = 1;
   localparam int MARK_SUSTAIN_END = 2;
@@ -175,6 +180,18 @@ module txeq_tb;
     endcase
   endtask
 
+  // Inputs change a fixed delay after the rising edge of their domain and outputs are sampled at the
+  // falling edge. A change at the rising edge itself races the netlist's clock network, and simulators
+  // settle that race in different orders.
+  task automatic wait_input_slot(int domain);
+    wait_edge(domain);
+    case (domain)
+      CORE: #(CORE_INPUT_PS * 1ps);
+      MON: #(MON_INPUT_PS * 1ps);
+      default: #(DAC_INPUT_PS * 1ps);
+    endcase
+  endtask
+
   initial begin
     forever begin
       #(5ns);
@@ -215,12 +232,13 @@ module txeq_tb;
   task automatic pulse_reset(int domain, int edges);
     int index = open_disturbance(domain == MON ? 4'b0000 : 4'(1 << (domain - 1)), 1'b1, 1'b1,
                                    CLEAR_SETTLE);
+    wait_input_slot(domain);
+    if (domain == MON) mon_rst_n = 1'b0;
+    else dac_rst_n[domain - 1] = 1'b0;
+    repeat (edges) wait_input_slot(domain);
+    if (domain == MON) mon_rst_n = 1'b1;
+    else dac_rst_n[domain - 1] = 1'b1;
     wait_edge(domain);
-    if (domain == MON) mon_rst_n <= 1'b0;
-    else dac_rst_n[domain - 1] <= 1'b0;
-    repeat (edges) wait_edge(domain);
-    if (domain == MON) mon_rst_n <= 1'b1;
-    else dac_rst_n[domain - 1] <= 1'b1;
     close_disturbance(index);
   endtask
 
@@ -251,7 +269,7 @@ module txeq_tb;
     burst_request_t request;
     bit reset_now;
     forever begin
-      while (burst_requests.size() == 0) @(posedge mon_clk);
+      while (burst_requests.size() == 0) wait_input_slot(MON);
       request = burst_requests.pop_front();
       monitor_busy = 1;
       for (int burst = 0; burst < request.count; burst++) begin
@@ -261,22 +279,22 @@ module txeq_tb;
             reset_now = 1;
             break;
           end
-          lb_valid <= 1'b1;
-          lb_data <= bursts[(request.first + burst) * BURST_WORDS + (word % BURST_WORDS)];
-          @(posedge mon_clk);
+          lb_valid = 1'b1;
+          lb_data = bursts[(request.first + burst) * BURST_WORDS + (word % BURST_WORDS)];
+          wait_input_slot(MON);
         end
-        lb_valid <= 1'b0;
-        lb_data <= '0;
+        lb_valid = 1'b0;
+        lb_data = '0;
         burst_end_cycle = longint'(cycle);
 
         // The next request starts on the first edge that samples the reset high.
         if (reset_now) begin
-          mon_rst_n <= 1'b0;
-          repeat (8) @(posedge mon_clk);
-          mon_rst_n <= 1'b1;
+          mon_rst_n = 1'b0;
+          repeat (8) wait_input_slot(MON);
+          mon_rst_n = 1'b1;
           break;
         end
-        repeat (request.gap) @(posedge mon_clk);
+        repeat (request.gap) wait_input_slot(MON);
       end
       monitor_busy = 0;
     end
@@ -516,7 +534,7 @@ module txeq_tb;
   bit [3:0] dac_watch = '0;
 
   for (genvar lane = 0; lane < 4; lane++) begin : dac_monitor
-    always @(posedge dac_clk[lane]) begin
+    always @(negedge dac_clk[lane]) begin
       if (dac_rst_n[lane] && core_rst_n) dac_watch[lane] <= 1'b1;
       if (dac_watch[lane] && dac_valid[lane]) dac_word(lane, dac_data[lane]);
     end
@@ -580,7 +598,7 @@ module txeq_tb;
     if (wait_armed && ((header ^ wait_value) & wait_mask) == 0) wait_ready = 1;
   endfunction
 
-  always @(posedge core_clk) begin
+  always @(negedge core_clk) begin
     if (core_rst_n) status_watch <= 1'b1;
     if (status_watch) begin
       if (status_words_left > 0) begin
@@ -666,11 +684,11 @@ module txeq_tb;
   endtask
 
   task automatic drive_beat(logic start, logic valid, logic [63:0] data, int id);
-    @(posedge core_clk);
-    smp_start <= start;
-    smp_valid <= valid;
-    smp_data <= data;
-    core_rst_n <= core_reset_hold == 0;
+    wait_input_slot(CORE);
+    smp_start = start;
+    smp_valid = valid;
+    smp_data = data;
+    core_rst_n = core_reset_hold == 0;
     if (core_reset_hold > 0) begin
       core_reset_hold--;
       if (core_reset_hold == 0 && core_reset_index >= 0) begin
