@@ -155,3 +155,6 @@ doc/layout/txeq.png: $(TOP)/final.def $(LANE)/txeq_lane.lef flow/lib/picture.tcl
 # Clock tree, routing and the finished views
 -include flow/lane_backend.mk
 -include flow/top_backend.mk
+
+# Flat timing across both levels
+-include flow/flat.mk
