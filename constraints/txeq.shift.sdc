@@ -57,8 +57,14 @@ set_output_delay {*}$shift -min 0 [get_ports scan_out*]
 # drive the outputs shift. They keep the same loose budget as the scan ports.
 set_input_delay {*}$shift -max 4000 [get_ports {smp_* lb_*}]
 set_input_delay {*}$shift -min 0 [get_ports {smp_* lb_*}]
-set_output_delay {*}$shift -max 4000 [get_ports {sts_* dac_data* dac_valid*}]
-set_output_delay {*}$shift -min 0 [get_ports {sts_* dac_data* dac_valid*}]
+set_output_delay {*}$shift -max 4000 [get_ports sts_*]
+set_output_delay {*}$shift -min 0 [get_ports sts_*]
+
+# The DAC ports leave from each lane's DAC tree behind its own clock mux,
+# which reaches them well before the core tree's mean. They are timed from
+# the scan_clk pin, as the functional mode times them from the dac_clkN pin.
+set_output_delay -clock scan_clk -max 4000 [get_ports {dac_data* dac_valid*}]
+set_output_delay -clock scan_clk -min 0 [get_ports {dac_data* dac_valid*}]
 
 # Asynchronous inputs
 # The resets go straight into synchronizers and are held by the tester, so

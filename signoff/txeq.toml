@@ -112,11 +112,13 @@ output_ns = [0.0, 4.0]
 name = "dac_data*"
 modes = ["shift"]
 output_ns = [0.0, 4.0]
+against = "pin"
 
 [[timing.port]]
 name = "dac_valid*"
 modes = ["shift"]
 output_ns = [0.0, 4.0]
+against = "pin"
 
 # Every memory clock pin is scheduled early
 [[timing.offset]]
@@ -129,6 +131,20 @@ name = [
 reason = "the memories are clocked 60 to 100 ps before the registers, so their 50 ps of input hold needs no delay buffers on some 430 write inputs, and the weight and accumulator reads gain the same time"
 
 # Crossings
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["core_rst_n", "dac_rst_n*"]
+to = ["u_lane*.core_rst_n", "u_lane*.dac_rst_n"]
+reason = "each lane takes its raw resets into two-flop synchronizers of its own, which the lane's own run checks"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+reason = "scan_in reaches only the lanes' chain heads, whose SI pins scan_en at 0 deselects in functional mode"
+
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
