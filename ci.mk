@@ -18,10 +18,10 @@ ci-unit:
 	bash tests/unit/run_adapt.sh
 	bash tests/unit/run_top.sh
 
-# Lock, design description, the top-level testbench and its mutants at both levels
+# Lock, design description, the top-level testbench, coverage and mutants at both levels
 ci-function:
-	$(SIGNOFF) run signoff/txeq_lane.toml --only lock,design,bench,mutants --out $(CI_OUT)/txeq_lane-function
-	$(SIGNOFF) run signoff/txeq.toml --only lock,design,bench,mutants --out $(CI_OUT)/txeq-function
+	$(SIGNOFF) run signoff/txeq_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/txeq_lane-function
+	$(SIGNOFF) run signoff/txeq.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/txeq-function
 
 # Constraints and taps of each level before routing
 ci-early: $(LANE)/place.def build/synth/txeq/synth.v

@@ -185,7 +185,16 @@ North band         20 tall               u_weight_ramN above lane N's ``wt_*``
                                          pins, writer, shared transform, LMS
 ================== ===================== ==========================================
 
-That gives about 279 x 133 um. Partitions are 2:1 rectangles standing on
+That gives about 279 x 133 um. The layout reached a larger die, because the
+top's own logic came out at more than twice its planned 17,000 cells and
+the north band grew from 20 to 46 um to hold it:
+
+=============== ====================== ==============
+Level           Die (um)               Area (um2)
+=============== ====================== ==============
+``txeq_lane``   59.832 x 118.800       7,108
+``txeq``        301.104 x 168.480      50,730
+=============== ====================== ============== Partitions are 2:1 rectangles standing on
 their short side, so that the lane's data flow runs north to south. Macros
 are placed in R0 or MY. Partition pins sit on M5 on the north and south
 edges, and top signals cross partitions on M6 and M7.
