@@ -89,32 +89,33 @@ handshake, page ownership, capture pairing and DAC realignment) were
 reviewed the same way, by a reviewer who got only the requirements, the
 plan and the interface document. The findings and what settled them:
 
-========================================================= ======== ============================================ ==================================
-Failing case                                              Severity Fix                                          Covered by
-========================================================= ======== ============================================ ==================================
+======================================================== ======== ============================================ ==================================
+Failing case                                             Severity Fix                                          Covered by
+======================================================== ======== ============================================ ==================================
 C1. A cleared write pointer seen on the read side one    serious  The pointers cross one stage behind the      FIFO unit test (random phases)
 edge before the clear request lets an old entry out               requests, stated in the interface
 C2. A restarting DAC clock passes up to two old words    minor    The converter ignores its port while in      interface and integration notes
 while the block's reset synchronizer still waits                  reset, stated as an integration rule
 C3. An arm header at the start of a frame slot leaves    serious  Beats between the arm and R0 are not looked  capture unit test, bench ``adapt``
 idle beats before R0, and each aborted the epoch                  at
-C4. Bursts left over from an aborted epoch pair with     serious  Integration rule: the monitor finishes the   integration notes (no check in the
-the next epoch's reference frames                                 aborted bursts before the next arm           block)
-C5. A frame inside the frame builder took the old page,  serious  A frame holds ``wt_page_act`` from its      lane unit test (swap one cycle
-but did not hold ``wt_page_act``, so a load could                 first beat at ``frm_*``                      before a frame)
+C4. Bursts left over from an aborted epoch pair with the serious  Integration rule: the monitor finishes the   integration notes (no check in the
+next epoch's reference frames                                     aborted bursts before the next arm           block)
+C5. A frame inside the frame builder took the old page,  serious  A frame holds ``wt_page_act`` from its       ane unit test (swap one cycle
+but did not hold ``wt_page_act``, so a load could                 l first beat at ``frm_*``                    before a frame)
 rewrite the page before the frame read it
 C6. A load, a swap and an epoch claiming the inactive    serious  Claims are decided one a cycle, load before  writer unit test (same-cycle
 page in one cycle had no stated outcome                           swap before epoch                            claims)
-C7. A core reset alone cuts a frame at the DAC port,     serious  The DAC port completes a cut frame with      lane unit test, bench
-and a converter that was not reset loses its framing              zero words                                   ``reset_core``
-C8. The LMS error ignored ``out_gain`` and bypass, so    serious  The target is shifted by the gain latched    model test, adaptation unit test
-the weights cancelled the gain or drifted                         at the arm; an arm with bypass is rejected
+C7. A core reset alone cuts a frame at the DAC port, and serious  The DAC port completes a cut frame with zero lane unit test, bench
+a converter that was not reset loses its framing                  words                                        ``reset_core``
+C8. The LMS error ignored ``out_gain`` and bypass, so    serious  The target is shifted by the gain latched at model test, adaptation unit test
+the weights cancelled the gain or drifted                         the arm; an arm with bypass is rejected
 C9. The loopback input after a monitor reset and around  minor    Readiness, drop and guard rules stated       capture unit test, bench
 an arm was undefined                                                                                           ``reset_mon``
 C10. An export raised into a full status queue was       minor    An export is never dropped; the write-back   status unit test
 dropped while the epoch still swapped pages                       waits for a place
 C11. Reset values, W1C against a same-cycle event and    minor    Stated in the register section               packet decoder unit test
 counter wrap were open
-C12. The boundary and DAC budgets left out OCV on the    minor    Restated as about 790 ps and 275 ps          flat timing and the DAC path report
-launch path
-========================================================= ======== ============================================ ==================================
+C12. The boundary and DAC budgets left out OCV on the    minor    Restated as about 790 ps and 275 ps          flat timing and the DAC path
+launch path                                                                                                    report
+======================================================== ======== ============================================ ==================================
+

@@ -16,16 +16,16 @@ changes (scripts, netlist, constraints, the previous database and the tool's
 version). The sums of those inputs are kept in ``STAGE.sha256`` beside the
 database.
 
-============ ============================ =====================================
-Stage        Script                       Does
-============ ============================ =====================================
-floorplan    ``floorplan.tcl``, ``pdn.tcl`` outline, macros, taps, pins, grid
-swap         ``scan.tcl``                 plain flops become scan flops
-gplace       ``place.tcl``                global placement, pins placed again
-stitch       ``scan.tcl``                 chains ordered by location
-place        ``place.tcl``                repair, legal placement, DEF,
-                                          and the lane's abstract for the top
-============ ============================ =====================================
+============ ================================ =====================================
+Stage        Script                           Does
+============ ================================ =====================================
+floorplan    ``floorplan.tcl``, ``pdn.tcl``   outline, macros, taps, pins, grid
+swap         ``scan.tcl``                     plain flops become scan flops
+gplace       ``place.tcl``                    global placement, pins placed again
+stitch       ``scan.tcl``                     chains ordered by location
+place        ``place.tcl``                    repair, legal placement, DEF,
+                                              and the lane's abstract for the top
+============ ================================ =====================================
 
 =========================== ====================================================
 Target                      Does
