@@ -194,7 +194,9 @@ Level           Die (um)               Area (um2)
 =============== ====================== ==============
 ``txeq_lane``   59.832 x 118.800       7,108
 ``txeq``        301.104 x 168.480      50,730
-=============== ====================== ============== Partitions are 2:1 rectangles standing on
+=============== ====================== ==============
+
+Partitions are 2:1 rectangles standing on
 their short side, so that the lane's data flow runs north to south. Macros
 are placed in R0 or MY. Partition pins sit on M5 on the north and south
 edges, and top signals cross partitions on M6 and M7.
