@@ -66,6 +66,12 @@ set_output_delay {*}$shift -min 0 [get_ports sts_*]
 set_output_delay -clock scan_clk -max 4000 [get_ports {dac_data* dac_valid*}]
 set_output_delay -clock scan_clk -min 0 [get_ports {dac_data* dac_valid*}]
 
+# Chain 7 of each lane shifts on its DAC tree and leaves the same way, so
+# its scan_out is timed from the scan_clk pin too.
+set dac_chain_outputs [get_ports {scan_out[7] scan_out[15] scan_out[23] scan_out[31]}]
+set_output_delay -clock scan_clk -max 4000 $dac_chain_outputs
+set_output_delay -clock scan_clk -min 0 $dac_chain_outputs
+
 # Asynchronous inputs
 # The resets go straight into synchronizers and are held by the tester, so
 # they are bounded to one shift cycle.

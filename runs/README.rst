@@ -20,4 +20,5 @@ txeq, placed lane views          global route   -169.7  -15145 +12.6  0         
 txeq, routed lane views          first routed   +18.4   0      +11.2  0         0     7,554        top-route-1
 txeq, routed lane views, final   sign-off       +31.4   0      +10.8  0         0     7,642        top-route-1
 txeq with lanes, flat            sign-off       +27.6   0      -126.9 --        --    --           flat-timing-1
+txeq with lanes, flat, shift     sign-off       +27.6   0      -12.7  --        --    --           flat-timing-1
 ================================ ============== ======= ====== ====== ========= ===== ============ ============================

@@ -115,3 +115,25 @@ Port budgets in a flat run count from a mean that the lanes' registers
 move, so port slacks here are not the figures sign-off judges. The flat
 run reads the same SPEF for every lane instance, which holds because the
 four lanes are one hardened layout.
+
+Shift-mode outputs timed from the scan_clk pin
+----------------------------------------------
+
+The DAC ports and the lanes' DAC-clock chain outputs (``scan_out[7]``,
+``[15]``, ``[23]``, ``[31]``) leave from the lanes' DAC trees, which
+``scan_clk`` reaches well before the core tree's mean. The shift
+constraints now time them from the ``scan_clk`` pin, as the functional
+constraints time the DAC ports from the ``dac_clkN`` pin. The same flat run
+on the same layout then gives:
+
+============================== ============ ============
+Shift mode, FF hold            Before       After
+============================== ============ ============
+Overall                        -126.9 ps    -12.7 ps
+DAC ports and chain 7 outputs  -126.9 ps    met
+``scan_in[2]`` to ``[6]``      -12.7 ps     -12.7 ps
+============================== ============ ============
+
+The lane 0 chain heads still miss. They need delay on the top's side of
+those ports, which the next layout of the top must add.
+

@@ -97,6 +97,35 @@ name = "lb_*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 
+# The lanes' DAC-clock chains leave from their DAC trees, timed from the scan_clk pin
+[[timing.port]]
+name = "scan_out[7]"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+load_ff = 10
+against = "pin"
+
+[[timing.port]]
+name = "scan_out[15]"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+load_ff = 10
+against = "pin"
+
+[[timing.port]]
+name = "scan_out[23]"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+load_ff = 10
+against = "pin"
+
+[[timing.port]]
+name = "scan_out[31]"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+load_ff = 10
+against = "pin"
+
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
