@@ -21,4 +21,5 @@ txeq, routed lane views          first routed   +18.4   0      +11.2  0         
 txeq, routed lane views, final   sign-off       +31.4   0      +10.8  0         0     7,642        top-route-1
 txeq with lanes, flat            sign-off       +27.6   0      -126.9 --        --    --           flat-timing-1
 txeq with lanes, flat, shift     sign-off       +27.6   0      -12.7  --        --    --           flat-timing-1
+txeq, denser top power grid      sign-off       -11.0   -11    +11.0  0         --    --           top-ir-1
 ================================ ============== ======= ====== ====== ========= ===== ============ ============================

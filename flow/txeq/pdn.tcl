@@ -13,10 +13,25 @@ define_pdn_grid -name top -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 2.268
+
+# The M6 pairs keep 1 um clear of the lanes' edges (y = 4.32 and 123.12),
+# where the router reaches the lanes' pins from M6.
+# The lanes draw their current at the middle of their M5 strap pins
+# (y = 63.72), and each crossing with our M6 has only two V5 cuts. A band of
+# extra M6 pairs over the lanes' middle rows spreads that current over more
+# crossings. Move both with the lanes.
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 57.618 -number_of_straps 6
+
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.0
+
+# M9 is 0.4 ohm a square, so its straps are as wide as the pads allow. The
+# chip's VDD pads sit at x = 7.14 + 40n and its VSS pads at 24.54 + 40n, and
+# each pad lands on the inner edge of a 4 um strap with the 1 um wide-metal
+# gap between the pair.
+add_pdn_stripe -grid top -layer M9 -width 4.0 -spacing 1.0 -pitch 10.0 -offset 2.8
+
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
