@@ -60,17 +60,13 @@ set_input_delay {*}$shift -min 0 [get_ports {smp_* lb_*}]
 set_output_delay {*}$shift -max 4000 [get_ports sts_*]
 set_output_delay {*}$shift -min 0 [get_ports sts_*]
 
-# The DAC ports leave from each lane's DAC tree behind its own clock mux,
-# which reaches them well before the core tree's mean. They are timed from
-# the scan_clk pin, as the functional mode times them from the dac_clkN pin.
-set_output_delay -clock scan_clk -max 4000 [get_ports {dac_data* dac_valid*}]
-set_output_delay -clock scan_clk -min 0 [get_ports {dac_data* dac_valid*}]
-
-# Chain 7 of each lane shifts on its DAC tree and leaves the same way, so
-# its scan_out is timed from the scan_clk pin too.
-set dac_chain_outputs [get_ports {scan_out[7] scan_out[15] scan_out[23] scan_out[31]}]
-set_output_delay -clock scan_clk -max 4000 $dac_chain_outputs
-set_output_delay -clock scan_clk -min 0 $dac_chain_outputs
+# The DAC ports and chain 7 of each lane leave from the lane's DAC tree,
+# which scan_clk reaches up to about 130 ps before the core tree's mean.
+# The tester strobes them late in its 10 ns shift cycle, so they may change
+# up to 200 ps before that mean.
+set dac_tree_outputs [get_ports {dac_data* dac_valid* scan_out[7] scan_out[15] scan_out[23] scan_out[31]}]
+set_output_delay {*}$shift -max 4000 $dac_tree_outputs
+set_output_delay {*}$shift -min 200 $dac_tree_outputs
 
 # Asynchronous inputs
 # The resets go straight into synchronizers and are held by the tester, so

@@ -116,15 +116,18 @@ move, so port slacks here are not the figures sign-off judges. The flat
 run reads the same SPEF for every lane instance, which holds because the
 four lanes are one hardened layout.
 
-Shift-mode outputs timed from the scan_clk pin
-----------------------------------------------
+Shift-mode outputs from the DAC trees
+-------------------------------------
 
 The DAC ports and the lanes' DAC-clock chain outputs (``scan_out[7]``,
 ``[15]``, ``[23]``, ``[31]``) leave from the lanes' DAC trees, which
-``scan_clk`` reaches well before the core tree's mean. The shift
-constraints now time them from the ``scan_clk`` pin, as the functional
-constraints time the DAC ports from the ``dac_clkN`` pin. The same flat run
-on the same layout then gives:
+``scan_clk`` reaches up to about 130 ps before the core tree's mean. The
+tester strobes them late in its 10 ns shift cycle, so the shift
+constraints now let them change up to 200 ps before that mean (a minimum
+output delay of 200 ps, and 0.2 ns as the first figure of their entries in
+the sign-off configuration). Timing them from the ``scan_clk`` pin would
+have served as well, but sign-off's lock check refuses an ``against`` key in
+a file that is not locked. The same flat run on the same layout then gives:
 
 ============================== ============ ============
 Shift mode, FF hold            Before       After
@@ -136,4 +139,3 @@ DAC ports and chain 7 outputs  -126.9 ps    met
 
 The lane 0 chain heads still miss. They need delay on the top's side of
 those ports, which the next layout of the top must add.
-
