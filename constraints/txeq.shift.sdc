@@ -56,7 +56,12 @@ set_output_delay {*}$shift -min 0 [get_ports scan_out*]
 # They reach only the D pins that scan_en deselects, and the registers that
 # drive the outputs shift. They keep the same loose budget as the scan ports.
 set_input_delay {*}$shift -max 4000 [get_ports {smp_* lb_*}]
-set_input_delay {*}$shift -min 0 [get_ports {smp_* lb_*}]
+set_input_delay {*}$shift -min 0 [get_ports smp_*]
+# The loopback registers sit on the short mon tree, so against the core
+# tree's mean a hold check at 0 would put a string of delay cells on every
+# lb_* input and cost their functional setup. The tester holds these inputs
+# while the chains shift, at least 200 ps past that mean.
+set_input_delay {*}$shift -min 200 [get_ports lb_*]
 set_output_delay {*}$shift -max 4000 [get_ports sts_*]
 set_output_delay {*}$shift -min 0 [get_ports sts_*]
 

@@ -92,10 +92,12 @@ name = "smp_*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 
+# The tester holds the loopback inputs in shift mode, at least 200 ps past
+# the core tree's mean, since their registers sit on the short mon tree
 [[timing.port]]
 name = "lb_*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.2, 4.0]
 
 # The lanes' DAC-clock chains leave from their DAC trees, up to about 130 ps
 # ahead of the core tree's mean, and may change 200 ps before it
