@@ -22,4 +22,6 @@ txeq, routed lane views, final   sign-off       +31.4   0      +10.8  0         
 txeq with lanes, flat            sign-off       +27.6   0      -126.9 --        --    --           flat-timing-1
 txeq with lanes, flat, shift     sign-off       +27.6   0      -12.7  --        --    --           flat-timing-1
 txeq, denser top power grid      sign-off       -11.0   -11    +11.0  0         --    --           top-ir-1
+txeq, loopback shift minimum     sign-off       +16.9   0      +10.5  0         0     7,716        top-ir-1
+txeq with lanes, flat, rebuilt   sign-off       +16.5   0      +7.5   --        --    --           flat-timing-1
 ================================ ============== ======= ====== ====== ========= ===== ============ ============================

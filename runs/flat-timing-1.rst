@@ -139,3 +139,23 @@ DAC ports and chain 7 outputs  -126.9 ps    met
 
 The lane 0 chain heads still miss. They need delay on the top's side of
 those ports, which the next layout of the top must add.
+
+Rebuilt top
+-----------
+
+The top was then rebuilt from its clock tree with the denser power grid and
+the loopback inputs' 200 ps minimum in shift mode (runs/top-ir-1.rst). Its
+shift-mode repair now also covers lane 0's chain heads, and the same flat
+run on the new layout passes everywhere:
+
+================ ========== ============ =============
+Mode and corner  Overall    Boundary     Check
+================ ========== ============ =============
+func, SS setup   +16.5 ps   +16.5 ps     pass
+func, FF hold    +8.3 ps    +32.5 ps     pass
+shift, SS setup  +5157 ps   +5222 ps     pass
+shift, FF hold   +7.5 ps    +7.5 ps      pass
+================ ========== ============ =============
+
+Every loaded net was annotated in all four sessions.
+

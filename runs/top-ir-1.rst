@@ -99,3 +99,32 @@ its placement script had changed since its last build, and the work tree
 held uncommitted edits to the shift-mode constraints, which are also why
 the shift-mode hold now passes. DRC, LVS, antenna and the other checks were
 not run.
+
+Loopback inputs in shift mode
+-----------------------------
+
+The one setup miss came from the shift-mode hold repair, which had put 21
+delay cells on ``lb_data[2]``: the loopback registers sit on the short mon
+tree, and against the core tree's mean a shift-mode hold check at 0 asked
+for them. The shift constraints now give the loopback inputs a 200 ps
+minimum, which the tester meets because it holds them while the chains
+shift. After a rebuild from the clock tree, the whole sign-off run of the
+top gave::
+
+  FAIL  slack        36 of 37 items passed
+          fail pending/setup/func/SS: nothing fails under the pending row txeq:slack:setup/func/SS: remove the row
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  figures: setup_slack_ns=0.016919 hold_slack_ns=0.010535 power_mw=160.11
+
+The only failing item was the pending row itself, which had nothing left to
+cover, so the row was removed.
+
+============================ ============ ============
+Figure                       Dense grid   With minimum
+============================ ============ ============
+Setup, func, SS              -11.0 ps     +16.9 ps
+Hold, FF                     +11.0 ps     +10.5 ps
+Worst drop                   1.47%        1.47%
+============================ ============ ============
+
