@@ -119,7 +119,7 @@ must_fail = if $(top_backend_env) DB_FILE=$(TOP_CASES)/$(1).odb REPORT=$(TOP_CAS
   grep -m 1 FAIL $(TOP_CASES)/$(1).rpt
 
 .PHONY: check-backend-txeq
-check-backend-txeq: channels-txeq clocks-txeq skew-schedule-txeq hold-share-txeq dac-paths-txeq
+check-backend-txeq: channels-txeq clocks-txeq skew-schedule-txeq hold-share-txeq dac-paths-txeq slvt-txeq
 	@mkdir -p $(TOP_CASES)
 	python3 tests/cases/backend/move_partition.py $(TOP)/final.def $(TOP_CASES)/wide_channel.def
 	@if python3 scripts/check_channels.py $(TOP_CASES)/wide_channel.def --lef $(LANE)/txeq_lane.lef \
@@ -140,3 +140,12 @@ groute-txeq: $(TOP)/groute.odb
 route-txeq: $(TOP)/route.odb
 final-txeq: $(TOP)/final.odb
 gds-txeq: $(TOP)/final.gds
+
+# SLVT share of the top's own cells. Its utilization and hold share are not
+# judged here: the core holds the lanes and memories, and the hold share of
+# the top's own area comes from hold-share-txeq.
+.PHONY: slvt-txeq
+slvt-txeq: $(TOP)/final.def $(LANE)/txeq_lane.lef
+	python3 scripts/check_routed_cells.py $< --judge slvt \
+	  --lef $(KIT_LEFS) $(MEMORY_LEFS) $(LANE)/txeq_lane.lef
+

@@ -60,6 +60,8 @@ def main():
     parser.add_argument("--max-slvt", type=float, default=25.0, help="percent of cells")
     parser.add_argument("--max-hold", type=float, default=8.0, help="percent of cell area")
     parser.add_argument("--hold-prefix", default="hold", help="instance names of hold buffers")
+    parser.add_argument("--judge", nargs="+", default=["utilization", "slvt", "hold"],
+                        choices=["utilization", "slvt", "hold"], help="figures to judge")
     args = parser.parse_args()
 
     masters = read_masters(args.lef)
@@ -105,13 +107,14 @@ def main():
     hold_share = 100 * hold_area / cell_area
     low, high = args.utilization
     results = [
-        (low <= utilization <= high,
+        ("utilization", low <= utilization <= high,
          f"utilization {utilization:.1f}% ({cell_area:.1f} of {core_area:.1f} um2), window {low}% to {high}%"),
-        (slvt_share <= args.max_slvt,
+        ("slvt", slvt_share <= args.max_slvt,
          f"SLVT share {slvt_share:.1f}% ({slvt} of {cells} cells), at most {args.max_slvt}%"),
-        (hold_share < args.max_hold,
+        ("hold", hold_share < args.max_hold,
          f"hold buffers {hold_share:.2f}% of cell area ({hold_area:.1f} um2), under {args.max_hold}%"),
     ]
+    results = [(passed, text) for figure, passed, text in results if figure in args.judge]
     for passed, text in results:
         print(("PASS  " if passed else "FAIL  ") + text)
     return 0 if all(passed for passed, _ in results) else 1
