@@ -128,3 +128,6 @@ Hold, FF                     +11.0 ps     +10.5 ps
 Worst drop                   1.47%        1.47%
 ============================ ============ ============
 
+On the rebuilt layout ``make slvt-txeq`` counts 847 SLVT cells of 51,600,
+1.6% of the top's own cells.
+
