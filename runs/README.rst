@@ -24,4 +24,5 @@ txeq with lanes, flat, shift     sign-off       +27.6   0      -12.7  --        
 txeq, denser top power grid      sign-off       -11.0   -11    +11.0  0         --    --           top-ir-1
 txeq, loopback shift minimum     sign-off       +16.9   0      +10.5  0         0     7,716        top-ir-1
 txeq with lanes, flat, rebuilt   sign-off       +16.5   0      +7.5   --        --    --           flat-timing-1
+txeq, whole run, rebuilt         sign-off       +16.9   0      +10.5  0         0     7,716        top-signoff-1
 ================================ ============== ======= ====== ====== ========= ===== ============ ============================
