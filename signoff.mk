@@ -3,7 +3,7 @@
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: signoff layout-all signoff-txeq_lane signoff-txeq own-checks
+.PHONY: signoff layout-all signoff-txeq_lane signoff-txeq own-checks flat-after-signoff
 
 layout-all: finish-txeq_lane gds-txeq
 
@@ -17,4 +17,8 @@ signoff-txeq: gds-txeq signoff-txeq_lane
 own-checks: layout-all
 	$(MAKE) check-lane-layout check-backend-txeq check-floorplan xprop scansim-txeq_lane scansim-txeq
 
-signoff: signoff-txeq own-checks
+# Flat timing reads both levels' netlists and parasitics from the sign-off runs.
+flat-after-signoff: signoff-txeq
+	$(MAKE) flat-timing
+
+signoff: signoff-txeq own-checks flat-after-signoff
