@@ -79,11 +79,44 @@ foreach lane_pin [get_pins u_lane*/dac_clk] {
 # The DAC ports' own buffers drive the converters' 10 fF, and the smallest
 # buffer took 45 ps of the top's 89 ps there. Repair would leave them,
 # because the ports meet their constraints with the lanes' spare time.
+# Repair at placement, before the ports had buffers, can leave a buffer
+# between the lane's pin and the port's buffer, which took 20 ps of the
+# share in a clean build. Such buffers are taken out, and the net from the
+# lane's pin to the port's buffer is kept from repair after.
+proc bypass_buffers_before {inst} {
+  set removed 0
+  set input [$inst findITerm A]
+  while 1 {
+    set net [$input getNet]
+    set driver_pin NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver_pin $iterm }
+    }
+    if {$driver_pin eq "NULL"} { break }
+    set driver [$driver_pin getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} { break }
+    if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 2} {
+      error "[$net getName] behind [$inst getName] has other loads"
+    }
+    set upstream [[$driver findITerm A] getNet]
+    $input disconnect
+    $input connect $upstream
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  return $removed
+}
+set bypassed 0
 foreach port [get_ports {dac_data* dac_valid*}] {
   set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]]
   replace_cell $driver $dac_port_buffer
+  set driver_inst [$block findInst [get_full_name $driver]]
+  incr bypassed [bypass_buffers_before $driver_inst]
   set_dont_touch $driver
+  set_dont_touch [get_nets [[[$driver_inst findITerm A] getNet] getName]]
 }
+puts "cts: $bypassed buffers taken out between the lanes' DAC pins and the ports' buffers"
 detailed_placement
 
 # Lanes brought back to the register mean
