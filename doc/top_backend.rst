@@ -75,7 +75,12 @@ buffer and mux in front of the lane and its port buffer behind it.
 
 Every port has a buffer, because sign-off wants one between each switching
 port and the logic: ``buffer_ports`` for data ports and a ``BUFx12f`` by
-hand for each clock port.
+hand for each clock port. The DAC ports' buffers become ``BUFx12f`` and are
+kept from repair. Repair at placement, before the ports had buffers, may
+leave a buffer of its own on a lane's DAC output; the tree stage takes any
+such buffer out, so that the lane's pin drives the port's buffer directly,
+and keeps that net from later repair. In a clean build there was one on
+each of the 68 DAC ports, and it took 20 ps of the 89 ps share.
 
 Repair
 ------
