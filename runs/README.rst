@@ -25,4 +25,8 @@ txeq, denser top power grid      sign-off       -11.0   -11    +11.0  0         
 txeq, loopback shift minimum     sign-off       +16.9   0      +10.5  0         0     7,716        top-ir-1
 txeq with lanes, flat, rebuilt   sign-off       +16.5   0      +7.5   --        --    --           flat-timing-1
 txeq, whole run, rebuilt         sign-off       +16.9   0      +10.5  0         0     7,716        top-signoff-1
+txeq, clean checkout, first      own checks     --      --     --     --        --    --           release-1
+txeq_lane, clean checkout        sign-off       +19.8   0      +8.3   --        0     4,252        release-1
+txeq, clean checkout             sign-off       +30.3   0      +10.9  --        0     7,590        release-1
+txeq with lanes, flat, clean     sign-off       +26.8   0      +8.3   --        --    --           release-1
 ================================ ============== ======= ====== ====== ========= ===== ============ ============================
