@@ -1,18 +1,18 @@
 name,figure,value
 txeq,bench_frame_cycles,16
-txeq,cell_area_um2,7715.88
+txeq,cell_area_um2,7589.56
 txeq,core_area_um2,50224
 txeq,die_area_um2,50730
 txeq,excepted_endpoints,345
 txeq,exceptions,19
-txeq,hold_slack_ns,0.010535
+txeq,hold_slack_ns,0.010869
 txeq,max_delays_ns,10.909
 txeq,period_ns,0.909
-txeq,power_mw,160.109
-txeq,setup_slack_ns,0.016919
+txeq,power_mw,159.935
+txeq,setup_slack_ns,0.030286
 txeq,synth_cells,38233
 txeq,timed_endpoints,40416
-txeq,wire_length_um,397070
+txeq,wire_length_um,395185
 txeq_lane,bench_frame_cycles,16
 txeq_lane,cell_area_um2,4252.36
 txeq_lane,core_area_um2,6916.29
