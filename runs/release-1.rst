@@ -67,8 +67,10 @@ Router violations, opens       0, 0                      0, 0
 ============================== ========================= ======================
 
 The top's figures moved from runs/signoff.csv within the record check's 2%
-(setup from +16.9 ps, cell area from 7,716 um2). A run of the top with
-``--record`` on the same layout renews the file.
+(setup from +16.9 ps, cell area from 7,716 um2). A whole run of the top
+with ``--record`` on the same layout wrote the file anew, with the same
+figures as above (``SIGNOFF PASS txeq: 29 passed``, the record check not
+applicable in a recording run).
 
 Own checks
 ----------
