@@ -112,3 +112,14 @@ Floorplan                          every item passed
 The top's global route left 76 edges over the 25% of tracks held back
 (68 in top-route-1), none over its real capacity, and the detailed route
 finished with no violations.
+
+Release bars
+------------
+
+Each level was then run once more on the same layout with ``--release``,
+under which nothing may be open, as the last step before hand-off::
+
+  SIGNOFF PASS txeq_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+  SIGNOFF PASS txeq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The deck's windows and the random compare points were the same as above.
