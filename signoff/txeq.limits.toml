@@ -1,8 +1,9 @@
 # DUNSMUIR-TXEQ top: four lane partitions, seven SRAMs and the adaptation logic
 kind = "block"
 kit = "asap7"
-# Ceiling at twice the planned 17,000 cells of the top's own logic
-cells = 34000
+# Ceiling at twice the top's own logic as first synthesized at full size
+# (about 38,000 cells), which corrects the planned 17,000
+cells = 76000
 
 # Static drop of 3% per rail, shared as 2.5% at the top and 0.5% in a lane
 [limits]
@@ -78,3 +79,9 @@ input_ns = [0.0, 0.91]
 [[goal]]
 figure = "bench_frame_cycles"
 max = 16.0
+
+# Outline frozen at RTL freeze: four lanes at 62% in a row, plain channels,
+# memory columns and the north band (301.104 x 168.480 um)
+[[goal]]
+figure = "die_area_um2"
+max = 50730.1

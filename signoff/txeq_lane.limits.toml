@@ -30,3 +30,9 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline frozen at RTL freeze: the lane at 62% utilization, a 2:1 rectangle
+# (59.832 x 118.800 um)
+[[goal]]
+figure = "die_area_um2"
+max = 7108.1
