@@ -31,8 +31,19 @@ the depths for N = 32, so N = 64 would need memories that the kit lacks.
 Level               Cells (plan) Macros  Limit file ceiling
 =================== ============ ======= =============================
 ``txeq_lane`` (x4)  26,000 each  none    52,000
-``txeq`` own logic  17,000       7       34,000
+``txeq`` own logic  38,000       7       76,000
 =================== ============ ======= =============================
+
+The top's planned size was first 17,000 cells. That estimate took the LMS
+gradient, the window constraint, the status queue and the weight writer as
+small sequenced units. The first synthesis at full size gave 39,148 cells
+for the top's own logic. Synthesized one at a time, the adaptation alone
+came to 26,934 cells (the gradient 16,912 with its own transform, the window
+engine 5,850), the status queue to 6,087 and the weight writer to 4,381
+(unit table in the first-synthesis record in ``runs/``). The seven memories
+are all used, so no storage can move out of the flops. The plan therefore
+takes 38,000 cells for the top's own logic, and its limit file sets the
+ceiling at twice that.
 
 Datapath widths follow from the worst-case magnitude at each point, so no
 internal stage saturates. A complex input word has magnitude at most
@@ -185,9 +196,10 @@ North band         20 tall               u_weight_ramN above lane N's ``wt_*``
                                          pins, writer, shared transform, LMS
 ================== ===================== ==========================================
 
-That gives about 279 x 133 um. The layout reached a larger die, because the
-top's own logic came out at more than twice its planned 17,000 cells and
-the north band grew from 20 to 46 um to hold it:
+That gives about 279 x 133 um for the first plan of 17,000 cells. At the
+corrected 38,000 cells the north band grew from 20 to 46 um. The outlines
+were frozen at RTL freeze, and each limit file holds its level's area as a
+goal:
 
 =============== ====================== ==============
 Level           Die (um)               Area (um2)
