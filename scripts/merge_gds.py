@@ -51,7 +51,10 @@ def main():
     result = pya.Layout()
     result.dbu = layout.dbu
     result.create_cell(design).copy_tree(top)
-    result.write(os.environ["OUT_GDS"])
+    # No dates in the header, so that a rebuild gives the same file
+    options = pya.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    result.write(os.environ["OUT_GDS"], options)
     print("merge: wrote %s with %d cells" % (os.environ["OUT_GDS"], result.cells()))
 
 

@@ -43,5 +43,8 @@ if missing:
     print("cells without a layout: " + " ".join(missing[:20]), file=sys.stderr)
     sys.exit(1)
 
-layout.write(out_file)
+# The GDS header carries no dates, so that a rebuild gives the same file
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out_file, options)
 print(f"wrote {out_file}: top {top.name}, {len(used)} cells used")
