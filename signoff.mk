@@ -15,7 +15,7 @@ signoff-txeq: gds-txeq signoff-txeq_lane
 	$(SIGNOFF) run signoff/txeq.toml --out $(SIGNOFF_OUT)/txeq
 
 own-checks: layout-all
-	$(MAKE) check-lane-layout check-backend-txeq check-floorplan xprop scansim-txeq_lane scansim-txeq
+	$(MAKE) check-lane-layout check-eco-txeq_lane check-backend-txeq check-floorplan xprop scansim-txeq_lane scansim-txeq
 
 # Flat timing reads both levels' netlists and parasitics from the sign-off runs.
 flat-after-signoff: signoff-txeq

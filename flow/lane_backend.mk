@@ -30,8 +30,34 @@ $(LANE)/route.odb: $(LANE)/route.sha256
 groute-txeq_lane: $(LANE)/groute.odb
 route-txeq_lane: $(LANE)/route.odb
 
+# Engineering change on the routed database, in functional and then in
+# shift mode. Where nothing fails, eco.odb is the routed database.
+$(LANE)/eco.sha256: $(LANE)/route.odb $(LANE_SDC) $(LANE_SHIFT_SDC) $(LANE_BACKEND_LIB) flow/lib/eco.tcl \
+    flow/txeq_lane/eco.tcl FORCE
+	$(input_sums)
+$(LANE)/eco.odb: $(LANE)/eco.sha256
+	$(lane_env) FLOW_STEP=func $(call layout_run,$(LANE)/eco.log,flow/txeq_lane/eco.tcl)
+	$(lane_shift_env) FLOW_STEP=shift $(call layout_run,$(LANE)/eco.shift.log,flow/txeq_lane/eco.tcl)
+	@grep -h "^eco" $(LANE)/eco.log $(LANE)/eco.shift.log
+
+.PHONY: eco-txeq_lane
+eco-txeq_lane: $(LANE)/eco.odb
+
+# The ECO stage on a copy of the routed lane with planted setup and hold
+# misses, which it must mend without moving any other cell
+ECO_CASE := $(PNR)/cases/eco
+.PHONY: check-eco-txeq_lane
+check-eco-txeq_lane: $(LANE)/route.odb
+	@mkdir -p $(ECO_CASE)
+	$(lane_env) FAULT_DIR=$(ECO_CASE) $(call layout_run,$(ECO_CASE)/plant.log,tests/cases/eco/plant_misses.tcl)
+	$(lane_env) FLOW_OUT=$(ECO_CASE) FLOW_STEP=func $(call layout_run,$(ECO_CASE)/eco.log,flow/txeq_lane/eco.tcl)
+	@grep -h "^planted\|^eco" $(ECO_CASE)/plant.log $(ECO_CASE)/eco.log
+	grep -q "^eco func round 1: repairing setup.slow, hold.fast" $(ECO_CASE)/eco.log
+	grep -q "^eco func: [0-9]* cells changed, 0 checks still failing" $(ECO_CASE)/eco.log
+	test -f $(ECO_CASE)/eco.drc.rpt && test ! -s $(ECO_CASE)/eco.drc.rpt
+
 # Fill, final database and DEF, extraction
-$(LANE)/final.sha256: $(LANE)/route.odb $(LANE_SDC) $(LANE_BACKEND_LIB) flow/txeq_lane/finish.tcl FORCE
+$(LANE)/final.sha256: $(LANE)/eco.odb $(LANE_SDC) $(LANE_BACKEND_LIB) flow/txeq_lane/finish.tcl FORCE
 	$(input_sums)
 $(LANE)/final.odb $(LANE)/final.def $(LANE)/final.spef $(LANE)/final.clock.tsv &: $(LANE)/final.sha256
 	$(lane_env) FLOW_STEP=fill $(call layout_run,$(LANE)/final.log,flow/txeq_lane/finish.tcl)

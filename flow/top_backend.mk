@@ -32,7 +32,16 @@ $(TOP)/route.sha256: $(TOP)/groute.odb $(TOP_BACKEND_INPUTS) flow/txeq/route.tcl
 $(TOP)/route.odb: $(TOP)/route.sha256
 	$(top_backend_env) FLOW_STEP=detail $(call layout_run,$(TOP)/route.log,flow/txeq/route.tcl)
 
-$(TOP)/final.sha256: $(TOP)/route.odb $(TOP_BACKEND_INPUTS) flow/txeq/finish.tcl FORCE
+# Engineering change on the routed database, in functional and then in
+# shift mode. Where nothing fails, eco.odb is the routed database.
+$(TOP)/eco.sha256: $(TOP)/route.odb $(TOP_BACKEND_INPUTS) flow/lib/eco.tcl flow/txeq/eco.tcl FORCE
+	$(input_sums)
+$(TOP)/eco.odb: $(TOP)/eco.sha256
+	$(top_backend_env) FLOW_STEP=func $(call layout_run,$(TOP)/eco.log,flow/txeq/eco.tcl)
+	$(top_shift_env) FLOW_STEP=shift $(call layout_run,$(TOP)/eco.shift.log,flow/txeq/eco.tcl)
+	@grep -h "^eco" $(TOP)/eco.log $(TOP)/eco.shift.log
+
+$(TOP)/final.sha256: $(TOP)/eco.odb $(TOP_BACKEND_INPUTS) flow/txeq/finish.tcl FORCE
 	$(input_sums)
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.spef &: $(TOP)/final.sha256
 	$(top_backend_env) $(call layout_run,$(TOP)/final.log,flow/txeq/finish.tcl)
@@ -134,10 +143,11 @@ check-backend-txeq: channels-txeq clocks-txeq skew-schedule-txeq hold-share-txeq
 	$(call plant,slow_dac_clock)
 	$(call must_fail,slow_dac_clock,scripts/dac_paths.tcl,LANE_SHARE=290 TOP_SHARE=89)
 
-.PHONY: cts-txeq groute-txeq route-txeq final-txeq gds-txeq
+.PHONY: cts-txeq groute-txeq route-txeq eco-txeq final-txeq gds-txeq
 cts-txeq: $(TOP)/cts.odb
 groute-txeq: $(TOP)/groute.odb
 route-txeq: $(TOP)/route.odb
+eco-txeq: $(TOP)/eco.odb
 final-txeq: $(TOP)/final.odb
 gds-txeq: $(TOP)/final.gds
 

@@ -3,7 +3,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../lib/top_backend.tcl
 
-load_top_stage route
+load_top_stage eco
 
 # Fill
 # Every row is closed with plain fillers of its own Vt. Decap cells would

@@ -8,7 +8,7 @@ set rcx_rules $platform_dir/rcx_patterns.rules
 
 switch $::env(FLOW_STEP) {
   fill {
-    load_stage_corners route
+    load_stage_corners eco
 
     # Fill
     filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
