@@ -41,6 +41,10 @@ Target                      Does
 ``gds-txeq``                ``final.gds``
 ``check-backend-txeq``      The checks below on the final layout, and the broken
                             copies that they must fail
+``clock-insertion-txeq``    Insertion delay from every clock pin in both modes at
+                            SS and FF, for the integration notes, and a lane
+                            view without its max clock tree paths, which must
+                            fail
 ``doc/layout/txeq.png``     Picture of the routed top
 =========================== ======================================================
 

@@ -118,6 +118,30 @@ dac-paths-txeq: $(TOP)/final.odb
 # Each check once more on a copy with a planted fault, which it must fail
 TOP_CASES := $(PNR)/cases-top
 
+# Insertion delay of every clock pin for the chip's clock plan
+# Each mode and corner is a session of its own, with the lane's view of
+# that corner. A lane view without its max clock tree paths must fail.
+# $(call insertion_run,MODE,CORNER,LANE_VIEW,REPORT,LOG)
+insertion_run = $(report_env) MODE=$(1) CORNER=$(2) LANE_VIEW=$(3) SDC_FILE=constraints/txeq.$(1).sdc REPORT=$(4) \
+  $(call layout_status,$(5),scripts/clock_insertion.tcl)
+
+.PHONY: clock-insertion-txeq
+clock-insertion-txeq: $(TOP)/final.odb $(TOP)/final.spef $(LANE_SLOW_VIEW) $(LANE_FAST_VIEW) scripts/clock_insertion.tcl
+	@mkdir -p $(TOP_REPORTS) $(TOP_CASES)
+	@rm -f $(TOP_REPORTS)/clock_insertion.rpt
+	@for session in func.SS func.FF shift.SS shift.FF; do \
+	  mode=$${session%.*}; corner=$${session#*.}; \
+	  view=$(LANE_SLOW_VIEW); if [ $$corner = FF ]; then view=$(LANE_FAST_VIEW); fi; \
+	  $(call insertion_run,$$mode,$$corner,$$view,$(TOP_REPORTS)/insertion.$$session.rpt,$(TOP_REPORTS)/insertion.$$session.log) \
+	    || { tail -n 20 $(TOP_REPORTS)/insertion.$$session.log; exit 1; }; \
+	done
+	sed 's/max_clock_tree_path/min_clock_tree_path/' $(LANE_SLOW_VIEW) > $(TOP_CASES)/lane_without_max_tree.lib
+	@if $(call insertion_run,func,SS,$(TOP_CASES)/lane_without_max_tree.lib,$(TOP_CASES)/lane_without_max_tree.rpt,$(TOP_CASES)/lane_without_max_tree.log); \
+	  then echo "clock_insertion.tcl passed a lane view without max clock tree paths"; exit 1; fi
+	grep -m 1 "FAIL  .*no clock tree path" $(TOP_CASES)/lane_without_max_tree.rpt
+	cat $(foreach session,func.SS func.FF shift.SS shift.FF,$(TOP_REPORTS)/insertion.$(session).rpt) > $(TOP_REPORTS)/clock_insertion.rpt
+	@cat $(TOP_REPORTS)/clock_insertion.rpt
+
 # $(call plant,FAULT)
 plant = $(top_backend_env) DB_FILE=$(TOP)/final.odb FAULT=$(1) FAULT_DB=$(TOP_CASES)/$(1).odb HOLD_CELLS=2000 \
   $(call layout_run,$(TOP_CASES)/$(1).plant.log,tests/cases/backend/plant_fault.tcl)
