@@ -1,16 +1,128 @@
 Integration notes
 =================
 
-These notes are for the chip team that places DUNSMUIR-TXEQ 80 times. The
-ports, formats and registers are in the interface document; the structure and
-budgets are in the plan.
+DUNSMUIR-TXEQ is a hard block of 301.104 x 168.480 um that the chip places
+80 times. It contains the top ``txeq``, four lane partitions, seven SRAMs and
+the adaptation logic. Signals are routed on M1 to M7, and M8 and M9 carry
+only the supply mesh. The ports, formats and registers are in the interface
+document, and the structure and budgets in the plan. Every figure below
+names the run that gave it. Run release-1 is the whole sign-off from a clean
+checkout, and run integration-1 measured the clock insertion delays on the
+same layout.
 
-Clocks and resets
------------------
+Supplies
+--------
+
+The block has two supply pins, ``VDD`` and ``VSS``, both on M9 alone. Each is
+a set of 30 vertical straps, 4 um wide, that run from y = 0.531 to
+167.949 um. The rails alternate every 5 um with a 1 um gap between a VSS
+strap and the VDD strap east of it, so each rail repeats every 10 um. With x
+measured from the die's lower left corner and n from 0 to 29:
+
+====== ================================ ============================
+Pin    Strap n                          Supply
+====== ================================ ============================
+VSS    x = 1.34 + 10n to 5.34 + 10n um  ground
+VDD    x = 6.34 + 10n to 10.34 + 10n um 0.7 V at the typical corner
+====== ================================ ============================
+
+Below M9 the block has its own mesh (M8 and M7 at a 5.4 um pitch, M6 at
+2.7 um, and the lanes' M5 straps), so the chip connects only to the M9
+straps.
+
+Sign-off fed the block at pads on these straps, one every 40 um for each rail
+in both directions, and held each pad at the supply voltage. A pad was taken
+as three points along its strap, at y - 7, y and y + 7 um.
+
+====== ========================== ========================= =====
+Rail   Pad x (um)                 Pad y (um)                Pads
+====== ========================== ========================= =====
+VDD    7.14 + 40i, i = 0 to 7     25.32 + 40j, j = 0 to 3   32
+VSS    24.54 + 40i, i = 0 to 6    25.32 + 40j, j = 0 to 3   28
+====== ========================== ========================= =====
+
+A VDD pad therefore lands on strap 4i and a VSS pad on strap 4i + 2, each
+0.8 um inside the strap's edge beside the gap. The chip's grid must reach
+the straps at these points at least, and each copy must keep the same
+offset to the chip's pad grid. No VSS pad lies east of x = 264.54 um (the
+next would be outside the die), so VSS reaches the accumulator memory in the
+east column over about 32 um of strap. That memory was the worst VSS point
+in top-ir-1.
+
+The static drop limit of 3% a rail is shared between the levels, because
+their drops add. Both analyses ran at the typical corner with the power of
+the workload bench at 1.1 GHz, 159.9 mW for the whole block (release-1). The
+top counted each lane at its own 19.1 mW and the memories at 6 mW for each
+256x64, 4 mW for the 128x64 and 2 mW for each 32x46.
+
+=============== ======== ============================ =============================
+Level           Share    Used (release-1)             Fed at
+=============== ======== ============================ =============================
+``txeq_lane``   0.5%     0.47% on VSS, 0.42% on VDD   its own M5 strap pins
+``txeq``        2.5%     1.47% on VSS, 1.41% on VDD   the pads above
+=============== ======== ============================ =============================
+
+The block thus uses at most 1.94% on VSS and 1.83% on VDD. The pads were
+ideal sources, so the drop in the chip's grid, bumps and package up to the
+pads comes on top of these figures.
+
+Clocks
+------
 
 ``core_clk`` comes from the transmit PLL (DAC rate / 120), each ``dac_clkN``
 from DAC lane N, and ``mon_clk`` from the loopback monitor's converter. The
 block treats the DAC clocks and ``mon_clk`` as asynchronous to everything.
+``scan_clk`` comes from the tester and clocks every register in shift mode.
+
+The port budgets of ``core_clk`` and ``mon_clk`` are taken against the clock
+as it reaches the block's registers, not at the pin. The chip should
+therefore bring each edge to our pin one mean insertion delay before it
+reaches its own registers on the same interface, so that both sides clock
+together. Any difference comes out of the port budgets. The insertion delays
+from each clock pin, measured on the routed block with its extracted wires
+(integration-1), are in ps:
+
+============ ============================= ======== ====== ======== ======== ====== ========
+Clock pin    Sinks                         SS                         FF
+------------ ----------------------------- ------------------------ ------------------------
+\                                          earliest mean   latest   earliest mean   latest
+============ ============================= ======== ====== ======== ======== ====== ========
+core_clk     8,997 registers, 4 lanes      376.6    420.6  465.7    227.7    257.4  291.3
+dac_clkN     lane N's DAC registers        192.0    202.4  212.2    113.4    119.3  124.9
+mon_clk      652 registers                 258.3    285.0  311.6    159.7    176.4  193.0
+============ ============================= ======== ====== ======== ======== ====== ========
+
+Earliest is the early arrival at the first sink and latest the late arrival
+at the last, both with the 5% OCV derates of the constraints. Mean is the
+midpoint between early and late, averaged over the top's own registers or,
+for a DAC clock, over the lane's. For ``core_clk`` and ``mon_clk`` it is the
+time that the port budgets are taken against. The DAC row gives the extremes
+over the four lanes, whose means differ by less than 1 ps. A lane counts at its clock pin's arrival plus the clock tree path of the
+lane's timing view at the same corner, so the lanes' part rests on that
+view. The memories' clock pins are scheduled early on purpose and are left
+out of the ``core_clk`` row. They are reached in 307.5 to 397.5 ps at SS and
+188.6 to 245.4 ps at FF.
+
+The constraints of both levels take 30 ps of setup and 10 ps of hold
+uncertainty on every clock in both modes. The jitter of the chip's clocks at
+our pins must stay within these. Skew between the chip's registers and ours
+is not part of them and must fit the port budgets.
+
+Each ``dac_clkN`` runs at the frequency of ``core_clk`` with a phase that
+nothing controls. Lane N's DAC FIFO takes the crossing with Gray pointers and
+two-flop synchronizers, so the chip need not align ``dac_clkN`` to
+``core_clk`` or to the other DAC clocks, and should not balance their trees
+against each other. In its own timing it treats each DAC clock as
+asynchronous to every other clock. The DAC ports leave from registers on the
+lane's DAC tree and are timed against the ``dac_clkN`` pin itself, never
+against ``core_clk``. The latest of them leaves 346.5 ps after the edge at
+the pin at SS, of the 379 ps allowed (909 - 500 - 30, release-1). The
+converter's setup, the route of ``dac_clkN`` from the converter to our pin
+and the route of the data back must add to at most 500 ps. Their hold budget
+is 0, so the two routes alone must cover the converter's hold time.
+
+Resets
+------
 
 Every reset is synchronized in its own domain and acts synchronously, so the
 chip must hold each reset low for at least four rising edges of a running
@@ -28,6 +140,59 @@ clear cuts is completed with zero words. The converter must ignore
 ``dac_valid`` while it is itself in reset, because a DAC clock that restarts
 can carry up to two old words before the block's synchronizers see the
 reset.
+
+Ports
+-----
+
+Sign-off held the block to the budgets below, which the constraints of each
+mode set. A budget on ``core_clk`` or ``mon_clk`` is taken against the
+clock at the register nearest the mean of the clock table, and a DAC budget
+against ``dac_clkN`` at the pin. An input delay is when the chip's data
+arrives after the edge. An output delay is what the chip's side needs
+before the next edge, and its minimum is how long before the edge the output
+may change. Times are in ps.
+
+Functional mode:
+
+============== =========================================== ====== ============ ===== ===== =====================
+Interface      Ports                                       Dir    Clock        Max   Min   Drive or load
+============== =========================================== ====== ============ ===== ===== =====================
+Sample input   ``smp_data[63:0]``, ``smp_start``,          in     ``core_clk`` 410   0     ``BUFx2_ASAP7_75t_L``
+               ``smp_valid``
+Status         ``sts_data[31:0]``, ``sts_valid``           out    ``core_clk`` 320   0     10 fF
+Loopback       ``lb_data[31:0]``, ``lb_valid``             in     ``mon_clk``  910   0     ``BUFx2_ASAP7_75t_L``
+DAC port N     ``dac_dataN[15:0]``, ``dac_validN``         out    ``dac_clkN`` 500   0     10 fF
+Resets         ``core_rst_n``, ``dac_rst_n0`` to           in     none         909   none  ``BUFx2_ASAP7_75t_L``
+               ``dac_rst_n3``, ``mon_rst_n``
+Scan           ``scan_in[39:0]``                           in     none         909   none  ``BUFx2_ASAP7_75t_L``
+\              ``scan_out[39:0]``                          out    none         909   none  10 fF
+\              ``scan_mode``, ``scan_en``                  in     held at 0    \     \     none
+Clocks         ``core_clk``, ``dac_clk0`` to               clock  \            \     \     ``BUFx4f_ASAP7_75t_L``
+               ``dac_clk3``, ``mon_clk``, ``scan_clk``
+============== =========================================== ====== ============ ===== ===== =====================
+
+The resets and the scan ports have no clock in this mode. Each is bounded to
+909 ps from the pin to its first flop, without clock latency, and has no
+hold check, because the resets enter two-flop synchronizers and the scan
+ports carry nothing while ``scan_en`` is 0. ``scan_clk`` is held at 0 in this
+mode.
+
+Shift mode, against ``scan_clk`` (10 ns) at the register nearest the mean of
+the top's registers:
+
+============== =========================================== ====== ===== ===== =====================
+Interface      Ports                                       Dir    Max   Min   Drive or load
+============== =========================================== ====== ===== ===== =====================
+Scan           ``scan_in[39:0]``                           in     4000  0     ``BUFx2_ASAP7_75t_L``
+\              ``scan_out[39:0]`` but 7, 15, 23 and 31     out    4000  0     10 fF
+\              ``scan_out[7]``, ``[15]``, ``[23]``,        out    4000  200   10 fF
+               ``[31]``
+Sample input   ``smp_*``                                   in     4000  0     ``BUFx2_ASAP7_75t_L``
+Status         ``sts_*``                                   out    4000  0     10 fF
+Loopback       ``lb_*``                                    in     4000  200   ``BUFx2_ASAP7_75t_L``
+DAC ports      ``dac_data*``, ``dac_valid*``               out    4000  200   10 fF
+Resets         all six                                     in     10000 none  ``BUFx2_ASAP7_75t_L``
+============== =========================================== ====== ===== ===== =====================
 
 Sample bus and packets
 ----------------------
@@ -58,12 +223,87 @@ The adapting copy exports its new weights as a status ``EXPORT`` message of
 92 words. Its payload is exactly the 46 payload beats of a ``WT_LOAD``
 packet, so the chip forwards it to the other copies as one packet.
 
-Scan
-----
+Scan and test
+-------------
 
 ``scan_in[39:0]`` and ``scan_out[39:0]`` carry 40 chains: lane N uses bits
-8N+7 to 8N (bit 8N+7 on ``dac_clkN``), and the top's own logic bits 32 to 39
-(bit 39 on ``mon_clk``). In shift mode ``scan_mode`` and ``scan_en`` are 1
-and every clock pin carries ``scan_clk`` at up to 100 MHz. The tester holds
-``scan_clk`` low outside shift mode, and the functional clocks must be
-stopped while the chains shift. The constraints of each mode rely on both.
+8N+7 to 8N (bit 8N+7 on its DAC clock), and the top's own logic bits 32 to
+39 (bit 39 on ``mon_clk``). In shift mode ``scan_mode`` and ``scan_en`` are
+1, and the clock muxes pass ``scan_clk`` to every tree, the lanes' included.
+The shift constraints rely on the tester as follows.
+
+=============== ================================ ============================ ========================================
+Item            Assumption                       Constraint                   Reason
+=============== ================================ ============================ ========================================
+Shift rate      ``scan_clk`` at most 100 MHz     period 10 ns, ports at 40%   Shift was timed at this period alone.
+                                                 of it
+Clock muxes     functional clocks stopped while  ``core_clk``, ``dac_clk0``   The clock muxes are plain logic. A
+                the chains shift, ``scan_clk``   to ``dac_clk3`` and          clock that runs while ``scan_mode``
+                held low outside shift           ``mon_clk`` at 0 in shift,   changes can leave a runt pulse on a
+                                                 ``scan_clk`` at 0 in         tree, and neither mode times the
+                                                 functional mode              deselected clock.
+Loopback hold   ``lb_*`` held at least 200 ps    input minimum 200 ps         ``scan_clk`` reaches the loopback
+                past the edge                                                 registers after the top's register
+                                                                              mean (309.4 against 261.2 ps at FF,
+                                                                              integration-1). A hold check at 0 put
+                                                                              21 delay cells on ``lb_data[2]`` and
+                                                                              cost its functional setup (top-ir-1).
+Late strobe     DAC ports and ``scan_out[7]``,   output minimum 200 ps        They leave from the lanes' DAC trees,
+                ``[15]``, ``[23]`` and ``[31]``                               which ``scan_clk`` reaches up to 118 ps
+                strobed no later than 200 ps                                  before the top's register mean at FF
+                before the next edge                                          (integration-1). Delay cells to cover
+                                                                              that would come out of the DAC ports'
+                                                                              functional budget.
+=============== ================================ ============================ ========================================
+
+At the ``scan_clk`` pin these rules shift by the mean of the top's
+registers, 433.4 ps at SS and 261.2 ps at FF (integration-1). A tester that
+changes its inputs 1 ns after each rising edge of ``scan_clk`` at the pin,
+holds ``lb_*`` through the shift and strobes the outputs 9 ns after that
+edge meets all of them at both corners. The insertion delays of
+``scan_clk`` in shift mode are in ps:
+
+==================== ======== ====== ======== ======== ====== ========
+Tree                 SS                         FF
+-------------------- ------------------------ ------------------------
+\                    earliest mean   latest   earliest mean   latest
+==================== ======== ====== ======== ======== ====== ========
+core, with the lanes 377.2    422.7  469.5    227.3    257.8  292.6
+DAC, lane 0          251.8    272.9  294.0    142.7    153.7  164.7
+DAC, lane 1          330.1    358.3  386.6    179.5    194.0  208.6
+DAC, lane 2          440.3    485.1  529.9    226.4    248.5  270.5
+DAC, lane 3          457.6    504.9  552.2    242.7    268.7  294.8
+mon                  521.0    580.7  640.4    276.8    309.4  341.9
+top's registers      377.2    433.4  640.4    229.6    261.2  341.9
+==================== ======== ====== ======== ======== ====== ========
+
+Sign-off timed the functional and shift modes only. In a capture cycle
+(``scan_mode`` at 1, ``scan_en`` at 0) the first stages of the FIFO
+synchronizers and the registers that sample the FIFOs' storage (the lanes'
+``u_dac_fifo.u_sync_*.first*`` and ``u_dac_port.dac_data*``, the top's
+``u_adapt.u_loop_fifo.u_sync_*.first*`` and ``u_adapt.u_capture.word_*``) take
+their D input from another tree and would miss hold at FF by some hundreds
+of ps. Patterns must treat what these flops capture as unknown.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of each level into ``build/views/txeq_lane/``
+and ``build/views/txeq/``, and ends with ``build/views/MANIFEST.txt``, which
+lists every file with its size and checksum.
+
+=========== ==================================================================
+View        Contents
+=========== ==================================================================
+GDS         the layout, the top with its four lanes merged in; the memories'
+            cells are empty, because the kit has no layout for them
+LEF         the abstract of each level
+Liberty     timing models at SS, TT and FF
+Verilog     the routed netlists
+SPEF        the extracted parasitics
+SDC         the constraints of each mode as the timing tool writes them after
+            reading ours; they stand alone, without the sign-off helper that
+            our constraints source, and each port budget names its reference
+            register with ``-reference_pin``
+Database    the routed layout databases
+=========== ==================================================================
