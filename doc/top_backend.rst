@@ -45,6 +45,8 @@ Target                      Does
                             SS and FF, for the integration notes, and a lane
                             view without its max clock tree paths, which must
                             fail
+``skew-schedule-doc``       The skew schedule document from the final layout
+                            (``RUN=name`` names the run)
 ``doc/layout/txeq.png``     Picture of the routed top
 =========================== ======================================================
 
@@ -129,6 +131,8 @@ Skew per clock                  at most 60 ps at SS and FF        one register 6
 Lanes against the top's mean    within 30 ps                      (same copy)
 Memory clock offsets            30 to 120 ps early, the paths     weight memory 2 behind 8 buffers
                                 they serve met
+Written reasons of the offsets  one for every offset in the       the configuration without its
+                                sign-off configuration            offset entry
 Hold cells                      at most 8% of the top's own area  2,000 ``BUFx16f`` named as hold
                                                                   cells
 DAC paths at SS                 lane 290 ps, top 89 ps, slack     5 buffers in front of
@@ -138,6 +142,41 @@ DAC paths at SS                 lane 290 ps, top 89 ps, slack     5 buffers in f
 Sign-off holds registers on port paths to 30 ps of their clock's mean, so
 the registers of a clock may spread by twice that. A lane's registers
 count at its pin's arrival plus the insertion delay of its view, read at
-20 ps of slew. The skew schedule lists, for each offset, the worst path
-that it serves and the worst that pays for it, with the slack with the
-offset and without it (the same path moved by the offset).
+20 ps of slew.
+
+Skew schedule
+-------------
+
+The memory offsets are built in the tree stage, not set in the
+constraints. Each memory's clock pins come off the net before the tree is
+built. Once the register tree stands, the memory gets a ``BUFx8`` of its
+own, placed about 4 um west of its first clock pin and driving all of its
+clock pins, so that a two-port memory's read and write clocks share one
+net. The buffer's input is then tried on the tree nets that arrive more
+than 10 ps ahead of the target, the register mean less 60 ps. They are
+tried latest first, with 0.1 ps taken off a net's arrival for every
+micron between its driver and the memory, and each try is timed on
+estimated wires. The first twelve are all tried, and further ones only
+until one fits. The buffer stays on the net that brings the memory's pins
+closest to the target, never more than 8 ps later, and is kept from repair.
+From then on an offset moves only with the register mean, which repair
+and routing shift.
+
+``make skew-schedule-doc RUN=name`` writes the schedule (the document
+"Skew schedule") from the routed top's database and extracted wires, in one
+session of the layout tool. It lists, for each offset, the worst path of
+every check that the offset serves and of every one that pays for it, with
+the slack with the offset and without it. Without the offset, the same path
+is moved by the offset, because every path into or out of the memory moves
+alike. It writes nothing when an offset fails its check or has no written
+reason in the sign-off configuration.
+
+To repeat a row by hand, take ``report_arrival`` at the memory's clock pin
+less the mean arrival at the top's own ``core_clk`` registers at the same
+corner. Then time the memory's worst paths with ``report_checks``, using
+``-to`` its inputs or ``-from`` the memory, and
+``-path_delay max -corner slow`` for setup or
+``-path_delay min -corner fast`` for hold. Taking the offset away adds it
+(negative for an early pin) to the hold slack of a path into the memory
+and to the setup slack of a path out of it, and subtracts it in the other
+two cases.

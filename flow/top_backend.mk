@@ -115,7 +115,22 @@ dac-paths-txeq: $(TOP)/final.odb
 	  $(call layout_run,$(TOP_REPORTS)/dac_paths.log,scripts/dac_paths.tcl)
 	@cat $(TOP_REPORTS)/dac_paths.rpt
 
-# Each check once more on a copy with a planted fault, which it must fail
+# The skew schedule document, from a routed build. RUN names the run
+# that the figures come from.
+need_run = $(if $(RUN),,$(error $@ needs RUN, the name of the run whose figures it writes))
+
+.PHONY: skew-schedule-doc
+skew-schedule-doc: $(TOP)/final.odb
+	$(need_run)
+	@mkdir -p $(TOP_REPORTS)
+	$(report_env) OFFSET_LIMIT=120 LEAST_EARLY=30 REPORT=$(TOP_REPORTS)/skew_schedule.rpt \
+	  DOC=doc/skew_schedule.rst OFFSET_CONFIG=signoff/txeq.toml RUN=$(RUN) \
+	  $(call layout_run,$(TOP_REPORTS)/skew_schedule.doc.log,scripts/skew_schedule.tcl)
+	@cat $(TOP_REPORTS)/skew_schedule.rpt
+
+# Each check once more on a copy with a planted fault, which it must fail.
+# The schedule's written reasons are read from a copy of the sign-off
+# configuration without its offset entry.
 TOP_CASES := $(PNR)/cases-top
 
 # Insertion delay of every clock pin for the chip's clock plan
@@ -162,6 +177,10 @@ check-backend-txeq: channels-txeq clocks-txeq skew-schedule-txeq hold-share-txeq
 	$(call must_fail,late_register_clock,scripts/clock_report.tcl,SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) BALANCE_LIMIT=$(LANE_BALANCE_LIMIT))
 	$(call plant,late_memory_clock)
 	$(call must_fail,late_memory_clock,scripts/skew_schedule.tcl,OFFSET_LIMIT=120 LEAST_EARLY=30)
+	sed '/^\[\[timing\.offset\]\]/,/^reason/d' signoff/txeq.toml > $(TOP_CASES)/no_offset_reason.toml
+	$(call must_fail,no_offset_reason,scripts/skew_schedule.tcl,OFFSET_LIMIT=120 LEAST_EARLY=30 \
+	  DB_FILE=$(TOP)/final.odb OFFSET_CONFIG=$(TOP_CASES)/no_offset_reason.toml \
+	  DOC=$(TOP_CASES)/no_offset_reason.rst RUN=no_offset_reason)
 	$(call plant,hold_cells)
 	$(call must_fail,hold_cells,scripts/hold_share.tcl,SHARE_LIMIT=$(HOLD_SHARE_LIMIT))
 	$(call plant,slow_dac_clock)
