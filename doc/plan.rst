@@ -259,6 +259,20 @@ Macro clocks
   report shows a path that needs one, and each is listed in the skew
   schedule with its path and both slacks.
 
+The hold cells are counted on the routed levels, at the top also after
+the tree's repair in a build without the memory offsets, which shows what
+the offsets save. A hold cell is a buffer that hold repair inserted, and
+repair names each one ``hold`` and a number (``hold10000``). The checks of
+both levels tell hold cells by that name and never by their cell, because
+the same ``BUFx2`` and ``BUFx4`` also come from the other buffering steps.
+A hold cell that setup repair later resized keeps its name and still
+counts. The lane's standard-cell area is that of all its cells but fill,
+tap cells included. The top's is that of its own cells, without the lanes,
+the memories, tap cells, fill and decaps, so the lanes' hold cells count
+only in the lane.
+
+.. include:: hold_share.rst
+
 Scan
 ----
 

@@ -47,6 +47,8 @@ Target                      Does
                             fail
 ``skew-schedule-doc``       The skew schedule document from the final layout
                             (``RUN=name`` names the run)
+``hold-share-doc``          The hold-cell table of the plan and the README's
+                            row, from both routed levels (``RUN=name``)
 ``doc/layout/txeq.png``     Picture of the routed top
 =========================== ======================================================
 
@@ -180,3 +182,7 @@ corner. Then time the memory's worst paths with ``report_checks``, using
 (negative for an early pin) to the hold slack of a path into the memory
 and to the setup slack of a path out of it, and subtracts it in the other
 two cases.
+
+``make hold-share-doc RUN=name`` runs the hold-cell check on both routed
+levels and on the two tree-stage builds, and writes the table that the
+plan includes and the hold row of the README's targets.

@@ -115,11 +115,12 @@ dac-paths-txeq: $(TOP)/final.odb
 	  $(call layout_run,$(TOP_REPORTS)/dac_paths.log,scripts/dac_paths.tcl)
 	@cat $(TOP_REPORTS)/dac_paths.rpt
 
-# The skew schedule document, from a routed build. RUN names the run
-# that the figures come from.
+# The skew schedule and the hold-cell shares in the documents, from a
+# routed build. RUN names the run that the figures come from.
 need_run = $(if $(RUN),,$(error $@ needs RUN, the name of the run whose figures it writes))
+LANE_REPORTS := $(LANE)/reports
 
-.PHONY: skew-schedule-doc
+.PHONY: skew-schedule-doc hold-share-doc
 skew-schedule-doc: $(TOP)/final.odb
 	$(need_run)
 	@mkdir -p $(TOP_REPORTS)
@@ -127,6 +128,17 @@ skew-schedule-doc: $(TOP)/final.odb
 	  DOC=doc/skew_schedule.rst OFFSET_CONFIG=signoff/txeq.toml RUN=$(RUN) \
 	  $(call layout_run,$(TOP_REPORTS)/skew_schedule.doc.log,scripts/skew_schedule.tcl)
 	@cat $(TOP_REPORTS)/skew_schedule.rpt
+
+hold-share-doc: hold-share-txeq $(LANE)/final.def
+	$(need_run)
+	@mkdir -p $(LANE_REPORTS)
+	python3 scripts/check_routed_cells.py $(LANE)/final.def --lef $(KIT_LEFS) --judge hold \
+	  > $(LANE_REPORTS)/hold_share.rpt || { cat $(LANE_REPORTS)/hold_share.rpt; exit 1; }
+	python3 scripts/hold_share_doc.py --run $(RUN) --lane $(LANE_REPORTS)/hold_share.rpt \
+	  --top $(TOP_REPORTS)/hold_share.rpt --tree $(TOP_REPORTS)/hold_share.tree.rpt \
+	  --no-offset $(TOP_REPORTS)/hold_share.no_offset.rpt \
+	  --offsets $(TOP)/cts.offsets.rpt --no-offset-offsets $(NO_OFFSET)/cts.offsets.rpt \
+	  --limit $(HOLD_SHARE_LIMIT) --doc doc/hold_share.rst --readme README.rst
 
 # Each check once more on a copy with a planted fault, which it must fail.
 # The schedule's written reasons are read from a copy of the sign-off

@@ -80,6 +80,7 @@ def main():
 
     cell_area = 0.0
     hold_area = 0.0
+    hold_cells = 0
     cells = 0
     slvt = 0
     unknown = set()
@@ -98,6 +99,7 @@ def main():
                 slvt += 1
         if name.startswith(args.hold_prefix):
             hold_area += area
+            hold_cells += 1
     if unknown:
         print("FAIL  masters without a LEF: " + " ".join(sorted(unknown)[:10]))
         return 1
@@ -112,7 +114,8 @@ def main():
         ("slvt", slvt_share <= args.max_slvt,
          f"SLVT share {slvt_share:.1f}% ({slvt} of {cells} cells), at most {args.max_slvt}%"),
         ("hold", hold_share < args.max_hold,
-         f"hold buffers {hold_share:.2f}% of cell area ({hold_area:.1f} um2), under {args.max_hold}%"),
+         f"hold buffers {hold_share:.2f}% of cell area ({hold_cells} cells, {hold_area:.1f} of {cell_area:.1f} um2),"
+         f" under {args.max_hold}%"),
     ]
     results = [(passed, text) for figure, passed, text in results if figure in args.judge]
     for passed, text in results:

@@ -1,4 +1,4 @@
-# Area of the hold cells against the top's own cell area, with the hold slack at the fast corner
+# Area of the hold cells against the top's own cell area, with the worst hold slack at FF
 
 source [file dirname [info script]]/../flow/txeq/setup.tcl
 source [file dirname [info script]]/../flow/lib/top_backend.tcl
@@ -26,7 +26,8 @@ foreach inst [$block getInsts] {
   }
 }
 set share [expr {100.0 * $hold_area / $own_area}]
-set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
+set worst [lindex [find_timing_paths -path_delay min -corner fast -group_path_count 1 -sort_by_slack] 0]
+set hold_slack [expr {[$worst slack] * 1e12}]
 
 set report [open $::env(REPORT) w]
 foreach channel [list $report stdout] {
