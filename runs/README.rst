@@ -30,4 +30,5 @@ txeq_lane, clean checkout        sign-off       +19.8   0      +8.3   --        
 txeq, clean checkout             sign-off       +30.3   0      +10.9  --        0     7,590        release-1
 txeq with lanes, flat, clean     sign-off       +26.8   0      +8.3   --        --    --           release-1
 txeq, clock insertion            own checks     --      --     --     --        --    --           integration-1
+txeq, skew schedule, hold cells  own checks     --      --     +10.9  --        --    --           schedule-1
 ================================ ============== ======= ====== ====== ========= ===== ============ ============================
