@@ -18,6 +18,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# Memory clock offsets
+# The tree stage clocks every memory early on buffers of its own, and the
+# propagated clocks carry the offsets, so no command sets them here. The
+# written reason, as sign-off's configuration gives it: the memories are
+# clocked 55 to 95 ps before the registers at SS, so their 50 ps of input
+# hold needs no delay buffers on some 430 write inputs, and the weight and
+# accumulator reads gain the same time.
+
 # The memories ship only a typical view, so they take 10% instead of 5%.
 set memories [get_lib_cells {*/fakeregfile_32x46 */fakeregfile_128x64 */fakeram_256x64}]
 set_timing_derate -early 0.90 -cell_delay $memories
