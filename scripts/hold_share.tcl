@@ -34,10 +34,10 @@ foreach channel [list $report stdout] {
   puts $channel [format "%-40s %8s %10s %10s %8s %10s" layout cells hold_um2 own_um2 share hold_ps]
   puts $channel [format "%-40s %8d %10.1f %10.1f %7.2f%% %10.1f" [file tail $::env(DB_FILE)] $hold_cells \
     $hold_area $own_area $share $hold_slack]
-  puts $channel [format "%s  hold cells at most %.1f%% of the top's own area" \
-    [expr {$share > $share_limit ? "FAIL" : "pass"}] $share_limit]
+  puts $channel [format "%s  hold cells under %.1f%% of the top's own area" \
+    [expr {$share >= $share_limit ? "FAIL" : "pass"}] $share_limit]
 }
 close $report
-if {$share > $share_limit} {
+if {$share >= $share_limit} {
   exit 1
 }
