@@ -23,6 +23,8 @@ cts          ``tree``, ``cts``     port buffers, clock trees, DAC tree delay,
 groute       ``global``,           global route, repair on its routes, then hold
              ``groute``            in shift mode with incremental routes
 route        ``route``             detailed route
+eco          ``eco``               extracted timing in both modes, repair of what
+                                   fails with other cells locked, routes mended
 final        ``final``             fill, DEF, extraction, timing at both corners,
                                    clock arrivals
 views        ``views.done``        abstract LEF and the three timing views
@@ -36,6 +38,9 @@ Target                      Does
 ``groute-txeq_lane``        Through the global route, to be judged before the
                             detailed route
 ``route-txeq_lane``         Through the detailed route
+``eco-txeq_lane``           Through the ECO stage
+``check-eco-txeq_lane``     The ECO stage on a copy with planted setup and hold
+                            misses, which it must mend
 ``finish-txeq_lane``        Final database, DEF, GDS and hand-off views
 ``check-lane-layout``       The figures below on the routed lane, and the broken
                             copies that the checks must fail
@@ -79,7 +84,21 @@ and again on the global routes. ``scan_en`` is freed while repairing, so
 that every SI path gets its hold repair on the same trees that shift mode
 uses. A separate session then repairs hold in shift mode alone, because
 only its constraints time ``scan_in`` and ``scan_out`` against the core
-tree's mean arrival. Shift mode is not repaired after the detailed route.
+tree's mean arrival.
+
+ECO stage
+---------
+
+After the detailed route the ECO stage times the extracted layout at SS and
+FF, first in functional mode and then in shift mode, and repairs only what
+fails: setup, hold, slew, capacitance and fanout. Every unchanged cell is
+locked while new and resized cells are legalized, and only the nets on
+their pins lose their wires and are routed again. It may swap to SLVT,
+which moves no cell. It repeats for up to three rounds, each with a new
+extraction, and where nothing fails it passes the routed database on
+unchanged and says so in ``eco.log``. A violation that a later change
+brings is mended here rather than by placing again. The first runs are
+recorded in ``runs/eco-1.rst``.
 
 Every input and output gets a ``BUFx2`` before the tree, because sign-off
 wants a buffer at each port that switches.

@@ -25,6 +25,8 @@ cts          ``tree``, ``cts``     port buffers, clock trees, DAC clock paths,
 groute       ``global``,           global route, repair on its routes, then hold
              ``groute``            in shift mode with incremental routes
 route        ``route``             detailed route
+eco          ``eco``               extracted timing in both modes, repair of what
+                                   fails with other cells locked, routes mended
 final        ``final``             fill, DEF, extraction, timing at both corners
 gds          ``final.gds``         the DEF streamed with the kit's cells and the
                                    lane's layout
@@ -37,6 +39,7 @@ Target                      Does
 ``groute-txeq``             Through the global route, to be judged before the
                             detailed route
 ``route-txeq``              Through the detailed route
+``eco-txeq``                Through the ECO stage, as the lane's
 ``final-txeq``              Final database, DEF and SPEF
 ``gds-txeq``                ``final.gds``
 ``check-backend-txeq``      The checks below on the final layout, and the broken

@@ -31,4 +31,7 @@ txeq, clean checkout             sign-off       +30.3   0      +10.9  --        
 txeq with lanes, flat, clean     sign-off       +26.8   0      +8.3   --        --    --           release-1
 txeq, clock insertion            own checks     --      --     --     --        --    --           integration-1
 txeq, skew schedule, hold cells  own checks     --      --     +10.9  --        --    --           schedule-1
+txeq_lane, ECO stage             eco            +18.9   0      +8.8   --        0     --           eco-1
+txeq, ECO stage                  eco            +21.5   0      +10.9  --        0     --           eco-1
+txeq_lane, planted ECO case      eco            +9.5    0      +11.7  --        0     --           eco-1
 ================================ ============== ======= ====== ====== ========= ===== ============ ============================
