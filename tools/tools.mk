@@ -8,10 +8,6 @@ PYTHON ?= python3
 RTL_DIR ?= rtl
 SDC_HELPER ?= /opt/signoff/sdc.tcl
 
-# The lane's slow-corner Liberty from layout; without it the top times the
-# lanes by gatesyn's guess for a black box.
-LANE_VIEW ?=
-
 tools_dir := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 synth_levels := txeq_lane txeq
 
@@ -50,7 +46,7 @@ endef
 synth_resets_txeq_lane := core_rst_n dac_rst_n
 synth_resets_txeq := core_rst_n dac_rst_n0 dac_rst_n1 dac_rst_n2 dac_rst_n3 mon_rst_n
 synth_stop_txeq := txeq_lane
-synth_blackbox_txeq := blackbox txeq_lane $(if $(LANE_VIEW),views $(LANE_VIEW))
+synth_blackbox_txeq := blackbox txeq_lane
 synth_words = top $(1) out $(BUILD)/synth/$(1) sdc constraints/$(1).func.sdc \
   sources $(BUILD)/synth/$(1)/sources.f resets '$(synth_resets_$(1))' $(synth_blackbox_$(1))
 
@@ -65,8 +61,7 @@ $(BUILD)/synth/%/sources.f: tools-force
 
 $(BUILD)/synth/%/inputs.sha256: $(BUILD)/synth/%/sources.f tools-force
 	@{ echo "$(call synth_words,$*)"; $(GATESYN) --version; \
-	   sha256sum $$(cat $<) $(tools_dir)/synth.tcl constraints/$*.func.sdc $(SDC_HELPER) \
-	     $(if $(filter txeq,$*),$(LANE_VIEW)); } > $@.new
+	   sha256sum $$(cat $<) $(tools_dir)/synth.tcl constraints/$*.func.sdc $(SDC_HELPER); } > $@.new
 	@$(call replace_if_changed,$@)
 
 $(BUILD)/synth/%/synth.v: $(BUILD)/synth/%/inputs.sha256
