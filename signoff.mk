@@ -1,5 +1,5 @@
 # Whole sign-off: every level rebuilt from the checkout to GDS, then the
-# sign-off command and the project's own checks
+# sign-off command with its release bars and the project's own checks
 
 SIGNOFF_OUT := build/signoff
 
@@ -8,14 +8,14 @@ SIGNOFF_OUT := build/signoff
 layout-all: finish-txeq_lane gds-txeq
 
 signoff-txeq_lane: finish-txeq_lane
-	$(SIGNOFF) run signoff/txeq_lane.toml --out $(SIGNOFF_OUT)/txeq_lane
+	$(SIGNOFF) run signoff/txeq_lane.toml --release --out $(SIGNOFF_OUT)/txeq_lane
 
 # The top's levels check reads the lane's whole run, so the lane goes first.
 signoff-txeq: gds-txeq signoff-txeq_lane
-	$(SIGNOFF) run signoff/txeq.toml --out $(SIGNOFF_OUT)/txeq
+	$(SIGNOFF) run signoff/txeq.toml --release --out $(SIGNOFF_OUT)/txeq
 
 own-checks: layout-all
-	$(MAKE) check-lane-layout check-eco-txeq_lane check-backend-txeq check-floorplan xprop scansim-txeq_lane scansim-txeq
+	$(MAKE) check-lane-layout check-eco-txeq_lane check-backend-txeq clock-insertion-txeq check-floorplan xprop scansim-txeq_lane scansim-txeq
 
 # Flat timing reads both levels' netlists and parasitics from the sign-off runs.
 flat-after-signoff: signoff-txeq
