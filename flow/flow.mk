@@ -137,7 +137,7 @@ check-floorplan: $(LANE)/place.def $(TOP)/place.def $(LANE)/placed/txeq_lane.lef
 # Pictures of the placed levels
 MEMORY_LEFS := $(foreach master,fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46,$(FLOW_HOME)/platforms/asap7/lef/$(master).lef)
 .PHONY: pictures
-pictures: doc/layout/txeq_lane.png doc/layout/txeq.png
+pictures: doc/layout/txeq_lane.png doc/layout/txeq.png doc/layout/txeq_overview.png
 
 doc/layout/txeq_lane.png: $(LANE)/place.def flow/lib/picture.tcl
 	@mkdir -p $(@D)
@@ -151,6 +151,16 @@ doc/layout/txeq.png: $(TOP)/final.def $(LANE)/txeq_lane.lef flow/lib/picture.tcl
 	DEF_FILE=$< EXTRA_LEFS="$(MEMORY_LEFS) $(LANE)/txeq_lane.lef" PICTURE=$@ PICTURE_WIDTH=640 \
 	  PICTURE_HIDDEN_LAYERS="M1 M2" \
 	  $(call view_run,$(TOP)/picture.log,flow/lib/picture.tcl)
+
+# The routed top with every routing layer left out, for the README: the
+# partitions, memories, channels and the north band's cells. The viewer
+# draws no standard cell at widths much under 1,600 pixels.
+ROUTING_LAYERS := $(foreach n,2 3 4 5 6 7 8 9,M$(n)) $(foreach n,0 1 2 3 4 5 6 7 8,V$(n))
+doc/layout/txeq_overview.png: $(TOP)/final.def $(LANE)/txeq_lane.lef flow/lib/picture.tcl
+	@mkdir -p $(@D)
+	DEF_FILE=$< EXTRA_LEFS="$(MEMORY_LEFS) $(LANE)/txeq_lane.lef" PICTURE=$@ PICTURE_WIDTH=1600 \
+	  PICTURE_HIDDEN_LAYERS="$(ROUTING_LAYERS)" \
+	  $(call view_run,$(TOP)/picture_overview.log,flow/lib/picture.tcl)
 
 # Clock tree, routing and the finished views
 -include flow/lane_backend.mk
