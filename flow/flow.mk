@@ -168,3 +168,6 @@ doc/layout/txeq_overview.png: $(TOP)/final.def $(LANE)/txeq_lane.lef flow/lib/pi
 
 # Flat timing across both levels
 -include flow/flat.mk
+
+# Worst slack by path class at both levels
+-include flow/classes.mk
