@@ -128,8 +128,8 @@ def main():
         f".. Written by scripts/path_classes_doc.py from the reports of '{args.command}'; "
         "edit the generator, not this file.",
         "",
-        "Closure by path class",
-        "=====================",
+        "Slack by path class",
+        "===================",
         "",
         f"The tables give the worst slack of each path class, from run {args.run}. The top is",
         "timed flat, with its routed netlist linked to the routed lane netlist at all four",
