@@ -151,3 +151,38 @@ Fill and taps are left out of the cell count for the SLVT share, and fill
 out of every area. Insertion is the latest late arrival at a register clock
 pin. Skew is taken between the midpoints of early and late arrival, so that
 the 5% derates do not count twice. Both are judged at SS and at FF.
+
+Closure by path class
+---------------------
+
+``make path-classes`` sorts the routed lane's paths into classes and gives
+the worst slack of each in both modes, for setup at SS and for hold at SS
+and at FF. Each class is a query on the lane's netlist: the weight read from
+the ``wt_rdata`` pins into the multiplier input registers, the weight
+address, the complex multipliers and the one-word feedback of each
+transform, the bin equalizer's multipliers, each group of boundary pins,
+the DAC FIFO crossings and the scan chains. The lane is timed from the
+netlist and SPEF of its own sign-off run, with its own constraints. The
+document Slack by path class lists the queries and every figure, and the
+figures here are from run path-classes-1.
+
+In functional mode at SS the DAC outputs are the closest class (+19.8 ps at
+``dac_valid``), followed by the multipliers of the bin equalizer and of both
+transforms (+27.6 to +29.4 ps). The weight read keeps +515.8 ps at the
+lane's pins, because the constraints let ``wt_rdata`` arrive 250 ps after
+the clock and the data go through one input buffer into ``u_bin_eq.m_wr``,
+``m_wi``, ``m_vr`` and ``m_vi``.
+
+Only the scan chains come within 10 ps of zero, in hold at FF in both
+modes: +8.3 ps from ``u_inv_transform.word_re[2]`` to the SI pin of
+``u_bin_eq.q_im[11]``. The hop has no cell, so the launching register's
+31 ps of clock to output is all that covers the capture clock, which is
+timed 15.7 ps after the launch clock at FF with the derates, and the 6.9 ps
+hold time. The 10 ps of hold uncertainty is given back by the removal of
+common-path pessimism. Hold repair last ran on the global routes with its
+10 ps margin, and the detailed routes took the hop to 8.9 ps in the flow's
+own final timing and to 8.3 ps at sign-off's extraction. One hold cell on
+that SI pin, such as the ``BUFx4`` that repair uses elsewhere (about 16 ps
+at FF), or a chain order that puts the two registers on one clock leaf
+would move it clear. SI is selected only while the chains shift, at 10 ns,
+so neither costs setup.

@@ -189,3 +189,54 @@ two cases.
 ``make hold-share-doc RUN=name`` runs the hold-cell check on both routed
 levels and on the two tree-stage builds, and writes the table that the
 plan includes and the hold row of the README's targets.
+
+Closure by path class
+---------------------
+
+``make path-classes`` also classes the top's paths, timed flat: the top's
+routed netlist is linked to the lane's at all four instances, with the
+lane's SPEF read under each, so that every path across the partition
+boundary is timed whole. The classes are the weight reads and weight
+addresses of each lane, the accumulator's loop, memory read and read
+address, the shared transform's complex multipliers and one-word feedback,
+the gradient multipliers, the writes into each of the seven memories, the
+paths into and out of each lane, the ports by interface, the crossings
+that the constraints bound with ``set_max_delay``, and the scan chains.
+The document Slack by path class lists the queries and every figure. The
+figures here are from run path-classes-1, in functional mode.
+
+The two paths that the specification fixes to one cycle both meet at SS,
+the weight read with most of the period to spare:
+
+======================================= ============= ============================================
+Path                                    Setup, SS     Worst path
+======================================= ============= ============================================
+Weight read, worst of the four lanes    +569.9 ps,    ``u_weight_ram1.u_macro/rdata_out[35]`` to
+                                        estimate      ``u_lane1/u_bin_eq.m_wr[1]$_DFF_P_/D``
+Accumulator add, saturate and bypass    +78.2 ps      ``u_adapt.u_acc_pipe.s1_clear$_DFF_P_`` to
+                                                      ``u_adapt.u_acc_pipe.s2_sum[19]$_DFF_P_/D``
+Accumulator memory read into the adder  +75.0 ps,     ``u_adapt.u_accum_ram.u_macro/rdata_out[0]``
+                                        estimate      to ``u_adapt.u_acc_pipe.s2_sum[19]$_DFF_P_/D``
+======================================= ============= ============================================
+
+The weight memory's read data leave 240 ps after its clock pin (the
+typical view with its 10% derate), and one input buffer in the lane takes
+them to the multiplier input register at 682 ps, against a required time
+of 1,252 ps. The accumulator's worst path starts at the clear flag and
+runs through the operand select, the 32-bit add and the saturation back to
+the sum register, 20 cells with 675 ps of cell delay and 13 ps of wire.
+Figures marked as estimates start or end at a memory, whose typical view
+stands at every corner.
+
+The closest classes in setup are the shared transform's complex
+multipliers (+26.8 ps, in the real split's rotation), the gradient
+multipliers (+30.2 ps) and the DAC outputs (+33.8 ps at ``dac_valid3``).
+Within 10 ps of zero there is only the lanes' own chain hop, in hold at FF
+in both modes, at the same +8.3 ps as in the lane alone (Lane layout after
+placement, Closure by path class). Two more chain paths sit just above it
+at FF and have the same cause, a hop with no cell against the skew between
+two registers: the top's own chains at +10.9 ps (``u_adapt.u_window.product[9]``
+to the SI pin of ``u_adapt.u_window.total[19]``), and the heads of lane 0's
+chains from ``scan_in[5]`` at +10.5 ps in shift mode. Port figures in the
+flat view count from the mean clock arrival of all registers, the lanes'
+included, so they differ a little from those of the top's own sign-off.

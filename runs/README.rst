@@ -34,4 +34,6 @@ txeq, skew schedule, hold cells  own checks     --      --     +10.9  --        
 txeq_lane, ECO stage             eco            +18.9   0      +8.8   --        0     --           eco-1
 txeq, ECO stage                  eco            +21.5   0      +10.9  --        0     --           eco-1
 txeq_lane, planted ECO case      eco            +9.5    0      +11.7  --        0     --           eco-1
+txeq_lane, path classes          sign-off       +19.8   0      +8.3   --        --    --           path-classes-1
+txeq with lanes, path classes    sign-off       +26.8   0      +8.3   --        --    --           path-classes-1
 ================================ ============== ======= ====== ====== ========= ===== ============ ============================
