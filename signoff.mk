@@ -3,7 +3,14 @@
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: signoff layout-all signoff-txeq_lane signoff-txeq own-checks flat-after-signoff
+.PHONY: signoff layout-all signoff-txeq_lane signoff-txeq own-checks flat-after-signoff checkout-state
+
+# The commit and any uncommitted change that a build saw, since a layout
+# made from an edited work tree can't be made again from its commit
+checkout-state:
+	@mkdir -p build
+	@{ git rev-parse HEAD; git status --porcelain --untracked-files=no; } > build/checkout.txt
+	@echo "checkout: $$(head -n 1 build/checkout.txt), $$(($$(wc -l < build/checkout.txt) - 1)) files changed"
 
 layout-all: finish-txeq_lane gds-txeq
 
@@ -21,4 +28,4 @@ own-checks: layout-all
 flat-after-signoff: signoff-txeq
 	$(MAKE) flat-timing
 
-signoff: signoff-txeq own-checks flat-after-signoff
+signoff: checkout-state signoff-txeq own-checks flat-after-signoff
