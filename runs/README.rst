@@ -36,4 +36,6 @@ txeq, ECO stage                  eco            +21.5   0      +10.9  --        
 txeq_lane, planted ECO case      eco            +9.5    0      +11.7  --        0     --           eco-1
 txeq_lane, path classes          sign-off       +19.8   0      +8.3   --        --    --           path-classes-1
 txeq with lanes, path classes    sign-off       +26.8   0      +8.3   --        --    --           path-classes-1
+txeq_lane, two clean builds      GDS            --      --     --     --        --    --           repeat-1
+txeq, two clean builds           GDS            --      --     --     --        --    --           repeat-1
 ================================ ============== ======= ====== ====== ========= ===== ============ ============================
