@@ -24,8 +24,9 @@ signoff-txeq: gds-txeq signoff-txeq_lane
 own-checks: layout-all
 	$(MAKE) check-lane-layout check-eco-txeq_lane check-backend-txeq clock-insertion-txeq check-floorplan xprop scansim-txeq_lane scansim-txeq
 
-# Flat timing reads both levels' netlists and parasitics from the sign-off runs.
+# Flat timing and the path classes read both levels' netlists and
+# parasitics from the sign-off runs.
 flat-after-signoff: signoff-txeq
-	$(MAKE) flat-timing
+	$(MAKE) flat-timing path-classes
 
 signoff: checkout-state signoff-txeq own-checks flat-after-signoff

@@ -26,10 +26,10 @@ classes_spefs = $(foreach lane,$(2),$(lane) $(CLASSES_LANE)/parasitics/$(1).spef
 
 .PHONY: path-classes path-classes-cases
 
-# The document names the run that made its figures, so the run is named on
-# the command line: make path-classes CLASSES_RUN=path-classes-2
+# The document names the run that made its figures, so it is written only
+# when the run is named on the command line: make path-classes
+# CLASSES_RUN=path-classes-2. Without a name the classes are only judged.
 path-classes: path-classes-cases
-	@test -n "$(CLASSES_RUN)" || { echo "name the run: make path-classes CLASSES_RUN=path-classes-N"; exit 1; }
 	@mkdir -p $(CLASSES)
 	@sha256sum $(CLASSES_TOP)/layout/final.v $(CLASSES_LANE)/layout/final.v $(CLASSES_TOP)/parasitics/*.spef \
 	  $(CLASSES_LANE)/parasitics/*.spef > $(CLASSES)/inputs.sha256
@@ -45,8 +45,9 @@ path-classes: path-classes-cases
 	  done; \
 	done; \
 	exit $$failed
-	python3 scripts/path_classes_doc.py $(CLASSES) $(CLASSES_DOC) --run $(CLASSES_RUN) \
-	  --command "make path-classes CLASSES_RUN=$(CLASSES_RUN)$(classes_folders)"
+	@if [ -z "$(CLASSES_RUN)" ]; then echo "no run named, so $(CLASSES_DOC) is left as it is"; else \
+	  python3 scripts/path_classes_doc.py $(CLASSES) $(CLASSES_DOC) --run $(CLASSES_RUN) \
+	    --command "make path-classes CLASSES_RUN=$(CLASSES_RUN)$(classes_folders)"; fi
 
 # Broken copies, which must fail
 # The stale case renames the forward transform in a copy of the script, as
