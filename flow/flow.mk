@@ -171,3 +171,6 @@ doc/layout/txeq_overview.png: $(TOP)/final.def $(LANE)/txeq_lane.lef flow/lib/pi
 
 # Worst slack by path class at both levels
 -include flow/classes.mk
+
+# Hand-off views of both levels
+-include flow/views.mk
