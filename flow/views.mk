@@ -126,3 +126,85 @@ views-drivers: $(VIEWS)/txeq_lane/txeq_lane_FF.lib $(LANE_FAST_VIEW)
 	python3 scripts/liberty_arcs.py flow=$(LANE_FAST_VIEW) views=$(VIEWS)/txeq_lane/txeq_lane_FF.lib \
 	  drivers=$(VIEW_DRIVERS)/txeq_lane_FF_drivers.lib $(foreach arc,$(LANE_ARCS),--arc $(arc)) \
 	  > $(VIEW_DRIVERS)/txeq_lane_FF.arcs; status=$$?; cat $(VIEW_DRIVERS)/txeq_lane_FF.arcs; exit $$status
+
+# The top's ports timed from its Liberty models at SS and FF and its
+# abstract, in a wrapper with its own ports, beside the same ports timed on
+# the routed top of a sign-off run of the same layout. The models cannot
+# hold a bound set with -ignore_clock_latency (the resets, and the scan ports
+# in functional mode), so those ports are left out.
+VIEW_CHECK := build/views-check
+VIEWS_SIGNOFF ?= build/so/txeq
+VIEW_CASES := $(VIEW_CHECK)/cases
+VIEW_PORT_GROUPS := {smp_* {setup hold}} {lb_* {setup hold}} {sts_* {setup hold}} {dac_data* {setup hold}} \
+  {dac_valid* {setup hold}}
+# The written constraints count the port budgets from one register for all
+# three corners, where sign-off picks one a corner, so the views may read a
+# little better than sign-off.
+VIEW_TOLERANCE := 5
+
+# $(call model_env,SS_LIBERTY,REPORT)
+model_env = PORT_VIEW=model DESIGN=txeq TOP=txeq_boundary VIEW_LEFS="$(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(VIEWS)/txeq/txeq.lef" \
+  LIBERTY_SS=$(1) LIBERTY_FF=$(VIEWS)/txeq/txeq_FF.lib NETLIST=$(VIEW_CHECK)/txeq_boundary.v \
+  SDC_FILE=$(VIEW_CHECK)/txeq.func.boundary.sdc PORT_GROUPS="$(VIEW_PORT_GROUPS)" REPORT=$(2)
+
+# $(call written_env,CORNER,LANE_VIEW)
+written_env = PORT_VIEW=layout CORNER=$(1) DESIGN=txeq TOP=txeq VIEW_LEFS="$(VIEW_LEFS_txeq)" \
+  MACRO_LIBS="$(MEMORY_LIBS) $(2)" NETLIST=$(VIEWS)/txeq/txeq.v SPEF_FILE=$(VIEWS)/txeq/txeq.spef \
+  SDC_FILE=$(VIEWS)/txeq/txeq.func.sdc PORT_GROUPS="$(VIEW_PORT_GROUPS)" REPORT=$(VIEW_CHECK)/written_$(1).rpt
+
+# $(call signoff_ports_env,CORNER,LANE_VIEW)
+signoff_ports_env = PORT_VIEW=layout CORNER=$(1) DESIGN=txeq TOP=txeq VIEW_LEFS="$(VIEW_LEFS_txeq)" \
+  MACRO_LIBS="$(MEMORY_LIBS) $(2)" NETLIST=$(VIEWS_SIGNOFF)/layout/final.v \
+  SPEF_FILE=$(VIEWS_SIGNOFF)/parasitics/$(1).spef SDC_FILE=constraints/txeq.func.sdc \
+  PORT_GROUPS="$(VIEW_PORT_GROUPS)" REPORT=$(VIEW_CHECK)/signoff_$(1).rpt
+
+# The written constraints are also read alone on the top's own netlist and
+# parasitics at SS and FF. Each check then fails on a broken copy: the SS
+# model with the late arc of sts_data[0] 200 ps slower, the written
+# constraints sourcing the sign-off helper again or with a driving cell
+# from the SS library, the top's abstract without its VDD pin, and a
+# Liberty session without its parasitics.
+VIEW_CHECK_SCRIPTS := scripts/wrap_block.py scripts/boundary_sdc.py scripts/check_port_timing.tcl \
+  scripts/compare_port_timing.py scripts/check_abstract.py tests/cases/views/make_bad_views.py
+
+.PHONY: views-check
+views-check: $(VIEW_FILES_txeq) $(VIEW_CHECK_SCRIPTS)
+	@mkdir -p $(VIEW_CASES)
+	@cmp -s $(VIEWS_SIGNOFF)/layout/final.def $(VIEWS)/txeq/txeq.def || { \
+	  echo "views: $(VIEWS_SIGNOFF) is no sign-off run of the layout in $(VIEWS)/txeq"; exit 1; }
+	python3 scripts/wrap_block.py $(VIEWS)/txeq/txeq.v txeq txeq_boundary $(VIEW_CHECK)/txeq_boundary.v
+	python3 scripts/boundary_sdc.py $(VIEWS)/txeq/txeq.func.sdc $(VIEWS)/txeq/txeq.func.references.tsv \
+	  $(VIEW_CHECK)/txeq.func.boundary.sdc
+	$(call model_env,$(VIEWS)/txeq/txeq_SS.lib,$(VIEW_CHECK)/model.rpt) \
+	  $(call layout_run,$(VIEW_CHECK)/model.log,scripts/check_port_timing.tcl)
+	$(call written_env,SS,$(LANE_SLOW_VIEW)) $(call layout_run,$(VIEW_CHECK)/written_SS.log,scripts/check_port_timing.tcl)
+	$(call written_env,FF,$(LANE_FAST_VIEW)) $(call layout_run,$(VIEW_CHECK)/written_FF.log,scripts/check_port_timing.tcl)
+	$(call signoff_ports_env,SS,$(LANE_SLOW_VIEW)) $(call view_run,$(VIEW_CHECK)/signoff_SS.log,scripts/check_port_timing.tcl)
+	$(call signoff_ports_env,FF,$(LANE_FAST_VIEW)) $(call view_run,$(VIEW_CHECK)/signoff_FF.log,scripts/check_port_timing.tcl)
+	python3 scripts/compare_port_timing.py $(VIEW_CHECK)/model.rpt $(VIEW_CHECK)/signoff_SS.rpt \
+	  $(VIEW_CHECK)/signoff_FF.rpt --tolerance $(VIEW_TOLERANCE) \
+	  --column written=$(VIEW_CHECK)/written_SS.rpt,$(VIEW_CHECK)/written_FF.rpt > $(VIEW_CHECK)/comparison.rpt; \
+	  status=$$?; cat $(VIEW_CHECK)/comparison.rpt; exit $$status
+	python3 tests/cases/views/make_bad_views.py slow-arc $(VIEWS)/txeq/txeq_SS.lib $(VIEW_CASES)/slow_sts.lib \
+	  --pin 'sts_data[0]' --related core_clk --add 200
+	@if $(call model_env,$(VIEW_CASES)/slow_sts.lib,$(VIEW_CASES)/slow_sts.rpt) \
+	  $(call layout_status,$(VIEW_CASES)/slow_sts.log,scripts/check_port_timing.tcl); then \
+	  echo "the port timing passed sts_data[0] 200 ps late"; exit 1; fi
+	grep "^FAIL  sts_\*.*setup.*SS.*sts_data\[0\]" $(VIEW_CASES)/slow_sts.rpt
+	python3 tests/cases/views/make_bad_views.py source-line $(VIEWS)/txeq/txeq.func.sdc $(VIEW_CASES)/sourced.sdc
+	@if ( $(call check_standalone,$(VIEW_CASES)/sourced.sdc) ) > $(VIEW_CASES)/sourced.txt; then \
+	  echo "the standalone check passed a sourced helper"; exit 1; fi
+	grep "sources or calls the sign-off helper" $(VIEW_CASES)/sourced.txt
+	python3 tests/cases/views/make_bad_views.py corner-library $(VIEWS)/txeq/txeq.func.sdc $(VIEW_CASES)/tied.sdc
+	@if ( $(call check_standalone,$(VIEW_CASES)/tied.sdc) ) > $(VIEW_CASES)/tied.txt; then \
+	  echo "the standalone check passed a driving cell from the SS library"; exit 1; fi
+	grep "names one corner's library" $(VIEW_CASES)/tied.txt
+	python3 tests/cases/views/make_bad_views.py no-supply $(VIEWS)/txeq/txeq.lef $(VIEW_CASES)/no_supply.lef --net VDD
+	@if $(call check_abstract,$(VIEW_CASES)/no_supply.lef,txeq) > $(VIEW_CASES)/no_supply.txt; then \
+	  echo "the abstract check passed a LEF without VDD"; exit 1; fi
+	grep "^FAIL  power pins" $(VIEW_CASES)/no_supply.txt
+	@if $(call view_env,txeq) VIEW_STEP=liberty CORNER=SS SDC_FILE=constraints/txeq.func.sdc \
+	  SPEF_FILE=$(VIEW_CASES)/missing.spef OUT=$(VIEW_CASES)/missing.lib \
+	  $(call layout_status,$(VIEW_CASES)/missing.log,scripts/write_views.tcl); then \
+	  echo "the Liberty step ran without its parasitics"; exit 1; fi
+	grep -o "views: input .*missing.spef is missing or empty" $(VIEW_CASES)/missing.log
