@@ -38,4 +38,5 @@ txeq_lane, path classes          sign-off       +19.8   0      +8.3   --        
 txeq with lanes, path classes    sign-off       +26.8   0      +8.3   --        --    --           path-classes-1
 txeq_lane, two clean builds      GDS            --      --     --     --        --    --           repeat-1
 txeq, two clean builds           GDS            --      --     --     --        --    --           repeat-1
+txeq, ports from its views       views          +32.1   0      +39.6  --        --    --           views-1
 ================================ ============== ======= ====== ====== ========= ===== ============ ============================
