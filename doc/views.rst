@@ -143,9 +143,8 @@ Target                  Does
 ``views-check``         The top's ports read back from its models beside
                         sign-off's, and the broken copies. It needs a
                         sign-off run of the same layout in
-                        ``VIEWS_SIGNOFF`` (default ``build/so/txeq``):
-                        ``signoff run signoff/txeq.toml --only slack
-                        --out build/so/txeq``
+                        ``VIEWS_SIGNOFF``, by default the one that
+                        ``make signoff`` leaves in ``build/signoff/txeq``
 ``views-drivers``       The lane's FF model written with the driving cells,
                         and a table of its arcs beside the flow's fast view
                         and the hand-off model

@@ -133,7 +133,7 @@ views-drivers: $(VIEWS)/txeq_lane/txeq_lane_FF.lib $(LANE_FAST_VIEW)
 # hold a bound set with -ignore_clock_latency (the resets, and the scan ports
 # in functional mode), so those ports are left out.
 VIEW_CHECK := build/views-check
-VIEWS_SIGNOFF ?= build/so/txeq
+VIEWS_SIGNOFF ?= build/signoff/txeq
 VIEW_CASES := $(VIEW_CHECK)/cases
 VIEW_PORT_GROUPS := {smp_* {setup hold}} {lb_* {setup hold}} {sts_* {setup hold}} {dac_data* {setup hold}} \
   {dac_valid* {setup hold}}
