@@ -341,9 +341,10 @@ def check_scan(report, design, masters, settings, expected):
     enable = settings.get("scan_enable", "scan_en")
     max_fanout = int(settings.get("max_fanout", 24))
     unbuffered = [f for f in flops if port_behind(pin_net.get((f, "SE"))) != enable]
-    widest = max((len(loads_of.get(pin_net.get((f, "SE")), [])) for f in flops), default=0)
+    # A net's pins include its driver
+    widest = max((len(loads_of.get(pin_net.get((f, "SE")), [])) - 1 for f in flops), default=0)
     report.check(not unbuffered, "%s reaches every scan flop (%d not)" % (enable, len(unbuffered)))
-    report.check(widest <= max_fanout + 1, "%s is buffered: widest net has %d pins, limit %d"
+    report.check(widest <= max_fanout, "%s is buffered: widest net has %d loads, limit %d"
                  % (enable, widest, max_fanout))
 
 
