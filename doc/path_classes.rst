@@ -1,9 +1,9 @@
-.. Written by scripts/path_classes_doc.py from the reports of 'make path-classes CLASSES_RUN=path-classes-1'; edit the generator, not this file.
+.. Written by scripts/path_classes_doc.py from the reports of 'make path-classes CLASSES_RUN=release-1.0'; edit the generator, not this file.
 
 Slack by path class
 ===================
 
-The tables give the worst slack of each path class, from run path-classes-1. The top is
+The tables give the worst slack of each path class, from run release-1.0. The top is
 timed flat, with its routed netlist linked to the routed lane netlist at all four
 instances and the lane's SPEF read under each, so that the weight read and every
 other path across the partition boundary is timed whole. The lane is timed alone
@@ -490,7 +490,7 @@ register's setup or hold time. All are in ps.
 Inputs
 ------
 
-SHA-256 of the netlists and parasitics that run path-classes-1 read:
+SHA-256 of the netlists and parasitics that run release-1.0 read:
 
 .. csv-table::
    :header: File,"SHA-256, first 16 digits"
@@ -498,9 +498,9 @@ SHA-256 of the netlists and parasitics that run path-classes-1 read:
 
    ``build/signoff/txeq/layout/final.v``,``8d568040fd8bc53c``
    ``build/signoff/txeq_lane/layout/final.v``,``d5ecde9c024fc619``
-   ``build/signoff/txeq/parasitics/FF.spef``,``dcad7be8270684ca``
-   ``build/signoff/txeq/parasitics/SS.spef``,``dcad7be8270684ca``
-   ``build/signoff/txeq/parasitics/TT.spef``,``dcad7be8270684ca``
-   ``build/signoff/txeq_lane/parasitics/FF.spef``,``fd0fe83979dd6e94``
-   ``build/signoff/txeq_lane/parasitics/SS.spef``,``fd0fe83979dd6e94``
-   ``build/signoff/txeq_lane/parasitics/TT.spef``,``fd0fe83979dd6e94``
+   ``build/signoff/txeq/parasitics/FF.spef``,``637563da21e68562``
+   ``build/signoff/txeq/parasitics/SS.spef``,``637563da21e68562``
+   ``build/signoff/txeq/parasitics/TT.spef``,``637563da21e68562``
+   ``build/signoff/txeq_lane/parasitics/FF.spef``,``6cc81ac3df21f22c``
+   ``build/signoff/txeq_lane/parasitics/SS.spef``,``6cc81ac3df21f22c``
+   ``build/signoff/txeq_lane/parasitics/TT.spef``,``6cc81ac3df21f22c``
