@@ -39,4 +39,7 @@ txeq with lanes, path classes    sign-off       +26.8   0      +8.3   --        
 txeq_lane, two clean builds      GDS            --      --     --     --        --    --           repeat-1
 txeq, two clean builds           GDS            --      --     --     --        --    --           repeat-1
 txeq, ports from its views       views          +32.1   0      +39.6  --        --    --           views-1
+txeq_lane, release 1.0           sign-off       +19.8   0      +8.3   --        0     4,252        release-1.0
+txeq, release 1.0                sign-off       +30.3   0      +10.9  --        0     7,590        release-1.0
+txeq with lanes, flat, 1.0       sign-off       +26.8   0      +8.3   --        --    --           release-1.0
 ================================ ============== ======= ====== ====== ========= ===== ============ ============================

@@ -33,18 +33,18 @@ The top, in the same form::
   eco func before: setup 21.5 ps at SS, 181.0 ps at FF; hold 31.0 ps at SS, 10.9 ps at FF; 0 slew, 0 capacitance, 0 fanout violations
   eco shift before: setup 5141.4 ps at SS, 5599.5 ps at FF; hold 31.0 ps at SS, 10.9 ps at FF; 0 slew, 0 capacitance, 0 fanout violations
 
-========= ====== ========== ================================================================ ========
-Level     Mode   Check      Worst path                                                       Slack ps
-========= ====== ========== ================================================================ ========
-lane      func   setup SS   ``u_dac_port.dac_valid`` to port ``dac_valid``                  +18.9
-lane      func   hold FF    ``u_inv_transform.out_im[14]`` to stage 3 ``line_im[3][9]``      +8.8
-lane      shift  setup SS   ``u_out_stage.fifo_drop`` to port ``lst_fifo_drop``             +5708.2
-lane      shift  hold FF    as in functional mode                                            +8.8
-top       func   setup SS   shared transform ``u_rotate.mult_re[1]`` to ``prod_rr[18]``      +21.5
-top       func   hold FF    ``u_window.product[9]`` to ``u_window.total[19]``                +10.9
-top       shift  setup SS   ``u_lb_framer.in_data[24]`` to port ``scan_out[39]``            +5141.4
-top       shift  hold FF    as in functional mode                                            +10.9
-========= ====== ========== ================================================================ ========
+===== ===== ======== =========================================================== ========
+Level Mode  Check    Worst path                                                  Slack ps
+===== ===== ======== =========================================================== ========
+lane  func  setup SS ``u_dac_port.dac_valid`` to port ``dac_valid``              +18.9
+lane  func  hold FF  ``u_inv_transform.out_im[14]`` to stage 3 ``line_im[3][9]`` +8.8
+lane  shift setup SS ``u_out_stage.fifo_drop`` to port ``lst_fifo_drop``         +5708.2
+lane  shift hold FF  as in functional mode                                       +8.8
+top   func  setup SS shared transform ``u_rotate.mult_re[1]`` to ``prod_rr[18]`` +21.5
+top   func  hold FF  ``u_window.product[9]`` to ``u_window.total[19]``           +10.9
+top   shift setup SS ``u_lb_framer.in_data[24]`` to port ``scan_out[39]``        +5141.4
+top   shift hold FF  as in functional mode                                       +10.9
+===== ===== ======== =========================================================== ========
 
 These figures come from the flow's own extraction and are close to
 sign-off's (release-1: lane +19.8 and +8.3 ps, top +30.3 and +10.9 ps). The
