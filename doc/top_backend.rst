@@ -134,6 +134,12 @@ Check                           Limit                             Planted fault
 Channels between partitions     at most 10 um, lanes in one row   ``u_lane3`` moved 6 um east
 Skew per clock                  at most 60 ps at SS and FF        one register 6 buffers late
 Lanes against the top's mean    within 30 ps                      (same copy)
+Insertion, both modes           at most 600 ps at SS and FF       ``scan_clk`` 12 buffers late into
+                                                                  the ``mon_clk`` mux
+Skew over both levels, both     at most 100 ps at SS and FF       (same copy)
+modes
+Memory offsets, both modes      within 120 ps of the top's        (same copy)
+                                register mean
 Memory clock offsets            30 to 120 ps early, the paths     weight memory 2 behind 8 buffers
                                 they serve met
 Written reasons of the offsets  one for every offset in the       the configuration without its
@@ -148,6 +154,17 @@ Sign-off holds registers on port paths to 30 ps of their clock's mean, so
 the registers of a clock may spread by twice that. A lane's registers
 count at its pin's arrival plus the insertion delay of its view, read at
 20 ps of slew.
+
+The specification's insertion and skew targets name no mode, so
+``make clocks-txeq`` judges them in each mode in a session of its own,
+``scan_clk`` in shift mode included. Insertion runs to the latest register
+or memory clock pin of both levels, and skew spans the late arrivals at the
+top's registers and at the lanes' registers, which count from the pin's
+arrival plus the min and the max clock tree path of the lane's view. The
+view's min path comes from an early analysis, so a lane's span is wider
+than its registers' late arrivals by about 10 ps. The memories' scheduled
+offsets are judged against their own 120 ps bound around the top's register
+mean instead of the skew.
 
 Skew schedule
 -------------

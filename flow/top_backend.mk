@@ -75,6 +75,8 @@ $(NO_OFFSET)/tree.odb: $(TOP)/cts.sha256
 # 8% of the top's own area.
 CLOCK_SKEW_LIMIT := 60
 LANE_BALANCE_LIMIT := 30
+clock_limits = SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) BALANCE_LIMIT=$(LANE_BALANCE_LIMIT) INSERTION_LIMIT=600 TARGET_SKEW=100 \
+  OFFSET_LIMIT=120
 HOLD_SHARE_LIMIT := 8
 TOP_REPORTS := $(TOP)/reports
 report_env = $(top_backend_env) DB_FILE=$(TOP)/final.odb SPEF_FILE=$(TOP)/final.spef
@@ -85,11 +87,14 @@ channels-txeq: $(TOP)/final.def
 	python3 scripts/check_channels.py $< --lef $(LANE)/txeq_lane.lef > $(TOP_REPORTS)/channels.rpt; \
 	  status=$$?; cat $(TOP_REPORTS)/channels.rpt; exit $$status
 
+# Each mode is a session of its own with its constraints
 clocks-txeq: $(TOP)/final.odb
 	@mkdir -p $(TOP_REPORTS)
-	$(report_env) SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) BALANCE_LIMIT=$(LANE_BALANCE_LIMIT) REPORT=$(TOP_REPORTS)/clocks.rpt \
+	$(report_env) MODE=func $(clock_limits) REPORT=$(TOP_REPORTS)/clocks.rpt \
 	  $(call layout_run,$(TOP_REPORTS)/clocks.log,scripts/clock_report.tcl)
-	@cat $(TOP_REPORTS)/clocks.rpt
+	$(report_env) MODE=shift SDC_FILE=$(TOP_SHIFT_SDC) $(clock_limits) REPORT=$(TOP_REPORTS)/clocks.shift.rpt \
+	  $(call layout_run,$(TOP_REPORTS)/clocks.shift.log,scripts/clock_report.tcl)
+	@cat $(TOP_REPORTS)/clocks.rpt $(TOP_REPORTS)/clocks.shift.rpt
 
 skew-schedule-txeq: $(TOP)/final.odb
 	@mkdir -p $(TOP_REPORTS)
@@ -186,7 +191,9 @@ check-backend-txeq: channels-txeq clocks-txeq skew-schedule-txeq hold-share-txeq
 	  > $(TOP_CASES)/wide_channel.rpt; then echo "the channel check passed wide_channel"; exit 1; fi
 	grep -m 1 FAIL $(TOP_CASES)/wide_channel.rpt
 	$(call plant,late_register_clock)
-	$(call must_fail,late_register_clock,scripts/clock_report.tcl,SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) BALANCE_LIMIT=$(LANE_BALANCE_LIMIT))
+	$(call must_fail,late_register_clock,scripts/clock_report.tcl,MODE=func $(clock_limits))
+	$(call plant,late_scan_branch)
+	$(call must_fail,late_scan_branch,scripts/clock_report.tcl,MODE=shift SDC_FILE=$(TOP_SHIFT_SDC) $(clock_limits))
 	$(call plant,late_memory_clock)
 	$(call must_fail,late_memory_clock,scripts/skew_schedule.tcl,OFFSET_LIMIT=120 LEAST_EARLY=30)
 	sed '/^\[\[timing\.offset\]\]/,/^reason/d' signoff/txeq.toml > $(TOP_CASES)/no_offset_reason.toml

@@ -281,19 +281,20 @@ proc load_top_layout {} {
 }
 
 # Insertion delay of a partition's clock pin, as its view for a corner
-# gives it. The view's table is read at 20 ps of slew at the pin, about
-# what the top's tree leaves there.
-proc view_insertion {view pin} {
+# gives it: the latest register (max) or the earliest (min). The view's
+# table is read at 20 ps of slew at the pin, about what the top's tree
+# leaves there.
+proc view_insertion {view pin {type max}} {
   set text [read [open $view]]
   set start [string first "pin(\"$pin\")" $text]
   if {$start < 0} {
-    return 0.0
+    error "$view has no pin $pin"
   }
   set end [string first "pin(" $text [expr {$start + 4}]]
   set body [string range $text $start [expr {$end < 0 ? "end" : $end}]]
-  set pattern {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)}
-  if {![regexp $pattern $body -> template values]} {
-    return 0.0
+  set pattern {timing_type : TYPE_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)}
+  if {![regexp [string map [list TYPE $type] $pattern] $body -> template values]} {
+    error "$view has no ${type}_clock_tree_path on $pin"
   }
   set values [split $values ,]
   if {$template eq "scalar"} {
@@ -321,6 +322,25 @@ proc clock_mux_output {port} {
       return $net
     }
   }
+}
+
+# Pins that a port reaches through buffers and inverters alone
+proc port_loads {port} {
+  set loads {}
+  set nets [list [get_nets -of_objects [get_ports $port]]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach pin [get_pins -quiet -of_objects $nets -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[regexp {^(BUF|INV)} [get_property $cell ref_name]]} {
+        lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } else {
+        lappend loads $pin
+      }
+    }
+    set nets $next
+  }
+  return $loads
 }
 
 # Partitions brought back to the register mean

@@ -24,6 +24,20 @@ switch $::env(FAULT) {
     # Lane 1's DAC clock held back in front of the partition
     delay_pins [get_pins u_lane1/dac_clk] 5 planted_delay
   }
+  late_scan_branch {
+    # The mon_clk mux takes scan_clk 12 buffers late
+    set mux [get_cells -of_objects [get_pins -of_objects [clock_mux_output mon_clk] -filter "direction == output"]]
+    set pins {}
+    foreach pin [port_loads scan_clk] {
+      if {[get_full_name [get_cells -of_objects $pin]] eq [get_full_name $mux]} {
+        lappend pins $pin
+      }
+    }
+    if {[llength $pins] == 0} {
+      error "scan_clk does not reach the mon_clk mux"
+    }
+    delay_pins $pins 12 planted_delay
+  }
   late_register_clock {
     # One register of the gradient clocked late
     delay_pins [lindex [register_clock_pins core_clk] 100] 6 planted_delay
