@@ -84,6 +84,34 @@ for its DAC clock, one for ``mon_clk``), so a partition's clock pins carry
 not a lane pin. The RTL has no clock gates, since most registers of the
 datapath load every cycle.
 
+The insertion and skew targets hold in both modes, so in shift mode
+``scan_clk`` must reach the registers behind all six muxes within 100 ps of
+each other and 600 ps of its pin. The trees behind the muxes differ a lot.
+At SS on the release-1.0 layout the core tree takes about 370 ps from its
+mux to the top's registers, the ``mon_clk`` tree about 215 ps, and a lane's
+DAC tree, from the mux beside the lane's pin, about 150 ps. ``scan_clk``
+therefore enters beside ``core_clk`` on the west edge and goes to the core
+mux first and directly. The other five muxes are fed from a trunk of
+``BUFx12f`` buffers that runs from the port's buffer past each mux in turn,
+nearest first, and each gets ``scan_clk`` through a branch of ``BUFx2``
+buffers beside it that adds what its tree lacks against the core tree:
+
+================== =============== ==================== ====================
+Mux                Tree after mux  ``scan_clk`` at mux  Branch adds about
+                   (SS)            input, SS (FF)       (SS)
+================== =============== ==================== ====================
+``core_clk``       370 ps          20 ps (12 ps)        nothing
+``mon_clk``        215 ps          175 ps (110 ps)      120 ps
+``dac_clk0`` to 3  150 ps          240 ps (150 ps)      150 to 190 ps
+================== =============== ==================== ====================
+
+The branches are all cells, as the trees mostly are, so a branch that is
+right at SS stays within about 15 ps of the core tree at FF. Every target
+of the table is met by measurement in the tree stage, not by these numbers,
+and the scan clock's insertion then equals the core tree's, about 470 ps at
+SS. The functional trees are untouched, because ``scan_clk`` reaches only
+the muxes' ``scan_clk`` inputs.
+
 Crossings all go through wrappers: the DAC FIFO in each lane (core to DAC
 clock), the loopback FIFO at the top (monitor to core clock), and two-flop
 synchronizers for resets and for the FIFOs' clear handshake. Each FIFO is

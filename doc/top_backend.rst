@@ -19,9 +19,10 @@ when the content of its inputs changes, the lane's views among them.
 ============ ===================== ===============================================
 Stage        Database              Does
 ============ ===================== ===============================================
-cts          ``tree``, ``cts``     port buffers, clock trees, DAC clock paths,
-                                   lane trim, early memory clocks, setup and
-                                   hold repair, then hold in shift mode
+cts          ``tree``, ``scan``,   port buffers, clock trees, DAC clock paths,
+             ``cts``               lane trim, early memory clocks, setup and
+                                   hold repair, then ``scan_clk``'s trunk and
+                                   branches, then hold in shift mode
 groute       ``global``,           global route, repair on its routes, then hold
              ``groute``            in shift mode with incremental routes
 route        ``route``             detailed route
@@ -83,6 +84,24 @@ beside the pin and takes the SLVT cell. The budget from ``dac_clkN`` to the
 data ports is 909 - 500 - 30 = 379 ps, of which the lane's constraints give
 it 290 ps from its ``dac_clk`` pin, which leaves 89 ps for the top's port
 buffer and mux in front of the lane and its port buffer behind it.
+
+``scan_clk`` is distributed in a session of its own after the functional
+trees, with the shift constraints loaded, so that the clock it balances is
+the one that shift mode runs on. The stage takes out whatever buffers
+repair left on the port's net, and finds the muxes by asking for the cell
+behind each functional clock port. It times each tree with every mux on
+the port buffer's net and takes the tree with the longest delay from its
+mux (the core tree) as the reference, which keeps ``scan_clk`` straight
+from the port's buffer. A ``BUFx12f`` trunk then runs past the other muxes,
+nearest first, and each of them gets a chain of ``BUFx2`` buffers from the
+trunk. Each chain starts at the length that the delay of one buffer gives
+for its tree's shortfall, and is then lengthened or shortened one buffer
+at a time until the tree's registers, a lane's counted at its pin's
+arrival plus the middle of its view's clock tree paths, sit within half a
+buffer's delay of the reference tree's at SS. At the end, each chain keeps
+the length that leaves the smaller error over both corners. The trunk and
+chains are placed beside their muxes, kept from repair, and marked as
+clock nets so that the router gives them the clock layers.
 
 Every port has a buffer, because sign-off wants one between each switching
 port and the logic: ``buffer_ports`` for data ports and a ``BUFx12f`` by
