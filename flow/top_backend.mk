@@ -13,11 +13,13 @@ TOP_BACKEND_INPUTS := $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_BACKEND_LIB) $(LANE)/txe
 top_backend_env = $(top_env) LANE_ABSTRACT=$(LANE)/txeq_lane LANE_SLOW_VIEW=$(LANE_SLOW_VIEW) LANE_FAST_VIEW=$(LANE_FAST_VIEW)
 top_shift_env = $(top_backend_env) SDC_FILE=$(TOP_SHIFT_SDC)
 
-# Clock trees, repaired in functional mode and then for hold in shift mode
+# Clock trees, repaired in functional mode, then scan_clk to the clock
+# muxes and hold in shift mode
 $(TOP)/cts.sha256: $(TOP)/place.odb $(TOP_BACKEND_INPUTS) flow/txeq/cts.tcl FORCE
 	$(input_sums)
 $(TOP)/cts.odb: $(TOP)/cts.sha256
 	$(top_backend_env) FLOW_STEP=tree $(call layout_run,$(TOP)/cts.log,flow/txeq/cts.tcl)
+	$(top_shift_env) FLOW_STEP=scan $(call layout_run,$(TOP)/cts.scan.log,flow/txeq/cts.tcl)
 	$(top_shift_env) FLOW_STEP=shift $(call layout_run,$(TOP)/cts.shift.log,flow/txeq/cts.tcl)
 
 # Global routes, repaired in both modes and judged before the detailed route

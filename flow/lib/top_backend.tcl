@@ -423,3 +423,318 @@ proc keep_port_trees {ports} {
   }
   puts "cts: $kept buffers and inverters behind $ports kept"
 }
+
+# scan_clk to the clock muxes
+# In shift mode every mux passes scan_clk, and its tree's registers must
+# meet those of the others within the skew target. The mux with the
+# longest tree after it keeps scan_clk straight from the port's buffer.
+# The others hang on a trunk that runs past them, nearest first, each
+# behind a chain of buffers that makes up its tree's shortfall. Chain
+# lengths are set by timing, so the stage runs with the shift constraints.
+
+# Clock arrival of a cell's output pin, rising and late
+proc output_arrival {cell corner} {
+  return [clock_arrival [get_pins -of_objects $cell -filter "direction == output"] $corner scan_clk]
+}
+
+# Middle of the span of late arrivals over a mux's tree: the top's
+# registers, and each lane's registers from its pin's arrival plus the min
+# and max clock tree paths of its view. Memories are scheduled apart.
+proc scan_tree_middle {mux corner} {
+  global memory_masters
+  set view [dict get [list slow $::env(LANE_SLOW_VIEW) fast $::env(LANE_FAST_VIEW)] $corner]
+  set times {}
+  set nets [get_nets -of_objects [get_pins -of_objects $mux -filter "direction == output"]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach pin [get_pins -quiet -of_objects $nets -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[regexp {^(BUF|INV)} $master]} {
+        lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        continue
+      }
+      if {$master in $memory_masters} {
+        continue
+      }
+      set time [clock_arrival $pin $corner scan_clk]
+      if {$time eq ""} {
+        error "scan_clk has no arrival at [get_full_name $pin]"
+      }
+      if {[[[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] isBlock]} {
+        set name [get_property $pin lib_pin_name]
+        lappend times [expr {$time + [view_insertion $view $name min]}] [expr {$time + [view_insertion $view $name max]}]
+      } elseif {[get_property $pin is_register_clock]} {
+        lappend times $time
+      } else {
+        error "[get_full_name $pin] on [get_full_name $mux]'s tree is no register clock"
+      }
+    }
+    set nets $next
+  }
+  if {[llength $times] == 0} {
+    error "[get_full_name $mux] has no register behind it"
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+}
+
+# Buffers and inverters between the port's buffer and the muxes are taken
+# out, and the muxes' pins put on the buffer's net
+proc strip_port_net {port_buffer} {
+  set block [ord::get_db_block]
+  set source [get_nets -of_objects [get_pins -of_objects $port_buffer -filter "direction == output"]]
+  set source_net [$block findNet [get_full_name $source]]
+  set loads [port_loads scan_clk]
+  set removed {}
+  set nets [list $source]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach pin [get_pins -quiet -of_objects $nets -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[string match INV* $master]} {
+        error "an inverter on scan_clk's net: [get_full_name $cell]"
+      }
+      if {[string match BUF* $master]} {
+        lappend removed [get_full_name $cell]
+        lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      }
+    }
+    set nets $next
+  }
+  foreach pin $loads {
+    set iterm [odb_iterm $pin]
+    $iterm disconnect
+    $iterm connect $source_net
+  }
+  foreach name $removed {
+    set inst [$block findInst $name]
+    set net [[$inst findITerm Y] getNet]
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      $net setDoNotTouch 0
+      odb::dbNet_destroy $net
+    }
+  }
+  return [llength $removed]
+}
+
+# A branch: count buffers in a chain from a trunk net to a mux's pins,
+# beside the mux. The old chain, if any, is taken out first.
+proc build_branch {name pins trunk_net count} {
+  global scan_branch_buffer
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach pin $pins {
+    set iterm [odb_iterm $pin]
+    $iterm disconnect
+    $iterm connect $trunk_net
+  }
+  set old {}
+  foreach inst [$block getInsts] {
+    if {[string match ${name}* [$inst getName]]} {
+      lappend old $inst
+    }
+  }
+  set old_nets {}
+  foreach inst $old {
+    lappend old_nets [[$inst findITerm Y] getNet]
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+  }
+  foreach net $old_nets {
+    $net setDoNotTouch 0
+    odb::dbNet_destroy $net
+  }
+  lassign [[odb_iterm [lindex $pins 0]] getAvgXY] found x y
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0}]]
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell $scan_branch_buffer -load_pins $pins -buffer_name $name -location $location
+  }
+}
+
+# Late arrival at every branch's mux output at both corners, on legal
+# placement
+proc time_branches {branches} {
+  detailed_placement
+  estimate_parasitics -placement
+  set arrivals {}
+  dict for {mux branch} $branches {
+    foreach corner {slow fast} {
+      dict set arrivals $mux $corner [output_arrival [get_cells $mux] $corner]
+    }
+  }
+  return $arrivals
+}
+
+proc set_branch_count {branches_name mux count} {
+  upvar $branches_name branches
+  set branch [dict get $branches $mux]
+  build_branch [dict get $branch name] [dict get $branch pins] [dict get $branch net] $count
+  dict set branches $mux count $count
+}
+
+proc distribute_scan_clock {} {
+  global clock_ports scan_trunk_buffer
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+
+  # Port buffer and muxes
+  set port_buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports scan_clk]] \
+    -filter "direction == input"]]
+  if {[llength $port_buffer] != 1 || ![string match BUF* [get_property $port_buffer ref_name]]} {
+    error "scan_clk must drive its port's buffer alone"
+  }
+  puts "cts: [strip_port_net $port_buffer] buffers taken off scan_clk's net"
+  set muxes {}
+  foreach port [get_ports $clock_ports] {
+    if {[get_full_name $port] ne "scan_clk"} {
+      set mux [get_cells -of_objects [get_pins -of_objects [clock_mux_output [get_full_name $port]] \
+        -filter "direction == output"]]
+      dict set muxes [get_full_name $mux] {}
+    }
+  }
+  foreach pin [port_loads scan_clk] {
+    set mux [get_full_name [get_cells -of_objects $pin]]
+    if {![dict exists $muxes $mux]} {
+      error "scan_clk reaches [get_full_name $pin], which is no clock mux"
+    }
+    dict lappend muxes $mux $pin
+  }
+  dict for {mux pins} $muxes {
+    if {[llength $pins] == 0} {
+      error "scan_clk does not reach $mux"
+    }
+  }
+
+  # Each tree's delay after its mux, the longest at SS being the reference
+  estimate_parasitics -placement
+  set tree_delay {}
+  set reference ""
+  dict for {mux pins} $muxes {
+    foreach corner {slow fast} {
+      dict set tree_delay $mux $corner \
+        [expr {[scan_tree_middle [get_cells $mux] $corner] - [output_arrival [get_cells $mux] $corner]}]
+    }
+    puts [format "cts: %s tree %.1f ps at SS and %.1f ps at FF after the mux" $mux \
+      [dict get $tree_delay $mux slow] [dict get $tree_delay $mux fast]]
+    if {$reference eq "" || [dict get $tree_delay $mux slow] > [dict get $tree_delay $reference slow]} {
+      set reference $mux
+    }
+  }
+  puts "cts: $reference keeps scan_clk from the port's buffer"
+
+  # Trunk past the other muxes, nearest first
+  set trunk_net [$block findNet [get_full_name [get_nets -of_objects \
+    [get_pins -of_objects $port_buffer -filter "direction == output"]]]]
+  $trunk_net setSigType CLOCK
+  set scan_nets [list $trunk_net]
+  lassign [[[$block findInst [get_full_name $port_buffer]] findITerm Y] getAvgXY] found port_x port_y
+  set order {}
+  dict for {mux pins} $muxes {
+    if {$mux ne $reference} {
+      lassign [[odb_iterm [lindex $pins 0]] getAvgXY] found x y
+      lappend order [list $mux [expr {abs($x - $port_x) + abs($y - $port_y)}] $x $y]
+    }
+  }
+  set branches {}
+  set index 0
+  foreach entry [lsort -real -index 1 $order] {
+    lassign $entry mux distance x y
+    set buffer [odb::dbInst_create $block [$db findMaster $scan_trunk_buffer] scan_clk_trunk$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $trunk_net
+    set trunk_net [odb::dbNet_create $block scan_clk_trunk$index]
+    $trunk_net setSigType CLOCK
+    lappend scan_nets $trunk_net
+    [$buffer findITerm Y] connect $trunk_net
+    dict set branches $mux [dict create net $trunk_net name scan_clk_branch${index}_ pins [dict get $muxes $mux] count 0]
+    set_branch_count branches $mux 0
+    incr index
+  }
+  global_connect
+
+  # Required arrival at each mux's output, from the reference tree
+  set bare [time_branches $branches]
+  set required {}
+  foreach corner {slow fast} {
+    set target [expr {[output_arrival [get_cells $reference] $corner] + [dict get $tree_delay $reference $corner]}]
+    dict for {mux branch} $branches {
+      dict set required $mux $corner [expr {$target - [dict get $tree_delay $mux $corner]}]
+    }
+  }
+
+  # Chains lengthened or shortened until each is within half a buffer's
+  # delay at SS. A buffer's delay is first taken as 12 ps and then as the
+  # chain's mean.
+  set arrivals $bare
+  for {set round 1} {1} {incr round} {
+    set changed 0
+    dict for {mux branch} $branches {
+      set count [dict get $branch count]
+      set step 12.0
+      if {$count > 0} {
+        set step [expr {max(2.0, ([dict get $arrivals $mux slow] - [dict get $bare $mux slow]) / $count)}]
+      }
+      set error [expr {[dict get $required $mux slow] - [dict get $arrivals $mux slow]}]
+      if {abs($error) > $step / 2} {
+        set_branch_count branches $mux [expr {max(0, $count + round($error / $step))}]
+        set changed 1
+      }
+    }
+    if {!$changed} {
+      break
+    }
+    if {$round == 8} {
+      error "cts: scan_clk's branches did not settle in 8 rounds"
+    }
+    set arrivals [time_branches $branches]
+  }
+
+  # One buffer either way is tried on every chain, and each keeps the
+  # length with the smaller error over both corners
+  set best {}
+  dict for {mux branch} $branches {
+    set count [dict get $branch count]
+    set worst [expr {max(abs([dict get $required $mux slow] - [dict get $arrivals $mux slow]),
+                         abs([dict get $required $mux fast] - [dict get $arrivals $mux fast]))}]
+    dict set best $mux [list $count $worst]
+  }
+  foreach change {-1 1} {
+    dict for {mux branch} $branches {
+      set_branch_count branches $mux [expr {max(0, [lindex [dict get $best $mux] 0] + $change)}]
+    }
+    set trial [time_branches $branches]
+    dict for {mux branch} $branches {
+      set worst [expr {max(abs([dict get $required $mux slow] - [dict get $trial $mux slow]),
+                           abs([dict get $required $mux fast] - [dict get $trial $mux fast]))}]
+      if {$worst < [lindex [dict get $best $mux] 1]} {
+        dict set best $mux [list [dict get $branch count] $worst]
+      }
+    }
+  }
+  dict for {mux branch} $branches {
+    set_branch_count branches $mux [lindex [dict get $best $mux] 0]
+  }
+  set arrivals [time_branches $branches]
+
+  # Kept from repair, routed as clock nets
+  foreach inst [$block getInsts] {
+    if {[string match scan_clk_trunk* [$inst getName]] || [string match scan_clk_branch* [$inst getName]]} {
+      $inst setDoNotTouch 1
+      set net [[$inst findITerm Y] getNet]
+      $net setSigType CLOCK
+      $net setDoNotTouch 1
+    }
+  }
+  foreach net $scan_nets {
+    $net setDoNotTouch 1
+  }
+  dict for {mux branch} $branches {
+    puts [format "cts: %s on %d buffers, %.1f ps for %.1f at SS, %.1f ps for %.1f at FF" $mux \
+      [dict get $branch count] [dict get $arrivals $mux slow] [dict get $required $mux slow] \
+      [dict get $arrivals $mux fast] [dict get $required $mux fast]]
+  }
+}

@@ -4,13 +4,22 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../lib/top_backend.tcl
 
 switch $::env(FLOW_STEP) {
+  scan {
+    # scan_clk to the clock muxes, timed in shift mode
+    load_top_stage tree
+    distribute_scan_clock
+    check_placement
+    report_top_timing scan
+    save_stage scan
+    exit
+  }
   shift {
-    repair_shift_hold tree cts placement
+    repair_shift_hold scan cts placement
     exit
   }
   tree {}
   default {
-    error "cts step must be tree or shift"
+    error "cts step must be tree, scan or shift"
   }
 }
 

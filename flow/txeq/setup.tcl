@@ -69,6 +69,8 @@ set memory_clock_offset 60
 set memory_clock_buffer BUFx8_ASAP7_75t_L
 set clock_trim_buffer BUFx4_ASAP7_75t_L
 set lane_balance 12
+set scan_trunk_buffer BUFx12f_ASAP7_75t_L
+set scan_branch_buffer BUFx2_ASAP7_75t_L
 
 # Repair after the tree
 # The margin covers the step from estimated to extracted wires. The
