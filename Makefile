@@ -4,5 +4,6 @@
 include tools/layout.mk
 include flow/flow.mk
 include tools/sim.mk
+include tests/generated.mk
 include ci.mk
 include signoff.mk

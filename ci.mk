@@ -5,7 +5,7 @@ CI_OUT := build/ci
 
 .PHONY: ci ci-model ci-unit ci-function ci-early
 
-ci: ci-model ci-unit ci-function ci-layout equiv-txeq_lane ci-early check-floorplan
+ci: ci-model check-generated ci-unit ci-function ci-layout equiv-txeq_lane ci-early check-floorplan
 
 # Reference model
 ci-model:

@@ -43,3 +43,8 @@ txeq_lane, release 1.0           sign-off       +19.8   0      +8.3   --        
 txeq, release 1.0                sign-off       +30.3   0      +10.9  --        0     7,590        release-1.0
 txeq with lanes, flat, 1.0       sign-off       +26.8   0      +8.3   --        --    --           release-1.0
 ================================ ============== ======= ====== ====== ========= ===== ============ ============================
+
+``signoff.csv`` holds the figures that sign-off's record check compares a
+run with. The sign-off command writes it (``signoff run signoff/NAME.toml
+--record``) after a change that moves them, and it is committed as written.
+No make target records, and CI can't.
