@@ -63,23 +63,13 @@ set_output_delay {*}$shift -min 0 [get_ports scan_out*]
 # Functional ports
 # They reach only the D pins that scan_en deselects, and the registers that
 # drive the outputs shift. They keep the same loose budget as the scan ports.
+# scan_clk reaches every tree within the skew target, so the loopback inputs
+# and the outputs launched from the lanes' DAC trees need no tester hold
+# beyond that of the scan ports.
 set_input_delay {*}$shift -max 4000 [get_ports {smp_* lb_*}]
-set_input_delay {*}$shift -min 0 [get_ports smp_*]
-# The loopback registers sit on the short mon tree, so against the core
-# tree's mean a hold check at 0 would put a string of delay cells on every
-# lb_* input and cost their functional setup. The tester holds these inputs
-# while the chains shift, at least 200 ps past that mean.
-set_input_delay {*}$shift -min 200 [get_ports lb_*]
-set_output_delay {*}$shift -max 4000 [get_ports sts_*]
-set_output_delay {*}$shift -min 0 [get_ports sts_*]
-
-# The DAC ports and chain 7 of each lane leave from the lane's DAC tree,
-# which scan_clk reaches up to about 130 ps before the core tree's mean.
-# The tester strobes them late in its 10 ns shift cycle, so they may change
-# up to 200 ps before that mean.
-set dac_tree_outputs [get_ports {dac_data* dac_valid* scan_out[7] scan_out[15] scan_out[23] scan_out[31]}]
-set_output_delay {*}$shift -max 4000 $dac_tree_outputs
-set_output_delay {*}$shift -min 200 $dac_tree_outputs
+set_input_delay {*}$shift -min 0 [get_ports {smp_* lb_*}]
+set_output_delay {*}$shift -max 4000 [get_ports {sts_* dac_data* dac_valid*}]
+set_output_delay {*}$shift -min 0 [get_ports {sts_* dac_data* dac_valid*}]
 
 # Asynchronous inputs
 # The resets go straight into synchronizers and are held by the tester, so
@@ -91,10 +81,11 @@ set_false_path -hold -from [get_ports {core_rst_n dac_rst_n* mon_rst_n}]
 # Crossing first stages
 # In this mode the loopback FIFO's synchronizers and the capture's word
 # register, which samples the FIFO's storage, are scan_clk paths between
-# the small mon tree and the large core tree, so their functional D inputs
-# would miss hold at the fast corner by some hundreds of ps. scan_en is 1
-# here and deselects D on every scan flop, so no hold check is made there
-# and no delay cells are spent on it. SI, which does shift, keeps its check.
+# the mon tree and the core tree. Their functional D inputs cross clock
+# domains, and with no common clock they would get delay cells for hold
+# against whatever skew the two trees have. scan_en is 1 here and
+# deselects D on every scan flop, so no hold check is made there and no
+# delay cells are spent on it. SI, which does shift, keeps its check.
 # The scan shift simulation (make scansim) shifts a pattern through every
 # chain with scan_en at 1 and finds every flop taking SI, never D.
 set_false_path -hold -to [get_pins {u_adapt.u_loop_fifo.u_sync_*.first*/D u_adapt.u_capture.word_*/D}]
