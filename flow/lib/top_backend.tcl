@@ -646,7 +646,7 @@ proc distribute_scan_clock {} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $trunk_net
-    set trunk_net [odb::dbNet_create $block scan_clk_trunk$index]
+    set trunk_net [odb::dbNet_create $block scan_clk_trunk${index}_out]
     $trunk_net setSigType CLOCK
     lappend scan_nets $trunk_net
     [$buffer findITerm Y] connect $trunk_net
