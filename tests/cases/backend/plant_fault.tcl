@@ -36,6 +36,8 @@ switch $::env(FAULT) {
     if {[llength $pins] == 0} {
       error "scan_clk does not reach the mon_clk mux"
     }
+    # The branch is kept from repair
+    [[odb_iterm [lindex $pins 0]] getNet] setDoNotTouch 0
     delay_pins $pins 12 planted_delay
   }
   late_register_clock {
