@@ -7,8 +7,9 @@ the adaptation logic. Signals are routed on M1 to M7, and M8 and M9 carry
 only the supply mesh. The ports, formats and registers are in the interface
 document, and the structure and budgets in the plan. Every figure below
 names the run that gave it. Run release-1 is the whole sign-off from a clean
-checkout, and run integration-1 measured the clock insertion delays on the
-same layout.
+checkout, and run release-1.1 is the same after ``scan_clk`` was balanced in
+shift mode. Where a figure below names release-1, release-1.1 gave the same
+to the digits shown.
 
 Supplies
 --------
@@ -80,16 +81,16 @@ therefore bring each edge to our pin one mean insertion delay before it
 reaches its own registers on the same interface, so that both sides clock
 together. Any difference comes out of the port budgets. The insertion delays
 from each clock pin, measured on the routed block with its extracted wires
-(integration-1), are in ps:
+(``make clock-insertion-txeq``, release-1.1), are in ps:
 
 ============ ============================= ======== ====== ======== ======== ====== ========
 Clock pin    Sinks                         SS                         FF
 ------------ ----------------------------- ------------------------ ------------------------
 \                                          earliest mean   latest   earliest mean   latest
 ============ ============================= ======== ====== ======== ======== ====== ========
-core_clk     8,997 registers, 4 lanes      376.6    420.6  465.7    227.7    257.4  291.3
-dac_clkN     lane N's DAC registers        192.0    202.4  212.2    113.4    119.3  124.9
-mon_clk      652 registers                 258.3    285.0  311.6    159.7    176.4  193.0
+core_clk     8,997 registers, 4 lanes      375.3    419.0  464.5    227.9    255.1  291.9
+dac_clkN     lane N's DAC registers        192.4    203.4  213.2    113.5    119.7  125.4
+mon_clk      652 registers                 256.5    282.9  309.4    157.6    173.7  189.5
 ============ ============================= ======== ====== ======== ======== ====== ========
 
 Earliest is the early arrival at the first sink and latest the late arrival
@@ -97,11 +98,12 @@ at the last, both with the 5% OCV derates of the constraints. Mean is the
 midpoint between early and late, averaged over the top's own registers or,
 for a DAC clock, over the lane's. For ``core_clk`` and ``mon_clk`` it is the
 time that the port budgets are taken against. The DAC row gives the extremes
-over the four lanes, whose means differ by less than 1 ps. A lane counts at its clock pin's arrival plus the clock tree path of the
+over the four lanes, whose means differ by 1.2 ps. A lane counts at its
+clock pin's arrival plus the clock tree path of the
 lane's timing view at the same corner, so the lanes' part rests on that
 view. The memories' clock pins are scheduled early on purpose and are left
-out of the ``core_clk`` row. They are reached in 307.5 to 397.5 ps at SS and
-188.6 to 245.4 ps at FF.
+out of the ``core_clk`` row. They are reached in 306.3 to 395.8 ps at SS and
+187.0 to 242.8 ps at FF.
 
 The constraints of both levels take 30 ps of setup and 10 ps of hold
 uncertainty on every clock in both modes. The jitter of the chip's clocks at
@@ -115,8 +117,8 @@ two-flop synchronizers, so the chip need not align ``dac_clkN`` to
 against each other. In its own timing it treats each DAC clock as
 asynchronous to every other clock. The DAC ports leave from registers on the
 lane's DAC tree and are timed against the ``dac_clkN`` pin itself, never
-against ``core_clk``. The latest of them leaves 346.5 ps after the edge at
-the pin at SS, of the 379 ps allowed (909 - 500 - 30, release-1). The
+against ``core_clk``. The latest of them leaves 347.3 ps after the edge at
+the pin at SS, of the 379 ps allowed (909 - 500 - 30, release-1.1). The
 converter's setup, the route of ``dac_clkN`` from the converter to our pin
 and the route of the data back must add to at most 500 ps. Their hold budget
 is 0, so the two routes alone must cover the converter's hold time.
@@ -242,39 +244,39 @@ Clock muxes     functional clocks stopped while  ``core_clk``, ``dac_clk0``   Th
                 held low outside shift           ``mon_clk`` at 0 in shift,   changes can leave a runt pulse on a
                                                  ``scan_clk`` at 0 in         tree, and neither mode times the
                                                  functional mode              deselected clock.
-Loopback hold   ``lb_*`` held at least 200 ps    input minimum 200 ps         ``scan_clk`` reaches the loopback
-                past the edge                                                 registers after the top's register
-                                                                              mean (309.4 against 261.2 ps at FF,
-                                                                              integration-1). A hold check at 0 put
-                                                                              21 delay cells on ``lb_data[2]`` and
-                                                                              cost its functional setup (top-ir-1).
-Late strobe     DAC ports and ``scan_out[7]``,   output minimum 200 ps        They leave from the lanes' DAC trees,
-                ``[15]``, ``[23]`` and ``[31]``                               which ``scan_clk`` reaches up to 118 ps
-                strobed no later than 200 ps                                  before the top's register mean at FF
-                before the next edge                                          (integration-1). Delay cells to cover
-                                                                              that would come out of the DAC ports'
-                                                                              functional budget.
 =============== ================================ ============================ ========================================
 
+Every other port is timed in shift mode with a hold check at 0 against
+``scan_clk``. Up to release 1.0 the tester also had to hold ``lb_*`` 200 ps
+past the edge and could strobe the DAC ports and ``scan_out[7]``,
+``[15]``, ``[23]`` and ``[31]`` 200 ps early, because ``scan_clk`` reached
+the loopback registers up to 207 ps after the top's register mean and the
+lanes' DAC trees up to 160 ps before it. Since release 1.1 ``scan_clk``
+reaches every tree within the skew target, and both rules are gone. Shift
+repair put 81 delay cells on the 33 loopback inputs to reach its 10 ps
+margin, and their hold slack in shift mode at FF is 45.1 ps on the routed
+layout. The outputs launched from the DAC trees need no cell. They hold by
+at least 11.1 ps in the top's sign-off and by 4.9 ps in flat timing, whose
+reference mean takes in the lanes' registers as well.
+
 At the ``scan_clk`` pin these rules shift by the mean of the top's
-registers, 433.4 ps at SS and 261.2 ps at FF (integration-1). A tester that
-changes its inputs 1 ns after each rising edge of ``scan_clk`` at the pin,
-holds ``lb_*`` through the shift and strobes the outputs 9 ns after that
-edge meets all of them at both corners. The insertion delays of
-``scan_clk`` in shift mode are in ps:
+registers, 422.8 ps at SS and 256.2 ps at FF (release-1.1). A tester that
+changes its inputs 1 ns after each rising edge of ``scan_clk`` at the pin
+and strobes the outputs 9 ns after that edge meets all of them at both
+corners. The insertion delays of ``scan_clk`` in shift mode are in ps:
 
 ==================== ======== ====== ======== ======== ====== ========
 Tree                 SS                         FF
 -------------------- ------------------------ ------------------------
 \                    earliest mean   latest   earliest mean   latest
 ==================== ======== ====== ======== ======== ====== ========
-core, with the lanes 377.2    422.7  469.5    227.3    257.8  292.6
-DAC, lane 0          251.8    272.9  294.0    142.7    153.7  164.7
-DAC, lane 1          330.1    358.3  386.6    179.5    194.0  208.6
-DAC, lane 2          440.3    485.1  529.9    226.4    248.5  270.5
-DAC, lane 3          457.6    504.9  552.2    242.7    268.7  294.8
-mon                  521.0    580.7  640.4    276.8    309.4  341.9
-top's registers      377.2    433.4  640.4    229.6    261.2  341.9
+core, with the lanes 377.7    423.2  470.5    228.2    256.3  293.9
+DAC, lane 0          424.1    451.3  478.6    244.7    259.7  274.7
+DAC, lane 1          416.5    443.2  469.9    242.9    257.9  272.9
+DAC, lane 2          407.5    433.7  459.9    241.2    256.2  271.1
+DAC, lane 3          414.7    441.3  467.9    248.0    263.5  279.1
+mon                  380.2    417.0  454.1    232.8    254.7  276.3
+top's registers      377.7    422.8  470.5    228.2    256.2  293.9
 ==================== ======== ====== ======== ======== ====== ========
 
 Sign-off timed the functional and shift modes only. In a capture cycle
@@ -282,8 +284,9 @@ Sign-off timed the functional and shift modes only. In a capture cycle
 synchronizers and the registers that sample the FIFOs' storage (the lanes'
 ``u_dac_fifo.u_sync_*.first*`` and ``u_dac_port.dac_data*``, the top's
 ``u_adapt.u_loop_fifo.u_sync_*.first*`` and ``u_adapt.u_capture.word_*``) take
-their D input from another tree and would miss hold at FF by some hundreds
-of ps. Patterns must treat what these flops capture as unknown.
+their D input from a register of another domain. ``scan_clk`` reaches both
+within the skew target, but no such path was timed, so patterns must treat
+what these flops capture as unknown.
 
 Hand-off views
 --------------

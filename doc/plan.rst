@@ -86,31 +86,37 @@ datapath load every cycle.
 
 The insertion and skew targets hold in both modes, so in shift mode
 ``scan_clk`` must reach the registers behind all six muxes within 100 ps of
-each other and 600 ps of its pin. The trees behind the muxes differ a lot.
-At SS on the release-1.0 layout the core tree takes about 370 ps from its
-mux to the top's registers, the ``mon_clk`` tree about 215 ps, and a lane's
-DAC tree, from the mux beside the lane's pin, about 150 ps. ``scan_clk``
-therefore enters beside ``core_clk`` on the west edge and goes to the core
-mux first and directly. The other five muxes are fed from a trunk of
-``BUFx12f`` buffers that runs from the port's buffer past each mux in turn,
-nearest first, and each gets ``scan_clk`` through a branch of ``BUFx2``
-buffers beside it that adds what its tree lacks against the core tree:
+each other and 600 ps of its pin. The trees behind the muxes differ a lot:
+the core tree takes about 375 ps at SS from its mux to the middle of its
+registers' span, the ``mon_clk`` tree about 220 ps, and a lane's DAC tree,
+from the mux beside the lane's pin, about 155 ps. ``scan_clk`` therefore
+enters beside ``core_clk`` on the west edge and goes to the core mux first
+and directly. The other five muxes hang on a trunk of ``BUFx12f`` buffers
+that runs from the port's buffer past each of them in turn, nearest first,
+and each gets ``scan_clk`` through a chain of ``BUFx2`` buffers beside it
+that makes up what its tree lacks against the core tree. Further along the
+trunk a mux needs a shorter chain. The tree stage sets each chain's length
+by timing, and in release-1.1 it chose:
 
-================== =============== ==================== ====================
-Mux                Tree after mux  ``scan_clk`` at mux  Branch adds about
-                   (SS)            input, SS (FF)       (SS)
-================== =============== ==================== ====================
-``core_clk``       370 ps          20 ps (12 ps)        nothing
-``mon_clk``        215 ps          175 ps (110 ps)      120 ps
-``dac_clk0`` to 3  150 ps          240 ps (150 ps)      150 to 190 ps
-================== =============== ==================== ====================
+================== ==================== ==================== ===============
+Mux                Tree after the mux,  Needed at the mux    Chain
+                   SS (FF)              output, SS (FF)
+================== ==================== ==================== ===============
+``core_clk``       374.5 ps (238.2)     as built             none
+``dac_clk0``       153.7 ps (89.6)      313.5 ps (197.6)     12 buffers
+``dac_clk1``       153.7 ps (89.6)      313.5 ps (197.7)     10 buffers
+``dac_clk2``       153.7 ps (89.6)      313.5 ps (197.7)     8 buffers
+``mon_clk``        218.9 ps (136.7)     248.3 ps (150.6)     2 buffers
+``dac_clk3``       153.7 ps (89.6)      313.5 ps (197.7)     6 buffers
+================== ==================== ==================== ===============
 
-The branches are all cells, as the trees mostly are, so a branch that is
-right at SS stays within about 15 ps of the core tree at FF. Every target
-of the table is met by measurement in the tree stage, not by these numbers,
-and the scan clock's insertion then equals the core tree's, about 470 ps at
-SS. The functional trees are untouched, because ``scan_clk`` reaches only
-the muxes' ``scan_clk`` inputs.
+A buffer of the chain adds about 20 ps at SS, so a mux lands within 14 ps
+of its need there. The chains are all cells, which speed up more from SS
+to FF than the core tree's long wires do, so each chain keeps the length
+that leaves the smaller error at the two corners (up to 9 ps early at FF).
+The scan clock's insertion is then the core tree's, about 470 ps at SS. The
+functional trees are untouched, because ``scan_clk`` reaches only the muxes'
+``scan_clk`` inputs.
 
 Crossings all go through wrappers: the DAC FIFO in each lane (core to DAC
 clock), the loopback FIFO at the top (monitor to core clock), and two-flop

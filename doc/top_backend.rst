@@ -119,7 +119,8 @@ Setup and hold are repaired after the tree and again on the global routes,
 hold with a margin of 10 ps (the memories' own 50 ps of hold is in their
 views). ``scan_mode`` and ``scan_clk`` are held by case analysis in
 functional mode, so their cases are lifted while ``repair_design`` buffers
-their nets. A session of its own then repairs hold in shift mode, where
+their nets. The buffers on ``scan_clk``'s net are taken out again by the
+next session, which builds that net's distribution itself. A session of its own then repairs hold in shift mode, where
 only the shift constraints time the inputs against the trees. It leaves out
 the paths that start at registers: sign-off found those met on the
 extracted layout, while the estimates put some far short, and padding a
@@ -239,7 +240,7 @@ the gradient multipliers, the writes into each of the seven memories, the
 paths into and out of each lane, the ports by interface, the crossings
 that the constraints bound with ``set_max_delay``, and the scan chains.
 The document Slack by path class lists the queries and every figure. The
-figures here are from run path-classes-1, in functional mode.
+figures here are from run release-1.1, in functional mode unless stated.
 
 The two paths that the specification fixes to one cycle both meet at SS,
 the weight read with most of the period to spare:
@@ -247,32 +248,37 @@ the weight read with most of the period to spare:
 ======================================= ============= ============================================
 Path                                    Setup, SS     Worst path
 ======================================= ============= ============================================
-Weight read, worst of the four lanes    +569.9 ps,    ``u_weight_ram1.u_macro/rdata_out[35]`` to
-                                        estimate      ``u_lane1/u_bin_eq.m_wr[1]$_DFF_P_/D``
-Accumulator add, saturate and bypass    +78.2 ps      ``u_adapt.u_acc_pipe.s1_clear$_DFF_P_`` to
-                                                      ``u_adapt.u_acc_pipe.s2_sum[19]$_DFF_P_/D``
-Accumulator memory read into the adder  +75.0 ps,     ``u_adapt.u_accum_ram.u_macro/rdata_out[0]``
-                                        estimate      to ``u_adapt.u_acc_pipe.s2_sum[19]$_DFF_P_/D``
+Weight read, worst of the four lanes    +571.8 ps,    ``u_weight_ram1.u_macro/rdata_out[37]`` to
+                                        estimate      ``u_lane1/u_bin_eq.m_wr[3]$_DFF_P_/D``
+Accumulator add, saturate and bypass    +61.4 ps      ``u_adapt.u_acc_pipe.s1_clear$_DFF_P_`` to
+                                                      ``u_adapt.u_acc_pipe.s2_sum[58]$_DFF_P_/D``
+Accumulator memory read into the adder  +79.3 ps,     ``u_adapt.u_accum_ram.u_macro/rdata_out[0]``
+                                        estimate      to ``u_adapt.u_acc_pipe.s2_sum[4]$_DFF_P_/D``
 ======================================= ============= ============================================
 
-The weight memory's read data leave 240 ps after its clock pin (the
+The weight memory's read data leave about 240 ps after its clock pin (the
 typical view with its 10% derate), and one input buffer in the lane takes
-them to the multiplier input register at 682 ps, against a required time
-of 1,252 ps. The accumulator's worst path starts at the clear flag and
-runs through the operand select, the 32-bit add and the saturation back to
-the sum register, 20 cells with 675 ps of cell delay and 13 ps of wire.
-Figures marked as estimates start or end at a memory, whose typical view
-stands at every corner.
+them to the multiplier input register with most of the cycle left. The
+accumulator's worst path starts at the clear flag and runs through the
+operand select, the 32-bit add and the saturation back to the sum register,
+19 cells and 786 ps from the clock pin. It lost 16.8 ps against
+release-1.0. The database is byte for byte release-1.0's up to the tree's
+functional repair, and from the scan clock's stage on, the repair on the
+global routes chose other cells for this path, which now ends at
+``s2_sum[58]``. Figures marked as estimates start or end at a
+memory, whose typical view stands at every corner.
 
 The closest classes in setup are the shared transform's complex
-multipliers (+26.8 ps, in the real split's rotation), the gradient
-multipliers (+30.2 ps) and the DAC outputs (+33.8 ps at ``dac_valid3``).
-Within 10 ps of zero there is only the lanes' own chain hop, in hold at FF
-in both modes, at the same +8.3 ps as in the lane alone (Lane layout after
-placement, Closure by path class). Two more chain paths sit just above it
-at FF and have the same cause, a hop with no cell against the skew between
-two registers: the top's own chains at +10.9 ps (``u_adapt.u_window.product[9]``
-to the SI pin of ``u_adapt.u_window.total[19]``), and the heads of lane 0's
-chains from ``scan_in[5]`` at +10.5 ps in shift mode. Port figures in the
-flat view count from the mean clock arrival of all registers, the lanes'
-included, so they differ a little from those of the top's own sign-off.
+multipliers (+24.9 ps, in the real split's rotation), the gradient
+multipliers (+29.7 ps) and the DAC outputs (+33.1 ps at ``dac_valid0``).
+Within 10 ps of zero there are three hold classes at FF. The DAC outputs in
+shift mode are the closest (+4.9 ps at ``dac_data2[13]``, lanes 0 and 1 at
++7.1 and +6.4 ps): since release 1.1 they are held at 0 against the mean of
+all registers, and the flat view takes that mean over the lanes' registers
+too, while the top's own sign-off, against its own registers, gives them at
+least 11.1 ps. The lanes' own chain hop follows at +8.3 ps in both modes,
+the same as in the lane alone (Lane layout after placement, Closure by path
+class), and the heads of lane 0's chains from ``scan_in[5]`` at +8.8 ps in
+shift mode. The top's own chains have +11.1 ps
+(``u_adapt.u_loop_fifo.storage[10][29]`` to the SI pin of
+``storage[15][4]``).

@@ -42,6 +42,12 @@ txeq, ports from its views       views          +32.1   0      +39.6  --        
 txeq_lane, release 1.0           sign-off       +19.8   0      +8.3   --        0     4,252        release-1.0
 txeq, release 1.0                sign-off       +30.3   0      +10.9  --        0     7,590        release-1.0
 txeq with lanes, flat, 1.0       sign-off       +26.8   0      +8.3   --        --    --           release-1.0
+txeq, shift clock check on 1.0   own checks     --      --     --     --        --    --           release-1.1
+txeq, scan clock, candidate      sign-off       +25.0   0      +11.1  --        --    --           release-1.1
+txeq, scan clock, second cand.   own checks     +25.0   0      +11.1  --        0     7,581        release-1.1
+txeq_lane, release 1.1           sign-off       +19.8   0      +8.3   --        0     4,252        release-1.1
+txeq, release 1.1                sign-off       +25.0   0      +11.1  --        0     7,581        release-1.1
+txeq with lanes, flat, 1.1       sign-off       +24.9   0      +4.9   --        --    --           release-1.1
 ================================ ============== ======= ====== ====== ========= ===== ============ ============================
 
 ``signoff.csv`` holds the figures that sign-off's record check compares a
