@@ -99,21 +99,7 @@ proc view_tree_path {pin type} {
 # The trees hold buffers and inverters alone, so every other cell on them
 # is a sink: a register, a memory or a lane.
 proc tree_sinks {port} {
-  set sinks {}
-  set nets [list [clock_mux_output $port]]
-  while {[llength $nets] > 0} {
-    set next {}
-    foreach pin [get_pins -quiet -of_objects $nets -filter "direction == input"] {
-      set cell [get_cells -of_objects $pin]
-      if {[regexp {^(BUF|INV)} [get_property $cell ref_name]]} {
-        lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-      } else {
-        lappend sinks $pin
-      }
-    }
-    set nets $next
-  }
-  return $sinks
+  return [buffered_loads [clock_mux_output $port]]
 }
 
 proc spread {channel label times} {

@@ -324,15 +324,21 @@ proc clock_mux_output {port} {
   }
 }
 
-# Pins that a port reaches through buffers and inverters alone
-proc port_loads {port} {
+# Pins that a net reaches through buffers and inverters alone, and the
+# buffers and inverters on the way
+proc buffered_loads {net {passed_name ""}} {
+  if {$passed_name ne ""} {
+    upvar $passed_name passed
+  }
+  set passed {}
   set loads {}
-  set nets [list [get_nets -of_objects [get_ports $port]]]
+  set nets [list $net]
   while {[llength $nets] > 0} {
     set next {}
     foreach pin [get_pins -quiet -of_objects $nets -filter "direction == input"] {
       set cell [get_cells -of_objects $pin]
       if {[regexp {^(BUF|INV)} [get_property $cell ref_name]]} {
+        lappend passed $cell
         lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
       } else {
         lappend loads $pin
@@ -341,6 +347,10 @@ proc port_loads {port} {
     set nets $next
   }
   return $loads
+}
+
+proc port_loads {port} {
+  return [buffered_loads [get_nets -of_objects [get_ports $port]]]
 }
 
 # Partitions brought back to the register mean
@@ -444,33 +454,24 @@ proc scan_tree_middle {mux corner} {
   global memory_masters
   set view [dict get [list slow $::env(LANE_SLOW_VIEW) fast $::env(LANE_FAST_VIEW)] $corner]
   set times {}
-  set nets [get_nets -of_objects [get_pins -of_objects $mux -filter "direction == output"]]
-  while {[llength $nets] > 0} {
-    set next {}
-    foreach pin [get_pins -quiet -of_objects $nets -filter "direction == input"] {
-      set cell [get_cells -of_objects $pin]
-      set master [get_property $cell ref_name]
-      if {[regexp {^(BUF|INV)} $master]} {
-        lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-        continue
-      }
-      if {$master in $memory_masters} {
-        continue
-      }
-      set time [clock_arrival $pin $corner scan_clk]
-      if {$time eq ""} {
-        error "scan_clk has no arrival at [get_full_name $pin]"
-      }
-      if {[[[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] isBlock]} {
-        set name [get_property $pin lib_pin_name]
-        lappend times [expr {$time + [view_insertion $view $name min]}] [expr {$time + [view_insertion $view $name max]}]
-      } elseif {[get_property $pin is_register_clock]} {
-        lappend times $time
-      } else {
-        error "[get_full_name $pin] on [get_full_name $mux]'s tree is no register clock"
-      }
+  set output [get_nets -of_objects [get_pins -of_objects $mux -filter "direction == output"]]
+  foreach pin [buffered_loads $output] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] in $memory_masters} {
+      continue
     }
-    set nets $next
+    set time [clock_arrival $pin $corner scan_clk]
+    if {$time eq ""} {
+      error "scan_clk has no arrival at [get_full_name $pin]"
+    }
+    if {[[[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] isBlock]} {
+      set name [get_property $pin lib_pin_name]
+      lappend times [expr {$time + [view_insertion $view $name min]}] [expr {$time + [view_insertion $view $name max]}]
+    } elseif {[get_property $pin is_register_clock]} {
+      lappend times $time
+    } else {
+      error "[get_full_name $pin] on [get_full_name $mux]'s tree is no register clock"
+    }
   }
   if {[llength $times] == 0} {
     error "[get_full_name $mux] has no register behind it"
@@ -484,23 +485,13 @@ proc strip_port_net {port_buffer} {
   set block [ord::get_db_block]
   set source [get_nets -of_objects [get_pins -of_objects $port_buffer -filter "direction == output"]]
   set source_net [$block findNet [get_full_name $source]]
-  set loads [port_loads scan_clk]
+  set loads [buffered_loads $source buffers]
   set removed {}
-  set nets [list $source]
-  while {[llength $nets] > 0} {
-    set next {}
-    foreach pin [get_pins -quiet -of_objects $nets -filter "direction == input"] {
-      set cell [get_cells -of_objects $pin]
-      set master [get_property $cell ref_name]
-      if {[string match INV* $master]} {
-        error "an inverter on scan_clk's net: [get_full_name $cell]"
-      }
-      if {[string match BUF* $master]} {
-        lappend removed [get_full_name $cell]
-        lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-      }
+  foreach cell $buffers {
+    if {[string match INV* [get_property $cell ref_name]]} {
+      error "an inverter on scan_clk's net: [get_full_name $cell]"
     }
-    set nets $next
+    lappend removed [get_full_name $cell]
   }
   foreach pin $loads {
     set iterm [odb_iterm $pin]
