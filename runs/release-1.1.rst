@@ -158,5 +158,11 @@ The ECO stage found nothing to mend at either level. Skew schedule,
 hold-cell table, slack by path class and the layout pictures were written
 again from this layout (``RUN=release-1.1``).
 
+After the release, one procedure took over the three walks through
+buffers and inverters of the scan clock's stage and the clock reports. A
+rebuild from the tree stage gave the top's final DEF byte for byte
+(``aac32c97061e``), and ``make check-backend-txeq clock-insertion-txeq``
+passed with its planted faults.
+
 Not run: a capture cycle in either mode, and the scan clock at TT (sign-off
 timed TT, and its port skew there was 7.9 ps).
