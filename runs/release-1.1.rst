@@ -148,7 +148,7 @@ Top SLVT share                 2.1%
 Flat timing                    func setup +24.9 ps at SS, hold +8.3 ps at FF;
                                shift hold +4.9 ps at FF
 Path classes                   every class met in both modes
-Views                          28 files listed, ports read back from the
+Views                          26 files listed, ports read back from the
                                models within 5 ps of sign-off on inputs and
                                DAC outputs and never more than 0.4 ps better,
                                ``sts_*`` 87.3 ps pessimistic at SS
