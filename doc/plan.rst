@@ -94,8 +94,9 @@ enters beside ``core_clk`` on the west edge and goes to the core mux first
 and directly. The other five muxes hang on a trunk of ``BUFx12f`` buffers
 that runs from the port's buffer past each of them in turn, nearest first,
 and each gets ``scan_clk`` through a chain of ``BUFx2`` buffers beside it
-that makes up what its tree lacks against the core tree. The trunk and the
-branches are routed as clock nets, on M4 to M7 like the trees. Further
+that makes up what its tree lacks against the core tree. The trunk runs on
+M4 to M7 like the trees, while a branch's buffers stand side by side and
+are joined on M2 and M3. Further
 along the trunk a mux needs a shorter chain. The tree stage sets each chain's length
 by timing, and in release-1.1 it chose:
 

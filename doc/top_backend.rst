@@ -101,7 +101,8 @@ arrival plus the middle of its view's clock tree paths, sit within half a
 buffer's delay of the reference tree's at SS. At the end, each chain keeps
 the length that leaves the smaller error over both corners. The trunk and
 chains are placed beside their muxes, kept from repair, and marked as
-clock nets so that the router gives them the clock layers.
+clock nets. In release-1.1 the trunk was routed on M4 to M7 and the chains,
+whose buffers stand side by side, on M2 and M3.
 
 Every port has a buffer, because sign-off wants one between each switching
 port and the logic: ``buffer_ports`` for data ports and a ``BUFx12f`` by
