@@ -164,5 +164,10 @@ rebuild from the tree stage gave the top's final DEF byte for byte
 (``aac32c97061e``), and ``make check-backend-txeq clock-insertion-txeq``
 passed with its planted faults.
 
+Sign-off's notes bound what it covered, as in release 1.0: its deck ran on
+36 of the lane's 72 windows and 106 of the top's 527, and neither
+equivalence check is a full proof (572 of the lane's 15,986 compare points
+and 380 of the top's 30,074 rest on 20,000 random cycles).
+
 Not run: a capture cycle in either mode, and the scan clock at TT (sign-off
 timed TT, and its port skew there was 7.9 ps).
