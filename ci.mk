@@ -3,9 +3,9 @@
 SIGNOFF ?= signoff
 CI_OUT := build/ci
 
-.PHONY: ci ci-model ci-unit ci-function ci-early
+.PHONY: ci ci-model ci-unit ci-function bench-follower ci-early
 
-ci: ci-model check-generated ci-unit ci-function ci-layout equiv-txeq_lane ci-early check-floorplan
+ci: ci-model check-generated ci-unit ci-function bench-follower ci-layout equiv-txeq_lane ci-early check-floorplan
 
 # Reference model
 ci-model:
@@ -22,6 +22,10 @@ ci-unit:
 ci-function:
 	$(SIGNOFF) run signoff/txeq_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/txeq_lane-function
 	$(SIGNOFF) run signoff/txeq.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/txeq-function
+
+# Top-level testbench on the follower run, which sign-off's bench list leaves out
+bench-follower:
+	sh tests/run_bench.sh +test=follower
 
 # Constraints and taps of each level before routing
 ci-early: $(LANE)/place.def build/synth/txeq/synth.v

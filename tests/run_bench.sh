@@ -1,0 +1,32 @@
+#!/bin/sh
+# Builds the top-level testbench in Verilator and runs it: sh tests/run_bench.sh +test=NAME [plusarg ...]
+set -e
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=$root/build/bench
+mkdir -p "$build"
+
+# design and bench files as designs/txeq.json lists them
+design=$root/designs/txeq.json
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$design")
+files=$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' "$design")
+
+cd "$root"
+if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --top-module "$top" --Mdir "$build/obj" -o "$top" \
+    $files rtl/macros/*.v > "$build/build.log" 2>&1; then
+  tail -n 20 "$build/build.log"
+  echo "run_bench: build failed, see $build/build.log"
+  exit 1
+fi
+
+# Verilator's own lines (such as "- ...: Verilog $finish") start with "- " and are not the bench's
+log=$build/run.log
+status=0
+"$build/obj/$top" "$@" +period_ns=0.909 > "$log" 2>&1 || status=$?
+cat "$log"
+last=$(grep -v '^- ' "$log" | tail -n 1)
+if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q -e 'BENCH FAIL' -e 'ERROR' "$log"; then
+  echo "run_bench: FAIL ($*), exit $status, last line: $last"
+  exit 1
+fi
