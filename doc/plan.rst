@@ -283,7 +283,8 @@ each weight memory and on the accumulator memory, one on each frame memory),
 35.5 mW in all. In release 1.1's workload the adaptation's units took
 10.6 mW, most of it the internal power of clock pins that load nothing, and
 the clock tree 5.7 mW (run power-1 in ``runs/`` gives the breakdown of both
-runs).
+runs). In the follower run the units took 8.7 mW, and the memories' clock
+pins the same 35.5 mW as in the workload.
 
 We gate two kinds of clock, each through the wrapper ``txeq_clk_gate``
 around the kit's integrated clock gate (``ICGx1_ASAP7_75t_L``, a latch that
@@ -426,8 +427,8 @@ units' idle flops save most of the internal power of their clock pins, about
 1.4 uW a flop or 8.4 mW for 6,006 flops, and the tree buffers behind the
 unit gates, about 6,000 of the top's 9,650 sinks, stop too, roughly 2 mW of
 the tree's 5.7 mW. That is about 34 mW. Release 1.1's follower run measured
-FOLLOWER_BASELINE at TT, so the saving is about FOLLOWER_SHARE, against
-the 15% that the release must reach. The memory pins alone give most of it,
+157.92 mW at TT, so the saving is about 21%, against the 15% (23.7 mW)
+that the release must reach. The memory pins alone give most of it,
 so the figure rests on the memories' typical-only models and is an
 estimate. An adapting copy saves the same between epochs and most of the
 memory figure during one, since its memories are idle in most cycles.

@@ -48,6 +48,7 @@ txeq, scan clock, second cand.   own checks     +25.0   0      +11.1  --        
 txeq_lane, release 1.1           sign-off       +19.8   0      +8.3   --        0     4,252        release-1.1
 txeq, release 1.1                sign-off       +25.0   0      +11.1  --        0     7,581        release-1.1
 txeq with lanes, flat, 1.1       sign-off       +24.9   0      +4.9   --        --    --           release-1.1
+txeq, power of 1.1, both runs    sign-off       --      --     --     --        --    --           power-1
 ================================ ============== ======= ====== ====== ========= ===== ============ ============================
 
 ``signoff.csv`` holds the figures that sign-off's record check compares a

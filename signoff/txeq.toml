@@ -4,6 +4,10 @@ design = "designs/txeq.json"
 # Layout stage read as files.def, place before routing
 [vars]
 stage = "final"
+# Bench run whose activity gives power: the workload, or another run's
+# plusargs with -D power_workload=+test=NAME (the follower run is outside
+# the bench's twelve)
+power_workload = "test=workload"
 
 [files]
 synth = "build/synth/txeq/synth.v"
@@ -196,7 +200,7 @@ reason = "loopback FIFO words, taken by the capture only once the write pointer 
 # Each rail has a pad every 40 um in both directions, VSS 20 um east of VDD.
 # A pad is taken as three points along the strap under it, 7 um apart.
 [power]
-workload = "test=workload"
+workload = "$power_workload"
 sources.VDD = [
   ["M9", 7.14, 18.32], ["M9", 7.14, 25.32], ["M9", 7.14, 32.32],
   ["M9", 47.14, 18.32], ["M9", 47.14, 25.32], ["M9", 47.14, 32.32],
