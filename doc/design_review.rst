@@ -119,3 +119,40 @@ C12. The boundary and DAC budgets left out OCV on the    minor    Restated as ab
 launch path                                                                                                    report
 ======================================================== ======== ============================================ ==================================
 
+
+Review of the clock gating
+--------------------------
+
+The clock gating of release 1.2 (the plan's clock gating section) was
+reviewed before its RTL by a reviewer who had no part in it and got only the
+requirements and the plan. Its findings and what settled them:
+
+======================================================== ======== ============================================ ==================================
+Failing case                                             Severity Fix                                          Covered by
+======================================================== ======== ============================================ ==================================
+G1. A memory gate fed from a register one stage ahead of serious  Each gate sits in the memory's wrapper and   gating unit tests (gate against the
+the macro's enable pin passes the edge a cycle early,             takes the net on the macro's enable pin      pin, lockstep against open gates);
+and the write is lost                                                                                          bench ``packets``
+G2. The pipe's bypass entries stay valid when its gate   serious  The pipe's enable holds while any bypass     gating unit test (update, three idle
+closes, so an update after a packet write of the same             entry is valid                               cycles, packet write, update)
+entry adds to a stale sum
+G3. Capture and gradient enables taken from the epoch    serious  Every enable is the unit's start, its own    gating unit tests (each abort, then
+phase freeze a unit that an abort left mid-burst, and it          state and every valid bit, so a unit runs    an arm at once); bench
+resumes there at the next arm                                     on until idle as with a free clock           ``reset_mon``, ``clocks``
+G4. The loopback FIFO's core side under the capture's    serious  Both sides of the FIFO keep their clocks,    bench ``reset_mon``; gating unit test
+gate never answers a monitor reset's clear while idle             and the capture's enable follows its read    (monitor reset while idle, then an
+                                                                  side                                         arm)
+G5. With ``scan_en`` held at 1 the timer passes no edge  serious  Sign-off times the gates in shift mode and   sign-off shift timing; clock report
+through a gate, so gated registers could go untimed in            must show paths to gated flops; own shift    in shift mode
+shift mode                                                        sessions hold the flops' SE pins instead
+G6. A unit gate hung 250 ps up the tree shares less      serious  Hold cells and the loop's setup are counted  tree stage record in ``runs/``,
+clock path with the paths leaving the unit, about 10 ps           at the tree stage; gates are split by        hold-cell share
+more OCV at FF on the memories' write inputs                      region if the share grows past the cap
+G7. The saving had no measurable baseline                serious  Sign-off's power check at TT on the follower runs power-1 and release-1.2
+                                                                  run, on release 1.1 and on the new layout
+G8. The memories have twelve clock pins, not eleven, and minor    Corrected; the breakdown shows the fixed     run power-1
+the figure also carries the limits' fixed 24 mW                   and the model power apart
+G9. The offsets were given two ways, and the unit names  minor    Figures and names aligned. The memory gates  none needed
+differed from the top table; memory gates pass                    keep ``scan_en``: in shift the chains drive
+``scan_clk`` in shift                                             their enables either way
+======================================================== ======== ============================================ ==================================

@@ -81,8 +81,9 @@ There are two modes. In ``func``, ``scan_mode`` and ``scan_en`` are 0. In
 muxes sit at the top (one for ``core_clk``, one in front of each partition
 for its DAC clock, one for ``mon_clk``), so a partition's clock pins carry
 ``scan_clk`` in shift mode. Nothing in the lane reads ``scan_mode``, so it is
-not a lane pin. The RTL has no clock gates, since most registers of the
-datapath load every cycle.
+not a lane pin. The lanes' datapath loads in every cycle and has no clock
+gate. The top gates its memory clocks and the adaptation's units, as the
+section on clock gating below describes.
 
 The insertion and skew targets hold in both modes, so in shift mode
 ``scan_clk`` must reach the registers behind all six muxes within 100 ps of
@@ -249,8 +250,8 @@ their short side, so that the lane's data flow runs north to south. Macros
 are placed in R0 or MY. Partition pins sit on M5 on the north and south
 edges, and top signals cross partitions on M6 and M7.
 
-Power
------
+Power grid
+----------
 
 Partitions route signals on M1 to M5 and have their grid on M1, M2 and M5,
 with the M5 straps as pins. The top adds M6 and M7 where it needs them and a
@@ -260,6 +261,176 @@ power sources. The 3% static drop limit is split as 0.5% in a partition and
 2.5% at the top, because a partition fed over its M5 straps drops little
 (about 0.2% by the kit's measured case), while the top carries the macros'
 24 mW and the bump spacing.
+
+Clock gating
+------------
+
+The chip runs 80 copies of the block, and 79 of them never adapt. Release
+1.1 clocked every register and memory pin in every cycle, so a follower paid
+for the whole adaptation while it only took weights by packet. This release
+must bring a follower's power, as sign-off's power check gives it at TT on
+the follower run (``tests/cases/follower``), at least 15% below release 1.1's
+figure for the same run, without raising the adapting copy's figure on the
+workload run (159.9 mW).
+
+Sign-off's figure for the top is the sum of its cells, of each lane's own
+sign-off power (19.1 mW) and of each memory's model plus the fixed power
+that the limits give the memory for IR analysis (2, 4 and 6 mW, 24 mW in
+all). The memories' typical-only models charge 1.345 pJ on each edge of a
+clock pin, 2.69 pJ a cycle or 2.96 mW at 1.1 GHz, whether the memory is
+accessed or not. There are twelve clock pins (a read and a write clock on
+each weight memory and on the accumulator memory, one on each frame memory),
+35.5 mW in all. In release 1.1's workload the adaptation's units took
+10.6 mW, most of it the internal power of clock pins that load nothing, and
+the clock tree 5.7 mW (run power-1 in ``runs/`` gives the breakdown of both
+runs).
+
+We gate two kinds of clock, each through the wrapper ``txeq_clk_gate``
+around the kit's integrated clock gate (``ICGx1_ASAP7_75t_L``, a latch that
+is open while the clock is low and an AND gate). Its enable is sampled while
+the clock is low, so a gate passes the rising edge that ends cycle t exactly
+when its enable is 1 during t. Every gate takes ``scan_en`` on its test
+enable, so in shift mode every gate is open and ``scan_clk`` reaches every
+flop of every chain. In capture (``scan_mode`` 1, ``scan_en`` 0) the
+functional enables act.
+
+Memory clocks are gated cycle by cycle by the memory's own enable. The gate
+sits in the memory's wrapper and takes the very net that drives the macro's
+enable pin, so the clock pulses exactly in the cycles in which the macro
+reads or writes, and no register or requester can come between the two.
+The models do nothing on an edge with their enable low and hold the read
+data, so the gate changes nothing that the memory does.
+
+================================ ====================================== ============
+Gated pin                        Enable (the macro's own enable pin)    Idle saving
+================================ ====================================== ============
+``u_weight_ramN`` ``wclk`` (x4)  ``wen_in``, the writer's ``ram_wen``   2.96 mW each
+``u_accum_ram`` ``rclk``         ``ren_in``, the pipe's read enable     2.96 mW
+``u_accum_ram`` ``wclk``         ``wen_in``, the pipe's write enable    2.96 mW
+``u_ref_ram``, ``u_loop_ram``    ``ce_in``, write or read               2.96 mW each
+================================ ====================================== ============
+
+The weight memories' read clocks are not gated, because each lane reads its
+weights in every cycle. Every access to the accumulators, packet reads and
+writes and the window engine's included, goes through the read-modify-write
+pipe, so the pipe's two enables cover them all.
+
+The adaptation's registers are gated by unit. A unit's register may take a
+new value only on an edge that its gate passes, so the enable must be 1 in
+every cycle at whose end any register of the unit would change. Each
+enable is therefore the unit's start, its own state not idle, and every
+valid bit that the unit holds, including registers such as the pipe's
+bypass that are compared before they are loaded again. A data register that
+nothing reads until it is loaded again may keep a stale value. During a core
+reset every enable is 1 through the synchronized reset, so every gated
+register takes its reset on the same edge as before. Because its own state
+holds the enable, a unit that an abort leaves mid-burst runs on until it is
+idle, exactly as it did with a free clock, so nothing of the aborted epoch
+reaches the next one.
+
+=========== ===================== ======== ============================================ ============
+Unit        Top table             Flops    Enable                                       Workload,
+                                                                                        release 1.1
+=========== ===================== ======== ============================================ ============
+capture     capture               339      accepted arm, own state not idle, a word at  0.78 mW
+                                           the FIFO's read side or in its input stage,
+                                           reset
+gradient    shared xform, LMS     3,694    start (capture done), own state not idle,    5.97 mW
+                                           any valid bit, reset
+window      window                1,372    start (gradient done), own state not idle,   2.71 mW
+                                           any valid bit, reset
+weight out  writer's rounding     295      start (window done), own state not idle,     0.48 mW
+                                           any valid bit, reset
+acc pipe    LMS read-modify-write 306      a request, any valid stage or bypass entry,  0.71 mW
+                                           reset
+=========== ===================== ======== ============================================ ============
+
+The capture drains the loopback FIFO between epochs too, because the bursts
+of an aborted epoch are read out and dropped there, so its enable holds
+while a word is at the FIFO's read side. The FIFO itself, both sides, keeps
+its clock, so a word or a clear request always reaches the capture's
+enable. The other units keep their clocks as well:
+
+================================ ======== =====================================
+Group                            Flops    Why it runs
+================================ ======== =====================================
+status                           1,424    read responses and events
+weight writer                    984      loads, swaps and the page
+loopback FIFO and framer         681      every word and clear, both clocks
+sample input, packet decoder     416      every beat
+registers, sequencer, resets     about    configuration, epoch phase and
+                                 150      events
+================================ ======== =====================================
+
+In a follower (``CTRL.adapt`` clear) no arm is accepted, so the epoch stays
+idle and the five unit gates and the frame and accumulator memories' gates
+stay closed. Its weight memories' write clocks pulse only for the words of a
+``WT_LOAD``. An adapting copy between epochs is in the same state. The
+``mon_clk`` side keeps running in a follower. With ``lb_valid`` low, as the
+integration notes ask of a copy that does not adapt, its framer and the
+FIFO's write side load nothing, and they took 0.5 mW in the workload.
+Stopping them would need ``CTRL.adapt`` in the monitor domain, a new
+crossing for less than half a percent of the block's power, so there is no
+new crossing. If the chip drives ``lb_valid`` to every copy, a follower's
+capture opens for each word to drop it, at most its 0.78 mW.
+
+Gates in the layout
+~~~~~~~~~~~~~~~~~~~
+
+A memory's gate stands beside its clock pin, where the memory's own clock
+buffer stood, and is hung on the register tree in the same way, so that the
+pin keeps its scheduled offset (57.0 to 93.9 ps early at SS in release 1.1).
+A weight memory has a buffer for its read clock and a gate for its write
+clock, each hung for the same offset.
+
+A unit's gate is placed at the centre of its registers, and the tree builder
+builds a tree from the gate's output as it does from each clock mux. After
+the trees stand, each gate's clock input is taken from the tree net that
+brings the mean arrival of its registers to that of the free registers, as
+the memories are hung. The insertion delay is therefore unchanged (about
+465 ps at SS) and the skew grows only by how closely a gate can be hung,
+about 10 ps at SS. A unit's own tree spans its region of the north band, so
+its gate sits some 200 to 250 ps up the tree.
+
+That costs common clock path. A path from a gated unit to a free register
+or another unit, or into a memory, shares its clock only down to the gate's
+tap, and 5% OCV on the rest costs it about 10 ps more at FF than before
+(16 ps against 6). The memories' write inputs from the capture and the pipe
+are the paths of this kind nearest their hold bound. The tree stage
+therefore counts the hold cells and the accumulator loop's setup before
+routing. If they grow past what the 8% cap allows, each unit's gate is
+split into copies by region, each hung near its registers.
+
+The kit's Liberty gives the gate's enable a setup and a hold check against
+its clock pin (39 ps of setup at SS), which both sign-off and the flow time
+as ordinary checks. An early gate costs its enable setup time, about
+909 - 30 - 250 - 39 - 13 (OCV) - 50 (clock to output) = 527 ps for about
+150 ps of logic. Hold on the enable at FF is easy, because the enable's
+registers are clocked later than the gate.
+
+OpenSTA passes no rising edge through the kit's gate while its test pin is
+held at 1, so a shift-mode session that holds ``scan_en`` at the port would
+leave every gated register untimed. Sign-off times them in shift mode, and
+its shift report must show paths that end on gated flops. The flow's own
+shift sessions and our clock, flat timing and path class scripts read the
+same shift constraints, and then hold the scan enable at the flops' SE pins
+and the partitions' ``scan_en`` pins in place of the port. The gates' test
+pins, which carry 1 in shift mode, are left free, so the timer passes the
+clock through them.
+
+Expected saving
+~~~~~~~~~~~~~~~
+
+In a follower the eight gated memory pins save 8 x 2.96 = 23.7 mW. The five
+units' idle flops save most of the internal power of their clock pins, about
+1.4 uW a flop or 8.4 mW for 6,006 flops, and the tree buffers behind the
+unit gates, about 6,000 of the top's 9,650 sinks, stop too, roughly 2 mW of
+the tree's 5.7 mW. That is about 34 mW. Release 1.1's follower run measured
+FOLLOWER_BASELINE at TT, so the saving is about FOLLOWER_SHARE, against
+the 15% that the release must reach. The memory pins alone give most of it,
+so the figure rests on the memories' typical-only models and is an
+estimate. An adapting copy saves the same between epochs and most of the
+memory figure during one, since its memories are idle in most cycles.
 
 Timing budget
 -------------
@@ -286,7 +457,8 @@ DAC outputs
   pins.
 
 Macro clocks
-  Every macro clock pin is scheduled about 60 ps early. The macros want
+  Every macro clock pin is scheduled early, 57.0 to 93.9 ps at SS in
+  release 1.1, for a target of 60 ps. The macros want
   50 ps of hold on every input, while a launching flop gives about 28 ps at
   the fast corner, so each of some 430 write inputs would otherwise need
   three to five hold buffers, which alone would take the top's hold-buffer
