@@ -12,6 +12,7 @@
   "rtl/txeq_adapt.sv",
   "rtl/txeq_async_fifo.sv",
   "rtl/txeq_capture.sv",
+  "rtl/txeq_clk_gate.sv",
   "rtl/txeq_clk_mux.sv",
   "rtl/txeq_cmul.sv",
   "rtl/txeq_frame_ram.sv",

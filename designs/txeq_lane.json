@@ -58,6 +58,7 @@
    "rtl/txeq_acc_ram.sv",
    "rtl/txeq_adapt.sv",
    "rtl/txeq_capture.sv",
+   "rtl/txeq_clk_gate.sv",
    "rtl/txeq_clk_mux.sv",
    "rtl/txeq_frame_ram.sv",
    "rtl/txeq_gradient.sv",

@@ -11,13 +11,14 @@ tests=${*:-"tb_pkt_dec tb_status tb_wt_writer tb_top_smoke"}
 
 sources() {
   common="$rtl/txeq_pkg.sv $rtl/txeq_ctl_pkg.sv"
+  gate="$rtl/txeq_clk_gate.sv $root/tests/models/ICGx1_ASAP7_75t_L.v"
   control="$rtl/txeq_rst_sync.sv $rtl/txeq_smp_rx.sv $rtl/txeq_pkt_dec.sv $rtl/txeq_regs.sv
     $rtl/txeq_status.sv $rtl/txeq_wt_writer.sv $rtl/txeq_wt_ram.sv $rtl/macros/fakeregfile_32x46.v
-    $unit/tb_top_ctl_harness.sv"
+    $gate $unit/tb_top_ctl_harness.sv"
   case $1 in
     tb_status) echo "$common $rtl/txeq_status.sv" ;;
     tb_top_smoke) echo "$common $rtl/txeq_tables_pkg.sv $(ls $rtl/txeq_*_pkg.sv | grep -v -e txeq_tables_pkg -e txeq_ctl_pkg)
-      $(ls $rtl/txeq*.sv | grep -v _pkg.sv) $rtl/macros/*.v" ;;
+      $(ls $rtl/txeq*.sv | grep -v _pkg.sv) $rtl/macros/*.v $root/tests/models/ICGx1_ASAP7_75t_L.v" ;;
     *) echo "$common $control" ;;
   esac
 }
