@@ -292,19 +292,19 @@ module txeq
   assign scan_out = {{TOP_CHAINS{1'b0}}, lane_scan_out};
 
   txeq_wt_ram u_weight_ram0 (
-    .clk(clk), .ren(wt_ren[0]), .raddr(wt_raddr[0]), .rdata(wt_rdata[0]),
+    .clk(clk), .scan_en(scan_en), .ren(wt_ren[0]), .raddr(wt_raddr[0]), .rdata(wt_rdata[0]),
     .wen(ram_wen[0]), .waddr(ram_waddr[0]), .wdata(ram_wdata[0])
   );
   txeq_wt_ram u_weight_ram1 (
-    .clk(clk), .ren(wt_ren[1]), .raddr(wt_raddr[1]), .rdata(wt_rdata[1]),
+    .clk(clk), .scan_en(scan_en), .ren(wt_ren[1]), .raddr(wt_raddr[1]), .rdata(wt_rdata[1]),
     .wen(ram_wen[1]), .waddr(ram_waddr[1]), .wdata(ram_wdata[1])
   );
   txeq_wt_ram u_weight_ram2 (
-    .clk(clk), .ren(wt_ren[2]), .raddr(wt_raddr[2]), .rdata(wt_rdata[2]),
+    .clk(clk), .scan_en(scan_en), .ren(wt_ren[2]), .raddr(wt_raddr[2]), .rdata(wt_rdata[2]),
     .wen(ram_wen[2]), .waddr(ram_waddr[2]), .wdata(ram_wdata[2])
   );
   txeq_wt_ram u_weight_ram3 (
-    .clk(clk), .ren(wt_ren[3]), .raddr(wt_raddr[3]), .rdata(wt_rdata[3]),
+    .clk(clk), .scan_en(scan_en), .ren(wt_ren[3]), .raddr(wt_raddr[3]), .rdata(wt_rdata[3]),
     .wen(ram_wen[3]), .waddr(ram_waddr[3]), .wdata(ram_wdata[3])
   );
 
@@ -355,6 +355,7 @@ module txeq
     .core_rst_n        (rst_n),
     .mon_clk           (mon_clock),
     .mon_rst_n         (mon_rst_sync_n),
+    .scan_en           (scan_en),
     .smp_data          (beat_data),
     .smp_start         (beat_start),
     .smp_valid         (beat_valid),

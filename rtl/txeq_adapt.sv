@@ -11,6 +11,7 @@ module txeq_adapt
   input  logic                  core_rst_n,
   input  logic                  mon_clk,
   input  logic                  mon_rst_n,
+  input  logic                  scan_en,
 
   input  logic [63:0]           smp_data,
   input  logic                  smp_start,
@@ -229,6 +230,7 @@ module txeq_adapt
 
   txeq_frame_ram u_ref_ram (
     .clk        (core_clk),
+    .scan_en    (scan_en),
     .enable     (ref_write || ref_read),
     .write      (ref_write),
     .addr       (ref_write ? ref_write_addr : ref_read_addr),
@@ -238,6 +240,7 @@ module txeq_adapt
 
   txeq_frame_ram u_loop_ram (
     .clk        (core_clk),
+    .scan_en    (scan_en),
     .enable     (loop_write || loop_read),
     .write      (loop_write),
     .addr       (loop_write ? loop_write_addr : loop_read_addr),
@@ -410,6 +413,7 @@ module txeq_adapt
 
   txeq_acc_ram u_accum_ram (
     .clk          (core_clk),
+    .scan_en      (scan_en),
     .read_enable  (ram_read_enable),
     .read_addr    (ram_read_addr),
     .read_data    (ram_read_data),

@@ -13,6 +13,7 @@ module tb_adapt;
   logic mon_clk = 1'b0;
   logic core_rst_n = 1'b0;
   logic mon_rst_n = 1'b0;
+  logic scan_en = 1'b0;
 
   always #500 core_clk = !core_clk;
   always #909 mon_clk = !mon_clk;

@@ -114,6 +114,7 @@ module tb_arm;
     .core_rst_n        (rst_n),
     .mon_clk           (mon_clk),
     .mon_rst_n         (mon_rst_n),
+    .scan_en           (1'b0),
     .smp_data          (beat_data),
     .smp_start         (beat_start),
     .smp_valid         (beat_valid),

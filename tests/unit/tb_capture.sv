@@ -98,6 +98,7 @@ module tb_capture;
 
   txeq_frame_ram u_ref_ram (
     .clk        (core_clk),
+    .scan_en    (1'b0),
     .enable     (ref_write),
     .write      (ref_write),
     .addr       (ref_addr),
@@ -107,6 +108,7 @@ module tb_capture;
 
   txeq_frame_ram u_loop_ram (
     .clk        (core_clk),
+    .scan_en    (1'b0),
     .enable     (loop_write),
     .write      (loop_write),
     .addr       (loop_addr),

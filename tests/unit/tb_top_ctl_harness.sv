@@ -155,7 +155,7 @@ module tb_top_ctl_harness
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_ram
     txeq_wt_ram u_weight_ram (
-      .clk(clk),
+      .clk(clk), .scan_en(1'b0),
       .ren(wt_ren[lane]), .raddr(wt_raddr[lane]), .rdata(wt_rdata[lane]),
       .wen(ram_wen[lane]), .waddr(ram_waddr[lane]), .wdata(ram_wdata[lane])
     );

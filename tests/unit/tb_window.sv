@@ -92,6 +92,7 @@ module tb_window;
 
   txeq_acc_ram u_accum_ram (
     .clk          (clk),
+    .scan_en      (1'b0),
     .read_enable  (ram_read_enable),
     .read_addr    (ram_read_addr),
     .read_data    (ram_read_data),
