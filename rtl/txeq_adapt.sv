@@ -2,7 +2,8 @@
 // after the other: capture of the reference and loopback frames, LMS updates
 // of the accumulators, the window constraint, and the rounded write-back of
 // the weights to the inactive page. All accumulator traffic, packet reads and
-// writes included, goes through the one read-modify-write pipe.
+// writes included, goes through the one read-modify-write pipe. Each unit runs on
+// a gated clock of its own that stops while the unit is idle.
 module txeq_adapt
   import txeq_pkg::*;
   import txeq_adapt_pkg::*;
@@ -189,7 +190,24 @@ module txeq_adapt
     end
   end
 
-  // capture
+  // A unit's gate opens for its start, while the unit reports itself busy (its
+  // state or any valid bit) and throughout a core reset, so a unit that an abort
+  // leaves mid-burst still runs on to idle.
+
+  // capture, also opened by a loopback word at the FIFO's read side
+  logic capture_enable;
+  logic capture_clk;
+  logic capture_busy;
+
+  assign capture_enable = arm_accept || capture_busy || fifo_valid || !core_rst_n;
+
+  txeq_clk_gate u_capture_gate (
+    .clk         (core_clk),
+    .enable      (capture_enable),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
   logic                    ref_write;
   logic [FRAME_ADDR_W-1:0] ref_write_addr;
   logic [63:0]             ref_write_data;
@@ -198,13 +216,14 @@ module txeq_adapt
   logic [63:0]             loop_write_data;
 
   txeq_capture u_capture (
-    .clk         (core_clk),
+    .clk         (capture_clk),
     .rst_n       (core_rst_n),
     .start       (arm_accept),
     .timeout     (cfg_timeout),
     .done        (capture_done),
     .cancel      (capture_cancel),
     .cancel_code (capture_cancel_code),
+    .busy        (capture_busy),
     .smp_data    (smp_data),
     .smp_start   (smp_start),
     .smp_valid   (smp_valid),
@@ -249,17 +268,31 @@ module txeq_adapt
   );
 
   // gradient
+  logic gradient_enable;
+  logic gradient_clk;
+  logic gradient_busy;
+
+  assign gradient_enable = capture_done || gradient_busy || !core_rst_n;
+
+  txeq_clk_gate u_gradient_gate (
+    .clk         (core_clk),
+    .enable      (gradient_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gradient_clk)
+  );
+
   logic                  gradient_req_valid;
   logic [ACC_ADDR_W-1:0] gradient_req_addr;
   logic [2*ACC_W-1:0]    gradient_req_data;
 
   txeq_gradient u_gradient (
-    .clk         (core_clk),
+    .clk         (gradient_clk),
     .rst_n       (core_rst_n),
     .start       (capture_done),
     .mu          (mu),
     .gain        (gain),
     .done        (gradient_done),
+    .busy        (gradient_busy),
     .ref_enable  (ref_read),
     .ref_addr    (ref_read_addr),
     .ref_data    (ref_read_data),
@@ -272,6 +305,19 @@ module txeq_adapt
   );
 
   // window constraint
+  logic window_enable;
+  logic window_clk;
+  logic window_busy;
+
+  assign window_enable = gradient_done || window_busy || !core_rst_n;
+
+  txeq_clk_gate u_window_gate (
+    .clk         (core_clk),
+    .enable      (window_enable),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
   logic                  window_req_valid;
   logic [1:0]            window_req_op;
   logic [ACC_ADDR_W-1:0] window_req_addr;
@@ -284,10 +330,11 @@ module txeq_adapt
   logic [2*ACC_W-1:0]    resp_data;
 
   txeq_window u_window (
-    .clk        (core_clk),
+    .clk        (window_clk),
     .rst_n      (core_rst_n),
     .start      (gradient_done),
     .done       (window_done),
+    .busy       (window_busy),
     .req_valid  (window_req_valid),
     .req_op     (window_req_op),
     .req_addr   (window_req_addr),
@@ -300,15 +347,29 @@ module txeq_adapt
   );
 
   // rounding and write-back
+  logic weight_out_enable;
+  logic weight_out_clk;
+  logic weight_out_busy;
+
+  assign weight_out_enable = window_done || weight_out_busy || !core_rst_n;
+
+  txeq_clk_gate u_weight_out_gate (
+    .clk         (core_clk),
+    .enable      (weight_out_enable),
+    .test_enable (scan_en),
+    .gated_clk   (weight_out_clk)
+  );
+
   logic                  weight_req_valid;
   logic [ACC_ADDR_W-1:0] weight_req_addr;
 
   txeq_weight_out u_weight_out (
-    .clk        (core_clk),
+    .clk        (weight_out_clk),
     .rst_n      (core_rst_n),
     .start      (window_done),
     .swapping   (write_swapping),
     .done       (write_done),
+    .busy       (weight_out_busy),
     .req_valid  (weight_req_valid),
     .req_addr   (weight_req_addr),
     .resp_valid (resp_valid && resp_source == SRC_WEIGHT),
@@ -382,6 +443,20 @@ module txeq_adapt
     end
   end
 
+  // pipe clock
+  logic acc_pipe_enable;
+  logic acc_pipe_clk;
+  logic acc_pipe_busy;
+
+  assign acc_pipe_enable = req_valid || acc_pipe_busy || !core_rst_n;
+
+  txeq_clk_gate u_acc_pipe_gate (
+    .clk         (core_clk),
+    .enable      (acc_pipe_enable),
+    .test_enable (scan_en),
+    .gated_clk   (acc_pipe_clk)
+  );
+
   logic                  ram_read_enable;
   logic [ACC_ADDR_W-1:0] ram_read_addr;
   logic [2*ACC_W-1:0]    ram_read_data;
@@ -390,8 +465,9 @@ module txeq_adapt
   logic [2*ACC_W-1:0]    ram_write_data;
 
   txeq_acc_pipe u_acc_pipe (
-    .clk              (core_clk),
+    .clk              (acc_pipe_clk),
     .rst_n            (core_rst_n),
+    .busy             (acc_pipe_busy),
     .req_valid        (req_valid),
     .req_op           (req_op),
     .req_addr         (req_addr),

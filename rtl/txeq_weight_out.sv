@@ -13,6 +13,7 @@ module txeq_weight_out
   input  logic                  start,
   output logic                  swapping,
   output logic                  done,
+  output logic                  busy,
 
   output logic                  req_valid,
   output logic [ACC_ADDR_W-1:0] req_addr,
@@ -211,5 +212,8 @@ module txeq_weight_out
   assign wb_word = queue_index[read_slot][STAGES-1:0];
   assign wb_last = queue_index[read_slot] == WORD_INDEX_W'(WORDS - 1);
   assign last_taken = pop && wb_last;
+
+  // Responses and the writer's handshakes come only while the sequence is out of IDLE.
+  assign busy = state != IDLE || reads_left || reserved != '0 || req_valid || rounded_valid || filled != '0 || done;
 
 endmodule

@@ -13,6 +13,7 @@ module txeq_window
 
   input  logic                  start,
   output logic                  done,
+  output logic                  busy,
 
   output logic                  req_valid,
   output logic [1:0]            req_op,
@@ -539,5 +540,10 @@ module txeq_window
     req_data <= write_data;
     req_tag <= read_tap;
   end
+
+  // Responses to the reads return while the tap pass still waits for them.
+  assign busy = state != IDLE || read_before || taps_ready || word_first || word_second || mul_valid
+             || partial_valid || pair_valid || product_valid || upper_valid || total_valid || round_valid
+             || result_valid || write_pending || req_valid || done;
 
 endmodule
