@@ -24,7 +24,7 @@ XPROP := build/xprop
 XPROP_LANE_NETLIST ?= build/synth/txeq_lane/synth.v
 XPROP_TOP_NETLIST ?= build/synth/txeq/synth.v
 
-xprop_sources_rtl = $(sim_rtl)
+xprop_sources_rtl = $(sim_rtl) tests/models/ICGx1_ASAP7_75t_L.v
 xprop_sources_lane-netlist = $(filter-out rtl/txeq_lane.sv,$(sim_rtl)) $(XPROP_LANE_NETLIST) $(XPROP)/cells.v
 xprop_sources_netlist = $(sim_macros) $(XPROP_TOP_NETLIST) $(XPROP_LANE_NETLIST) $(XPROP)/cells.v
 xprop_netlists_lane-netlist = $(XPROP_LANE_NETLIST)
