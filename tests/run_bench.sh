@@ -6,7 +6,8 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=$root/build/bench
 mkdir -p "$build"
 
-# design and bench files as designs/txeq.json lists them
+# design and bench files as designs/txeq.json lists them, with the memories'
+# models and the clock gate's
 design=$root/designs/txeq.json
 top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$design")
 files=$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' "$design")
@@ -14,7 +15,7 @@ files=$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" 
 cd "$root"
 if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --top-module "$top" --Mdir "$build/obj" -o "$top" \
-    $files rtl/macros/*.v > "$build/build.log" 2>&1; then
+    $files rtl/macros/*.v tests/models/ICGx1_ASAP7_75t_L.v > "$build/build.log" 2>&1; then
   tail -n 20 "$build/build.log"
   echo "run_bench: build failed, see $build/build.log"
   exit 1

@@ -1,4 +1,4 @@
-// Four-state reset of the top: no control output may stay unknown after the integration sequence
+// Four-state reset of the top: no control output or clock gate enable may stay unknown after the integration sequence
 `timescale 1ps/1ps
 
 module tb_xprop;
@@ -134,6 +134,14 @@ module tb_xprop;
     end
   end
 
+  // Clock gate enables
+  // Every gate of the top reports here through the watch bound into the
+  // gate cell, so a gate whose enable is unknown on a clock edge after
+  // the resets fails the run, and so does a missing gate.
+  localparam int GATES = 13;
+  int gates_watched = 0;
+  int unknown_enables = 0;
+
   // Data behind the valids
   logic [31:0] status_words [$];
   int dac_words [LANES] = '{default: 0};
@@ -199,6 +207,12 @@ module tb_xprop;
       errors++;
     end
 
+    if (gates_watched != GATES) begin
+      $error("%0d clock gates watched, expected %0d", gates_watched, GATES);
+      errors++;
+    end
+    errors += unknown_enables;
+
     for (int lane = 0; lane < LANES; lane++) begin
       if (lane == late_lane) begin
         $display("late clock on lane %0d: dac_valid%0d unknown on %0d of %0d samples",
@@ -221,8 +235,9 @@ module tb_xprop;
     end
 
     if (errors == 0) begin
-      $display("xprop PASS: %0d status words, DAC words %0d %0d %0d %0d%s", status_words.size(),
-        dac_words[0], dac_words[1], dac_words[2], dac_words[3], late_lane >= 0 ? ", late clock fault seen" : "");
+      $display("xprop PASS: %0d status words, DAC words %0d %0d %0d %0d, %0d gate enables known%s", status_words.size(),
+        dac_words[0], dac_words[1], dac_words[2], dac_words[3], gates_watched,
+        late_lane >= 0 ? ", late clock fault seen" : "");
     end else begin
       $display("xprop FAIL: %0d errors", errors);
     end
@@ -230,3 +245,25 @@ module tb_xprop;
   endtask
 
 endmodule
+
+// Watch on one clock gate's enable, bound into the kit's gate cell in RTL
+// and netlists alike
+module gate_enable_watch (
+  input logic CLK,
+  input logic ENA
+);
+
+  initial tb_xprop.gates_watched++;
+
+  always @(posedge CLK) begin
+    if (tb_xprop.released && $isunknown(ENA)) begin
+      if (tb_xprop.unknown_enables < 5) begin
+        $error("clock gate enable unknown at %m, %0t ps", $time);
+      end
+      tb_xprop.unknown_enables++;
+    end
+  end
+
+endmodule
+
+bind ICGx1_ASAP7_75t_L gate_enable_watch u_enable_watch (.CLK(CLK), .ENA(ENA));
