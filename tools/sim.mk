@@ -32,9 +32,9 @@ xprop_netlists_netlist = $(XPROP_TOP_NETLIST) $(XPROP_LANE_NETLIST)
 xprop_options_lane-netlist = -nospecify
 xprop_options_netlist = -nospecify
 
-.PHONY: xprop xprop-rtl xprop-lane-netlist xprop-netlist
+.PHONY: xprop xprop-rtl xprop-lane-netlist xprop-netlist xprop-gate-case
 
-xprop: xprop-rtl xprop-lane-netlist xprop-netlist
+xprop: xprop-rtl xprop-lane-netlist xprop-netlist xprop-gate-case
 
 $(XPROP)/cells.v: scripts/cell_models.py
 	$(PYTHON) scripts/cell_models.py $(CELL_MODEL_DIR) $@
@@ -56,6 +56,23 @@ xprop-rtl xprop-lane-netlist xprop-netlist: xprop-%: $(XPROP)/cases/integration.
 	@grep "xprop PASS" $(XPROP)/$*/integration.log
 	$(call sim_run,$(XPROP)/$*/late_dac_clk2.log,$(XPROP)/$*/sources.f $(XPROP)/cases/late_dac_clk2.args,tb_xprop,$(xprop_options_$*))
 	@grep "late clock on lane 2" $(XPROP)/$*/late_dac_clk2.log
+
+# A gate whose enable also takes a register without reset, here the step
+# size that only an arm loads, stays unknown after the resets, and the RTL
+# run must find it.
+$(XPROP)/gate-case/txeq_adapt.sv: rtl/txeq_adapt.sv tools/sim.mk
+	@mkdir -p $(@D)
+	sed 's/assign gradient_enable = capture_done || gradient_busy || !core_rst_n;/assign gradient_enable = capture_done || gradient_busy || !core_rst_n || mu[0];/' $< > $@
+	@if cmp -s $< $@; then echo "xprop-gate-case: the gradient's enable was not found"; exit 1; fi
+
+xprop-gate-case: $(XPROP)/gate-case/txeq_adapt.sv $(XPROP)/cases/integration.args
+	@printf '%s\n' $(filter-out rtl/txeq_adapt.sv,$(xprop_sources_rtl)) $< tests/xprop/tb_xprop.sv > $(XPROP)/gate-case/sources.f
+	@$(SIM) sim -f $(XPROP)/gate-case/sources.f -f $(XPROP)/cases/integration.args --top tb_xprop $(sim_options) \
+	  > $(XPROP)/gate-case/integration.log 2>&1; \
+	if grep -q "xprop PASS" $(XPROP)/gate-case/integration.log; then \
+	  echo "FAIL the run passed a gate enable from a register without reset"; exit 1; fi; \
+	grep -m 1 "clock gate enable unknown" $(XPROP)/gate-case/integration.log || \
+	  { echo "FAIL no unknown gate enable reported"; tail -n 20 $(XPROP)/gate-case/integration.log; exit 1; }
 
 # Scan shift
 # The netlist is written from the stitched layout on every call. The chain
