@@ -16,6 +16,7 @@ ci-unit:
 	bash tests/unit/run_transforms.sh
 	bash tests/unit/run_lane.sh
 	bash tests/unit/run_adapt.sh
+	bash tests/unit/run_gating.sh
 	bash tests/unit/run_top.sh
 
 # Lock, design description, the top-level testbench, coverage and mutants at both levels
