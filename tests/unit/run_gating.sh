@@ -21,6 +21,7 @@ adapt="$rtl/txeq_xform_pkg.sv -y $rtl +libext+.sv $rtl/txeq_sync.sv $rtl/txeq_as
 # bench, build name and the gate model's file
 build_bench() {
   mkdir -p "$build/$2"
+  rm -f "$build/$2/$1"
   case $1 in
     tb_clk_gate) sources="$rtl/txeq_clk_gate.sv" ;;
     *) sources="$packages $adapt" ;;
@@ -73,51 +74,48 @@ check_counts() {
 
 failed=0
 
-# The lockstep builds run side by side: the open gate, the kit gate's model and the late gate.
+# Every build runs side by side: the gate bench with the kit gate's model and the faulty ones, and the
+# lockstep bench with the open gate, the kit gate's model and the late gate.
 variants=""
 for test in $tests; do
   case $test in
+    tb_clk_gate)
+      build_bench tb_clk_gate clk_gate "$models/ICGx1_ASAP7_75t_L.v" > /dev/null &
+      ;;
+    clk_gate_faults)
+      for model in open late nolatch; do
+        build_bench tb_clk_gate "clk_gate_$model" "$models/$model/ICGx1_ASAP7_75t_L.v" > /dev/null &
+      done
+      ;;
     tb_adapt_gating) variants="$variants gated" ;;
     late) variants="$variants late" ;;
   esac
 done
 if [ -n "$variants" ]; then
-  python3 "$cases/gen_tb_adapt_gating.py" "$build/cases" || { echo "FAIL lockstep: case generation"; exit 1; }
-  gated_model=$models/ICGx1_ASAP7_75t_L.v
-  if [ ! -f "$gated_model" ]; then
-    if [ -f "$rtl/txeq_clk_gate.sv" ]; then
-      echo "FAIL tb_adapt_gating: the RTL has a clock gate but $gated_model is missing"
-      exit 1
-    fi
-    echo "tb_adapt_gating: the RTL has no clock gate yet, so both builds are ungated"
-    gated_model=""
-  fi
+  python3 "$cases/gen_tb_adapt_gating.py" "$build/cases" || { echo "FAIL lockstep: case generation"; wait; exit 1; }
   lockstep_variant open "$models/open/ICGx1_ASAP7_75t_L.v" &
   for variant in $variants; do
     case $variant in
-      gated) lockstep_variant gated "$gated_model" & ;;
+      gated) lockstep_variant gated "$models/ICGx1_ASAP7_75t_L.v" & ;;
       late) lockstep_variant late "$models/late/ICGx1_ASAP7_75t_L.v" & ;;
     esac
   done
-  wait
 fi
+wait
 
 for test in $tests; do
   case $test in
     tb_clk_gate)
-      if [ ! -f "$rtl/txeq_clk_gate.sv" ] || [ ! -f "$models/ICGx1_ASAP7_75t_L.v" ]; then
-        echo "FAIL tb_clk_gate: rtl/txeq_clk_gate.sv or tests/models/ICGx1_ASAP7_75t_L.v is missing"
-        failed=1
-        continue
-      fi
-      build_bench tb_clk_gate clk_gate "$models/ICGx1_ASAP7_75t_L.v" || { failed=1; continue; }
+      [ -x "$build/clk_gate/tb_clk_gate" ] ||
+        { echo "FAIL tb_clk_gate: build, see $build/clk_gate/build.log"; failed=1; continue; }
       "$build/clk_gate/tb_clk_gate" > "$build/clk_gate/run.log" 2>&1 || failed=1
       grep -e '^PASS' -e '^FAIL' -e '^ERROR' "$build/clk_gate/run.log" | head -n 12
       ;;
 
     clk_gate_faults)
       for model in open late nolatch; do
-        build_bench tb_clk_gate "clk_gate_$model" "$models/$model/ICGx1_ASAP7_75t_L.v" || { failed=1; continue; }
+        [ -x "$build/clk_gate_$model/tb_clk_gate" ] ||
+          { echo "FAIL clk_gate_faults: build, see $build/clk_gate_$model/build.log"; failed=1; continue; }
         if "$build/clk_gate_$model/tb_clk_gate" > "$build/clk_gate_$model/run.log" 2>&1; then
           echo "FAIL clk_gate_faults: tb_clk_gate passes with the $model gate"
           failed=1

@@ -62,7 +62,6 @@ module tb_adapt_gating;
   logic                  wb_ready = 1'b0;
   logic                  wb_done = 1'b0;
 
-  // scan_en connects once the block has the port
   txeq_adapt dut (.*);
 
   // Each process draws from its own generator, so that no draw depends on how the simulator orders
