@@ -716,7 +716,7 @@ module tb_adapt_gating;
     epoch(0, 1);
 
     // Between epochs: a burst with packet traffic, a monitor reset in the middle of another burst with a
-    // burst from its first cycle, a follower that rejects arms and drops bursts, and an arm with bypass.
+    // burst from its first cycle, and an arm with bypass.
     mark("between epochs");
     plan(-1, 1, -1, 2);
     packet_traffic(100);
@@ -729,17 +729,6 @@ module tb_adapt_gating;
     mon_reset_now = 1'b1;
     packet_traffic(100);
     wait_monitor();
-    mark("follower");
-    cfg_adapt <= 1'b0;
-    plan(-1, 3, 1, 4);
-    packet_traffic(60);
-    arm_header(1);
-    expect_arm(1'b0, "arm with adapt clear");
-    wait_monitor();
-    pause(40);
-    arm_header(1);
-    expect_arm(1'b0, "arm with adapt clear, no burst");
-    cfg_adapt <= 1'b1;
     cfg_bypass <= 1'b1;
     pause(4);
     arm_header(1);
@@ -861,6 +850,18 @@ module tb_adapt_gating;
     mon_reset_now = 1'b1;
     complete_epoch(5);
 
+    // A core reset while idle, four cycles after a packet write, which must keep the write
+    mark("core reset while idle");
+    begin
+      logic [2*ACC_W-1:0] saved;
+      saved = shadow[90];
+      acc_write(90, {word(core_seed), word(core_seed)});
+      pause(4);
+      core_reset(1'b0, 90, '0);
+      acc_write(90, saved);
+    end
+    wait_monitor();
+
     // a core reset at word 12 of B2 loses the epoch without an event
     mark("core reset in a capture");
     set_config(6);
@@ -882,7 +883,21 @@ module tb_adapt_gating;
     pause(60);
     write_start(6);
 
-    // epoch 6 lost to a core reset in its write-back, which leaves the accumulators as the window left them
+    // A follower rejects arms and drops bursts. Epoch 6 then runs as soon as it adapts again, and is lost to
+    // a core reset in its write-back, which leaves the accumulators as the window left them.
+    mark("follower");
+    cfg_adapt <= 1'b0;
+    plan(-1, 3, 1, 4);
+    packet_traffic(60);
+    arm_header(6);
+    expect_arm(1'b0, "arm with adapt clear");
+    wait_monitor();
+    pause(40);
+    arm_header(6);
+    expect_arm(1'b0, "arm with adapt clear, no burst");
+    cfg_adapt <= 1'b1;
+    pause(40);
+    expect_no_event("follower");
     mark("core reset in a write-back");
     set_config(6);
     plan(6, FRAMES, -1, 4);
@@ -915,8 +930,12 @@ module tb_adapt_gating;
     expect_no_event("core reset in the gradient");
     wait_monitor();
     pause(50);
-    mark("epoch 7");
+    mark("epoch 7 after a burst between epochs");
     write_start(7);
+    plan(-1, 1, -1, 0);
+    packet_traffic(40);
+    wait_monitor();
+    pause(40);
     epoch(7, 2);
     mark("packet traffic");
     packet_traffic(300);
