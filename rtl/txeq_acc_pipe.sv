@@ -12,7 +12,6 @@ module txeq_acc_pipe
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
-  output logic                  busy,
 
   input  logic                  req_valid,
   input  logic [1:0]            req_op,
@@ -168,8 +167,5 @@ module txeq_acc_pipe
   assign resp_tag = s2_tag;
   assign resp_addr = s2_addr;
   assign resp_data = s2_sum;
-
-  // s1_write and s2_write also mark the bypass entries as valid.
-  assign busy = s0_valid || s0_write || s0_read || s1_write || s1_read || s2_write || s2_read;
 
 endmodule

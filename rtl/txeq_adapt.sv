@@ -2,8 +2,8 @@
 // after the other: capture of the reference and loopback frames, LMS updates
 // of the accumulators, the window constraint, and the rounded write-back of
 // the weights to the inactive page. All accumulator traffic, packet reads and
-// writes included, goes through the one read-modify-write pipe. Each unit runs on
-// a gated clock of its own that stops while the unit is idle.
+// writes included, goes through the one read-modify-write pipe. The window engine
+// and the write-back run on gated clocks of their own that stop while they are idle.
 module txeq_adapt
   import txeq_pkg::*;
   import txeq_adapt_pkg::*;
@@ -190,24 +190,7 @@ module txeq_adapt
     end
   end
 
-  // A unit's gate opens for its start, while the unit reports itself busy (its
-  // state or any valid bit) and throughout a core reset, so a unit that an abort
-  // leaves mid-burst still runs on to idle.
-
-  // capture, also opened by a loopback word at the FIFO's read side
-  logic capture_enable;
-  logic capture_clk;
-  logic capture_busy;
-
-  assign capture_enable = arm_accept || capture_busy || fifo_valid || !core_rst_n;
-
-  txeq_clk_gate u_capture_gate (
-    .clk         (core_clk),
-    .enable      (capture_enable),
-    .test_enable (scan_en),
-    .gated_clk   (capture_clk)
-  );
-
+  // capture
   logic                    ref_write;
   logic [FRAME_ADDR_W-1:0] ref_write_addr;
   logic [63:0]             ref_write_data;
@@ -216,14 +199,13 @@ module txeq_adapt
   logic [63:0]             loop_write_data;
 
   txeq_capture u_capture (
-    .clk         (capture_clk),
+    .clk         (core_clk),
     .rst_n       (core_rst_n),
     .start       (arm_accept),
     .timeout     (cfg_timeout),
     .done        (capture_done),
     .cancel      (capture_cancel),
     .cancel_code (capture_cancel_code),
-    .busy        (capture_busy),
     .smp_data    (smp_data),
     .smp_start   (smp_start),
     .smp_valid   (smp_valid),
@@ -268,31 +250,17 @@ module txeq_adapt
   );
 
   // gradient
-  logic gradient_enable;
-  logic gradient_clk;
-  logic gradient_busy;
-
-  assign gradient_enable = capture_done || gradient_busy || !core_rst_n;
-
-  txeq_clk_gate u_gradient_gate (
-    .clk         (core_clk),
-    .enable      (gradient_enable),
-    .test_enable (scan_en),
-    .gated_clk   (gradient_clk)
-  );
-
   logic                  gradient_req_valid;
   logic [ACC_ADDR_W-1:0] gradient_req_addr;
   logic [2*ACC_W-1:0]    gradient_req_data;
 
   txeq_gradient u_gradient (
-    .clk         (gradient_clk),
+    .clk         (core_clk),
     .rst_n       (core_rst_n),
     .start       (capture_done),
     .mu          (mu),
     .gain        (gain),
     .done        (gradient_done),
-    .busy        (gradient_busy),
     .ref_enable  (ref_read),
     .ref_addr    (ref_read_addr),
     .ref_data    (ref_read_data),
@@ -303,6 +271,9 @@ module txeq_adapt
     .req_addr    (gradient_req_addr),
     .req_data    (gradient_req_data)
   );
+
+  // A gated unit's clock opens for its start, while the unit reports itself
+  // busy (its state or any valid bit) and throughout a core reset.
 
   // window constraint
   logic window_enable;
@@ -443,20 +414,6 @@ module txeq_adapt
     end
   end
 
-  // pipe clock
-  logic acc_pipe_enable;
-  logic acc_pipe_clk;
-  logic acc_pipe_busy;
-
-  assign acc_pipe_enable = req_valid || acc_pipe_busy || !core_rst_n;
-
-  txeq_clk_gate u_acc_pipe_gate (
-    .clk         (core_clk),
-    .enable      (acc_pipe_enable),
-    .test_enable (scan_en),
-    .gated_clk   (acc_pipe_clk)
-  );
-
   logic                  ram_read_enable;
   logic [ACC_ADDR_W-1:0] ram_read_addr;
   logic [2*ACC_W-1:0]    ram_read_data;
@@ -465,9 +422,8 @@ module txeq_adapt
   logic [2*ACC_W-1:0]    ram_write_data;
 
   txeq_acc_pipe u_acc_pipe (
-    .clk              (acc_pipe_clk),
+    .clk              (core_clk),
     .rst_n            (core_rst_n),
-    .busy             (acc_pipe_busy),
     .req_valid        (req_valid),
     .req_op           (req_op),
     .req_addr         (req_addr),

@@ -17,7 +17,6 @@ module txeq_capture
   output logic                    done,
   output logic                    cancel,
   output logic [7:0]              cancel_code,
-  output logic                    busy,
 
   input  logic [63:0]             smp_data,
   input  logic                    smp_start,
@@ -286,9 +285,5 @@ module txeq_capture
       end
     end
   end
-
-  // The sample beat, ready_seen and the timeout are read only while active, and
-  // counting and loop_word only inside a burst, so they are left out.
-  assign busy = active || holding != '0 || in_burst || word_valid || ref_write || loop_write || done || cancel;
 
 endmodule

@@ -15,7 +15,6 @@ module txeq_gradient
   input  logic [4:0]              mu,
   input  logic [1:0]              gain,
   output logic                    done,
-  output logic                    busy,
 
   output logic                    ref_enable,
   output logic [FRAME_ADDR_W-1:0] ref_addr,
@@ -485,11 +484,5 @@ module txeq_gradient
     req_addr <= shift_addr;
     req_data <= {saturate(shift_im + STEP_W'(round_im)), saturate(shift_re + STEP_W'(round_re))};
   end
-
-  // The transform's own valid bits are left out. It holds words only between
-  // beat_valid and bin_valid, and an epoch's beats enter back to back.
-  assign busy = feeding || fetch_valid || slice_valid || target_valid || beat_valid || bin_valid || word_valid
-             || update_run || operand_valid || factor_valid || product_valid || sum_valid || shift_valid
-             || req_valid || done;
 
 endmodule

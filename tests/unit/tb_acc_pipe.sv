@@ -8,7 +8,6 @@ module tb_acc_pipe;
 
   logic                  clk = 1'b0;
   logic                  rst_n = 1'b0;
-  logic                  busy;
   logic                  req_valid = 1'b0;
   logic [1:0]            req_op = ACC_READ;
   logic [ACC_ADDR_W-1:0] req_addr = '0;
