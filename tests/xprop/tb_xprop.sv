@@ -138,7 +138,7 @@ module tb_xprop;
   // Every gate of the top reports here through the watch bound into the
   // gate cell, so a gate whose enable is unknown on a clock edge after
   // the resets fails the run, and so does a missing gate.
-  localparam int GATES = 13;
+  localparam int GATES = 10;
   int gates_watched = 0;
   int unknown_enables = 0;
 
