@@ -62,8 +62,8 @@ xprop-rtl xprop-lane-netlist xprop-netlist: xprop-%: $(XPROP)/cases/integration.
 # run must find it.
 $(XPROP)/gate-case/txeq_adapt.sv: rtl/txeq_adapt.sv tools/sim.mk
 	@mkdir -p $(@D)
-	sed 's/assign gradient_enable = capture_done || gradient_busy || !core_rst_n;/assign gradient_enable = capture_done || gradient_busy || !core_rst_n || mu[0];/' $< > $@
-	@if cmp -s $< $@; then echo "xprop-gate-case: the gradient's enable was not found"; exit 1; fi
+	sed 's/assign window_enable = gradient_done || window_busy || !core_rst_n;/assign window_enable = gradient_done || window_busy || !core_rst_n || mu[0];/' $< > $@
+	@if cmp -s $< $@; then echo "xprop-gate-case: the window's enable was not found"; exit 1; fi
 
 xprop-gate-case: $(XPROP)/gate-case/txeq_adapt.sv $(XPROP)/cases/integration.args
 	@printf '%s\n' $(filter-out rtl/txeq_adapt.sv,$(xprop_sources_rtl)) $< tests/xprop/tb_xprop.sv > $(XPROP)/gate-case/sources.f
