@@ -38,7 +38,7 @@ close $file
 
 # Cells
 # Thin cells crowd the M1 pins, scan flops are placed by the scan step, and
-# the RTL has no clock gates. DFFHQx4, DFFLQx4 and DFFASRHQNx1 have no scan
+# clock gates come only from the RTL. DFFHQx4, DFFLQx4 and DFFASRHQNx1 have no scan
 # twin, so a flop mapped to them could not be swapped to SDFH later.
 set_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
