@@ -6,7 +6,7 @@ LANE_FAST_VIEW := $(LANE)/txeq_lane_fast.lib
 
 $(LANE)/txeq_lane.lef $(LANE)/txeq_lane_slow.lib $(LANE)/txeq_lane_fast.lib $(LANE)/txeq_lane_typical.lib: $(LANE)/views.done ;
 TOP_SHIFT_SDC ?= constraints/txeq.shift.sdc
-TOP_BACKEND_LIB := $(FLOW_LIB) flow/lib/top_backend.tcl flow/txeq/setup.tcl $(LAYOUT_HOOKS)
+TOP_BACKEND_LIB := $(FLOW_LIB) flow/lib/top_backend.tcl flow/lib/shift_gates.tcl flow/txeq/setup.tcl $(LAYOUT_HOOKS)
 TOP_BACKEND_INPUTS := $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_BACKEND_LIB) $(LANE)/txeq_lane.lef $(LANE_SLOW_VIEW) $(LANE_FAST_VIEW)
 # From the clock tree on, the top reads the routed lane's abstract, whose
 # obstructions cover the lane's own wires.

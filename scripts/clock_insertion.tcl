@@ -45,6 +45,7 @@ read_liberty -corner $corner $lane_view
 read_db $::env(DB_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+open_gates_in_shift $::env(SDC_FILE)
 set_top_rc
 read_spef $::env(SPEF_FILE)
 
@@ -96,8 +97,8 @@ proc view_tree_path {pin type} {
 }
 
 # Sinks behind a clock mux
-# The trees hold buffers and inverters alone, so every other cell on them
-# is a sink: a register, a memory or a lane.
+# The trees hold buffers, inverters and clock gates alone, so every other
+# cell on them is a sink: a register, a memory or a lane.
 proc tree_sinks {port} {
   return [buffered_loads [clock_mux_output $port]]
 }

@@ -1,5 +1,6 @@
 # Flat timing of the top with its four lanes read as routed netlists
 
+source [file dirname [info script]]/../flow/lib/shift_gates.tcl
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(CORNER)
 set mode $::env(MODE)
@@ -36,6 +37,7 @@ foreach {lane spef} $::env(LANE_SPEFS) {
 # Constraints of the mode, behind the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+open_gates_in_shift $::env(SDC_FILE)
 
 # The SDC sets the output loads after the parasitics are read, and the
 # timer leaves those nets on their old load until the SPEF is read again.

@@ -1,5 +1,6 @@
 # Worst slack of each path class of one level in one mode at one corner
 
+source [file dirname [info script]]/../flow/lib/shift_gates.tcl
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set level $::env(LEVEL)
 set mode $::env(MODE)
@@ -55,6 +56,7 @@ if {$level eq "txeq"} {
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+open_gates_in_shift $::env(SDC_FILE)
 
 # The SDC sets the output loads after the parasitics are read, and the
 # timer leaves those nets on their old load until the SPEF is read again.

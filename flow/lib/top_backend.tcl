@@ -43,8 +43,11 @@ proc set_top_rc {} {
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
+source [file dirname [info script]]/shift_gates.tcl
+
 proc read_top_constraints {} {
   read_sdc $::env(SDC_FILE)
+  open_gates_in_shift $::env(SDC_FILE)
   set_top_rc
 }
 
@@ -180,12 +183,212 @@ proc clock_tree_drivers {clock corner} {
   return $drivers
 }
 
+# Tree nets behind a clock's mux, through buffers and inverters alone, so
+# never ahead of the mux, which would lose scan_clk, nor behind a gate, nor
+# a tap's long wire
+proc mux_tree_drivers {port corner} {
+  set output [clock_mux_output $port]
+  buffered_loads $output passed 0
+  set nets [dict create [get_full_name $output] 1]
+  foreach cell $passed {
+    if {![string match *_tap_buffer [get_full_name $cell]]} {
+      dict set nets [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]] 1
+    }
+  }
+  set drivers {}
+  foreach driver [clock_tree_drivers $port $corner] {
+    if {[dict exists $nets [[lindex $driver 0] getName]]} {
+      lappend drivers $driver
+    }
+  }
+  return $drivers
+}
+
+# Clock gates
+# The RTL gates the memories' idle clocks and the adaptation's units, each
+# through an integrated clock gate. A gate whose output reaches a memory
+# clock pin stands in for that pin's clock buffer. Any other gate heads a
+# tree of its own.
+proc clock_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+proc driving_gate {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+
+proc unit_gates {} {
+  global memory_masters
+  set gates {}
+  foreach gate [clock_gates] {
+    set memory 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] in $memory_masters} {
+        set memory 1
+      }
+    }
+    if {!$memory} {
+      lappend gates $gate
+    }
+  }
+  return $gates
+}
+
+# A clock input hung on the tree
+# The delay behind the input, to the pins that it clocks, is measured once
+# from the nearest tree net. The sixteen tree nets that would then land the
+# pins nearest the target, with 0.1 ps for each um of wire to them, are
+# tried, and the one that brings the pins' mean closest to the target,
+# never more than 8 ps late, is kept. Where none is early enough, the
+# closest is kept and reported. With a tap cell, the input is fed by a
+# buffer of that cell beside the tree net's driver, so that the tree net
+# sees one small pin and the tap drives the long wire. Without it, that
+# wire slowed a tree buffer's other loads by up to 120 ps.
+proc hang_clock_input {name input pins target drivers {tap_cell ""}} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [$input getAvgXY] found x y
+  set feed $input
+  if {$tap_cell ne ""} {
+    set tap [odb::dbInst_create $block [$db findMaster $tap_cell] ${name}_tap_buffer]
+    set tap_net [odb::dbNet_create $block ${name}_tap]
+    $tap_net setSigType CLOCK
+    [$tap findITerm Y] connect $tap_net
+    $input connect $tap_net
+    $tap setPlacementStatus PLACED
+    global_connect
+    set feed [$tap findITerm A]
+  }
+
+  set nearest ""
+  foreach driver $drivers {
+    lassign $driver net time driver_x driver_y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $driver
+      set nearest_distance $distance
+    }
+  }
+  hang_try $feed $nearest
+  set behind [expr {[lindex [arrival_spread $pins slow] 0] - [lindex $nearest 1]}]
+  $feed disconnect
+
+  set candidates {}
+  foreach driver $drivers {
+    lassign $driver net time driver_x driver_y
+    set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+    lappend candidates [list $driver [expr {abs($time + $behind + 0.1 * $distance - $target)}]]
+  }
+  set best ""
+  set closest ""
+  foreach candidate [lrange [lsort -real -increasing -index 1 $candidates] 0 15] {
+    hang_try $feed [lindex $candidate 0]
+    set time [lindex [arrival_spread $pins slow] 0]
+    $feed disconnect
+    if {$time <= $target + 8 && ($best eq "" || abs($time - $target) < abs($best_time - $target))} {
+      set best [lindex $candidate 0]
+      set best_time $time
+    }
+    if {$closest eq "" || abs($time - $target) < abs($closest_time - $target)} {
+      set closest [lindex $candidate 0]
+      set closest_time $time
+    }
+  }
+  if {$best eq ""} {
+    set best $closest
+    set best_time $closest_time
+    puts [format "cts: %s lands %.1f ps late, no tree net is early enough" $name [expr {$best_time - $target}]]
+  }
+  hang_try $feed $best
+  if {$tap_cell ne ""} {
+    set_dont_touch [get_cells [$tap getName]]
+  }
+  puts [format "cts: %s from %s at %.1f ps for %.1f ps" $name [[lindex $best 0] getName] $best_time $target]
+}
+
+proc hang_try {feed driver} {
+  lassign $driver net time driver_x driver_y
+  set inst [$feed getInst]
+  if {[string match *_tap_buffer [$inst getName]]} {
+    $inst setLocation $driver_x $driver_y
+  }
+  $feed connect $net
+  estimate_parasitics -placement
+}
+
+# Registers behind a gate, through its tree
+proc gate_registers {gate} {
+  set pins {}
+  foreach pin [buffered_loads [get_nets [[[$gate findITerm GCLK] getNet] getName]]] {
+    if {[get_property $pin is_clock]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Every n-th pin, for a mean over a large tree
+proc sample_pins {pins count} {
+  set step [expr {max(1, [llength $pins] / $count)}]
+  set sample {}
+  for {set i 0} {$i < [llength $pins]} {incr i $step} {
+    lappend sample [lindex $pins $i]
+  }
+  return $sample
+}
+
+# Each gate's registers come to the mean of the registers that no gate
+# holds, so the gate and its own tree take the place of the tree's lower
+# levels.
+proc hang_unit_gates {clock gates tap_cell} {
+  set gated {}
+  foreach gate $gates {
+    dict set gated [$gate getName] [gate_registers $gate]
+  }
+  set held [dict create]
+  dict for {name pins} $gated {
+    foreach pin $pins {
+      dict set held [get_full_name $pin] 1
+    }
+  }
+  set free {}
+  foreach pin [register_clock_pins $clock] {
+    if {![dict exists $held [get_full_name $pin]]} {
+      lappend free $pin
+    }
+  }
+  set target [lindex [arrival_spread $free slow] 0]
+  set drivers [mux_tree_drivers $clock slow]
+  foreach gate $gates {
+    set pins [sample_pins [dict get $gated [$gate getName]] 100]
+    hang_clock_input [$gate getName] [$gate findITerm CLK] $pins $target $drivers $tap_cell
+    set_dont_touch [get_cells [$gate getName]]
+  }
+  estimate_parasitics -placement
+}
+
 # Memories clocked early
 # Each memory gets a clock buffer of its own beside its clock pins, because
-# the pins load a tree net with 25 fF each at the end of a long wire. Of the
-# tree nets that are early enough, the buffer's input takes the one that
-# brings the pins closest to the register mean less the offset, and never
-# more than 8 ps later. Repair keeps off the buffer.
+# the pins load a tree net with 25 fF each at the end of a long wire. A
+# pin behind a clock gate takes the gate in place of the buffer. The
+# buffer's or gate's input is hung to bring the pins to the register mean
+# less the offset. Repair keeps off the buffers and gates.
 proc hang_memories_early {clock pins offset} {
   global memory_clock_buffer
   set db [ord::get_db]
@@ -193,59 +396,38 @@ proc hang_memories_early {clock pins offset} {
   set dbu [$block getDbUnitsPerMicron]
   set registers [arrival_spread [register_clock_pins $clock] slow]
   set target [expr {[lindex $registers 0] - $offset}]
-  set drivers [clock_tree_drivers $clock slow]
+  set drivers [mux_tree_drivers $clock slow]
 
   set by_memory {}
   foreach pin $pins {
     dict lappend by_memory [get_full_name [$pin instance]] $pin
   }
   dict for {name memory_pins} $by_memory {
-    set first [lindex $memory_pins 0]
-    lassign [[odb_iterm $first] getAvgXY] found x y
+    set direct {}
+    foreach pin $memory_pins {
+      set gate [driving_gate [odb_iterm $pin]]
+      if {$gate eq ""} {
+        lappend direct $pin
+        continue
+      }
+      hang_clock_input [$gate getName] [$gate findITerm CLK] [list $pin] $target $drivers $memory_clock_buffer
+      set_dont_touch [get_cells [$gate getName]]
+    }
+    if {[llength $direct] == 0} {
+      continue
+    }
+    lassign [[odb_iterm [lindex $direct 0]] getAvgXY] found x y
     set buffer [odb::dbInst_create $block [$db findMaster $memory_clock_buffer] ${name}_clock_buffer]
     $buffer setLocation [expr {$x - 4 * $dbu}] $y
     $buffer setPlacementStatus PLACED
     set memory_net [odb::dbNet_create $block ${name}_clock]
     [$buffer findITerm Y] connect $memory_net
-    foreach pin $memory_pins {
+    foreach pin $direct {
       [odb_iterm $pin] connect $memory_net
     }
     global_connect
-    set input [$buffer findITerm A]
-
-    # The latest candidates first, nearer ones first among equals. The
-    # first twelve are all tried for the closest, and further ones only
-    # until one is early enough.
-    set candidates {}
-    foreach driver $drivers {
-      lassign $driver net time driver_x driver_y
-      set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
-      if {$time < $target - 10} {
-        lappend candidates [list $net [expr {$time - 0.1 * $distance}]]
-      }
-    }
-    set best ""
-    set tried 0
-    foreach candidate [lsort -real -decreasing -index 1 $candidates] {
-      if {[incr tried] > 12 && $best ne ""} {
-        break
-      }
-      set net [lindex $candidate 0]
-      $input connect $net
-      estimate_parasitics -placement
-      set time [clock_arrival $first slow $clock]
-      $input disconnect
-      if {$time <= $target + 8 && ($best eq "" || abs($time - $target) < abs($best_time - $target))} {
-        set best $net
-        set best_time $time
-      }
-    }
-    if {$best eq ""} {
-      error "cts: no tree net is early enough for $name"
-    }
-    $input connect $best
+    hang_clock_input $name [$buffer findITerm A] [list [lindex $direct 0]] $target $drivers $memory_clock_buffer
     set_dont_touch [get_cells [$buffer getName]]
-    puts [format "cts: %s from %s at %.1f ps for %.1f ps" $name [$best getName] $best_time $target]
   }
   estimate_parasitics -placement
 }
@@ -324,9 +506,9 @@ proc clock_mux_output {port} {
   }
 }
 
-# Pins that a net reaches through buffers and inverters alone, and the
-# buffers and inverters on the way
-proc buffered_loads {net {passed_name ""}} {
+# Pins that a net reaches through buffers, inverters and, unless told
+# otherwise, clock gates entered at their clock pin, and the cells on the way
+proc buffered_loads {net {passed_name ""} {through_gates 1}} {
   if {$passed_name ne ""} {
     upvar $passed_name passed
   }
@@ -337,7 +519,9 @@ proc buffered_loads {net {passed_name ""}} {
     set next {}
     foreach pin [get_pins -quiet -of_objects $nets -filter "direction == input"] {
       set cell [get_cells -of_objects $pin]
-      if {[regexp {^(BUF|INV)} [get_property $cell ref_name]]} {
+      set master [get_property $cell ref_name]
+      if {[regexp {^(BUF|INV)} $master]
+          || ($through_gates && [string match ICG* $master] && [get_property $pin lib_pin_name] eq "CLK")} {
         lappend passed $cell
         lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
       } else {

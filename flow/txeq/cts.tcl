@@ -49,10 +49,45 @@ detailed_placement
 # partitions, clocked well apart from the registers. They are hung on the
 # register tree once it stands.
 set memory_pins [memory_clock_pins]
+set gated_pins 0
 foreach pin $memory_pins {
-  [odb_iterm $pin] disconnect
+  set iterm [odb_iterm $pin]
+  set gate [driving_gate $iterm]
+  if {$gate eq ""} {
+    $iterm disconnect
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  $gate setLocation [expr {$x - 4 * $dbu}] $y
+  incr gated_pins
 }
-puts "cts: [llength $memory_pins] memory clock pins taken off the tree"
+puts "cts: [llength $memory_pins] memory clock pins taken off the tree, $gated_pins of them behind gates"
+
+# Clock gates off the tree
+# Every gate is hung once the trees stand. Each unit's gate moves to the
+# middle of its registers and heads a tree of its own. The RTL's gate is the kit's smallest, which takes
+# 144 ps at SS to drive a memory's clock pin, so every gate takes the
+# strongest.
+set gate_nets {}
+foreach gate [clock_gates] {
+  [$gate findITerm CLK] disconnect
+  replace_cell [get_cells [$gate getName]] $clock_gate_cell
+}
+foreach gate [unit_gates] {
+  set xs {}
+  set ys {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  $gate setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  lappend gate_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+detailed_placement
+puts "cts: [llength [clock_gates]] clock gates taken off the tree, [llength $gate_nets] of them heading trees"
 
 # Trees of core_clk and mon_clk
 # The lanes' clock pins carry the insertion delay of their views, so the
@@ -62,9 +97,10 @@ set tree_nets {}
 foreach port $tree_clock_ports {
   lappend tree_nets [get_full_name [clock_mux_output $port]]
 }
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
+clock_tree_synthesis -clk_nets [concat $tree_nets $gate_nets] -buf_list $clock_buffers -root_buf $clock_root_buffer \
   {*}[clock_tree_bounds $clock_max_skew $clock_sink_slew]
 set ::clock_tree_built 1
+
 read_top_constraints
 estimate_parasitics -placement
 
@@ -130,6 +166,10 @@ detailed_placement
 
 # Lanes brought back to the register mean
 trim_partitions core_clk $::env(LANE_SLOW_VIEW) $lane_balance
+detailed_placement
+
+# Unit gates on the register tree
+hang_unit_gates core_clk [unit_gates] $memory_clock_buffer
 detailed_placement
 
 # Memories on the register tree

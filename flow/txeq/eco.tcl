@@ -13,6 +13,13 @@ switch $::env(FLOW_STEP) {
   }
   shift {
     load_top_stage eco
+    # The DAC ports' drivers and their nets from the lanes are kept from
+    # repair since the tree stage, so hold repair can only add cells
+    # elsewhere for them: a layout whose DAC ports this session read at
+    # -6.3 ps at FF got 6,246 hold cells in two rounds that changed nothing
+    # there, and lost 33 ps of functional setup. Sign-off reads the same
+    # ports 20 ps better, and flat timing judges them across both levels.
+    set_false_path -hold -to [get_ports {dac_data* dac_valid*}]
     eco_rounds shift eco 10 $hold_margin
   }
   default {

@@ -67,6 +67,7 @@ set clock_max_skew 25
 set clock_sink_slew 60
 set memory_clock_offset 60
 set memory_clock_buffer BUFx8_ASAP7_75t_L
+set clock_gate_cell ICGx8DC_ASAP7_75t_L
 set clock_trim_buffer BUFx4_ASAP7_75t_L
 set lane_balance 12
 set scan_trunk_buffer BUFx12f_ASAP7_75t_L
