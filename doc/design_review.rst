@@ -125,7 +125,9 @@ Review of the clock gating
 
 The clock gating of release 1.2 (the plan's clock gating section) was
 reviewed before its RTL by a reviewer who had no part in it and got only the
-requirements and the plan. Its findings and what settled them:
+requirements and the plan. Its findings and what settled them follow, with
+G10 from the layout that followed and G11 to G15 from the review of the
+plan as G10 changed it:
 
 ======================================================== ======== ============================================ ==================================
 Failing case                                             Severity Fix                                          Covered by
@@ -133,21 +135,22 @@ Failing case                                             Severity Fix           
 G1. A memory gate fed from a register one stage ahead of serious  Each gate sits in the memory's wrapper and   gating unit tests (gate against the
 the macro's enable pin passes the edge a cycle early,             takes the net on the macro's enable pin      pin, lockstep against open gates);
 and the write is lost                                                                                          bench ``packets``
-G2. The pipe's bypass entries stay valid when its gate   serious  The pipe's enable holds while any bypass     gating unit test (update, three idle
-closes, so an update after a packet write of the same             entry is valid                               cycles, packet write, update)
-entry adds to a stale sum
+G2. The pipe's bypass entries stay valid when its gate   serious  The pipe's enable held while any bypass      gating unit test (update, three idle
+closes, so an update after a packet write of the same             entry was valid; the pipe now keeps its      cycles, packet write, update)
+entry adds to a stale sum                                         clock (G10)
 G3. Capture and gradient enables taken from the epoch    serious  Every enable is the unit's start, its own    gating unit tests (each abort, then
 phase freeze a unit that an abort left mid-burst, and it          state and every valid bit, so a unit runs    an arm at once); bench
-resumes there at the next arm                                     on until idle as with a free clock           ``reset_mon``, ``clocks``
+resumes there at the next arm                                     on until idle as with a free clock; capture  ``reset_mon``, ``clocks``
+                                                                  and gradient now keep their clocks (G10)
 G4. The loopback FIFO's core side under the capture's    serious  Both sides of the FIFO keep their clocks,    bench ``reset_mon``; gating unit test
-gate never answers a monitor reset's clear while idle             and the capture's enable follows its read    (monitor reset while idle, then an
-                                                                  side                                         arm)
+gate never answers a monitor reset's clear while idle             and the capture keeps its clock (G10)        (monitor reset while idle, then an
+                                                                                                               arm)
 G5. With ``scan_en`` held at 1 the timer passes no edge  serious  Sign-off times the gates in shift mode and   sign-off shift timing; clock report
 through a gate, so gated registers could go untimed in            must show paths to gated flops; own shift    in shift mode
 shift mode                                                        sessions hold the flops' SE pins instead
-G6. A unit gate hung 250 ps up the tree shares less      serious  Hold cells and the loop's setup are counted  tree stage record in ``runs/``,
-clock path with the paths leaving the unit, about 10 ps           at the tree stage; gates are split by        hold-cell share
-more OCV at FF on the memories' write inputs                      region if the share grows past the cap
+G6. A unit gate hung 250 ps up the tree shares less      serious  Only the two compact units are gated, their  run gating-1, hold-cell share, clock
+clock path with the paths leaving the unit, about 10 ps           gates about 150 ps above their registers     report
+more OCV at FF on the memories' write inputs                      (G10)
 G7. The saving had no measurable baseline                serious  Sign-off's power check at TT on the follower runs power-1 and release-1.2
                                                                   run, on release 1.1 and on the new layout
 G8. The memories have twelve clock pins, not eleven, and minor    Corrected; the breakdown shows the fixed     run power-1
@@ -155,4 +158,20 @@ the figure also carries the limits' fixed 24 mW                   and the model 
 G9. The offsets were given two ways, and the unit names  minor    Figures and names aligned. The memory gates  none needed
 differed from the top table; memory gates pass                    keep ``scan_en``: in shift the chains drive
 ``scan_clk`` in shift                                             their enables either way
+G10. The layout could not balance the trees behind the   serious  The capture, the gradient and the pipe keep  run gating-1; sign-off of release 1.2
+capture's, the gradient's and the pipe's gates: their             their clocks; the memories and the two
+registers span the die, and at the tree stage they                compact units still give 16.7% by the
+landed 29 to 58 ps late with 6,884 hold cells                     plan's estimate
+G11. The memories alone save 14.99%, so the 15% rests on minor    The release record gives the budget by group run power-1, release 1.2 power check
+the two units, and the gates' own power was left out              from the measured runs, gates included
+G12. A response still in the pipe, or a one-cycle done,  serious  No fault in the RTL: each unit stays busy    gating lockstep (gated against open
+after a unit's own state is idle would be lost or left            until its last response, ``done`` is in its  gates), bench ``adapt``
+set behind a closed gate                                          busy term, enables come from flops
+G13. An abort after the capture would leave the window   serious  No fault: every abort (reference, timeout,   bench ``reset_mon``, ``clocks``;
+or write-back running into the next epoch                         monitor reset) ends the capture phase, the   gating unit test (each abort, then
+                                                                  only phase with an abort                     an arm at once)
+G14. Sign-off might leave gated flops untimed in shift   serious  Sign-off's shift report must show paths to   sign-off shift timing of release 1.2
+mode, as the flow's timer would                                   the window's flops
+G15. The enable budget counted 13 ps of OCV where the    minor    Corrected to about 30 ps and 610 ps          flat timing, enable checks at SS
+launch and capture split at the core mux                          of slack
 ======================================================== ======== ============================================ ==================================

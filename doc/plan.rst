@@ -316,55 +316,60 @@ weights in every cycle. Every access to the accumulators, packet reads and
 writes and the window engine's included, goes through the read-modify-write
 pipe, so the pipe's two enables cover them all.
 
-The adaptation's registers are gated by unit. A unit's register may take a
-new value only on an edge that its gate passes, so the enable must be 1 in
-every cycle at whose end any register of the unit would change. Each
-enable is therefore the unit's start, its own state not idle, and every
-valid bit that the unit holds, including registers such as the pipe's
-bypass that are compared before they are loaded again. A data register that
-nothing reads until it is loaded again may keep a stale value. During a core
-reset every enable is 1 through the synchronized reset, so every gated
-register takes its reset on the same edge as before. Because its own state
-holds the enable, a unit that an abort leaves mid-burst runs on until it is
-idle, exactly as it did with a free clock, so nothing of the aborted epoch
-reaches the next one.
+The window engine and the write-back are gated as units. A unit's register
+may take a new value only on an edge that its gate passes, so the enable
+must be 1 in every cycle at whose end any register of the unit would
+change. Each enable is therefore the unit's start, its own state not idle,
+and every valid bit that the unit holds. A data register that nothing reads
+until it is loaded again may keep a stale value. During a core reset every
+enable is 1 through the synchronized reset, so every gated register takes
+its reset on the same edge as before. Because its own state holds the
+enable, a unit that an abort leaves mid-epoch runs on until it is idle,
+exactly as it did with a free clock.
 
 =========== ===================== ======== ============================================ ============
-Unit        Top table             Flops    Enable                                       Workload,
+Unit        Top table             Flops    Enable                                       Follower,
                                                                                         release 1.1
 =========== ===================== ======== ============================================ ============
-capture     capture               339      accepted arm, own state not idle, a word at  0.78 mW
-                                           the FIFO's read side or in its input stage,
-                                           reset
-gradient    shared xform, LMS     3,694    start (capture done), own state not idle,    5.97 mW
+window      window                1,372    start (gradient done), own state not idle,   1.91 mW
                                            any valid bit, reset
-window      window                1,372    start (gradient done), own state not idle,   2.71 mW
+weight out  writer's rounding     295      start (window done), own state not idle,     0.43 mW
                                            any valid bit, reset
-weight out  writer's rounding     295      start (window done), own state not idle,     0.48 mW
-                                           any valid bit, reset
-acc pipe    LMS read-modify-write 306      a request, any valid stage or bypass entry,  0.71 mW
-                                           reset
 =========== ===================== ======== ============================================ ============
 
-The capture drains the loopback FIFO between epochs too, because the bursts
-of an aborted epoch are read out and dropped there, so its enable holds
-while a word is at the FIFO's read side. The FIFO itself, both sides, keeps
-its clock, so a word or a clear request always reaches the capture's
-enable. The other units keep their clocks as well:
+The capture, the gradient with the shared transform, and the accumulator
+pipe keep their clocks, although the review's plan gated them too. Their
+registers are not in one place: the layout put the capture's 339 flops in
+the west column beside the reference memory, in the east column beside the
+FIFO and in between, the pipe's 306 over 180 um and the gradient's 3,694
+over the whole width of the die, because each is drawn towards the memories
+and units that it talks to. A gate for such a unit heads a tree of 240 to
+285 ps, against about 120 ps for the window's and the write-back's, and
+none of the four layouts tried at the tree stage could balance those trees
+against the free registers (run gating-1 gives the figures): the gates hung
+on the tree landed their registers 29 to 58 ps late and the tree stage
+needed 6,884 hold cells against 2,733 in release 1.1. Their RTL was
+therefore taken back to release 1.1's, and the saving of the memories and
+the two compact units clears the 15% on its own.
+
+The FIFO (both sides), the capture, the gradient, the pipe and the other
+units keep their clocks:
 
 ================================ ======== =====================================
 Group                            Flops    Why it runs
 ================================ ======== =====================================
+gradient and shared transform    3,694    tree would not balance behind a gate
 status                           1,424    read responses and events
 weight writer                    984      loads, swaps and the page
 loopback FIFO and framer         681      every word and clear, both clocks
 sample input, packet decoder     416      every beat
+capture, accumulator pipe        645      tree would not balance behind a gate
 registers, sequencer, resets     about    configuration, epoch phase and
                                  150      events
 ================================ ======== =====================================
 
 In a follower (``CTRL.adapt`` clear) no arm is accepted, so the epoch stays
-idle and the five unit gates and the frame and accumulator memories' gates
+idle and the two unit gates and the frame and accumulator memories' gates
 stay closed. Its weight memories' write clocks pulse only for the words of a
 ``WT_LOAD``. An adapting copy between epochs is in the same state. The
 ``mon_clk`` side keeps running in a follower. With ``lb_valid`` low, as the
@@ -372,42 +377,37 @@ integration notes ask of a copy that does not adapt, its framer and the
 FIFO's write side load nothing, and they took 0.5 mW in the workload.
 Stopping them would need ``CTRL.adapt`` in the monitor domain, a new
 crossing for less than half a percent of the block's power, so there is no
-new crossing. If the chip drives ``lb_valid`` to every copy, a follower's
-capture opens for each word to drop it, at most its 0.78 mW.
+new crossing.
 
 Gates in the layout
 ~~~~~~~~~~~~~~~~~~~
 
 A memory's gate stands beside its clock pin, where the memory's own clock
 buffer stood, and is hung on the register tree in the same way, so that the
-pin keeps its scheduled offset (57.0 to 93.9 ps early at SS in release 1.1).
-A weight memory has a buffer for its read clock and a gate for its write
-clock, each hung for the same offset.
+pin keeps its scheduled offset. A weight memory has a buffer for its read
+clock and a gate for its write clock, each hung for the same offset. The
+RTL's gate is the kit's smallest (``ICGx1``), which takes 144 ps at SS to
+drive a memory's clock pin, so the tree stage gives every gate the
+strongest (``ICGx8DC``, 34 ps).
 
-A unit's gate is placed at the centre of its registers, and the tree builder
-builds a tree from the gate's output as it does from each clock mux. After
-the trees stand, each gate's clock input is taken from the tree net that
-brings the mean arrival of its registers to that of the free registers, as
-the memories are hung. The insertion delay is therefore unchanged (about
-465 ps at SS) and the skew grows only by how closely a gate can be hung,
-about 10 ps at SS. A unit's own tree spans its region of the north band, so
-its gate sits some 200 to 250 ps up the tree.
-
-That costs common clock path. A path from a gated unit to a free register
-or another unit, or into a memory, shares its clock only down to the gate's
-tap, and 5% OCV on the rest costs it about 10 ps more at FF than before
-(16 ps against 6). The memories' write inputs from the capture and the pipe
-are the paths of this kind nearest their hold bound. The tree stage
-therefore counts the hold cells and the accumulator loop's setup before
-routing. If they grow past what the 8% cap allows, each unit's gate is
-split into copies by region, each hung near its registers.
+A unit's gate moves to the middle of its registers, and the tree builder
+builds a tree from its output as from each clock mux. Once the trees stand,
+the gate's clock input is fed by a buffer beside it from the tree net that
+brings the mean arrival of its registers nearest the mean of the free
+registers, never more than 8 ps later, as the memories are hung. The
+buffer keeps the long wire to the gate off the tree net. The window's and
+the write-back's trees take about 115 ps, so their gates hang about
+150 ps above the registers, on the tree's third and fourth levels.
 
 The kit's Liberty gives the gate's enable a setup and a hold check against
 its clock pin (39 ps of setup at SS), which both sign-off and the flow time
-as ordinary checks. An early gate costs its enable setup time, about
-909 - 30 - 250 - 39 - 13 (OCV) - 50 (clock to output) = 527 ps for about
-150 ps of logic. Hold on the enable at FF is easy, because the enable's
-registers are clocked later than the gate.
+as ordinary checks. A unit gate's clock is about 150 ps early, and the
+enable's launch and the gate's clock part at the core mux, so 5% OCV takes
+about 30 ps. The enable has about 909 - 30 - 150 - 39 - 30 (OCV) - 50
+(clock to output) = 610 ps for about 150 ps of logic. A memory gate's clock is about 35 ps
+ahead of the memory's pin, and its enable is the memory's own, which had
+over 600 ps to spare at the pin in release 1.1. Hold on the enables at FF
+is easy, because their registers are clocked later than the gates.
 
 OpenSTA passes no rising edge through the kit's gate while its test pin is
 held at 1, so a shift-mode session that holds ``scan_en`` at the port would
@@ -422,16 +422,15 @@ clock through them.
 Expected saving
 ~~~~~~~~~~~~~~~
 
-In a follower the eight gated memory pins save 8 x 2.96 = 23.7 mW. The five
-units' idle flops save most of the internal power of their clock pins, about
-1.4 uW a flop or 8.4 mW for 6,006 flops, and the tree buffers behind the
-unit gates, about 6,000 of the top's 9,650 sinks, stop too, roughly 2 mW of
-the tree's 5.7 mW. That is about 34 mW. Release 1.1's follower run measured
-157.92 mW at TT, so the saving is about 21%, against the 15% (23.7 mW)
-that the release must reach. The memory pins alone give most of it,
-so the figure rests on the memories' typical-only models and is an
-estimate. An adapting copy saves the same between epochs and most of the
-memory figure during one, since its memories are idle in most cycles.
+In a follower the eight gated memory pins save 8 x 2.96 = 23.7 mW, which
+alone is 14.98% of release 1.1's follower (157.92 mW at TT). The window's
+and the write-back's idle flops save most of their 2.34 mW, and their
+trees' buffers, about 0.4 mW of the tree's 5.7 mW, stop too. That is about
+26.3 mW or 16.7%, against the 15% (23.7 mW) that the release must reach.
+The memory pins give most of it, so the figure rests on the memories'
+typical-only models and is an estimate. An adapting copy saves the same
+between epochs and most of the memory figure during one, since its
+memories are idle in most cycles.
 
 Timing budget
 -------------

@@ -49,6 +49,9 @@ txeq_lane, release 1.1           sign-off       +19.8   0      +8.3   --        
 txeq, release 1.1                sign-off       +25.0   0      +11.1  --        0     7,581        release-1.1
 txeq with lanes, flat, 1.1       sign-off       +24.9   0      +4.9   --        --    --           release-1.1
 txeq, power of 1.1, both runs    sign-off       --      --     --     --        --    --           power-1
+txeq, five unit gates            tree           +6.0    0      +11.2  --        --    --           gating-1
+txeq, two unit gates, memories   tree           +22.2   0      +10.9  --        --    --           gating-1
+txeq, two unit gates, memories   GDS            +21.7   0      +3.4   0         --    --           gating-1
 ================================ ============== ======= ====== ====== ========= ===== ============ ============================
 
 ``signoff.csv`` holds the figures that sign-off's record check compares a
