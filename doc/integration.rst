@@ -225,6 +225,42 @@ The adapting copy exports its new weights as a status ``EXPORT`` message of
 92 words. Its payload is exactly the 46 payload beats of a ``WT_LOAD``
 packet, so the chip forwards it to the other copies as one packet.
 
+Clock gating and power
+----------------------
+
+The block stops the clocks that a copy does not need, by itself and from
+its own state, so the chip has nothing to configure for it. A copy with
+``CTRL.adapt`` clear (a follower) never starts an epoch, so the window
+engine and the weight write-back stay stopped, and so do the clocks of the
+accumulator memory and of both capture memories. Each weight memory's write
+clock runs only for the words of a ``WT_LOAD`` or of the copy's own
+write-back. An adapting copy is in the same state between epochs; during an
+epoch each memory's clock runs in the cycles in which it is read or
+written, and each unit's while it works. Every clock gate is open in shift
+mode (``scan_en`` at 1). The lanes, the weight memories' read clocks, the
+sample input, the packet decoder, the registers, the status stream, the
+weight writer, the capture, the gradient, the accumulator pipe and the
+``mon_clk`` side always run.
+
+A copy that does not adapt should see ``lb_valid`` low. Its loopback input
+then loads nothing, and its capture drops nothing.
+
+Sign-off's power check at TT on the routed top of release 1.2 gives:
+
+=========================== ================== ==================
+Copy                        Release 1.1 (mW)   Release 1.2 (mW)
+=========================== ================== ==================
+adapting (workload run)     159.94             137.07
+follower (follower run)     157.92             131.35
+chip, one adapting and 79   12,636             10,514
+followers
+=========================== ================== ==================
+
+The figures hold each lane at its own run's 19.1 mW and each memory at its
+typical-only model plus the fixed power that the specification gives it for
+IR analysis, so they are estimates. A follower's figure is 16.8% below
+release 1.1's.
+
 Scan and test
 -------------
 

@@ -70,13 +70,25 @@ three of the lanes about 32 ps early of the top's mean at SS. One
 
 The memories' clock pins are taken off the net before the tree is built,
 because the builder would otherwise put them on a tree of their own with
-the lanes. Once the tree stands, each memory gets a ``BUFx8`` beside its
-clock pins, and its input goes to the tree net that brings the pins closest
-to the register mean less 60 ps, never more than 8 ps later. The pins of a
-memory load a net with 25 fF each, so without the buffer a long wire to them
-cost over 100 ps. Repair and routing then move the registers' mean later
-while the memories' buffers stay, so the offsets end near 80 ps at SS and
-50 ps at FF, inside the 120 ps allowance.
+the lanes. Eight of the twelve pins sit behind clock gates, which the stage
+finds as the gate cells that drive a memory pin. Each gate moves beside its
+pin and takes ``ICGx8DC``, since the RTL's ``ICGx1`` needs 144 ps at SS to
+drive the pin. Once the tree stands, each memory's free pins get a ``BUFx8``
+beside them. The input of each such buffer and of each gate is fed by a
+tap, a further ``BUFx8`` beside a tree net's driver, and the stage takes the
+tree net that brings the pin closest to the register mean less 60 ps, never
+more than 8 ps later, after trying the sixteen nets that its first
+measurement puts nearest. The pins of a memory load a net with 25 fF each,
+so without the buffer a long wire to them cost over 100 ps, and without the
+tap the buffers' long input wires loaded a ``BUFx4`` of the tree to 172 ps
+of slew (run gating-1). The offsets end between 52 and 70 ps early at SS.
+
+The window engine's and the write-back's clock gates move to the middle of
+their registers, and the tree builder builds a tree from each gate's
+output as from each clock mux. Once the trees stand, each gate is hung
+like a memory's buffer, through a tap, so that its registers' mean meets
+the mean of the registers that no gate holds. Their trees take about
+115 ps, and the gates land within 14 ps of that mean.
 
 Each DAC clock reaches only its lane's pin through its clock mux, so it gets
 no tree. Its port is moved in front of the lane's pin, and the mux is moved
