@@ -304,8 +304,9 @@ def check_scan(report, design, masters, settings, expected):
     report.check(not missing, "every scan flop on exactly one chain (%d not)" % len(missing))
 
     def clocks_behind(net):
-        """Clock ports behind a clock net, through buffers and the clock muxes,
-        leaving out the scan clock and mode select that every mux also sees."""
+        """Clock ports behind a clock net, through buffers, clock gates (at
+        their clock pin) and the clock muxes, leaving out the scan clock and
+        mode select that every mux also sees."""
         ports = set()
         todo = [net]
         seen = set()
@@ -318,7 +319,11 @@ def check_scan(report, design, masters, settings, expected):
             if inst == "PIN":
                 ports.add(pin)
             elif inst is not None:
-                inputs = masters[design["components"][inst]["master"]]["pins"]
+                master = design["components"][inst]["master"]
+                if master.startswith("ICG"):
+                    todo.append(inputs_of[inst].get("CLK"))
+                    continue
+                inputs = masters[master]["pins"]
                 todo += [inputs_of[inst].get(p) for p, d in inputs.items() if d == "INPUT"]
         return frozenset(ports - {"scan_clk", "scan_mode"})
 
