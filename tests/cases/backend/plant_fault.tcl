@@ -17,8 +17,9 @@ proc delay_pins {pins count name} {
 
 switch $::env(FAULT) {
   late_memory_clock {
-    # Weight memory 2 clocked after the registers instead of before them
-    delay_pins [get_pins -of_objects [get_cells u_weight_ram2.u_macro] -filter "is_clock"] 8 planted_delay
+    # Weight memory 2's read clock after the registers instead of before them.
+    # Its write clock comes from a gate of its own on another net.
+    delay_pins [get_pins u_weight_ram2.u_macro/rclk] 8 planted_delay
   }
   slow_dac_clock {
     # Lane 1's DAC clock held back in front of the partition
