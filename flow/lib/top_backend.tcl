@@ -763,11 +763,15 @@ proc distribute_scan_clock {} {
   }
   puts "cts: [strip_port_net $port_buffer] buffers taken off scan_clk's net"
   set muxes {}
+  set dac_muxes {}
   foreach port [get_ports $clock_ports] {
     if {[get_full_name $port] ne "scan_clk"} {
       set mux [get_cells -of_objects [get_pins -of_objects [clock_mux_output [get_full_name $port]] \
         -filter "direction == output"]]
       dict set muxes [get_full_name $mux] {}
+      if {[string match dac_clk* [get_full_name $port]]} {
+        lappend dac_muxes [get_full_name $mux]
+      }
     }
   }
   foreach pin [port_loads scan_clk] {
@@ -894,6 +898,24 @@ proc distribute_scan_clock {} {
     set_branch_count branches $mux [lindex [dict get $best $mux] 0]
   }
   set arrivals [time_branches $branches]
+
+  # The DAC ports' hold in shift mode is taken against the core registers'
+  # mean, and the chains, all cells, gain more from SS to FF than the core
+  # tree's wires, so a DAC chain that lands early at FF eats that margin.
+  # Each DAC chain grows until it is no earlier than its need at FF.
+  for {set round 1} {$round <= 3} {incr round} {
+    set changed 0
+    foreach mux $dac_muxes {
+      if {[dict get $arrivals $mux fast] < [dict get $required $mux fast]} {
+        set_branch_count branches $mux [expr {[dict get $branches $mux count] + 1}]
+        set changed 1
+      }
+    }
+    if {!$changed} {
+      break
+    }
+    set arrivals [time_branches $branches]
+  }
 
   # Kept from repair, routed as clock nets
   foreach inst [$block getInsts] {
