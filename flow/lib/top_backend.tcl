@@ -576,9 +576,11 @@ proc trim_partitions {clock view tolerance} {
 # left out. Sign-off found them met on the extracted layout, while the
 # estimates here put some far short, and padding a lane's scan_out broke
 # that port's functional bound. On global routes the new buffers are routed
-# incrementally.
+# incrementally. The scan inputs, which run into the lanes' chain heads,
+# then get the lane margin on top, because flat timing reads a lane's own
+# path from its scan input several ps shorter than its view does.
 proc repair_shift_hold {from to parasitics} {
-  global hold_margin
+  global hold_margin lane_scan_hold_margin
   load_top_stage $from
   set_dont_use {*_ASAP7_75t_SL}
   set_false_path -hold -from [all_registers]
@@ -587,6 +589,14 @@ proc repair_shift_hold {from to parasitics} {
   }
   estimate_parasitics -$parasitics
   repair_timing -hold -hold_margin $hold_margin
+  set other_inputs {}
+  foreach port [all_inputs] {
+    if {![string match scan_in* [get_full_name $port]]} {
+      lappend other_inputs $port
+    }
+  }
+  set_false_path -hold -from $other_inputs
+  repair_timing -hold -hold_margin [expr {$hold_margin + $lane_scan_hold_margin}]
   detailed_placement
   check_placement
   if {$parasitics eq "global_routing"} {

@@ -77,3 +77,6 @@ set scan_branch_buffer BUFx2_ASAP7_75t_L
 # The margin covers the step from estimated to extracted wires. The
 # memories' own 50 ps of hold is in their views.
 set hold_margin 10
+# Flat timing read the lanes' chain heads from scan_in 14 ps shorter than
+# their views in the first layout of release 1.2, at -4.3 ps at FF.
+set lane_scan_hold_margin 20
