@@ -245,12 +245,13 @@ weight writer, the capture, the gradient, the accumulator pipe and the
 A copy that does not adapt should see ``lb_valid`` low. Its loopback input
 then loads nothing, and its capture drops nothing.
 
-Sign-off's power check at TT on the routed top of release 1.2 gives:
+Sign-off's power check at TT on the routed top of the release 1.2 candidate
+(commit 0c6c1d8, run release-1.2-candidate) gives:
 
 =========================== ================== ==================
-Copy                        Release 1.1 (mW)   Release 1.2 (mW)
+Copy                        Release 1.1 (mW)   Candidate (mW)
 =========================== ================== ==================
-adapting (workload run)     159.94             137.07
+adapting (workload run)     159.94             137.09
 follower (follower run)     157.92             131.35
 chip, one adapting and 79   12,636             10,514
 followers

@@ -52,6 +52,9 @@ txeq, power of 1.1, both runs    sign-off       --      --     --     --        
 txeq, five unit gates            tree           +6.0    0      +11.2  --        --    --           gating-1
 txeq, two unit gates, memories   tree           +22.2   0      +10.9  --        --    --           gating-1
 txeq, two unit gates, memories   GDS            +21.7   0      +3.4   0         --    --           gating-1
+txeq_lane, release 1.2 cand.     sign-off       +19.8   0      +8.3   --        0     4,252        release-1.2-candidate
+txeq, release 1.2 candidate      sign-off       +25.2   0      +7.8   --        0     7,673        release-1.2-candidate
+txeq with lanes, flat, 1.2 cand. sign-off       +23.8   0      -4.3   --        --    --           release-1.2-candidate
 ================================ ============== ======= ====== ====== ========= ===== ============ ============================
 
 ``signoff.csv`` holds the figures that sign-off's record check compares a
