@@ -114,7 +114,10 @@ Mux                Tree after the mux,  Needed at the mux    Chain
 ================== ==================== ==================== ===============
 
 A buffer of the chain adds about 20 ps at SS, so a mux lands within 14 ps
-of its need there. The chains are all cells, which speed up more from SS
+of its need there. Since the release 1.2 candidate, each DAC chain then
+grows until it is no earlier than its need at FF, because the DAC ports'
+hold in shift mode is taken against the core registers' mean (16, 14, 12
+and 9 buffers there, 38 to 53 ps late at SS). The chains are all cells, which speed up more from SS
 to FF than the core tree's long wires do, so each chain keeps the length
 that leaves the smaller error at the two corners (up to 9 ps early at FF).
 The scan clock's insertion is then the core tree's, about 470 ps at SS. The

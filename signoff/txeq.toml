@@ -158,7 +158,7 @@ name = [
   "u_adapt.u_ref_ram.u_macro",
   "u_adapt.u_loop_ram.u_macro",
 ]
-reason = "the memories are clocked 55 to 95 ps before the registers at SS, so their 50 ps of input hold needs no delay buffers on some 430 write inputs, and the weight and accumulator reads gain the same time"
+reason = "the memories are clocked 50 to 95 ps before the registers at SS, so their 50 ps of input hold needs no delay buffers on some 430 write inputs, and the weight and accumulator reads gain the same time"
 
 # Crossings
 [[crossing]]
