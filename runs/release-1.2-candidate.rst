@@ -75,6 +75,7 @@ Top's own cells (synthesis)     38,233                   37,855
 =============================== ======================== ========================
 
 In the same build, ``make views views-check THREADS=4`` ended with status 0
-in 7.6 minutes. Not done: the skew schedule, hold-cell table, path classes
-and pictures were not regenerated from this build, and no clean build of
-the recording commit was run.
+in 7.6 minutes, and ``make pictures`` drew the top's pictures again. Not
+done: the skew schedule, hold-cell table and path classes were not
+regenerated from this build, and no clean build of the recording commit
+was run.
