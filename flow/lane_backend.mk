@@ -64,7 +64,7 @@ $(LANE)/final.odb $(LANE)/final.def $(LANE)/final.spef $(LANE)/final.clock.tsv &
 
 # Hand-off views for the top, each corner in a session of its own. They
 # are written under the names that the top's sign-off reads.
-$(LANE)/views.sha256: $(LANE)/final.odb $(LANE)/final.spef $(LANE_SDC) $(LANE_BACKEND_LIB) flow/txeq_lane/finish.tcl FORCE
+$(LANE)/views.sha256: $(LANE)/final.odb $(LANE)/final.spef $(LANE_SDC) $(LANE_BACKEND_LIB) flow/lib/views.tcl flow/txeq_lane/finish.tcl FORCE
 	$(input_sums)
 $(LANE)/views.done: $(LANE)/views.sha256
 	$(lane_env) FLOW_STEP=view VIEW_ROLE=slow $(call layout_run,$(LANE)/view_slow.log,flow/txeq_lane/finish.tcl)

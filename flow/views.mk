@@ -5,7 +5,7 @@ VIEW_LOGS := $(VIEWS)/logs
 VIEW_LEVELS := txeq_lane txeq
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
-VIEW_SCRIPTS := scripts/write_views.tcl flow/lib/backend.tcl $(LAYOUT_HOOKS) /opt/signoff/sdc.tcl
+VIEW_SCRIPTS := scripts/write_views.tcl flow/lib/backend.tcl flow/lib/views.tcl $(LAYOUT_HOOKS) /opt/signoff/sdc.tcl
 
 # Layout views and macro timing of each level
 # The top reads the lane's views that its own sign-off reads, one a corner,
@@ -104,8 +104,15 @@ VIEW_FILES := $(foreach level,$(VIEW_LEVELS),$(VIEW_FILES_$(level)))
 check_abstract = python3 scripts/check_abstract.py $(1) --macro $(2) --netlist $(VIEWS)/$(2)/$(2).v \
   --supply-layer $(VIEW_SUPPLY_LAYER_$(2))
 
+# Every scan input of the lane keeps its hold arc in the flow's views and
+# the hand-off ones, which the top times in shift mode (flow/lib/views.tcl).
+LANE_SCAN_ARCS := $(foreach bit,0 1 2 3 4 5 6,'scan_in[$(bit)]:core_clk:hold_rising') 'scan_in[7]:dac_clk:hold_rising'
+
 .PHONY: views
 views: $(VIEW_FILES)
+	python3 scripts/liberty_arcs.py slow=$(LANE_SLOW_VIEW) fast=$(LANE_FAST_VIEW) typical=$(LANE_TYPICAL_VIEW) \
+	  $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEWS)/txeq_lane/txeq_lane_$(corner).lib) \
+	  $(foreach arc,$(LANE_SCAN_ARCS),--arc $(arc))
 	$(foreach level,$(VIEW_LEVELS),$(call check_abstract,$(VIEWS)/$(level)/$(level).lef,$(level)) &&) true
 	@$(foreach sdc,$(filter %.sdc,$(VIEW_FILES)),$(call check_standalone,$(sdc));) true
 	python3 scripts/views_manifest.py $(VIEWS) $(VIEWS)/MANIFEST.txt $(VIEW_FILES)

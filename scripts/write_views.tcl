@@ -2,6 +2,7 @@
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 source [file dirname [info script]]/../flow/lib/backend.tcl
+source [file dirname [info script]]/../flow/lib/views.tcl
 
 set design $::env(DESIGN)
 set step $::env(VIEW_STEP)
@@ -46,7 +47,8 @@ switch $step {
     # One corner a session, since a model written with several loaded
     # takes the slow clock to output. The constraints leave out their
     # driving cells, which the model would count into every arc, unless
-    # KEEP_DRIVING_CELLS asks for them to compare.
+    # KEEP_DRIVING_CELLS asks for them to compare. The scan inputs keep
+    # their hold arcs for shift mode (flow/lib/views.tcl).
     set corner $::env(CORNER)
     read_lefs
     foreach file [corner_views $corner] {
@@ -54,6 +56,7 @@ switch $step {
     }
     set ::timing_views [expr {![info exists ::env(KEEP_DRIVING_CELLS)]}]
     read_layout_timing
+    keep_scan_hold_arcs
     write_timing_model -library_name ${design}_$corner $out
   }
   sdc {

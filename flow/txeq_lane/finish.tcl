@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../lib/backend.tcl
+source [file dirname [info script]]/../lib/views.tcl
 
 set ::clock_tree_built 1
 set rcx_rules $platform_dir/rcx_patterns.rules
@@ -37,6 +38,7 @@ switch $::env(FLOW_STEP) {
     set corner [dict get {slow SS fast FF typical TT} $role]
     load_stage_corner final $corner
     read_spef $flow_out/final.spef
+    keep_scan_hold_arcs
     write_timing_model -library_name ${design}_$role $flow_out/${design}_$role.lib
     if {$role eq "slow"} {
       write_abstract_lef -bloat_occupied_layers $flow_out/$design.lef
