@@ -81,7 +81,17 @@ Four properties of the models matter to whoever times the block from them:
   because a model counts the clock latency into its arcs. This covers the
   raw resets, and ``scan_in`` and ``scan_out`` in functional mode. Those
   ports are timed with the netlist, the SPEF and the written constraints.
-- Shift mode is not in the models.
+- Shift mode is not in the models, with one exception. The functional
+  constraints false-path hold from ``scan_in``, since ``scan_en`` deselects
+  every SI pin in that mode, and a model written from them would carry no
+  hold arc on the scan inputs. In shift mode those arcs decide hold between
+  the next level's scan ports and the chain heads behind them, and flat
+  timing of the release 1.2 candidate missed it there by 4.3 ps at FF
+  while the top's own timing, without the arcs, saw nothing. The models
+  therefore keep every scan input's hold arc (``flow/lib/views.tcl``), and
+  ``make views`` fails when the lane's flow or hand-off models lack one. An
+  arc is measured to the level's own clock pin, which is the same pin in
+  both modes.
 
 Parasitics and corners
 ----------------------

@@ -77,6 +77,8 @@ set scan_branch_buffer BUFx2_ASAP7_75t_L
 # The margin covers the step from estimated to extracted wires. The
 # memories' own 50 ps of hold is in their views.
 set hold_margin 10
-# Flat timing read the lanes' chain heads from scan_in 14 ps shorter than
-# their views in the first layout of release 1.2, at -4.3 ps at FF.
+# Extra margin on the paths from the scan_in ports into the lanes' chain
+# heads in shift mode. The lane's models carry these hold arcs
+# (flow/lib/views.tcl); on the release 1.2 candidate, flat timing read
+# lane 0's scan_in[7] 5.5 ps better than its model did.
 set lane_scan_hold_margin 20
