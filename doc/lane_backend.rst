@@ -108,8 +108,9 @@ Hand-off views
 
 The views are written from the extracted final layout, each corner in a
 session of its own with ``::timing_views`` set, so that the constraints
-leave out their driving cells. Their names are those that the top's
-sign-off configuration reads.
+leave out their driving cells, and with the hold arcs of the scan inputs
+kept for shift mode (document Hand-off views, Timing models, gives the reason). Their
+names are those that the top's sign-off configuration reads.
 
 ========================== ==============================================
 File                       Contents
