@@ -51,7 +51,8 @@ path-classes: path-classes-cases
 
 # Broken copies, which must fail
 # The stale case renames the forward transform in a copy of the script, as
-# if the RTL had renamed it, and the slow case hangs 1 pF on lane 2's
+# if the RTL had renamed it (the copy sources the flow's files from the
+# project's root, since it lies in the build folder), and the slow case hangs 1 pF on lane 2's
 # wt_rdata[45] port net, which the weight read from u_weight_ram2 crosses.
 CLASSES_CASES := $(CLASSES)/cases
 CLASSES_STALE_SCRIPT := $(CLASSES_CASES)/stale_name.tcl
@@ -59,7 +60,8 @@ CLASSES_SLOW_SPEF := $(CLASSES_CASES)/lane2_slow_rdata.spef
 
 path-classes-cases: scripts/path_classes.tcl tests/cases/flat/raise_net_cap.py
 	@mkdir -p $(CLASSES_CASES)
-	sed 's/u_fwd_transform\./u_forward./g' scripts/path_classes.tcl > $(CLASSES_STALE_SCRIPT)
+	sed -e 's/u_fwd_transform\./u_forward./g' -e 's|\[file dirname \[info script\]\]/\.\./flow/lib/|$(CURDIR)/flow/lib/|' \
+	  scripts/path_classes.tcl > $(CLASSES_STALE_SCRIPT)
 	@if cmp -s scripts/path_classes.tcl $(CLASSES_STALE_SCRIPT); then echo "stale copy unchanged"; exit 1; fi
 	@if $(call classes_lane_env,func,SS,$(CLASSES_LANE)/parasitics/SS.spef,$(CLASSES_CASES)/stale_name.rpt) \
 	  $(call layout_status,$(CLASSES_CASES)/stale_name.log,$(CLASSES_STALE_SCRIPT)); then \
