@@ -245,22 +245,24 @@ weight writer, the capture, the gradient, the accumulator pipe and the
 A copy that does not adapt should see ``lb_valid`` low. Its loopback input
 then loads nothing, and its capture drops nothing.
 
-Sign-off's power check at TT on the routed top of the release 1.2 candidate
-(commit 0c6c1d8, run release-1.2-candidate) gives:
+Sign-off's power check at TT on the routed top of release 1.2 (commit
+4e9249c, run release-1.2) gives:
 
 =========================== ================== ==================
-Copy                        Release 1.1 (mW)   Candidate (mW)
+Copy                        Release 1.1 (mW)   Release 1.2 (mW)
 =========================== ================== ==================
-adapting (workload run)     159.94             137.09
-follower (follower run)     157.92             131.35
-chip, one adapting and 79   12,636             10,514
+adapting (workload run)     159.94             137.11
+follower (follower run)     157.92             131.37
+chip, one adapting and 79   12,636             10,515
 followers
 =========================== ================== ==================
 
 The figures hold each lane at its own run's 19.1 mW and each memory at its
 typical-only model plus the fixed power that the specification gives it for
 IR analysis, so they are estimates. A follower's figure is 16.8% below
-release 1.1's.
+release 1.1's. Most of the saving is in the memories' clock pins, whose
+models charge about 3 mW for each running clock whether it is accessed or
+not (run release-1.2 gives the figures by group).
 
 Scan and test
 -------------

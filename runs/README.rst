@@ -55,6 +55,10 @@ txeq, two unit gates, memories   GDS            +21.7   0      +3.4   0         
 txeq_lane, release 1.2 cand.     sign-off       +19.8   0      +8.3   --        0     4,252        release-1.2-candidate
 txeq, release 1.2 candidate      sign-off       +25.2   0      +7.8   --        0     7,673        release-1.2-candidate
 txeq with lanes, flat, 1.2 cand. sign-off       +23.8   0      -4.3   --        --    --           release-1.2-candidate
+txeq, views with scan hold arcs  sign-off       +29.0   0      +7.3   --        0     7,682        release-1.2
+txeq_lane, release 1.2           sign-off       +19.8   0      +8.3   --        0     4,252        release-1.2
+txeq, release 1.2                sign-off       +29.0   0      +7.3   --        0     7,682        release-1.2
+txeq with lanes, flat, 1.2       sign-off       +27.6   0      +7.2   --        --    --           release-1.2
 ================================ ============== ======= ====== ====== ========= ===== ============ ============================
 
 ``signoff.csv`` holds the figures that sign-off's record check compares a

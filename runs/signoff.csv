@@ -1,18 +1,18 @@
 name,figure,value
 txeq,bench_frame_cycles,16
-txeq,cell_area_um2,7673.06
+txeq,cell_area_um2,7682.19
 txeq,core_area_um2,50224
 txeq,die_area_um2,50730
 txeq,excepted_endpoints,345
 txeq,exceptions,19
-txeq,hold_slack_ns,0.007844
+txeq,hold_slack_ns,0.00731
 txeq,max_delays_ns,10.909
 txeq,period_ns,0.909
-txeq,power_mw,137.085
-txeq,setup_slack_ns,0.025187
-txeq,synth_cells,38233
-txeq,timed_endpoints,40416
-txeq,wire_length_um,393323
+txeq,power_mw,137.112
+txeq,setup_slack_ns,0.029007
+txeq,synth_cells,37855
+txeq,timed_endpoints,40436
+txeq,wire_length_um,393432
 txeq_lane,bench_frame_cycles,16
 txeq_lane,cell_area_um2,4252.36
 txeq_lane,core_area_um2,6916.29
