@@ -31,7 +31,9 @@ groute-txeq_lane: $(LANE)/groute.odb
 route-txeq_lane: $(LANE)/route.odb
 
 # Engineering change on the routed database, in functional and then in
-# shift mode. Where nothing fails, eco.odb is the routed database.
+# shift mode. Where nothing fails, eco.odb is the routed database, copied
+# with its date, so the recipe dates it anew: a stage reruns on its inputs'
+# content, never on an old copy's date.
 $(LANE)/eco.sha256: $(LANE)/route.odb $(LANE_SDC) $(LANE_SHIFT_SDC) $(LANE_BACKEND_LIB) flow/lib/eco.tcl \
     flow/txeq_lane/eco.tcl FORCE
 	$(input_sums)
@@ -39,6 +41,7 @@ $(LANE)/eco.odb: $(LANE)/eco.sha256
 	$(lane_env) FLOW_STEP=func $(call layout_run,$(LANE)/eco.log,flow/txeq_lane/eco.tcl)
 	$(lane_shift_env) FLOW_STEP=shift $(call layout_run,$(LANE)/eco.shift.log,flow/txeq_lane/eco.tcl)
 	@grep -h "^eco" $(LANE)/eco.log $(LANE)/eco.shift.log
+	@touch $@
 
 .PHONY: eco-txeq_lane
 eco-txeq_lane: $(LANE)/eco.odb

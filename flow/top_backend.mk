@@ -35,13 +35,16 @@ $(TOP)/route.odb: $(TOP)/route.sha256
 	$(top_backend_env) FLOW_STEP=detail $(call layout_run,$(TOP)/route.log,flow/txeq/route.tcl)
 
 # Engineering change on the routed database, in functional and then in
-# shift mode. Where nothing fails, eco.odb is the routed database.
+# shift mode. Where nothing fails, eco.odb is the routed database, copied
+# with its date, so the recipe dates it anew: a stage reruns on its inputs'
+# content, never on an old copy's date.
 $(TOP)/eco.sha256: $(TOP)/route.odb $(TOP_BACKEND_INPUTS) flow/lib/eco.tcl flow/txeq/eco.tcl FORCE
 	$(input_sums)
 $(TOP)/eco.odb: $(TOP)/eco.sha256
 	$(top_backend_env) FLOW_STEP=func $(call layout_run,$(TOP)/eco.log,flow/txeq/eco.tcl)
 	$(top_shift_env) FLOW_STEP=shift $(call layout_run,$(TOP)/eco.shift.log,flow/txeq/eco.tcl)
 	@grep -h "^eco" $(TOP)/eco.log $(TOP)/eco.shift.log
+	@touch $@
 
 $(TOP)/final.sha256: $(TOP)/eco.odb $(TOP_BACKEND_INPUTS) flow/txeq/finish.tcl FORCE
 	$(input_sums)
