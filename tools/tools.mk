@@ -125,3 +125,49 @@ $(eq_dir)/passed: $(eq_dir)/job.yaml $(eq_dir)/ref.v
 equiv-txeq_lane: $(eq_dir)/passed
 
 tools-force:
+
+# Synthesis of the ECO's patched top
+# The same script and settings as the released top's, on the patched copy
+# of the RTL that eco/fifo_drops/eco.mk writes. The sources are the
+# released list, each file taken from the copy.
+eco_synth_dir := $(BUILD)/eco/fifo_drops/synth
+eco_rtl_dir := $(BUILD)/eco/fifo_drops/src/rtl
+eco_synth_words = top txeq out $(eco_synth_dir) sdc constraints/txeq.func.sdc \
+  sources $(eco_synth_dir)/sources.f resets '$(synth_resets_txeq)' $(synth_blackbox_txeq)
+
+.PHONY: synth-eco
+synth-eco: $(eco_synth_dir)/synth.v
+
+$(eco_synth_dir)/sources.f: $(BUILD)/synth/txeq/sources.f $(BUILD)/eco/fifo_drops/src/patched.sha256 tools-force
+	@mkdir -p $(@D)
+	@sed 's|^$(RTL_DIR)/|$(eco_rtl_dir)/|' $< > $@.new
+	@$(call replace_if_changed,$@)
+
+$(eco_synth_dir)/inputs.sha256: $(eco_synth_dir)/sources.f tools-force
+	@{ echo "$(eco_synth_words)"; $(GATESYN) --version; \
+	   sha256sum $$(cat $<) $(tools_dir)/synth.tcl constraints/txeq.func.sdc $(SDC_HELPER); } > $@.new
+	@$(call replace_if_changed,$@)
+
+$(eco_synth_dir)/synth.v: $(eco_synth_dir)/inputs.sha256
+	@echo "synthesis of the patched txeq in $(@D)"
+	@rm -f $@
+	@$(GATESYN) --run-record $(@D)/run.json $(tools_dir)/synth.tcl $(eco_synth_words) \
+	  threads $(THREADS) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(@D)/synth.log
+	@cat $(@D)/counts.txt
+
+# Points at which the patched synthesis parts from the released one
+# eqcheck pairs the registers by name, and its diagnosis names the points
+# that differ, where a random simulation can miss a rare difference. It runs
+# in the resolved folder with its inputs in in/, as the lane's check does.
+eco_diff_dir := $(eco_synth_dir)/diff
+
+$(eco_diff_dir)/differ.txt: $(eco_synth_dir)/synth.v $(BUILD)/synth/txeq/synth.v $(tools_dir)/eco_differ.py
+	@rm -rf $(@D) && mkdir -p $(@D)/in
+	cp $(BUILD)/synth/txeq/synth.v $(@D)/in/released.v
+	cp $(eco_synth_dir)/synth.v $(@D)/in/patched.v
+	cd $$(realpath $(@D)) && $(EQCHECK) in/released.v in/patched.v --top txeq \
+	  --lib $$(realpath $(CURDIR)/$(LANE_SLOW_VIEW)) $$(sed 's/^/--lib /' $(CURDIR)/$(eco_synth_dir)/libraries.txt) \
+	  --paired --report report.json --log eqcheck.log --threads $(THREADS) --wall 1800 > eqcheck.out 2>&1; \
+	  echo "eqcheck exit $$?" >> eqcheck.out
+	$(PYTHON) $(tools_dir)/eco_differ.py $(@D)/report.json $@
