@@ -163,23 +163,46 @@ and accumulator memories hold whatever they held, which is unknown after
 power-up. While an epoch waits for the inactive page, ``STATUS`` shows
 phase 4.
 
-======= ========= ====== ===================================================
-Address Name      Reset  Fields
-======= ========= ====== ===================================================
-0x00    ID        const  31:16 0x5458, 15:8 N, 7:0 0x01 (read only)
-0x01    CTRL      0      0 adapt (this block runs epochs), 1 eq_bypass,
-                         3:2 out_gain
-0x02    MU        8      4:0 mu_shift, the LMS step as a right shift
-0x03    TIMEOUT   0x8000 23:0 capture timeout in core_clk cycles
-0x04    COMMAND   0      write only: bit 0 arms an epoch, bit 1 swaps pages
-0x05    STATUS    -      read only: 0 epoch active, 3:1 epoch phase
-                         (0 idle, 1 capture, 2 gradient, 3 window,
-                         4 write-back, 5 swap), 4 wt_page, 8:5
-                         wt_page_act of lanes 3 to 0, 9 inactive page
-                         owned, 10 loopback FIFO ready
-0x06    ERRORS    0      sticky, write 1 to clear: see Events
-0x07    EPOCHS    0      15:0 epochs completed, 31:16 epochs aborted
-======= ========= ====== ===================================================
+======= ========== ====== ==================================================
+Address Name       Reset  Fields
+======= ========== ====== ==================================================
+0x00    ID         const  31:16 0x5458, 15:8 N, 7:0 0x01 (read only)
+0x01    CTRL       0      0 adapt (this block runs epochs), 1 eq_bypass,
+                          3:2 out_gain
+0x02    MU         8      4:0 mu_shift, the LMS step as a right shift
+0x03    TIMEOUT    0x8000 23:0 capture timeout in core_clk cycles
+0x04    COMMAND    0      write only: bit 0 arms an epoch, bit 1 swaps pages
+0x05    STATUS     -      read only: 0 epoch active, 3:1 epoch phase
+                          (0 idle, 1 capture, 2 gradient, 3 window,
+                          4 write-back, 5 swap), 4 wt_page, 8:5
+                          wt_page_act of lanes 3 to 0, 9 inactive page
+                          owned, 10 loopback FIFO ready
+0x06    ERRORS     0      sticky, write 1 to clear: see Events
+0x07    EPOCHS     0      15:0 epochs completed, 31:16 epochs aborted
+0x08    FIFO_DROPS 0      from release 1.3: 8N+7:8N frames that lane N's
+                          DAC FIFO dropped, saturating at 255. Any write
+                          clears all four counts.
+======= ========== ====== ==================================================
+
+``FIFO_DROPS`` counts each pulse of ``lst_fifo_drop`` from lane N, the same
+pulses that set ``ERRORS`` bit 16+N, so firmware can tell how often a lane
+lost a frame at its DAC FIFO. A pulse stands for a frame refused whole at its
+first kept word (see DAC realignment), and that includes every frame that
+reaches a clearing FIFO. A frame that a clear cuts after it was taken, and
+words that a clear removes from the FIFO, are not counted. A ``REG_WR`` to
+0x08 clears all four counts, whatever its data, and leaves ``ERRORS`` as it
+is. Reads are the only way to see the counts, and the register ignores the
+value written.
+
+A drop meets the packets on the sample input at a fixed distance. If a
+dropped frame's first beat enters ``smp_*`` in cycle t, a register header in
+cycle t + 117 meets the drop in the register block's cycle. A ``REG_RD`` of
+0x08 there returns the count without the drop, and a clearing ``REG_WR``
+there leaves that lane's count at 1, as an ``ERRORS`` bit set in the cycle
+of its clear stays set. A header from t + 118 on comes after the drop, so a
+read includes it and a clear leaves 0. A core reset clears the counts and a
+DAC reset does not. Before release 1.3 address 0x08 did not
+exist, and a packet to it was dropped with ``PKT_ERR``.
 
 ``CTRL`` reaches the lanes as ``ctl_bypass`` and ``ctl_gain``. A lane samples
 them with the first beat of each frame and keeps them for that frame, so a
@@ -454,7 +477,9 @@ Events
   0x13      TIMEOUT                bit 7     EPOCHS 31:16 + 1
   -         STS_DROP               bit 8
   -         lane N frame dropped   bit 12+N  ``lst_frm_err``
-  -         lane N FIFO drop       bit 16+N  ``lst_fifo_drop``
+  -         lane N FIFO drop       bit 16+N  ``lst_fifo_drop``,
+                                             ``FIFO_DROPS`` byte N + 1
+                                             (release 1.3)
   ========= ====================== ========= ====================
 
 Requests that meet
@@ -478,4 +503,10 @@ DAC FIFO without room for a frame                    the frame is dropped whole,
 Loopback FIFO full                                   the burst is cut, ``LB_FRAME_ERR`` if
                                                      capturing
 Status queue full                                    the new message is dropped, ``STS_DROP``
+Lane N's FIFO drop in the cycle of a ``REG_WR`` to   all counts are cleared, and lane N's reads
+``FIFO_DROPS``                                       1 afterwards
+Lane N's FIFO drop while its count is 255            the count stays at 255
+``REG_RD`` of ``FIFO_DROPS`` in the cycle of a drop  the read returns the count without that
+                                                     drop, and a later read includes it
+FIFO drops of several lanes in one cycle             each of those lanes' counts rises by one
 ==================================================== ==========================================
