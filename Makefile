@@ -7,3 +7,4 @@ include tools/sim.mk
 include tests/generated.mk
 include ci.mk
 include signoff.mk
+include eco/fifo_drops/eco.mk
