@@ -680,5 +680,69 @@ class PacketsAndStatus(unittest.TestCase):
         self.assertEqual(entries[3] >> 32, burst[7])
 
 
+
+class FifoDropsRegister(unittest.TestCase):
+
+    def test_address_and_reset(self):
+        self.assertEqual(model.REG_FIFO_DROPS, 0x08)
+        self.assertEqual(model.REG_RESET[model.REG_FIFO_DROPS], 0)
+        self.assertEqual(model.reg_read_packet(model.REG_FIFO_DROPS), [((2 << 60) | (8 << 32), 1, 0)])
+        self.assertEqual(model.fifo_drops_read([[], [], [], []], [], 1000), 0)
+
+    def test_register_exists_by_release(self):
+        self.assertTrue(model.register_exists(model.REG_FIFO_DROPS))
+        self.assertFalse(model.register_exists(model.REG_FIFO_DROPS, release="1.2"))
+        for release in ("1.2", "1.3"):
+            self.assertTrue(model.register_exists(model.REG_EPOCHS, release))
+            for address in (0x09, 0x10, 0x18, 0x88, 0xFF):
+                self.assertFalse(model.register_exists(address, release), hex(address))
+
+    def test_frame_needs_room_for_all_words(self):
+        self.assertTrue(model.fifo_takes_frame(0))
+        self.assertTrue(model.fifo_takes_frame(4))
+        self.assertFalse(model.fifo_takes_frame(5))
+        self.assertFalse(model.fifo_takes_frame(0, clearing=True))
+
+        # with the read side stopped and the FIFO empty, only the first of six frames fits
+        held, dropped = 0, 0
+        for _ in range(6):
+            if model.fifo_takes_frame(held):
+                held += model.keep_words()
+            else:
+                dropped += 1
+        self.assertEqual((held, dropped), (12, 5))
+
+    def test_lanes_in_one_cycle(self):
+        counts = [0] * 4
+        for drops in (0b1111, 0b1110, 0b1100, 0b1000, 0b0000):
+            counts = model.fifo_drops_cycle(counts, drops)
+        self.assertEqual(counts, [1, 2, 3, 4])
+        self.assertEqual(model.fifo_drops_value(counts), 0x04030201)
+        self.assertEqual(model.fifo_drops_counts(0x04030201), counts)
+
+    def test_saturates_per_lane(self):
+        counts = [0] * 4
+        for cycle in range(300):
+            counts = model.fifo_drops_cycle(counts, 0b0101 if cycle < 254 else 0b0001)
+        self.assertEqual(counts, [255, 0, 254, 0])
+        self.assertEqual(model.fifo_drops_value(model.fifo_drops_cycle(counts, 0b0101)), 0x00FF00FF)
+
+    def test_clear_keeps_drop_of_its_cycle(self):
+        counts = model.fifo_drops_cycle([255, 7, 0, 3], 0b0100, clear=True)
+        self.assertEqual(counts, [0, 0, 1, 0])
+        self.assertEqual(model.fifo_drops_cycle(counts, 0, clear=True), [0, 0, 0, 0])
+
+    def test_read_timeline(self):
+        drops = [[100, 200], [100], [], [300]]
+        clears = [200]
+        expected = {100: 0, 101: 0x00000101, 200: 0x00000101, 201: 0x00000001, 300: 0x00000001,
+                    301: 0x01000001}
+        for cycle, value in expected.items():
+            self.assertEqual(model.fifo_drops_read(drops, clears, cycle), value, cycle)
+        self.assertEqual(model.fifo_drops_read(drops, [201], 202), 0)
+        self.assertEqual(model.fifo_drops_read([list(range(256)), [], [], []], [], 256), 0xFF)
+        self.assertEqual(model.fifo_drops_read([list(range(400)), [], [], []], [], 400), 0xFF)
+
+
 if __name__ == "__main__":
     unittest.main(verbosity=2)

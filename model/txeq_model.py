@@ -481,10 +481,16 @@ REG_COMMAND = 0x04
 REG_STATUS = 0x05
 REG_ERRORS = 0x06
 REG_EPOCHS = 0x07
+REG_FIFO_DROPS = 0x08
 
-REG_RESET = {REG_CTRL: 0, REG_MU: 8, REG_TIMEOUT: 0x8000, REG_COMMAND: 0, REG_ERRORS: 0, REG_EPOCHS: 0}
+REG_RESET = {REG_CTRL: 0, REG_MU: 8, REG_TIMEOUT: 0x8000, REG_COMMAND: 0, REG_ERRORS: 0, REG_EPOCHS: 0,
+             REG_FIFO_DROPS: 0}
 REG_MASK = {REG_CTRL: 0x0000000F, REG_MU: 0x1F, REG_TIMEOUT: 0xFFFFFF, REG_COMMAND: 0x3,
-            REG_ERRORS: 0x000FF1FF, REG_EPOCHS: 0xFFFFFFFF}
+            REG_ERRORS: 0x000FF1FF, REG_EPOCHS: 0xFFFFFFFF, REG_FIFO_DROPS: 0xFFFFFFFF}
+
+# Highest register address by release. Before 1.3 a packet to 0x08 drew PKT_ERR.
+RELEASE = "1.3"
+REG_LAST = {"1.2": REG_EPOCHS, "1.3": REG_FIFO_DROPS}
 
 CTRL_ADAPT = 1 << 0
 CTRL_BYPASS = 1 << 1
@@ -501,10 +507,64 @@ def ctrl_value(adapt=False, bypass=False, gain=0):
     return (CTRL_ADAPT if adapt else 0) | (CTRL_BYPASS if bypass else 0) | ((gain & 3) << CTRL_GAIN_SHIFT)
 
 
+def register_exists(address, release=RELEASE):
+    return 0 <= address <= REG_LAST[release]
+
+
 def decode_status_register(value):
     return {"epoch_active": value & 1, "epoch_phase": (value >> 1) & 7, "wt_page": (value >> 4) & 1,
             "wt_page_act": (value >> 5) & 0xF, "inactive_owned": (value >> 9) & 1,
             "loop_fifo_ready": (value >> 10) & 1}
+
+
+# DAC FIFO drops and the FIFO_DROPS register
+
+DAC_FIFO_WORDS = 16
+FIFO_DROPS_LIMIT = 255
+
+
+def fifo_takes_frame(held_words, clearing=False, points=32):
+    """Whether lane N's DAC FIFO takes a frame whose first word is ready; otherwise lst_fifo_drop pulses."""
+    return not clearing and DAC_FIFO_WORDS - held_words >= keep_words(points)
+
+
+def fifo_drops_cycle(counts, drops=0, clear=False):
+    """The four counts after one core cycle.
+
+    drops has bit N set for a lst_fifo_drop pulse of lane N in the cycle, and
+    clear is a REG_WR to FIFO_DROPS in it, whose data does not matter. The
+    clear acts first, so a drop in its cycle is kept. A read in the cycle
+    returns the counts from before it.
+    """
+    counts = [0] * LANES if clear else list(counts)
+    return [min(count + ((drops >> lane) & 1), FIFO_DROPS_LIMIT) for lane, count in enumerate(counts)]
+
+
+def fifo_drops_value(counts):
+    return sum((count & 0xFF) << (8 * lane) for lane, count in enumerate(counts))
+
+
+def fifo_drops_counts(value):
+    return [(value >> (8 * lane)) & 0xFF for lane in range(LANES)]
+
+
+def fifo_drops_read(drop_cycles, clear_cycles, cycle):
+    """FIFO_DROPS as a REG_RD in cycle returns it.
+
+    drop_cycles[N] holds the cycles of lane N's drops and clear_cycles those of
+    the REG_WR packets to FIFO_DROPS, all counted since the last core reset.
+    """
+    drops = {}
+    for lane, cycles in enumerate(drop_cycles):
+        for when in cycles:
+            drops[when] = drops.get(when, 0) | (1 << lane)
+    clears = set(clear_cycles)
+    counts = [0] * LANES
+    for when in sorted(set(drops) | clears):
+        if when >= cycle:
+            break
+        counts = fifo_drops_cycle(counts, drops.get(when, 0), when in clears)
+    return fifo_drops_value(counts)
 
 
 # Events and ERRORS bits

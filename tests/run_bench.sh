@@ -1,14 +1,18 @@
 #!/bin/sh
 # Builds the top-level testbench in Verilator and runs it: sh tests/run_bench.sh +test=NAME [plusarg ...]
+# BENCH_DESIGN names another design description (default designs/txeq.json) and
+# BENCH_BUILD another build folder (default build/bench).
 set -e
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/bench
+build=${BENCH_BUILD:-build/bench}
+case $build in /*) ;; *) build=$root/$build ;; esac
 mkdir -p "$build"
 
-# design and bench files as designs/txeq.json lists them, with the memories'
-# models and the clock gate's
-design=$root/designs/txeq.json
+# design and bench files as the design description lists them, with the
+# memories' models and the clock gate's
+design=${BENCH_DESIGN:-designs/txeq.json}
+case $design in /*) ;; *) design=$root/$design ;; esac
 top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$design")
 files=$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' "$design")
 
