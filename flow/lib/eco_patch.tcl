@@ -284,19 +284,43 @@ proc eco_nearest {inst names} {
 }
 
 # Each new register hangs on the clock and scan enable nets of the nearest
-# register that shares its clock in the patched netlist
-proc eco_hang_registers {} {
+# register that shares its clock in the patched netlist. A leaf of the tree
+# takes at most eight new sinks, so that no leaf's slew and delay move much,
+# and a scan enable net stays within the flow's fanout limit.
+proc eco_hang_registers {max_fanout} {
   global eco_new_registers eco_clock_siblings
+  set added {}
   foreach inst $eco_new_registers {
-    set sibling [eco_nearest $inst [dict get $eco_clock_siblings [$inst getName]]]
-    foreach pin {CLK SE} {
-      set net [[$sibling findITerm $pin] getNet]
-      if {$net eq "NULL"} {
-        error "eco patch: [$sibling getName]/$pin is not connected"
+    set candidates {}
+    foreach name [dict get $eco_clock_siblings [$inst getName]] {
+      set sibling [[eco_block] findInst $name]
+      if {$sibling ne "NULL"} {
+        lappend candidates [list [eco_distance $inst $sibling] $sibling]
       }
-      [$inst findITerm $pin] connect $net
     }
-    puts "eco patch: [$inst getName] on the clock of [$sibling getName] ([[[$inst findITerm CLK] getNet] getName])"
+    set chosen ""
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      set sibling [lindex $candidate 1]
+      set clock [[$sibling findITerm CLK] getNet]
+      set enable [[$sibling findITerm SE] getNet]
+      if {$clock eq "NULL" || $enable eq "NULL"} {
+        continue
+      }
+      set clock_added [expr {[dict exists $added [$clock getName]] ? [dict get $added [$clock getName]] : 0}]
+      if {$clock_added >= 8 || [llength [$enable getITerms]] - 1 >= $max_fanout} {
+        continue
+      }
+      set chosen $sibling
+      break
+    }
+    if {$chosen eq ""} {
+      error "eco patch: no register near [$inst getName] has room on its clock leaf and scan enable"
+    }
+    [$inst findITerm CLK] connect $clock
+    [$inst findITerm SE] connect $enable
+    dict incr added [$clock getName]
+    puts "eco patch: [$inst getName] on the clock of [$chosen getName] ([$clock getName]),\
+      scan enable [$enable getName] ([llength [$enable getITerms]] loads)"
   }
 }
 

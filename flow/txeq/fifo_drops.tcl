@@ -140,7 +140,7 @@ if {$moved > 0} {
 }
 
 # Clock, scan enable and chains of the new registers
-eco_hang_registers
+eco_hang_registers $max_fanout
 eco_stitch_registers
 global_connect
 
