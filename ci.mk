@@ -5,7 +5,8 @@ CI_OUT := build/ci
 
 .PHONY: ci ci-model ci-unit ci-function bench-follower ci-early
 
-ci: ci-model check-generated ci-unit ci-function bench-follower ci-layout equiv-txeq_lane ci-early check-floorplan
+ci: ci-model check-generated ci-unit ci-function ci-eco-function bench-follower ci-layout equiv-txeq_lane ci-early \
+  check-floorplan
 
 # Reference model
 ci-model:
@@ -23,6 +24,13 @@ ci-unit:
 ci-function:
 	$(SIGNOFF) run signoff/txeq_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/txeq_lane-function
 	$(SIGNOFF) run signoff/txeq.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/txeq-function
+
+# The release 1.3 patch: its testbench runs and mutants on the patched copy
+# of the RTL. Its coverage, like everything after synthesis, runs only in
+# make signoff.
+.PHONY: ci-eco-function
+ci-eco-function: eco-rtl
+	$(SIGNOFF) run signoff/txeq_fifo_drops.toml --only lock,design,bench,mutants --out $(CI_OUT)/txeq_fifo_drops-function
 
 # Top-level testbench on the follower run, which sign-off's bench list leaves out
 bench-follower:

@@ -7,6 +7,11 @@ VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_SCRIPTS := scripts/write_views.tcl flow/lib/backend.tcl flow/lib/views.tcl $(LAYOUT_HOOKS) /opt/signoff/sdc.tcl
 
+# Routed database of each level that the chip takes: from release 1.3 the
+# top with the FIFO_DROPS patch, checked against its own sign-off run
+VIEW_DB_txeq_lane := $(PNR)/txeq_lane
+VIEW_DB_txeq := $(PNR)/txeq-fifo-drops
+
 # Layout views and macro timing of each level
 # The top reads the lane's views that its own sign-off reads, one a corner,
 # and the memories' typical view at every corner.
@@ -26,7 +31,7 @@ VIEW_SUPPLY_LAYER_txeq_lane := M5
 VIEW_SUPPLY_LAYER_txeq := M9
 
 # $(call view_env,LEVEL)
-view_env = DESIGN=$(1) DB_FILE=$(PNR)/$(1)/final.odb SPEF_FILE=$(PNR)/$(1)/final.spef \
+view_env = DESIGN=$(1) DB_FILE=$(VIEW_DB_$(1))/final.odb SPEF_FILE=$(VIEW_DB_$(1))/final.spef \
   VIEW_LEFS="$(VIEW_LEFS_$(1))" $(macro_libs_$(1))
 
 # Files of the routed layout, taken as the flow left them
@@ -41,16 +46,16 @@ check_standalone = if grep -n -E '^[[:space:]]*source[[:space:]]|at_mean_arrival
 
 # $(call level_views,LEVEL)
 define level_views
-$(VIEWS)/$(1)/$(1).gds: $(PNR)/$(1)/final.gds
+$(VIEWS)/$(1)/$(1).gds: $(VIEW_DB_$(1))/final.gds
 	$$(copy_view)
-$(VIEWS)/$(1)/$(1).odb: $(PNR)/$(1)/final.odb
+$(VIEWS)/$(1)/$(1).odb: $(VIEW_DB_$(1))/final.odb
 	$$(copy_view)
-$(VIEWS)/$(1)/$(1).def: $(PNR)/$(1)/final.def
+$(VIEWS)/$(1)/$(1).def: $(VIEW_DB_$(1))/final.def
 	$$(copy_view)
-$(VIEWS)/$(1)/$(1).spef: $(PNR)/$(1)/final.spef
+$(VIEWS)/$(1)/$(1).spef: $(VIEW_DB_$(1))/final.spef
 	$$(copy_view)
 
-$(VIEW_LOGS)/$(1)/layout.sha256: $(PNR)/$(1)/final.odb $(VIEW_LEFS_$(1)) $(VIEW_SCRIPTS) FORCE
+$(VIEW_LOGS)/$(1)/layout.sha256: $(VIEW_DB_$(1))/final.odb $(VIEW_LEFS_$(1)) $(VIEW_SCRIPTS) FORCE
 	$$(input_sums)
 $(VIEWS)/$(1)/$(1).v $(VIEW_ABSTRACT_$(1)) &: $(VIEW_LOGS)/$(1)/layout.sha256
 	@mkdir -p $(VIEWS)/$(1)
@@ -65,7 +70,7 @@ endef
 # Liberty at one corner, from the functional constraints
 # $(call liberty_view,LEVEL,CORNER)
 define liberty_view
-$(VIEW_LOGS)/$(1)/liberty_$(2).sha256: $(PNR)/$(1)/final.odb $(PNR)/$(1)/final.spef constraints/$(1).func.sdc \
+$(VIEW_LOGS)/$(1)/liberty_$(2).sha256: $(VIEW_DB_$(1))/final.odb $(VIEW_DB_$(1))/final.spef constraints/$(1).func.sdc \
     $(VIEW_LEFS_$(1)) $(VIEW_MACRO_LIBS_$(1)) $(VIEW_SCRIPTS) FORCE
 	$$(input_sums)
 $(VIEWS)/$(1)/$(1)_$(2).lib: $(VIEW_LOGS)/$(1)/liberty_$(2).sha256
@@ -78,7 +83,7 @@ endef
 # at each reference pin that they name
 # $(call sdc_view,LEVEL,MODE)
 define sdc_view
-$(VIEW_LOGS)/$(1)/sdc_$(2).sha256: $(PNR)/$(1)/final.odb $(PNR)/$(1)/final.spef constraints/$(1).$(2).sdc \
+$(VIEW_LOGS)/$(1)/sdc_$(2).sha256: $(VIEW_DB_$(1))/final.odb $(VIEW_DB_$(1))/final.spef constraints/$(1).$(2).sdc \
     $(VIEW_LEFS_$(1)) $(VIEW_MACRO_LIBS_$(1)) $(VIEW_SCRIPTS) FORCE
 	$$(input_sums)
 $(VIEWS)/$(1)/$(1).$(2).sdc $(VIEWS)/$(1)/$(1).$(2).references.tsv &: $(VIEW_LOGS)/$(1)/sdc_$(2).sha256
@@ -140,7 +145,7 @@ views-drivers: $(VIEWS)/txeq_lane/txeq_lane_FF.lib $(LANE_FAST_VIEW)
 # hold a bound set with -ignore_clock_latency (the resets, and the scan ports
 # in functional mode), so those ports are left out.
 VIEW_CHECK := build/views-check
-VIEWS_SIGNOFF ?= build/signoff/txeq
+VIEWS_SIGNOFF ?= build/signoff/txeq_fifo_drops
 VIEW_CASES := $(VIEW_CHECK)/cases
 VIEW_PORT_GROUPS := {smp_* {setup hold}} {lb_* {setup hold}} {sts_* {setup hold}} {dac_data* {setup hold}} \
   {dac_valid* {setup hold}}
