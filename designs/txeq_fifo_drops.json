@@ -134,7 +134,7 @@
    "+test=reset_dac",
    "+test=reset_mon",
    "+test=clocks",
-   "+test=fifo_drops +cases=tests/cases/release_1_3/fifo_drops",
+   "+test=fifo_drops +seed=7 +cases=tests/cases/release_1_3/fifo_drops",
    "+test=reset_dac +seed=5"
   ]
  },
