@@ -175,3 +175,47 @@ mode, as the flow's timer would                                   the window's f
 G15. The enable budget counted 13 ps of OCV where the    minor    Corrected to about 30 ps and 610 ps          flat timing, enable checks at SS
 launch and capture split at the core mux                          of slack
 ======================================================== ======== ============================================ ==================================
+
+Review of the FIFO drop counters
+--------------------------------
+
+The release 1.3 change (the ``FIFO_DROPS`` register, made as an engineering
+change on release 1.2's routed top) was reviewed by a reviewer who had no
+part in it and got the requirements, the plan with its section on the change
+and the interface document. The findings and what settled them:
+
+======================================================== ======== ============================================ ==================================
+Failing case                                             Severity Fix                                          Covered by
+======================================================== ======== ============================================ ==================================
+E1. The frozen comparison keeps placement and the clock  serious  The frozen table is written from the patch   sign-off ``frozen`` of the patched
+tree with nothing excepted, so the 440 gates that the             run with the removed gates and the new       top; ``eco-frozen-check`` in
+patch removes and its 34 new sinks fail it                        registers by name, and each build compares   ``make signoff``
+                                                                  it with the committed copy
+E2. The goal of 1,500 rerouted nets leaves out the nets  serious  The estimate is taken from the patch's first sign-off goals of the patched top
+that lose a sink and the buffers of the repair, about             measured pass (957 cells added, 440 removed,
+1,400 to 1,450 before the repair                                  2,371 nets), and the goals from it
+E3. The cycle at which a drop meets a register packet    serious  The interface gives it: a header 117 cycles  bench ``fifo_drops`` (clear and
+was not stated, so the counters could not be verified             after the dropped frame's first beat meets   read in a drop's cycle and in the
+from the document, nor whether they count the lane's              the drop. The counters take the registered   next on every lane; a latency of
+pulse or its registered copy                                      pulse that ``ERRORS`` takes                  116 or 118 in the vectors fails
+                                                                                                               it)
+E4. ``FIFO_DROPS`` is called read only while a write     minor    The register is described as cleared by any  bench ``packets`` of release 1.3
+clears it, and the events table left out the count                write, and the events table names the count  (writes 0xFFFFFFFF to 0x08 and
+                                                                                                               reads it back)
+E5. A frame that a DAC reset cuts after it was taken,    minor    The interface states that only frames        bench ``fifo_drops`` (a frame that
+and words that a clear removes, are lost uncounted                refused whole are counted, and that cut      meets a clearing FIFO counts one);
+                                                                  frames and cleared words are not             no test of a cut frame
+E6. The north band's rows are closed with fill, so no    minor    Fill is taken out before the new cells are   ECO build; sign-off ``placement``
+site is free for the new cells                                    placed and put back in the finish step,      and ``drc`` of the patched top
+                                                                  which the frozen placement does not count
+E7. The nearest register's scan enable net already has   minor    A new register takes the clock leaf and scan floorplan check and scan shift on
+24 loads in places, and the nearest register may be               enable of the nearest register of its own    the patched top; shift hold in its
+gated, so a chain hop could go unrepaired                         ungated clock with room (eight new sinks a   sign-off
+                                                                  leaf, 24 loads an enable net), and the chain
+                                                                  is entered ahead of one of those registers
+E8. Replacing ``clocks`` at seed 7 left only one run     minor    ``fifo_drops`` runs at seed 7                the patched top's bench and gate
+with a second set of DAC and monitor clock phases                                                              simulation
+E9. Nothing in the plan recorded the patched top's       minor    Its figures are recorded, and make signoff   release-1.3
+figures, ran the own checks on it or measured its                 runs every own check and the power check on
+follower power                                                    the patched top
+======================================================== ======== ============================================ ==================================

@@ -491,3 +491,101 @@ Each lane has eight chains, seven on ``core_clk`` and one on ``dac_clk``; the
 top has seven on ``core_clk`` and one on ``mon_clk``. No chain crosses a clock
 domain or ends on a synchronizer's first stage. Lane N's chains use
 ``scan_in[8N+7:8N]``, the top's own ``scan_in[39:32]``.
+
+Release 1.3: FIFO drop counters
+-------------------------------
+
+Release 1.3 adds the read-only register ``FIFO_DROPS`` at 0x08, which counts
+each lane's DAC FIFO drops in a byte of its own (interface document,
+Registers). It is made as an engineering change on release 1.2's routed top,
+so the frozen design stays as it is and make still builds it first. The RTL
+change is the patch ``eco/fifo_drops/rtl.patch``, which make applies to a
+copy in ``build/eco/fifo_drops/src``. The lanes do not change.
+
+The patch changes the register block and its read path at the top:
+
+================ ===========================================================
+Module           Change
+================ ===========================================================
+txeq_ctl_pkg     ``REG_FIFO_DROPS`` = 0x08, the last register address
+txeq_pkt_dec     a write strobe ``drops_clear`` for 0x08, read strobe and
+                 header error for the new address, read address bit 3
+txeq_regs        four 8-bit saturating counters, and 0x08 in the read mux
+txeq_status      read address bit 3 in the ``REG_RD`` header
+txeq             the new strobe and the wider read address
+================ ===========================================================
+
+It was written so that as few registers as possible change their next
+state. ``reg_wr_valid`` still covers only 0x00 to 0x07, so no configuration
+register's write decode moves. Against release 1.2 the next state of 134
+registers changes: ``u_pkt_dec.reg_rd_valid`` and ``u_pkt_dec.hdr_err``,
+which now accept 0x08, the 128 bits ``u_status.queue_data[0..3][31:0]``,
+which take the read data, and ``u_status.queue_field[0..3][3]``, which take
+address bit 3. There are 34 new registers: ``u_regs.fifo_drops[31:0]``,
+``u_pkt_dec.drops_clear`` and ``u_pkt_dec.reg_rd_addr[3]``.
+
+No tool computes a functional patch, so the ECO stage finds it by query.
+The patched RTL is synthesized with the released top's script and settings.
+Both netlists are then simulated on the same 8,192 random patterns at their
+registers, ports and macro outputs (``scripts/eco_cones.py``), which keep
+their names. An endpoint whose value differs has changed. A difference that
+shows on too few patterns (a header decode that needs 27 bits to agree) is
+found by an equivalence check of the two netlists, which names the points
+that differ. Each changed or new endpoint takes the patched netlist's cone.
+Inside it, a net that behaves like a net of the released netlist that the
+routed database still holds is reused, so that only new gates are copied.
+The cones of the points that only the equivalence check saw are copied
+whole, since a net there can agree with an old one on every pattern and
+still differ. The gates that fed only the cut-off cones are removed.
+
+On release 1.2's database the patch copies 622 gates and the 34 registers
+and removes 440 gates. A copied gate that many new gates would read
+(more than eight) is copied rather than reused, so that the new gates get
+drivers of their own and the released nets keep the loads they were sized
+for. The new registers are placed in the register block's region, where
+``u_regs``, ``u_pkt_dec`` and ``u_status`` sit in the north band (x 128 to
+233 um, y 124 to 168 um). The rows there are closed with fill, so the fill
+is taken out first and put back in the finish step. Each new cell starts at
+the centre of the drivers of its inputs and the loads of its outputs. An
+input that a released net feeds then moves to the copy of that net, behind
+its buffers, whose driver stands nearest, and the cell starts again from
+there. The cells are legalized with every start cell locked. The cones also
+reach the accumulator read data of ``u_adapt.u_acc_pipe`` in the east
+column, which arrives in the north band through buffers near x 275 um.
+
+A new register hangs on the clock leaf and scan enable net of the nearest
+register of its own ungated clock in the patched netlist that has room: a
+leaf takes at most eight new sinks, and an enable net stays within the
+flow's 24 loads. The core tree gains 34 sinks and no buffer. The new
+registers are scan flops from the start and join the top chain of the
+nearest of those registers, just ahead of it, in nearest-neighbour order.
+That chain grows by 34 flops to about 1,320 (the others hold about 1,285),
+which adds an even number of inversions, and no chain end moves.
+
+Timing repair then runs in both modes with every start cell and every net
+that touches no patch cell held, so that only the patch's own nets get
+buffers and only its cells change size. The repair may neither move a cell,
+nor change the clock tree, nor copy a register, and a start cell that it
+shifts aside for a buffer is put back and the new cells legalized around it.
+The critical path is the status queue's write, from ``u_status.head`` to
+``queue_data``, which had 29 ps at SS in release 1.2 and now ends in new
+gates.
+
+The ECO starts from release 1.2's final top (``build/pnr/txeq/final.def``),
+which its sign-off configuration (``signoff/txeq_fifo_drops.toml``) names as
+the start of its frozen comparison. The comparison keeps the ports, pins,
+pin order, outline, placement and clock tree, and its except list holds
+the removed gates and the new registers by name, written from the patch
+run. The first full pass of the patch on release 1.2's database added 957
+cells (with the repair's buffers), removed 440, moved none and rerouted
+2,371 nets. The goals are set from it with room for the repair: at most
+1,100 cells added, no cell moved and at most 2,700 nets rerouted.
+
+The sign-off configuration runs the bench, gate simulation, coverage and
+mutants on the patched RTL. Its bench list is release 1.2's, with the
+release 1.3 vectors for ``packets`` and with ``fifo_drops`` at seed 7 in
+the place of ``clocks`` at seed 7. Its mutants are drawn from
+``txeq_regs`` and ``txeq_pkt_dec``, since the other modules are kept out of
+the draw as release 1.2's own sign-off draws there. Every own check of the
+released top also runs on the patched one, and the hand-off views are
+written from it.
