@@ -281,132 +281,32 @@ reason = "scan flops and chains are added by the layout flow after synthesis"
 # release 1.2's, whose own sign-off (signoff/txeq.toml) draws its mutants
 # over them.
 [[mutants.keep]]
-module = "txeq_acc_pipe"
-reason = "unchanged by the release 1.3 patch; release 1.2's sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "txeq_acc_ram"
-reason = "unchanged by the release 1.3 patch; release 1.2's sign-off draws its mutants"
-
-[[mutants.keep]]
 module = "txeq_adapt"
-reason = "unchanged by the release 1.3 patch; release 1.2's sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "txeq_async_fifo"
-reason = "unchanged by the release 1.3 patch; release 1.2's sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "txeq_bin_eq"
-reason = "unchanged by the release 1.3 patch; release 1.2's sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "txeq_capture"
-reason = "unchanged by the release 1.3 patch; release 1.2's sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "txeq_clk_gate"
-reason = "unchanged by the release 1.3 patch; release 1.2's sign-off draws its mutants"
+reason = "unchanged by the release 1.3 patch; release 1.2's sign-off draws its mutants there"
 
 [[mutants.keep]]
 module = "txeq_clk_mux"
-reason = "unchanged by the release 1.3 patch; release 1.2's sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "txeq_cmul"
-reason = "unchanged by the release 1.3 patch; release 1.2's sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "txeq_dac_port"
-reason = "unchanged by the release 1.3 patch; release 1.2's sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "txeq_frame_builder"
-reason = "unchanged by the release 1.3 patch; release 1.2's sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "txeq_frame_ram"
-reason = "unchanged by the release 1.3 patch; release 1.2's sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "txeq_fwd_transform"
-reason = "unchanged by the release 1.3 patch; release 1.2's sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "txeq_gradient"
-reason = "unchanged by the release 1.3 patch; release 1.2's sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "txeq_inv_transform"
-reason = "unchanged by the release 1.3 patch; release 1.2's sign-off draws its mutants"
+reason = "unchanged by the release 1.3 patch; release 1.2's sign-off draws its mutants there"
 
 [[mutants.keep]]
 module = "txeq_lane"
-reason = "unchanged by the release 1.3 patch; release 1.2's sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "txeq_lb_framer"
-reason = "unchanged by the release 1.3 patch; release 1.2's sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "txeq_out_stage"
-reason = "unchanged by the release 1.3 patch; release 1.2's sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "txeq_real_split"
-reason = "unchanged by the release 1.3 patch; release 1.2's sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "txeq_reorder"
-reason = "unchanged by the release 1.3 patch; release 1.2's sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "txeq_rotate_eighth"
-reason = "unchanged by the release 1.3 patch; release 1.2's sign-off draws its mutants"
+reason = "unchanged by the release 1.3 patch; release 1.2's sign-off draws its mutants there"
 
 [[mutants.keep]]
 module = "txeq_rst_sync"
-reason = "unchanged by the release 1.3 patch; release 1.2's sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "txeq_sdf_butterfly"
-reason = "unchanged by the release 1.3 patch; release 1.2's sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "txeq_sdf_dif_stage"
-reason = "unchanged by the release 1.3 patch; release 1.2's sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "txeq_sdf_dit_stage"
-reason = "unchanged by the release 1.3 patch; release 1.2's sign-off draws its mutants"
+reason = "unchanged by the release 1.3 patch; release 1.2's sign-off draws its mutants there"
 
 [[mutants.keep]]
 module = "txeq_smp_rx"
-reason = "unchanged by the release 1.3 patch; release 1.2's sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "txeq_sync"
-reason = "unchanged by the release 1.3 patch; release 1.2's sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "txeq_tag_queue"
-reason = "unchanged by the release 1.3 patch; release 1.2's sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "txeq_weight_out"
-reason = "unchanged by the release 1.3 patch; release 1.2's sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "txeq_window"
-reason = "unchanged by the release 1.3 patch; release 1.2's sign-off draws its mutants"
+reason = "unchanged by the release 1.3 patch; release 1.2's sign-off draws its mutants there"
 
 [[mutants.keep]]
 module = "txeq_wt_ram"
-reason = "unchanged by the release 1.3 patch; release 1.2's sign-off draws its mutants"
+reason = "unchanged by the release 1.3 patch; release 1.2's sign-off draws its mutants there"
 
 [[mutants.keep]]
 module = "txeq_wt_writer"
-reason = "unchanged by the release 1.3 patch; release 1.2's sign-off draws its mutants"
+reason = "unchanged by the release 1.3 patch; release 1.2's sign-off draws its mutants there"
 
 # Goals on the patch, from the plan's estimate
 [[goal]]
