@@ -139,7 +139,10 @@ def read_def(path):
     design["nets"] = {}
     for statement in statements(text, "NETS"):
         name = unescape(statement.split()[1])
-        connections = [(unescape(i), p) for i, p in re.findall(r"\( (\S+) (\S+) \)", statement)]
+        # Pins come before the first option, since a routed net's points
+        # read like pins
+        pins = re.split(r"\s\+\s", statement, maxsplit=1)[0]
+        connections = [(unescape(i), p) for i, p in re.findall(r"\( (\S+) (\S+) \)", pins)]
         layers = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", statement))
         design["nets"][name] = {"connections": connections, "layers": layers}
 
