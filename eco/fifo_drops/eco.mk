@@ -127,12 +127,18 @@ eco-backend: $(ECO_PNR)/final.odb $(ECO_PNR)/final.def
 	  $(ECO_REPORTS)/skew_schedule.rpt $(ECO_REPORTS)/hold_share.rpt $(ECO_REPORTS)/dac_paths.rpt \
 	  $(ECO_REPORTS)/slvt.rpt $(ECO_REPORTS)/clock_insertion.rpt
 
-# Floorplan and scan targets, on the patched top's final DEF
+# Floorplan and scan targets, on the patched top's final DEF, and once on a
+# copy whose two scan enable nets are joined, which must fail
 eco-floorplan: $(ECO_PNR)/final.def $(LANE)/placed/txeq_lane.lef
 	@mkdir -p $(ECO_REPORTS)
 	python3 scripts/check_floorplan.py txeq $(ECO_PNR)/final.def --lef $(LANE)/placed/txeq_lane.lef \
 	  > $(ECO_REPORTS)/floorplan.rpt || { cat $(ECO_REPORTS)/floorplan.rpt; exit 1; }
 	@cat $(ECO_REPORTS)/floorplan.rpt
+	python3 tests/cases/floorplan/make_bad_def.py $(ECO_PNR)/final.def $(ECO_REPORTS)/floorplan_joined.def \
+	  --join-nets net5751 net5627
+	@if python3 scripts/check_floorplan.py txeq $(ECO_REPORTS)/floorplan_joined.def --lef $(LANE)/placed/txeq_lane.lef \
+	  > $(ECO_REPORTS)/floorplan_joined.txt; then echo "check missed a scan enable net with 48 loads"; exit 1; fi
+	grep "FAIL  scan_en is buffered: widest net has 48 loads" $(ECO_REPORTS)/floorplan_joined.txt
 
 # Scan shift through every chain at its new length, and the four-state run,
 # on the netlist of the patched database
@@ -167,3 +173,41 @@ eco-frozen-check: $(ECO_BUILD)/frozen.toml
 	@cmp -s $< $(ECO_FROZEN) || { echo "FAIL $(ECO_FROZEN) differs from the patch run's $<:"; \
 	  diff $(ECO_FROZEN) $< | head -n 10; exit 1; }
 	@echo "eco-frozen-check: $(ECO_FROZEN) as the patch run writes it"
+
+# Documents from the patched top, which the chip takes from release 1.3:
+# the skew schedule, the hold-cell table and the pictures. RUN names the run
+# whose figures they give. The tree stage and the build without memory
+# offsets, which the hold-cell table compares, are release 1.2's, since the
+# patch leaves the tree as it was.
+.PHONY: eco-skew-schedule-doc eco-hold-share-doc eco-pictures
+eco-skew-schedule-doc: $(ECO_PNR)/final.odb
+	$(need_run)
+	@mkdir -p $(ECO_REPORTS)
+	$(eco_report_env) OFFSET_LIMIT=120 LEAST_EARLY=30 REPORT=$(ECO_REPORTS)/skew_schedule.rpt \
+	  DOC=doc/skew_schedule.rst OFFSET_CONFIG=signoff/txeq_fifo_drops.toml RUN=$(RUN) \
+	  DOC_COMMAND="make eco-skew-schedule-doc RUN=$(RUN)" \
+	  $(call layout_run,$(ECO_REPORTS)/skew_schedule.doc.log,scripts/skew_schedule.tcl)
+	@cat $(ECO_REPORTS)/skew_schedule.rpt
+
+eco-hold-share-doc: hold-share-txeq $(ECO_PNR)/final.odb $(LANE)/final.def
+	$(need_run)
+	@mkdir -p $(ECO_REPORTS) $(LANE_REPORTS)
+	$(eco_report_env) SHARE_LIMIT=$(HOLD_SHARE_LIMIT) REPORT=$(ECO_REPORTS)/hold_share.rpt \
+	  $(call layout_run,$(ECO_REPORTS)/hold_share.log,scripts/hold_share.tcl)
+	python3 scripts/check_routed_cells.py $(LANE)/final.def --lef $(KIT_LEFS) --judge hold \
+	  > $(LANE_REPORTS)/hold_share.rpt || { cat $(LANE_REPORTS)/hold_share.rpt; exit 1; }
+	python3 scripts/hold_share_doc.py --run $(RUN) --lane $(LANE_REPORTS)/hold_share.rpt \
+	  --top $(ECO_REPORTS)/hold_share.rpt --tree $(TOP_REPORTS)/hold_share.tree.rpt \
+	  --no-offset $(TOP_REPORTS)/hold_share.no_offset.rpt \
+	  --offsets $(TOP)/cts.offsets.rpt --no-offset-offsets $(NO_OFFSET)/cts.offsets.rpt \
+	  --limit $(HOLD_SHARE_LIMIT) --doc doc/hold_share.rst --readme README.rst \
+	  --command "make eco-hold-share-doc RUN=$(RUN)"
+
+# The routed top's pictures, drawn as the released top's are (flow/flow.mk)
+eco-pictures: $(ECO_PNR)/final.def $(LANE)/txeq_lane.lef flow/lib/picture.tcl
+	DEF_FILE=$(ECO_PNR)/final.def EXTRA_LEFS="$(MEMORY_LEFS) $(LANE)/txeq_lane.lef" PICTURE=doc/layout/txeq.png \
+	  PICTURE_WIDTH=640 PICTURE_HIDDEN_LAYERS="M1 M2" \
+	  $(call view_run,$(ECO_PNR)/picture.log,flow/lib/picture.tcl)
+	DEF_FILE=$(ECO_PNR)/final.def EXTRA_LEFS="$(MEMORY_LEFS) $(LANE)/txeq_lane.lef" PICTURE=doc/layout/txeq_overview.png \
+	  PICTURE_WIDTH=1600 PICTURE_HIDDEN_LAYERS="$(ROUTING_LAYERS)" \
+	  $(call view_run,$(ECO_PNR)/picture_overview.log,flow/lib/picture.tcl)
