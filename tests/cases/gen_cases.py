@@ -752,6 +752,8 @@ def packets(release="1.2"):
         case.reg_read(0x09)
         case.reg_write(0x18, 1)
         case.reg_read(0x88)
+        case.packet([(model.header_beat(model.OP_ACC_RD, 2, 3), 1, 0)])
+        case.event(model.EV_PKT_ERR)
     case.reg_read(0x20)
     case.reg_read(0xFF)
     for opcode in (0, 6, 15):
@@ -954,7 +956,40 @@ def packets(release="1.2"):
     case.reg_read(model.REG_ERRORS)
     if release != "1.2":
         case.reg_read(model.REG_FIFO_DROPS)
+        queued_rejects(case)
     return case
+
+
+def queued_rejects(case):
+    """Rejects that meet reads in the status queue, and an empty ACC_WR."""
+    case.reg_write(model.REG_CTRL, 0)
+    case.idle(8)
+
+    # Five reads back to back leave the fourth waiting when the reject of
+    # the arm that follows them enters, two places behind it. A burst is six
+    # messages, so the second burst starts two places further round the
+    # queue and one of the two puts the reject in the upper half of it.
+    for _ in range(2):
+        for address in (model.REG_ID, model.REG_MU, model.REG_TIMEOUT, model.REG_ID, model.REG_MU):
+            case.reg_read(address, gap=0)
+        case.reg_write(model.REG_COMMAND, model.COMMAND_ARM)
+        case.idle(24)
+
+    # A swap rejected under a load, with a read right behind it. The read and
+    # the reject enter the status queue in one cycle, the read first.
+    case.weight_load(case.pages[case.page])
+    assert case.owned()
+    case.packet(model.reg_write_packet(model.REG_COMMAND, model.COMMAND_SWAP))
+    case.reg_read(model.REG_ID, gap=0)
+    case.event(model.EV_SWAP_REJECT)
+    case.idle(128)
+
+    # An empty ACC_WR opens no payload, so the idle beats after it write nothing
+    case.packet([(model.header_beat(model.OP_ACC_WR, 0, 20), 1, 0)])
+    case.event(model.EV_PKT_ERR)
+    case.idle(16)
+    case.acc_read(20)
+    case.reg_read(model.REG_ERRORS)
 
 
 def loadcost():
