@@ -584,8 +584,9 @@ cells (with the repair's buffers), removed 440, moved none and rerouted
 The sign-off configuration runs the bench, gate simulation, coverage and
 mutants on the patched RTL. Its bench list is release 1.2's, with the
 release 1.3 vectors for ``packets`` and with ``fifo_drops`` at seed 7 in
-the place of ``clocks`` at seed 7. Its mutants are drawn from
-``txeq_regs`` and ``txeq_pkt_dec``, since the other modules are kept out of
-the draw as release 1.2's own sign-off draws there. Every own check of the
-released top also runs on the patched one, and the hand-off views are
-written from it.
+the place of ``clocks`` at seed 7. Its mutants are drawn from the four
+modules that the patch changes (``txeq``, ``txeq_pkt_dec``, ``txeq_regs``
+and ``txeq_status``). The seven other modules that the top elaborates are
+kept out of the draw, because their source is release 1.2's and its own
+sign-off draws there. Every own check of the released top also runs on the
+patched one, and the hand-off views are written from it.
