@@ -26,7 +26,8 @@ XPROP_TOP_NETLIST ?= build/synth/txeq/synth.v
 
 xprop_sources_rtl = $(sim_rtl) tests/models/ICGx1_ASAP7_75t_L.v
 xprop_sources_lane-netlist = $(filter-out rtl/txeq_lane.sv,$(sim_rtl)) $(XPROP_LANE_NETLIST) $(XPROP)/cells.v
-xprop_sources_netlist = $(sim_macros) $(XPROP_TOP_NETLIST) $(XPROP_LANE_NETLIST) $(XPROP)/cells.v
+XPROP_BINDS ?=
+xprop_sources_netlist = $(sim_macros) $(XPROP_TOP_NETLIST) $(XPROP_LANE_NETLIST) $(XPROP)/cells.v $(XPROP_BINDS)
 xprop_netlists_lane-netlist = $(XPROP_LANE_NETLIST)
 xprop_netlists_netlist = $(XPROP_TOP_NETLIST) $(XPROP_LANE_NETLIST)
 xprop_options_lane-netlist = -nospecify
