@@ -57,6 +57,7 @@ path-classes: path-classes-cases
 CLASSES_CASES := $(CLASSES)/cases
 CLASSES_STALE_SCRIPT := $(CLASSES_CASES)/stale_name.tcl
 CLASSES_SLOW_SPEF := $(CLASSES_CASES)/lane2_slow_rdata.spef
+CLASSES_SLOW_PF ?= 1.0
 
 path-classes-cases: scripts/path_classes.tcl tests/cases/flat/raise_net_cap.py
 	@mkdir -p $(CLASSES_CASES)
@@ -68,11 +69,11 @@ path-classes-cases: scripts/path_classes.tcl tests/cases/flat/raise_net_cap.py
 	  echo "path classes passed a class whose cells are gone"; exit 1; fi
 	grep "FAIL  forward_multipliers: no pins match u_forward" $(CLASSES_CASES)/stale_name.rpt
 	python3 tests/cases/flat/raise_net_cap.py $(CLASSES_LANE)/parasitics/SS.spef $(CLASSES_SLOW_SPEF) \
-	  --net 'wt_rdata[45]' --add-pf 1.0
+	  --net 'wt_rdata[45]' --add-pf $(CLASSES_SLOW_PF)
 	@if $(call classes_top_env,func,SS,$(call classes_spefs,SS,u_lane0 u_lane1) u_lane2 $(CLASSES_SLOW_SPEF) \
 	  $(call classes_spefs,SS,u_lane3),$(CLASSES_CASES)/slow_rdata.rpt) \
 	  $(call layout_status,$(CLASSES_CASES)/slow_rdata.log,scripts/path_classes.tcl); then \
-	  echo "path classes passed lane 2 with 1 pF on wt_rdata[45]"; exit 1; fi
+	  echo "path classes passed lane 2 with $(CLASSES_SLOW_PF) pF on wt_rdata[45]"; exit 1; fi
 	grep "FAIL  weight_read_2 func SS setup" $(CLASSES_CASES)/slow_rdata.rpt
 	@if grep "FAIL  weight_read_[013] " $(CLASSES_CASES)/slow_rdata.rpt; then \
 	  echo "the fault on lane 2 showed in another lane's weight read"; exit 1; fi

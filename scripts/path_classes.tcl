@@ -188,6 +188,12 @@ if {$level eq "txeq"} {
   class packets "Packets (beat register to decoder)" $both {
     -from {cells u_smp_rx.beat_*} -to {pins u_pkt_dec.*/D}
   }
+  class registers "Register block (u_regs)" $both {
+    -to {pins u_regs.*/D}
+  }
+  class status_queue "Status queue writes (register reads and events)" $both {
+    -to {pins u_status.queue_*/D}
+  }
   class port_loopback "Loopback input (lb_*)" $both {
     -from {ports lb_*}
   }

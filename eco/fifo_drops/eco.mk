@@ -147,14 +147,18 @@ eco-scansim: $(ECO_PNR)/final.odb
 	$(MAKE) scansim-txeq SCANSIM=$(ECO_SCANSIM) SCAN_DB_txeq=$(ECO_PNR)/final.odb SCAN_DB_txeq_lane=$(LANE)/place.odb
 
 eco-xprop: eco-scansim
-	$(MAKE) xprop-netlist XPROP=build/xprop-eco XPROP_TOP_NETLIST=$(ECO_SCANSIM)/txeq/netlist.v
+	$(MAKE) xprop-netlist XPROP=build/xprop-eco XPROP_TOP_NETLIST=$(ECO_SCANSIM)/txeq/netlist.v \
+	  XPROP_BINDS=tests/xprop/bind_layout_gates.sv
 
 # Flat timing and the path classes, from the patched top's sign-off run
 eco-flat: $(ECO_SIGNOFF)/report.json
 	$(MAKE) flat-timing FLAT=build/flat-timing-eco FLAT_TOP=$(ECO_SIGNOFF)
 
+# The patch's detailed route took 50 ohms off the route of lane 2's
+# wt_rdata[45], so the planted load that must fail the weight read is 1.5 pF
+# there, against 1 pF on the released top.
 eco-classes: $(ECO_SIGNOFF)/report.json
-	$(MAKE) path-classes CLASSES=build/path-classes-eco CLASSES_TOP=$(ECO_SIGNOFF)
+	$(MAKE) path-classes CLASSES=build/path-classes-eco CLASSES_TOP=$(ECO_SIGNOFF) CLASSES_SLOW_PF=1.5
 
 eco-checks: eco-backend eco-floorplan eco-scansim eco-xprop
 
