@@ -13,6 +13,20 @@ txeq,setup_slack_ns,0.029007
 txeq,synth_cells,37855
 txeq,timed_endpoints,40436
 txeq,wire_length_um,393432
+txeq_fifo_drops,bench_frame_cycles,16
+txeq_fifo_drops,cell_area_um2,7752.94
+txeq_fifo_drops,core_area_um2,50224
+txeq_fifo_drops,die_area_um2,50730
+txeq_fifo_drops,excepted_endpoints,345
+txeq_fifo_drops,exceptions,19
+txeq_fifo_drops,hold_slack_ns,0.007249
+txeq_fifo_drops,max_delays_ns,10.909
+txeq_fifo_drops,period_ns,0.909
+txeq_fifo_drops,power_mw,137.311
+txeq_fifo_drops,setup_slack_ns,0.006224
+txeq_fifo_drops,synth_cells,37829
+txeq_fifo_drops,timed_endpoints,40572
+txeq_fifo_drops,wire_length_um,404727
 txeq_lane,bench_frame_cycles,16
 txeq_lane,cell_area_um2,4252.36
 txeq_lane,core_area_um2,6916.29
