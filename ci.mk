@@ -5,8 +5,8 @@ CI_OUT := build/ci
 
 .PHONY: ci ci-model ci-unit ci-function bench-follower ci-early
 
-ci: ci-model check-generated ci-unit ci-function ci-eco-function bench-follower ci-layout equiv-txeq_lane ci-early \
-  check-floorplan
+ci: ci-model check-generated ci-unit ci-function ci-eco-function bench-follower eco-tests-on-released ci-layout \
+  equiv-txeq_lane ci-early check-floorplan
 
 # Reference model
 ci-model:

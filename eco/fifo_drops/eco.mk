@@ -215,3 +215,18 @@ eco-pictures: $(ECO_PNR)/final.def $(LANE)/txeq_lane.lef flow/lib/picture.tcl
 	DEF_FILE=$(ECO_PNR)/final.def EXTRA_LEFS="$(MEMORY_LEFS) $(LANE)/txeq_lane.lef" PICTURE=doc/layout/txeq_overview.png \
 	  PICTURE_WIDTH=1600 PICTURE_HIDDEN_LAYERS="$(ROUTING_LAYERS)" \
 	  $(call view_run,$(ECO_PNR)/picture_overview.log,flow/lib/picture.tcl)
+
+# Release 1.3's runs on release 1.2's RTL, where each must fail: the frozen
+# RTL answers a REG_RD of 0x08 with PKT_ERR (event header 40000002) where
+# the run expects the register's REG_RD header (10100008)
+.PHONY: eco-tests-on-released
+eco-tests-on-released:
+	@mkdir -p $(ECO_BUILD)/released
+	@for run in "fifo_drops +seed=7" packets; do \
+	  name=$${run%% *}; log=$(ECO_BUILD)/released/$$name.log; \
+	  if sh tests/run_bench.sh +test=$$run +cases=tests/cases/release_1_3/$$name > $$log 2>&1; then \
+	    echo "FAIL release 1.3's $$name run passed on release 1.2's RTL"; exit 1; fi; \
+	  grep -m 1 "header: expected 10100008, got 40000002" $$log \
+	    || { tail -n 5 $$log; echo "FAIL $$name did not fail on the 0x08 read"; exit 1; }; \
+	done
+	@echo "eco-tests-on-released: both release 1.3 runs fail on release 1.2's RTL at the 0x08 read"
