@@ -160,14 +160,21 @@ $(eco_synth_dir)/synth.v: $(eco_synth_dir)/inputs.sha256
 # eqcheck pairs the registers by name, and its diagnosis names the points
 # that differ, where a random simulation can miss a rare difference. It runs
 # in the resolved folder with its inputs in in/, as the lane's check does.
+# The diagnosis has a time budget of its own: on a loaded machine it once
+# left all 20,513 points undecided, where a second run decided them all. So
+# it runs up to three times, and any point still undecided then fails.
 eco_diff_dir := $(eco_synth_dir)/diff
 
 $(eco_diff_dir)/differ.txt: $(eco_synth_dir)/synth.v $(BUILD)/synth/txeq/synth.v $(tools_dir)/eco_differ.py
 	@rm -rf $(@D) && mkdir -p $(@D)/in
 	cp $(BUILD)/synth/txeq/synth.v $(@D)/in/released.v
 	cp $(eco_synth_dir)/synth.v $(@D)/in/patched.v
-	cd $$(realpath $(@D)) && $(EQCHECK) in/released.v in/patched.v --top txeq \
-	  --lib $$(realpath $(CURDIR)/$(LANE_SLOW_VIEW)) $$(sed 's/^/--lib /' $(CURDIR)/$(eco_synth_dir)/libraries.txt) \
-	  --paired --report report.json --log eqcheck.log --threads $(THREADS) --wall 1800 > eqcheck.out 2>&1; \
-	  echo "eqcheck exit $$?" >> eqcheck.out
-	$(PYTHON) $(tools_dir)/eco_differ.py $(@D)/report.json $@
+	@for attempt in 1 2 3; do \
+	  ( cd $$(realpath $(@D)) && $(EQCHECK) in/released.v in/patched.v --top txeq \
+	    --lib $$(realpath $(CURDIR)/$(LANE_SLOW_VIEW)) $$(sed 's/^/--lib /' $(CURDIR)/$(eco_synth_dir)/libraries.txt) \
+	    --paired --report report.json --log eqcheck.log --threads $(THREADS) --wall 1800 > eqcheck.out 2>&1; \
+	    echo "eqcheck exit $$?" >> eqcheck.out ); \
+	  cp $(@D)/eqcheck.out $(@D)/eqcheck.$$attempt.out; \
+	  if $(PYTHON) $(tools_dir)/eco_differ.py $(@D)/report.json $@; then exit 0; fi; \
+	  echo "eco diff: attempt $$attempt left the diagnosis incomplete"; \
+	done; exit 1
