@@ -11,6 +11,13 @@ committed, so the manifest stands for the hand-off. The sessions are in
 runs again only when the content of its inputs changes, as the layout
 stages do.
 
+From release 1.3 the top's views come from the patched top
+(``build/pnr/txeq-fifo-drops``), which adds the ``FIFO_DROPS`` register to
+release 1.2's routed top, and ``make views-check`` reads its ports back
+beside that layout's own sign-off run (``build/signoff/txeq_fifo_drops``).
+The lane's views are written from release 1.2's lane, which the change
+leaves as it is.
+
 Views
 -----
 
