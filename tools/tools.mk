@@ -160,9 +160,11 @@ $(eco_synth_dir)/synth.v: $(eco_synth_dir)/inputs.sha256
 # eqcheck pairs the registers by name, and its diagnosis names the points
 # that differ, where a random simulation can miss a rare difference. It runs
 # in the resolved folder with its inputs in in/, as the lane's check does.
-# The diagnosis has a time budget of its own: on a loaded machine it once
-# left all 20,513 points undecided, where a second run decided them all. So
-# it runs up to three times, and any point still undecided then fails.
+# The diagnosis has a time budget of its own, and with the machine's cores
+# busy it leaves points undecided (all 20,513 with 14 other busy threads, none
+# on a quiet machine). Each attempt therefore waits, for up to ten minutes,
+# until the load average leaves room for twice its threads, and after a
+# third attempt any point still undecided fails.
 eco_diff_dir := $(eco_synth_dir)/diff
 
 $(eco_diff_dir)/differ.txt: $(eco_synth_dir)/synth.v $(BUILD)/synth/txeq/synth.v $(tools_dir)/eco_differ.py
@@ -170,6 +172,11 @@ $(eco_diff_dir)/differ.txt: $(eco_synth_dir)/synth.v $(BUILD)/synth/txeq/synth.v
 	cp $(BUILD)/synth/txeq/synth.v $(@D)/in/released.v
 	cp $(eco_synth_dir)/synth.v $(@D)/in/patched.v
 	@for attempt in 1 2 3; do \
+	  waited=0; while [ $$waited -lt 600 ] && \
+	    [ $$(awk -v cores=$$(nproc) -v threads=$(THREADS) \
+	      '{ room = cores - 2 * threads; if (room < threads) room = threads; print ($$1 < room) ? 0 : 1 }' /proc/loadavg) -ne 0 ]; do \
+	    sleep 20; waited=$$(( waited + 20 )); done; \
+	  echo "eco diff: attempt $$attempt after $$waited s of waiting, load $$(cut -d' ' -f1 /proc/loadavg)"; \
 	  ( cd $$(realpath $(@D)) && $(EQCHECK) in/released.v in/patched.v --top txeq \
 	    --lib $$(realpath $(CURDIR)/$(LANE_SLOW_VIEW)) $$(sed 's/^/--lib /' $(CURDIR)/$(eco_synth_dir)/libraries.txt) \
 	    --paired --report report.json --log eqcheck.log --threads $(THREADS) --wall 1800 > eqcheck.out 2>&1; \
