@@ -47,6 +47,10 @@ $(ECO_PNR)/patch.tcl: $(ECO_SYNTH)/synth.v $(ECO_SYNTH)/diff/differ.txt $(TOP_NE
 
 $(ECO_SYNTH)/diff/differ.txt: $(LANE_SLOW_VIEW)
 
+# The diff's diagnosis needs free cores (tools/tools.mk), so in make signoff
+# the lane's sign-off run waits for it
+signoff-txeq_lane: | $(ECO_SYNTH)/diff/differ.txt
+
 # New cells placed with every start cell locked, new registers on the
 # clock and chains of their neighbours, the touched nets routed again
 $(ECO_PNR)/route.sha256: $(ECO_PNR)/start.odb $(ECO_PNR)/patch.tcl $(TOP_BACKEND_INPUTS) flow/lib/eco_patch.tcl \
