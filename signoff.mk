@@ -92,8 +92,12 @@ POWER_ECO_OUT := build/power-eco
 power_check_eco = python3 scripts/check_power.py --adapting $(SIGNOFF_OUT)/txeq_fifo_drops --follower $(1) \
   --adapting-max $(ADAPTING_MAX_MW) --follower-baseline $(2) --follower-saving $(FOLLOWER_SAVING_PCT)
 
+# The follower run reads the patched top's sign-off run, which make signoff
+# has ended before it calls this in a make of its own. Named as the phony
+# signoff-txeq_fifo_drops, that make ran every level's sign-off again and
+# emptied the lane's folder under flat timing and the path classes.
 .PHONY: power-follower-eco check-power-eco
-power-follower-eco: signoff-txeq_fifo_drops
+power-follower-eco: $(SIGNOFF_OUT)/txeq_fifo_drops/report.json
 	$(SIGNOFF) run signoff/txeq_fifo_drops.toml --only power -D power_workload=+test=follower \
 	  --out $(POWER_ECO_OUT)/follower
 
