@@ -11,6 +11,32 @@ checkout, and run release-1.1 is the same after ``scan_clk`` was balanced in
 shift mode. Where a figure below names release-1, release-1.1 gave the same
 to the digits shown.
 
+Release 1.3
+-----------
+
+Release 1.3 adds the read-only register ``FIFO_DROPS`` at 0x08, which
+counts the frames that each lane's DAC FIFO drops, one byte a lane,
+saturating at 255 and cleared by any write to 0x08 (interface document,
+Registers). Under release 1.2 a ``REG_RD`` of 0x08 drew ``PKT_ERR``, so
+firmware can tell the releases apart by that read. The change was made on
+release 1.2's routed top, and the chip takes the patched top:
+``build/pnr/txeq-fifo-drops/final.odb`` with its ``final.def``,
+``final.spef`` and ``final.gds``, and the views that ``make views`` writes
+from it into ``build/views/txeq/``. The lanes and their views are release
+1.2's.
+
+The outline, the pins and their order, the supply straps and pads, the
+placement of every released cell and the clock tree are release 1.2's, as
+sign-off's frozen comparison showed (run release-1.3). What moves is
+timing inside the block. The 34 new registers hang on seven leaves of the
+core tree, so ``core_clk`` now reaches the last register at 515.9 ps at SS
+and 315.1 ps at FF, against 503.5 and 312.2 ps in release 1.2, and the
+mean over the top's registers, which the port budgets count from, moved by
+0.5 ps at SS and 0.2 ps at FF. The figures below name the runs that gave
+them, and the patched top's own sign-off judged every port budget again.
+The scan chain that took the new registers has 1,319 flops
+(``scan_in[36]`` to ``scan_out[36]``).
+
 Supplies
 --------
 

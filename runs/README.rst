@@ -61,6 +61,12 @@ txeq, release 1.2                sign-off       +29.0   0      +7.3   --        
 txeq with lanes, flat, 1.2       sign-off       +27.6   0      +7.2   --        --    --           release-1.2
 txeq, FIFO_DROPS ECO, first      sign-off       +6.2    0      +7.2   --        0     7,753        eco-fifo-drops-1
 txeq with lanes, flat, ECO       sign-off       +5.7    0      +7.2   --        --    --           eco-fifo-drops-1
+txeq, 1.3 clean builds 1 and 2   ECO diff       --      --     --     --        --    --           release-1.3
+txeq_fifo_drops, 1.3 build 3     own checks     +6.2    0      +7.2   --        0     7,753        release-1.3
+txeq_lane, release 1.3           sign-off       +19.8   0      +8.3   --        0     4,252        release-1.3
+txeq, released top, 1.3          sign-off       +29.0   0      +7.3   --        0     7,682        release-1.3
+txeq_fifo_drops, release 1.3     sign-off       +6.2    0      +7.2   --        0     7,753        release-1.3
+txeq with lanes, flat, 1.3       sign-off       +5.7    0      +7.2   --        --    --           release-1.3
 ================================ ============== ======= ====== ====== ========= ===== ============ ============================
 
 ``signoff.csv`` holds the figures that sign-off's record check compares a
