@@ -7,4 +7,3 @@ include tools/sim.mk
 include tests/generated.mk
 include ci.mk
 include signoff.mk
-include eco/fifo_drops/eco.mk

@@ -5,7 +5,7 @@ CI_OUT := build/ci
 
 .PHONY: ci ci-model ci-unit ci-function bench-follower ci-early
 
-ci: ci-model check-generated ci-unit ci-function ci-eco-function bench-follower eco-tests-on-released ci-layout \
+ci: ci-model check-generated ci-unit ci-function bench-follower tests-on-release-1.2 ci-layout \
   equiv-txeq_lane ci-early check-floorplan
 
 # Reference model
@@ -25,16 +25,32 @@ ci-function:
 	$(SIGNOFF) run signoff/txeq_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/txeq_lane-function
 	$(SIGNOFF) run signoff/txeq.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/txeq-function
 
-# The release 1.3 patch: its testbench runs and mutants on the patched copy
-# of the RTL. Its coverage, like everything after synthesis, runs only in
-# make signoff.
-.PHONY: ci-eco-function
-ci-eco-function: eco-rtl
-	$(SIGNOFF) run signoff/txeq_fifo_drops.toml --only lock,design,bench,mutants --out $(CI_OUT)/txeq_fifo_drops-function
-
 # Top-level testbench on the follower run, which sign-off's bench list leaves out
 bench-follower:
 	sh tests/run_bench.sh +test=follower
+
+# The runs of the FIFO_DROPS register on release 1.2's RTL, where each must
+# fail: that RTL, rebuilt by taking release 1.3's patch back off a copy,
+# answers a REG_RD of 0x08 with PKT_ERR (event header 40000002) where the
+# run expects the register's REG_RD header (10100008)
+RELEASE_1_2 := build/release-1.2
+.PHONY: tests-on-release-1.2
+tests-on-release-1.2:
+	@rm -rf $(RELEASE_1_2) && mkdir -p $(RELEASE_1_2)
+	@cp -r rtl $(RELEASE_1_2)/rtl
+	patch -s -R -p1 -d $(RELEASE_1_2) < eco/fifo_drops/rtl.patch
+	@python3 -c "import json, sys; d = json.load(open('designs/txeq.json')); \
+	  d['files'] = [sys.argv[1] + '/' + f if f.startswith('rtl/') else f for f in d['files']]; \
+	  json.dump(d, open(sys.argv[1] + '/txeq.json', 'w'), indent=1)" $(RELEASE_1_2)
+	@for run in "fifo_drops +seed=7" packets; do \
+	  name=$${run%% *}; log=$(RELEASE_1_2)/$$name.log; \
+	  if BENCH_DESIGN=$(RELEASE_1_2)/txeq.json BENCH_BUILD=$(RELEASE_1_2)/bench \
+	    sh tests/run_bench.sh +test=$$run > $$log 2>&1; then \
+	    echo "FAIL the $$name run passed on release 1.2's RTL"; exit 1; fi; \
+	  grep -m 1 "header: expected 10100008, got 40000002" $$log \
+	    || { tail -n 5 $$log; echo "FAIL $$name did not fail on the 0x08 read"; exit 1; }; \
+	done
+	@echo "tests-on-release-1.2: both FIFO_DROPS runs fail on release 1.2's RTL at the 0x08 read"
 
 # Constraints and taps of each level before routing
 ci-early: $(LANE)/place.def build/synth/txeq/synth.v

@@ -22,12 +22,6 @@ signoff-txeq_lane: finish-txeq_lane
 signoff-txeq: gds-txeq signoff-txeq_lane
 	$(SIGNOFF) run signoff/txeq.toml --release --out $(SIGNOFF_OUT)/txeq
 
-# The patched top of release 1.3 after the released one, since two runs of
-# a top side by side would not fit the machine's memory
-.PHONY: signoff-txeq_fifo_drops eco-signoff-checks
-signoff-txeq_fifo_drops: eco-gds eco-frozen-check signoff-txeq
-	$(SIGNOFF) run signoff/txeq_fifo_drops.toml --release --out $(SIGNOFF_OUT)/txeq_fifo_drops
-
 own-checks: layout-all
 	$(MAKE) check-lane-layout check-eco-txeq_lane check-backend-txeq clock-insertion-txeq check-floorplan xprop scansim-txeq_lane scansim-txeq
 
@@ -36,11 +30,7 @@ own-checks: layout-all
 flat-after-signoff: signoff-txeq
 	$(MAKE) flat-timing path-classes
 
-# The patched top's own checks, flat timing, path classes and power
-eco-signoff-checks: signoff-txeq_fifo_drops
-	$(MAKE) eco-checks eco-flat eco-classes check-power-eco
-
-signoff: checkout-state signoff-txeq own-checks flat-after-signoff check-power eco-signoff-checks
+signoff: checkout-state signoff-txeq own-checks flat-after-signoff check-power
 
 # Power of both kinds of copy
 # Sign-off's own power check gives the adapting copy's figure on the
@@ -85,26 +75,3 @@ check-power-cases: power-follower
 	@if $(call power_groups,$(POWER_OUT)/cases/short) > $(POWER_OUT)/cases/short.txt 2>&1; then \
 	  echo "FAIL power_groups.py summed a table without its largest row"; exit 1; fi
 	@echo "check-power-cases: both checks fail on their bad inputs"
-
-# Power of the patched top: the same limits, with the patched top's own run
-# as the adapting copy and a follower run of its own
-POWER_ECO_OUT := build/power-eco
-power_check_eco = python3 scripts/check_power.py --adapting $(SIGNOFF_OUT)/txeq_fifo_drops --follower $(1) \
-  --adapting-max $(ADAPTING_MAX_MW) --follower-baseline $(2) --follower-saving $(FOLLOWER_SAVING_PCT)
-
-# The follower run reads the patched top's sign-off run, which make signoff
-# has ended before it calls this in a make of its own. Named as the phony
-# signoff-txeq_fifo_drops, that make ran every level's sign-off again and
-# emptied the lane's folder under flat timing and the path classes.
-.PHONY: power-follower-eco check-power-eco
-power-follower-eco: $(SIGNOFF_OUT)/txeq_fifo_drops/report.json
-	$(SIGNOFF) run signoff/txeq_fifo_drops.toml --only power -D power_workload=+test=follower \
-	  --out $(POWER_ECO_OUT)/follower
-
-check-power-eco: power-follower-eco
-	$(call power_groups,$(SIGNOFF_OUT)/txeq_fifo_drops) --title "adapting copy (workload)" \
-	  --tsv $(POWER_ECO_OUT)/adapting.tsv > $(POWER_ECO_OUT)/adapting.txt
-	$(call power_groups,$(POWER_ECO_OUT)/follower) --title "follower" --tsv $(POWER_ECO_OUT)/follower.tsv \
-	  > $(POWER_ECO_OUT)/follower.txt
-	@$(call power_check_eco,$(POWER_ECO_OUT)/follower,$(FOLLOWER_BASELINE_MW)) > $(POWER_ECO_OUT)/check.txt; \
-	  status=$$?; cat $(POWER_ECO_OUT)/check.txt; exit $$status

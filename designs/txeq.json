@@ -134,7 +134,7 @@
    "+test=reset_dac",
    "+test=reset_mon",
    "+test=clocks",
-   "+test=clocks +seed=7",
+   "+test=fifo_drops +seed=7",
    "+test=reset_dac +seed=5"
   ]
  },

@@ -100,8 +100,9 @@ module txeq
   logic reg_wr_valid;
   logic [2:0] reg_wr_addr;
   logic [31:0] reg_wr_data;
+  logic drops_clear;
   logic reg_rd_valid;
-  logic [2:0] reg_rd_addr;
+  logic [3:0] reg_rd_addr;
   logic [31:0] reg_rd_data;
   logic cmd_arm;
   logic cmd_swap;
@@ -129,6 +130,7 @@ module txeq
     .reg_wr_valid    (reg_wr_valid),
     .reg_wr_addr     (reg_wr_addr),
     .reg_wr_data     (reg_wr_data),
+    .drops_clear     (drops_clear),
     .reg_rd_valid    (reg_rd_valid),
     .reg_rd_addr     (reg_rd_addr),
     .cmd_arm         (cmd_arm),
@@ -173,6 +175,7 @@ module txeq
     .wr_valid        (reg_wr_valid),
     .wr_addr         (reg_wr_addr),
     .wr_data         (reg_wr_data),
+    .drops_clear     (drops_clear),
     .rd_addr         (reg_rd_addr),
     .rd_data         (reg_rd_data),
     .pkt_cut_err     (pkt_cut_err),

@@ -24,7 +24,8 @@ package txeq_ctl_pkg;
   localparam logic [7:0] REG_STATUS = 8'h05;
   localparam logic [7:0] REG_ERRORS = 8'h06;
   localparam logic [7:0] REG_EPOCHS = 8'h07;
-  localparam logic [7:0] REG_LAST = REG_EPOCHS;
+  localparam logic [7:0] REG_FIFO_DROPS = 8'h08;
+  localparam logic [7:0] REG_LAST = REG_FIFO_DROPS;
 
   // event codes
   localparam logic [7:0] EV_EPOCH_DONE = 8'h01;

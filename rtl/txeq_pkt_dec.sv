@@ -20,8 +20,9 @@ module txeq_pkt_dec
   output logic        reg_wr_valid,
   output logic [2:0]  reg_wr_addr,
   output logic [31:0] reg_wr_data,
+  output logic        drops_clear,
   output logic        reg_rd_valid,
-  output logic [2:0]  reg_rd_addr,
+  output logic [3:0]  reg_rd_addr,
   output logic        cmd_arm,
   output logic        cmd_swap,
 
@@ -48,6 +49,7 @@ module txeq_pkt_dec
   logic       payload;
   logic       cut;
   logic       reg_exists;
+  logic       drops_address;
   logic [8:0] acc_end;
   logic       good_reg_wr;
   logic       good_reg_rd;
@@ -71,6 +73,7 @@ module txeq_pkt_dec
 
   // header checks
   assign reg_exists = (address <= REG_LAST);
+  assign drops_address = (address == REG_FIFO_DROPS);
   assign acc_end = {1'b0, address} + {1'b0, length};
 
   assign good_reg_wr = (opcode == OP_REG_WR) & (length == 8'd0) & reg_exists;
@@ -110,6 +113,7 @@ module txeq_pkt_dec
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reg_wr_valid <= 1'b0;
+      drops_clear <= 1'b0;
       reg_rd_valid <= 1'b0;
       cmd_arm <= 1'b0;
       cmd_swap <= 1'b0;
@@ -122,7 +126,8 @@ module txeq_pkt_dec
       cut_err <= 1'b0;
       hdr_err <= 1'b0;
     end else begin
-      reg_wr_valid <= header & good_reg_wr;
+      reg_wr_valid <= header & good_reg_wr & ~drops_address;
+      drops_clear <= header & good_reg_wr & drops_address;
       reg_rd_valid <= header & good_reg_rd;
       cmd_arm <= header & good_reg_wr & (address == REG_COMMAND) & beat_data[0];
       cmd_swap <= header & good_reg_wr & (address == REG_COMMAND) & beat_data[1];
@@ -141,7 +146,7 @@ module txeq_pkt_dec
   always_ff @(posedge clk) begin
     reg_wr_addr <= address[2:0];
     reg_wr_data <= beat_data[31:0];
-    reg_rd_addr <= address[2:0];
+    reg_rd_addr <= address[3:0];
     acc_wr_addr <= next_entry;
     acc_wr_data <= beat_data;
     acc_rd_addr <= address[ACC_ADDR_W-1:0];

@@ -1,4 +1,4 @@
-// Register file: configuration, status view, sticky errors and epoch counters.
+// Register file: configuration, status view, sticky errors, epoch counters and FIFO drop counts.
 //
 // Writes come from the decoder one cycle after their header, and reads are a plain
 // mux that the status queue samples. Every error source reports an event code or a
@@ -13,7 +13,8 @@ module txeq_regs
   input  logic        wr_valid,
   input  logic [2:0]  wr_addr,
   input  logic [31:0] wr_data,
-  input  logic [2:0]  rd_addr,
+  input  logic        drops_clear,
+  input  logic [3:0]  rd_addr,
   output logic [31:0] rd_data,
 
   input  logic        pkt_cut_err,
@@ -48,6 +49,7 @@ module txeq_regs
   logic [23:0] timeout;
   logic [31:0] errors;
   logic [15:0] epochs_aborted;
+  logic [LANES-1:0][7:0] fifo_drops;
   logic [LANES-1:0] frm_err_in;
   logic [LANES-1:0] fifo_drop_in;
   logic [31:0] error_set;
@@ -143,6 +145,21 @@ module txeq_regs
     end
   end
 
+  // FIFO drop counts, saturating; a clear keeps a drop of its own cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_drops <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (drops_clear) begin
+          fifo_drops[lane] <= {7'd0, fifo_drop_in[lane]};
+        end else if (fifo_drop_in[lane] && (fifo_drops[lane] != 8'hFF)) begin
+          fifo_drops[lane] <= fifo_drops[lane] + 8'd1;
+        end
+      end
+    end
+  end
+
   assign cfg_adapt = ctrl[0];
   assign ctl_bypass = ctrl[1];
   assign ctl_gain = ctrl[3:2];
@@ -153,7 +170,7 @@ module txeq_regs
   assign status_value = {21'd0, lb_ready, page_owned, wt_page_act, wt_page, epoch_phase, epoch_active};
 
   always_comb begin
-    case ({5'd0, rd_addr})
+    case ({4'd0, rd_addr})
       REG_ID: rd_data = ID_VALUE;
       REG_CTRL: rd_data = {28'd0, ctrl};
       REG_MU: rd_data = {27'd0, mu};
@@ -161,6 +178,7 @@ module txeq_regs
       REG_STATUS: rd_data = status_value;
       REG_ERRORS: rd_data = errors;
       REG_EPOCHS: rd_data = {epochs_aborted, epochs_done};
+      REG_FIFO_DROPS: rd_data = fifo_drops;
       default: rd_data = '0;
     endcase
   end

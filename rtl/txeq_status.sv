@@ -20,7 +20,7 @@ module txeq_status
   input  logic        pkt_cut_err,
   input  logic        pkt_hdr_err,
   input  logic        reg_rd_valid,
-  input  logic [2:0]  reg_rd_addr,
+  input  logic [3:0]  reg_rd_addr,
   input  logic [31:0] reg_rd_data,
   input  logic        writer_ev_valid,
   input  logic [7:0]  writer_ev_code,
@@ -69,7 +69,7 @@ module txeq_status
     src_data[1] = '0;
 
     src_type[2] = MSG_REG_RD;
-    src_field[2] = {13'd0, reg_rd_addr};
+    src_field[2] = {12'd0, reg_rd_addr};
     src_data[2] = {32'd0, reg_rd_data};
 
     src_type[3] = MSG_EVENT;

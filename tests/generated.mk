@@ -12,7 +12,6 @@ check-generated:
 	@rm -rf $(GENERATED)
 	@mkdir -p $(GENERATED)/rtl
 	python3 tests/cases/gen_cases.py --out $(GENERATED)/tests/cases > $(GENERATED)/gen_cases.log
-	python3 tests/cases/gen_cases.py --release 1.3 --out $(GENERATED)/tests/cases/release_1_3 >> $(GENERATED)/gen_cases.log
 	python3 tests/unit/gen_lane_cases.py $(GENERATED)/tests/cases/unit_lane
 	python3 tests/unit/gen_bin_eq_cases.py $(GENERATED)/tests/cases/unit_lane
 	python3 tests/unit/gen_transform_cases.py --out $(GENERATED)/tests/cases/unit_transforms > /dev/null

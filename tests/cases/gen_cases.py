@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Writes the testbench vectors under tests/cases/<run>/: python3 tests/cases/gen_cases.py [run ...]
 
-With --release 1.3 it writes release 1.3's runs under tests/cases/release_1_3/<run>/.
+The runs are release 1.2's with the FIFO_DROPS register of release 1.3:
+packets in its release 1.3 form and the fifo_drops run. The other runs are
+written as in release 1.2, since none of them reads the register.
 """
 
 import argparse
@@ -67,9 +69,6 @@ BURST_GAP = 2
 # (bench seeds 1, 2, 3 and 7 alike), which rounds up to 528 frame slots.
 EPOCH_SLOTS = 528
 
-# Release 1.3 (FIFO_DROPS) has runs of its own, written to this folder, because
-# release 1.2's packets run expects PKT_ERR at address 0x08.
-RELEASE_FOLDER = {"1.2": ".", "1.3": "release_1_3"}
 
 # Cycles from a frame's first beat to the header beat of a register packet
 # that meets the frame's drop at a full DAC FIFO (measured on release 1.3).
@@ -1496,28 +1495,25 @@ def fifo_drops():
     return case
 
 
-RUNS = {
-    "1.2": {run.__name__: run for run in (workload, packets, loadcost, pageswap, tones, adapt, reset_core,
-                                         reset_dac, reset_mon, clocks, follower)},
-    "1.3": {"packets": lambda: packets("1.3"), "fifo_drops": fifo_drops},
-}
+# Release 1.2's packets run expected PKT_ERR at address 0x08; since release
+# 1.3 the register answers there.
+RUNS = {run.__name__: run for run in (workload, loadcost, pageswap, tones, adapt, reset_core, reset_dac,
+                                      reset_mon, clocks, follower)}
+RUNS.update({"packets": lambda: packets("1.3"), "fifo_drops": fifo_drops})
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("runs", nargs="*", metavar="run", help="runs of the release (default all)")
-    parser.add_argument("--release", choices=RUNS, default="1.2",
-                        help="release whose runs are written (default 1.2); 1.3: " + ", ".join(RUNS["1.3"]))
+    parser.add_argument("runs", nargs="*", metavar="run", help="runs to write (default all): " + ", ".join(RUNS))
     parser.add_argument("--out", type=pathlib.Path,
-                        help="folder that receives a folder for each run (default the release's own)")
+                        help="folder that receives a folder for each run (default tests/cases)")
     args = parser.parse_args()
-    runs = RUNS[args.release]
-    out = args.out or pathlib.Path(__file__).resolve().parent / RELEASE_FOLDER[args.release]
+    out = args.out or pathlib.Path(__file__).resolve().parent
     for name in args.runs:
-        if name not in runs:
-            parser.error(f"no run {name} in release {args.release}")
-    for name in args.runs or runs:
-        case = runs[name]()
+        if name not in RUNS:
+            parser.error(f"no run {name}")
+    for name in args.runs or RUNS:
+        case = RUNS[name]()
         case.write(out / name)
 
 
