@@ -3,7 +3,7 @@
 PNR := build/pnr
 LANE := $(PNR)/txeq_lane
 TOP := $(PNR)/txeq
-FLOW_LIB := flow/lib/common.tcl flow/lib/scan.tcl
+FLOW_LIB := flow/lib/common.tcl flow/lib/scan.tcl flow/lib/spares.tcl
 
 LANE_NETLIST ?= build/synth/txeq_lane/synth.v
 LANE_SDC ?= constraints/txeq_lane.func.sdc

@@ -99,6 +99,7 @@ foreach port $tree_clock_ports {
 }
 clock_tree_synthesis -clk_nets [concat $tree_nets $gate_nets] -buf_list $clock_buffers -root_buf $clock_root_buffer \
   {*}[clock_tree_bounds $clock_max_skew $clock_sink_slew]
+hold_spare_flops
 set ::clock_tree_built 1
 
 read_top_constraints

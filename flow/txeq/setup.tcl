@@ -3,6 +3,7 @@
 set design txeq
 source [file dirname [info script]]/../lib/common.tcl
 source [file dirname [info script]]/../lib/scan.tcl
+source [file dirname [info script]]/../lib/spares.tcl
 
 # Kit memories and the lane's abstract
 set memory_masters {fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46}
@@ -77,8 +78,17 @@ set scan_branch_buffer BUFx2_ASAP7_75t_L
 # The margin covers the step from estimated to extracted wires. The
 # memories' own 50 ps of hold is in their views.
 set hold_margin 10
+# Setup repair aims 20 ps past the limit, the release's own aim at
+# sign-off, because the first build of the merged RTL with spares ended
+# its route at 13.1 ps on the gradient's multipliers.
+set setup_margin 20
 # Extra margin on the paths from the scan_in ports into the lanes' chain
 # heads in shift mode. The lane's models carry these hold arcs
 # (flow/lib/views.tcl); on the release 1.2 candidate, flat timing read
 # lane 0's scan_in[7] 5.5 ps better than its model did.
 set lane_scan_hold_margin 20
+
+# Spare groups, about 2% of the routed standard-cell area, and the distance
+# beyond which a row point gets a group of its own
+set spare_groups 89
+set spare_fill_distance 15.0

@@ -26,6 +26,7 @@ switch $::env(FLOW_STEP) {
     clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
       {*}[clock_tree_bounds $clock_max_skew $clock_sink_slew]
     detailed_placement
+    hold_spare_flops
 
     # Port budgets follow the tree's mean arrival
     set ::clock_tree_built 1

@@ -27,7 +27,11 @@ switch $::env(FLOW_STEP) {
     read_constraints
     repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_R/L
     repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_R/H
+
+    # Spare groups
+    insert_spares $spare_groups $spare_fill_distance
     detailed_placement
+    fix_spares
     estimate_parasitics -placement
     repair_timing -setup
     detailed_placement

@@ -3,6 +3,7 @@
 set design txeq_lane
 source [file dirname [info script]]/../lib/common.tcl
 source [file dirname [info script]]/../lib/scan.tcl
+source [file dirname [info script]]/../lib/spares.tcl
 
 # Floorplan
 set utilization 0.62
@@ -34,3 +35,8 @@ set raw_inputs {core_rst_n dac_rst_n}
 # Placement
 set place_density 0.66
 set max_fanout 24
+
+# Spare groups, about 2% of the routed standard-cell area, and the distance
+# beyond which a row point gets a group of its own
+set spare_groups 49
+set spare_fill_distance 11.0
