@@ -63,10 +63,14 @@ proc eco_report {mode tag} {
   return $figures
 }
 
-# What fails, as a list of reasons
-proc eco_failures {figures} {
+# What fails, as a list of reasons. Setup at the slow corner may be held
+# to a target above zero.
+proc eco_failures {figures {setup_target 0}} {
   set failures {}
-  foreach check {setup.slow setup.fast hold.slow hold.fast} {
+  if {[dict get $figures setup.slow] < $setup_target} {
+    lappend failures setup.slow
+  }
+  foreach check {setup.fast hold.slow hold.fast} {
     if {[dict get $figures $check] < 0} {
       lappend failures $check
     }
@@ -169,11 +173,11 @@ proc eco_repair {failures setup_margin hold_margin} {
 # One mode's rounds: report, repair what fails, route, extract and report
 # again, until nothing fails or a round gains nothing. Where nothing fails
 # the database is left as it was read.
-proc eco_rounds {mode from setup_margin hold_margin {rounds 3}} {
+proc eco_rounds {mode from setup_margin hold_margin {rounds 3} {setup_target 0}} {
   global flow_out
   eco_extract $flow_out/eco.$mode.before.spef
   set figures [eco_report $mode before]
-  set failures [eco_failures $figures]
+  set failures [eco_failures $figures $setup_target]
   if {[llength $failures] == 0} {
     puts "eco $mode: nothing fails, nothing changed"
     if {[stage_db $from] ne [stage_db eco]} {
@@ -188,7 +192,7 @@ proc eco_rounds {mode from setup_margin hold_margin {rounds 3}} {
     incr changes $changed
     eco_extract $flow_out/eco.$mode.after.spef
     set figures [eco_report $mode after]
-    set failures [eco_failures $figures]
+    set failures [eco_failures $figures $setup_target]
     if {$changed == 0} {
       break
     }

@@ -192,7 +192,7 @@ estimate_parasitics -placement
 repair_design
 keep_port_trees $mode_ports
 read_top_constraints
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

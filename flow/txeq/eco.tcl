@@ -9,7 +9,9 @@ switch $::env(FLOW_STEP) {
     load_top_stage route
     # A change of Vt moves no cell, so the ECO may use SLVT, whose share
     # sign-off holds to its limit.
-    eco_rounds func route 10 $hold_margin
+    # Setup below 20 ps at SS, this release's aim, is repaired too, with
+    # 5 ps more as margin for the reroute.
+    eco_rounds func route 25 $hold_margin 3 20
   }
   shift {
     load_top_stage eco

@@ -17,7 +17,7 @@ switch $::env(FLOW_STEP) {
     # Repair on the routes, which are then mended where cells changed
     set_dont_use {*_ASAP7_75t_SL}
     global_route -start_incremental
-    repair_timing -setup
+    repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     check_placement
