@@ -492,6 +492,206 @@ top has seven on ``core_clk`` and one on ``mon_clk``. No chain crosses a clock
 domain or ends on a synchronizer's first stage. Lane N's chains use
 ``scan_in[8N+7:8N]``, the top's own ``scan_in[39:32]``.
 
+Spare cells
+-----------
+
+From release 1.4 both levels carry groups of spare cells, so that a late
+logic fix can be made by changing metal and vias only. A fix takes cells
+from the groups next to the logic that it changes, cuts their inputs from
+the tie cells, wires them in and leaves every base layer as it was.
+
+Group contents
+~~~~~~~~~~~~~~
+
+We sized one group for the fixes that a late change most often needs, and
+worked each of them through:
+
+- A decode term of up to four address or state bits: two ``NAND2`` and one
+  ``NOR2`` make a four-input AND, and ``AND2`` and ``OR2`` serve where the
+  polarity must not change.
+- An inverted enable or a swapped polarity: an inverter.
+- A select between two values: ``AOI22`` with an inverter makes a 2:1 mux,
+  and ``OAI21`` holds a value unless a clear comes.
+- A compare, a parity bit or a conditional inversion: ``XOR2``.
+- A long wire or a heavy load: ``BUFx4f``, and ``BUFx2`` for a short net or
+  a small hold delay.
+- A new register with scan: one scan flop, a gate in front of D for its
+  synchronous reset and its load enable, and an inverter where a Q is
+  needed, since the kit's scan flop has only QN. A sticky flag with a
+  clear and a read-back takes about two AND or OR gates and three
+  inverters, so a new register draws on two neighbouring groups.
+
+==================== ======= ==============================================
+Cell                 Per     Why this cell
+                     group
+==================== ======= ==============================================
+``NAND2x1``          2       decode terms, inverting
+``NOR2x1``           2       decode terms, inverting
+``AND2x2``           1       non-inverting AND, the kit's smallest without
+                             thin transistors
+``OR2x2``            1       non-inverting OR, as ``AND2x2``
+``AOI22x1``          1       AND-OR with an inverter for a mux
+``OAI21x1``          1       hold-unless-clear and enable terms
+``XOR2x1``           1       compare, parity, conditional inversion
+``INVx2``            2       inverted enables, Q from a spare flop's QN
+``BUFx2``            1       short nets, hold delay
+``BUFx4f``           1       long wires across a partition or the band
+``SDFHx1``           1       one new register, the function's own scan flop
+``TIEHIx1``          1       holds the inputs of the NAND, AND and
+                             complex gates (fanout 13)
+``TIELOx1``          1       holds the other inputs and the flop's D, SE
+                             and SI (fanout 15)
+==================== ======= ==============================================
+
+Every cell is LVT, the faster of the two flavors that repair uses here,
+because a late fix often lands on a path with little slack, and the tie
+cells are the function's own LVT ties. The gates are x1 or larger, since
+the flow keeps off the kit's thin cells (the ``xp`` sizes) whose pins crowd
+M1, and x1 is the size that synthesis and repair use most (release 1.2's
+lane holds 331 ``NAND2x1`` and 397 ``NOR2x1``, and no thinner ones). A
+group is 16 cells, 1.720 um2 of cell area and 6.372 um of row.
+
+Share and pattern
+~~~~~~~~~~~~~~~~~
+
+The groups take about 2% of each level's standard-cell area. Release 1.2's
+routed levels had 4,252 um2 of standard cells in the lane and 7,682 um2 of
+the top's own, without fill and taps. At 2% that is 85 and 154 um2, or 49
+and 89 groups.
+
+The groups stand on a diamond lattice over the core: centres two pitches
+apart along x, rows of centres one pitch apart and shifted by one pitch
+every other row. Every point of the plane then lies within one pitch of a
+centre, counted in x plus y, which is how a fix's wire runs. A lattice
+point where there is no row (in a partition, a memory, its halo or a
+channel) moves to the nearest row piece within one pitch that can hold a
+whole group, and is dropped if there is none or if it lands within one
+pitch of a group already placed. A group is then added wherever a point of
+a row is still farther than the fill distance from every group, which
+happens at the ends of rows and in the top's narrow strips. The pitch is
+the largest, found by bisection, at which the lattice and the added
+groups come to the level's count.
+
+=============== ======== ============ ======== ======= =========== ==========
+Level           Target   Pitch        Lattice  Added   Groups      Distance
+                groups                                             limit
+=============== ======== ============ ======== ======= =========== ==========
+``txeq_lane``   49       10.68 um     43       6       49 (784     12 um
+                                                       cells)
+``txeq``        89       14.96 um     83       20      103 (1,648  16 um
+                                                       cells)
+=============== ======== ============ ======== ======= =========== ==========
+
+The fill distance is 11 um in the lane and 15 um at the top, and the check
+holds every function cell to 1 um more, for the small moves of
+legalization. Both are inside the aim of 25 um. The top ends above its
+target: its rows are split among the north band, the rows beside the
+weight memories, the two columns and the 3 um south strip, and 89 groups
+cannot bring all of them within 15 um, so the top's spares take about
+2.3% of its area (177.2 um2 against release 1.2's 7,682 um2). A fifth of
+the top's groups (20) stand in the south strip, which holds little logic
+but runs along the lanes' DAC ports. The chip holds 4 x 784 + 1,648 =
+4,784 spare cells, 299 of them flops.
+
+Insertion and placement
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The groups are inserted in each level's placement stage, after global
+placement, scan stitching, design repair and tie repair, and before the
+detailed placement that ends the stage. The rows come from the database,
+and the floorplan leaves no row in a channel, a keep-out or a memory halo,
+so no group can land there. Each cell is named ``spare_NNN_KIND`` (group
+and kind, such as ``spare_017_nand20``), and every later script finds the
+spares by that name and never by coordinates. Detailed placement
+legalizes them with the function's cells, and they are then fixed, so that
+no later step moves them. Legalization spreads a group over up to three
+rows, about 7 x 2 um at most.
+
+Connection
+~~~~~~~~~~
+
+Each group ties its own inputs: ``TIEHIx1`` holds both inputs of each
+``NAND2`` and the ``AND2`` and every input of ``AOI22`` and ``OAI21``,
+13 pins, and ``TIELOx1`` holds the others, 15 pins with the flop's D, SE
+and SI. Their nets are ``spare_NNN_hi`` and ``spare_NNN_lo``. Outputs are
+left open. Every gate, tie and tie net is ``dont_touch`` from insertion.
+Repair warns once for each tie pin that it leaves alone (RSZ-9918), which
+is expected.
+
+A spare flop's clock pin is joined to the ungated clock of the nearest
+function register before the tree is built, so the tree builder takes it
+as one more sink and balances it with its neighbours. In the lane 47 flops
+are on ``core_clk`` and 2, near the DAC port, on ``dac_clk``. At the top 96
+are on ``core_clk`` and 7, near the loopback FIFO, on ``mon_clk``. The
+flops stay free of ``dont_touch`` until their tree stands, because the tree
+builder stops at a ``dont_touch`` sink, and are held from then on.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A fix renames every spare that it uses (``spare_`` becomes ``eco_``), so
+that the checks below see it as a function cell and the spare list shows
+only what is still free, and the spare check's count drops by the groups
+that the fix opened. A metal-only change gives a spare flop what a
+function register has:
+
+- Clock: already there, on a balanced leaf. A fix that needs a register on
+  another clock moves the flop's clock pin to the nearest leaf of that
+  clock, which costs that leaf's skew by the wire, and then checks hold at
+  FF on the flop's D and Q paths. Each lane has only 2 spare flops on its
+  DAC clock and the top 7 on ``mon_clk``, so a counter there would take
+  its flops from core-clock groups.
+- Reset value: this design resets synchronously, so the fix puts a spare
+  ``AND2`` in front of D with the nearest synchronized reset net for a
+  reset to 0, or an ``OR2`` with an inverted reset for a reset to 1.
+- Scan position: the fix cuts the chain between two neighbouring chain
+  flops of the same clock, joins the upstream flop's QN to the spare's SI
+  and the spare's QN to the downstream SI, and moves the spare's SE from
+  the tie to a neighbour's scan enable net that has room under the flow's
+  24 loads. The chain grows by one flop and one inversion, so the test
+  patterns are written again, as after any change, and the new SI hop is
+  checked for hold at FF in shift mode, with a spare ``BUFx2`` if it needs
+  delay.
+
+A polarity fix at a DAC port goes in front of the port register, since
+the lane's ``dac_valid`` and ``dac_data`` leave their registers with less
+than 20 ps of setup to spare. A fix that needs a new partition pin is not
+metal-only at the top, because the lane's abstract and timing views
+change, and lies outside this plan.
+
+The price of the spares is their leakage and the spare flops' clock pins,
+which toggle in every cycle. The power check gives the spares' own share
+at both levels, and their figures stand inside the ceilings of both kinds
+of copy. The clock checks judge insertion and skew with the spare flops
+among the sinks.
+
+How the checks see them
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Equivalence and the RTL comparison: the spares drive no register and no
+  output, so no compare point reaches them. Sign-off's structure check
+  fails an undriven spare clock pin.
+- LVS: the spares are the kit's cells, traced like any other.
+- Power: sign-off's power counts them with the function, and the power
+  groups give their share apart.
+- Cell ceiling: sign-off counts the synthesis netlist, which holds no
+  spare. Our own cell counts and the utilization give the function and the
+  spares apart, and the partitions' 62% is the function's share.
+- Floorplan, hold-cell share and SLVT share: judged on the function's
+  cells, with the spare area printed apart.
+- Scan: the spare flops are on no chain, so the chain checks and the scan
+  shift simulation leave them out by name and count them.
+- Hand-off: ``make views`` writes each level's spare list (instance, cell,
+  x and y in um, and a flop's clock net), and the top's list also holds
+  the lanes' spares under ``u_laneN/``, as the top sees them.
+
+``scripts/check_spares.py`` reads each level's final DEF and holds its
+spares to this part: the count of each kind, complete groups, the
+distance limit, tied inputs, open outputs, the flops' clocks and fixed
+placement on rows outside every halo and channel. It is seen to fail on
+planted faults (a spare input on a function net, a missing group, a spare
+left unfixed, a spare output on a function net).
+
 Release 1.3: FIFO drop counters
 -------------------------------
 
