@@ -3,6 +3,7 @@
 -include tools/tools.mk
 include tools/layout.mk
 include flow/flow.mk
+include flow/spares.mk
 include tools/sim.mk
 include tests/generated.mk
 include ci.mk

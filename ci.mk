@@ -6,7 +6,7 @@ CI_OUT := build/ci
 .PHONY: ci ci-model ci-unit ci-function bench-follower ci-early
 
 ci: ci-model check-generated ci-unit ci-function bench-follower tests-on-release-1.2 ci-layout \
-  equiv-txeq_lane ci-early check-floorplan
+  equiv-txeq_lane ci-early check-floorplan check-spares-placed
 
 # Reference model
 ci-model:

@@ -112,14 +112,17 @@ check_abstract = python3 scripts/check_abstract.py $(1) --macro $(2) --netlist $
 # the hand-off ones, which the top times in shift mode (flow/lib/views.tcl).
 LANE_SCAN_ARCS := $(foreach bit,0 1 2 3 4 5 6,'scan_in[$(bit)]:core_clk:hold_rising') 'scan_in[7]:dac_clk:hold_rising'
 
+# Spare cells of both levels (flow/spares.mk)
+VIEW_SPARES := $(VIEWS)/txeq_lane/spares.tsv $(VIEWS)/txeq/spares.tsv
+
 .PHONY: views
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(VIEW_SPARES)
 	python3 scripts/liberty_arcs.py slow=$(LANE_SLOW_VIEW) fast=$(LANE_FAST_VIEW) typical=$(LANE_TYPICAL_VIEW) \
 	  $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEWS)/txeq_lane/txeq_lane_$(corner).lib) \
 	  $(foreach arc,$(LANE_SCAN_ARCS),--arc $(arc))
 	$(foreach level,$(VIEW_LEVELS),$(call check_abstract,$(VIEWS)/$(level)/$(level).lef,$(level)) &&) true
 	@$(foreach sdc,$(filter %.sdc,$(VIEW_FILES)),$(call check_standalone,$(sdc));) true
-	python3 scripts/views_manifest.py $(VIEWS) $(VIEWS)/MANIFEST.txt $(VIEW_FILES)
+	python3 scripts/views_manifest.py $(VIEWS) $(VIEWS)/MANIFEST.txt $(VIEW_FILES) $(VIEW_SPARES)
 
 # Lane model written with the constraints' driving cells, beside the flow's
 # fast view and the hand-off one, to show what the driving cells add

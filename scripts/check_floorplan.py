@@ -29,6 +29,8 @@ MAX_CHANNEL = 10.0
 SOUTH_STRIP = 3.0
 LANE_STEP_Y = 2.16
 MIN_HALO = 1.0
+# Spare cells, by name
+SPARE = re.compile(r"spare_\d{3}_\w+$")
 
 # Placed utilization before the tree and repair: the outline leaves 5% for
 # them, and taps and row rounding move the figure by up to a point.
@@ -177,14 +179,18 @@ def check_settings(report, settings, level):
 
 
 def cell_area(design, masters, skip):
-    total = 0.0
+    """Standard-cell area of the function and of the spare cells, apart."""
+    function = spares = 0.0
     for name, component in design["components"].items():
         master = masters.get(component["master"])
         if master is None or master["class"] == "BLOCK" or matches(component["master"], skip):
             continue
         width, height = master["size"]
-        total += width * height
-    return total
+        if SPARE.match(name):
+            spares += width * height
+        else:
+            function += width * height
+    return function, spares
 
 
 def core_box(design):
@@ -238,7 +244,8 @@ def drivers_and_loads(design, masters):
 
 
 def check_scan(report, design, masters, settings, expected):
-    flops = {n for n, c in design["components"].items() if c["master"].startswith("SDFH")}
+    # Spare flops stay off the chains until a fix puts one there
+    flops = {n for n, c in design["components"].items() if c["master"].startswith("SDFH") and not SPARE.match(n)}
     plain = [n for n, c in design["components"].items() if re.match(r"DFF", c["master"])]
     report.check(not plain, "every flop is a scan flop (%d plain left)" % len(plain))
 
@@ -374,12 +381,12 @@ def check_lane(report, design, masters, settings):
     report.check(abs(aspect - LANE_ASPECT) < 0.02, "outline %.3f x %.3f um, height over width %.3f"
                  % (x2 - x1, y2 - y1, aspect))
     core = core_box(design)
-    area = cell_area(design, masters, ["FILLER*", "DECAP*"])
+    area, spare_area = cell_area(design, masters, ["FILLER*", "DECAP*"])
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100 * area / core_area
     low, high = UTILIZATION_BAND
     report.check(low <= utilization <= high, "utilization %.1f%% (cells and taps %.1f um2 over core %.1f um2), band %.1f-%.1f%%"
-                 % (utilization, area, core_area, low, high))
+                 % (utilization, area, core_area, low, high) + ", spares %.1f um2 apart" % spare_area)
     outside = [n for n, c in design["components"].items() if c["placed"] is None or not
                (core[0] - 1e-3 <= c["placed"][0] and core[1] - 1e-3 <= c["placed"][1]
                 and c["placed"][0] <= core[2] and c["placed"][1] <= core[3])]

@@ -5,6 +5,9 @@ import argparse
 import re
 import sys
 
+# Spare cells stand apart from the function's area
+SPARE = re.compile(r"spare_\d{3}_\w+$")
+
 
 def read_masters(lef_files):
     masters = {}
@@ -79,6 +82,7 @@ def main():
         core_area += columns * count * step / units * height
 
     cell_area = 0.0
+    spare_area = 0.0
     hold_area = 0.0
     hold_cells = 0
     cells = 0
@@ -92,6 +96,9 @@ def main():
         if kind.endswith("SPACER"):
             continue
         area = masters[master]["area"]
+        if SPARE.match(name):
+            spare_area += area
+            continue
         cell_area += area
         if kind == "CORE":
             cells += 1
@@ -110,7 +117,8 @@ def main():
     low, high = args.utilization
     results = [
         ("utilization", low <= utilization <= high,
-         f"utilization {utilization:.1f}% ({cell_area:.1f} of {core_area:.1f} um2), window {low}% to {high}%"),
+         f"utilization {utilization:.1f}% ({cell_area:.1f} of {core_area:.1f} um2), window {low}% to {high}%,"
+         f" spares {spare_area:.1f} um2 apart"),
         ("slvt", slvt_share <= args.max_slvt,
          f"SLVT share {slvt_share:.1f}% ({slvt} of {cells} cells), at most {args.max_slvt}%"),
         ("hold", hold_share < args.max_hold,

@@ -6,12 +6,14 @@ source [file dirname [info script]]/../flow/lib/top_backend.tcl
 load_top_layout
 
 # Hold repair names its cells hold*. The top's own area leaves out the
-# partitions, memories, taps and fill.
+# partitions, memories, taps, fill and the spare cells.
 set share_limit [expr {$::env(SHARE_LIMIT)}]
 set block [ord::get_db_block]
 set hold_area 0.0
 set hold_cells 0
 set own_area 0.0
+set spare_area 0.0
+set spare_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] ne "CORE" || [string match {TAPCELL*} [$master getName]]
@@ -19,6 +21,11 @@ foreach inst [$block getInsts] {
     continue
   }
   set area [expr {[$master getWidth] * [$master getHeight] / pow([$block getDbUnitsPerMicron], 2)}]
+  if {[regexp {^spare_\d+_} [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_cells
+    continue
+  }
   set own_area [expr {$own_area + $area}]
   if {[string match hold* [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
@@ -26,6 +33,7 @@ foreach inst [$block getInsts] {
   }
 }
 set share [expr {100.0 * $hold_area / $own_area}]
+puts [format "spares left out of the own area: %d cells, %.1f um2" $spare_cells $spare_area]
 set worst [lindex [find_timing_paths -path_delay min -corner fast -group_path_count 1 -sort_by_slack] 0]
 set hold_slack [expr {[$worst slack] * 1e12}]
 

@@ -14,6 +14,7 @@ PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 
 # named instances, first match wins
 NAMED = [
+    (r"^spare_\d+_", "spares"),
     (r"^u_lane(\d)$", "lane {0}"),
     (r"^u_weight_ram(\d)\.", "weight memory {0}"),
     (r"^u_adapt\.u_accum_ram\.u_macro$", "accumulator memory"),
@@ -181,6 +182,20 @@ def main():
     print(f"{'group':<{width}} {'cells':>7} {'internal':>9} {'switching':>9} {'leakage':>8} {'added':>7} {'total mW':>9}")
     for group, (count, internal, switching, leakage, added, total) in order:
         print(f"{group:<{width}} {count:7d} {internal:9.3f} {switching:9.3f} {leakage:8.3f} {added:7.3f} {total:9.3f}")
+
+    # The lanes' own spares, inside each lane's figure
+    lane_table = args.lane_report.parent / "power" / "instances.tsv"
+    spare = [0, 0.0, 0.0]
+    with open(lane_table) as table:
+        next(table)
+        for line in table:
+            fields = line.rstrip("\n").split("\t")
+            if re.match(r"^spare_\d+_", fields[0]):
+                spare[0] += 1
+                spare[1] += float(fields[4]) * 1e3
+                spare[2] += float(fields[5]) * 1e3
+    print(f"spares of each lane, inside its figure: {spare[0]} cells, {spare[2]:.3f} mW, "
+          f"of which leakage {spare[1]:.3f} mW")
     if args.tsv:
         with open(args.tsv, "w") as out:
             out.write("group\tcells\tinternal_mw\tswitching_mw\tleakage_mw\tadded_mw\ttotal_mw\n")

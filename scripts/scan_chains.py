@@ -327,10 +327,15 @@ def trace_chains(modules, top, scan_in="scan_in", scan_out="scan_out"):
                 faults.append(f"{flop} is on chains {owner[flop]} and {chain}")
             owner[flop] = chain
     if not faults:
-        missing = [flop for flop in scan_flops(modules, module) if flop not in owner]
+        # Spare flops stay off the chains until a fix puts one there
+        missing = [flop for flop in scan_flops(modules, module) if flop not in owner and not is_spare(flop)]
         if missing:
             faults.append(f"{len(missing)} scan flops are on no chain, such as {missing[0]}")
     return chains, faults
+
+
+def is_spare(flop):
+    return re.match(r"^(.*/)?spare_\d+_flop$", flop) is not None
 
 
 def load(netlists, cells):
@@ -358,6 +363,8 @@ def main():
     for chain, found in enumerate(chains):
         if found:
             print(f"chain {chain}: {found[0]} flops, {'inverted' if found[1] else 'not inverted'}")
+    spares = [flop for flop in scan_flops(modules, modules[args.top]) if is_spare(flop)]
+    print(f"spare flops, on no chain: {len(spares)}")
     for fault in faults:
         print(f"scan chains FAIL: {fault}")
     if faults:
