@@ -5,6 +5,8 @@ SPARE_GROUPS_txeq_lane := 49
 SPARE_GROUPS_txeq := 103
 SPARE_DISTANCE_txeq_lane := 12
 SPARE_DISTANCE_txeq := 16
+SPARE_FLOP_CLOCK_txeq_lane := tree
+SPARE_FLOP_CLOCK_txeq := tie
 SPARE_LEFS_txeq_lane = $(KIT_LEFS)
 SPARE_LEFS_txeq = $(KIT_LEFS) $(MEMORY_LEFS) $(LANE)/txeq_lane.lef
 SPARE_DEF_txeq_lane := $(LANE)/final.def
@@ -13,7 +15,7 @@ SPARE_CASES := $(PNR)/cases/spares
 
 # $(call check_spares,LEVEL,DEF)
 check_spares = python3 scripts/check_spares.py $(2) --lef $(SPARE_LEFS_$(1)) \
-  --groups $(SPARE_GROUPS_$(1)) --distance $(SPARE_DISTANCE_$(1))
+  --groups $(SPARE_GROUPS_$(1)) --distance $(SPARE_DISTANCE_$(1)) --flop-clock $(SPARE_FLOP_CLOCK_$(1))
 
 # The FAIL line that each planted fault must give
 SPARE_FAIL_lane_input_on_net := spare inputs on their own group's tie net: spare_000_nand20/A on
@@ -58,7 +60,7 @@ check-spares: $(LANE)/final.def $(TOP)/final.def $(LANE)/txeq_lane.lef
 	  echo "check_spares passed a missing DEF"; exit 1; fi
 	grep "^FAIL  inputs readable: .*no_such.def missing" $(SPARE_CASES)/lane_missing.txt
 	@if python3 scripts/check_spares.py $(TOP)/final.def --lef $(KIT_LEFS) $(MEMORY_LEFS) --groups $(SPARE_GROUPS_txeq) \
-	  --distance $(SPARE_DISTANCE_txeq) > $(SPARE_CASES)/top_no_lane_lef.txt; then \
+	  --distance $(SPARE_DISTANCE_txeq) --flop-clock tie > $(SPARE_CASES)/top_no_lane_lef.txt; then \
 	  echo "check_spares passed the top without the lane's LEF"; exit 1; fi
 	grep "^FAIL  every cell has a LEF: txeq_lane" $(SPARE_CASES)/top_no_lane_lef.txt
 	$(call spare_case,txeq,top_hole,--remove-central-group)
@@ -82,12 +84,30 @@ spare-list: $(VIEWS)/txeq_lane/spares.tsv $(VIEWS)/txeq/spares.tsv
 .PHONY: check-spares-placed
 check-spares-placed: $(LANE)/place.def $(TOP)/place.def $(LANE)/placed/txeq_lane.lef
 	@mkdir -p $(SPARE_CASES)
-	python3 scripts/check_spares.py $(LANE)/place.def --lef $(SPARE_LEFS_txeq_lane) \
-	  --groups $(SPARE_GROUPS_txeq_lane) --distance $(SPARE_DISTANCE_txeq_lane)
+	$(call check_spares,txeq_lane,$(LANE)/place.def)
 	python3 scripts/check_spares.py $(TOP)/place.def --lef $(KIT_LEFS) $(MEMORY_LEFS) $(LANE)/placed/txeq_lane.lef \
-	  --groups $(SPARE_GROUPS_txeq) --distance $(SPARE_DISTANCE_txeq)
+	  --groups $(SPARE_GROUPS_txeq) --distance $(SPARE_DISTANCE_txeq) --flop-clock $(SPARE_FLOP_CLOCK_txeq)
 	python3 tests/cases/spares/make_bad_def.py $(LANE)/place.def $(SPARE_CASES)/placed_hole.def --remove-central-group
-	@if python3 scripts/check_spares.py $(SPARE_CASES)/placed_hole.def --lef $(SPARE_LEFS_txeq_lane) \
-	  --groups $(SPARE_GROUPS_txeq_lane) --distance $(SPARE_DISTANCE_txeq_lane) > $(SPARE_CASES)/placed_hole.txt; then \
+	@if $(call check_spares,txeq_lane,$(SPARE_CASES)/placed_hole.def) > $(SPARE_CASES)/placed_hole.txt; then \
 	  echo "check_spares passed a placed lane with a hole"; exit 1; fi
 	grep "^FAIL  $(SPARE_FAIL_lane_hole)" $(SPARE_CASES)/placed_hole.txt
+
+# Metal-only trial: the routed lane with a spare inverter wired in front of
+# the register at its south-east corner, routed again, and held by sign-off
+# to the base layers of the released lane. It changes the function, so it
+# is no release database.
+SPARE_TRIAL := $(PNR)/txeq_lane-spare-trial
+$(SPARE_TRIAL)/final.def: $(LANE)/final.odb flow/txeq_lane/spare_trial.tcl flow/lib/spares.tcl
+	@mkdir -p $(@D)
+	FLOW_OUT=$(SPARE_TRIAL) START_DB=$(LANE)/final.odb NETLIST=$(LANE_NETLIST) SDC_FILE=$(LANE_SDC) THREADS=$(THREADS) \
+	  $(call layout_run,$(SPARE_TRIAL)/trial.log,flow/txeq_lane/spare_trial.tcl)
+	@grep "^spare trial" $(SPARE_TRIAL)/trial.log
+
+$(SPARE_TRIAL)/final.gds: $(SPARE_TRIAL)/final.def flow/lib/merge_gds.py
+	PLATFORM_DIR=$(KIT_DIR) LEF_FILES="$(KIT_LEFS)" CELL_GDS="$(KIT_GDS)" DEF_FILE=$< GDS_FILE=$@ \
+	  $(call gds_run,$(SPARE_TRIAL)/gds.log,flow/lib/merge_gds.py)
+
+.PHONY: spare-trial
+spare-trial: $(SPARE_TRIAL)/final.gds
+	$(SIGNOFF) run signoff/txeq_lane_spare_trial.toml --only frozen,placement,structure,drc,lvs \
+	  --out $(SIGNOFF_OUT)/txeq_lane_spare_trial

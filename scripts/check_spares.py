@@ -31,8 +31,9 @@ PER_GROUP = {kind: sum(1 for k, _, _ in MEMBERS.values() if k == kind) for kind 
 
 SPARE = re.compile(r"^spare_(\d{3})_(\w+)$")
 GROUP_BOX = (12.0, 3.0)
-MAX_TIE_FANOUT = 15
-CLOCK_EXEMPT = {"flop": {"CLK"}}
+# A flop's clock pin joins the tree, or its group's low tie as one more load
+MAX_TIE_FANOUT = {"tree": 15, "tie": 16}
+CLOCK_EXEMPT = {"tree": {"flop": {"CLK"}}, "tie": {}}
 ROTATED = {"E", "W", "FE", "FW"}
 
 
@@ -215,6 +216,8 @@ def main():
                         help="largest x plus y distance in um from a cell to a group's centre")
     parser.add_argument("--halo", type=float, nargs=2, default=[2.0, 1.0], metavar=("X", "Y"),
                         help="keep-out around every block in um")
+    parser.add_argument("--flop-clock", choices=["tree", "tie"], required=True,
+                        help="spare flops' clock pins on the clock tree, or tied low")
     parser.add_argument("--partition", default="txeq_lane",
                         help="master of the partitions whose channels stay free")
     args = parser.parse_args()
@@ -344,7 +347,7 @@ def main():
             continue
         expected = tie_net.get((group, tie))
         for pin, entry in sorted(masters[components[name]["master"]]["pins"].items()):
-            if entry["direction"] != "INPUT" or pin in CLOCK_EXEMPT.get(MEMBERS[member][0], ()):
+            if entry["direction"] != "INPUT" or pin in CLOCK_EXEMPT[args.flop_clock].get(MEMBERS[member][0], ()):
                 continue
             net = pin_net.get((name, pin))
             if expected is None or net != expected:
@@ -370,8 +373,8 @@ def main():
                 foreign.append("%s/%s on %s" % (instance, pin, net))
     report.check(not foreign, "tie nets carry only their own group's inputs%s"
                  % (": " + listing(foreign, 4) if foreign else ""))
-    heavy = [fanout for _, fanout in fanouts if fanout > MAX_TIE_FANOUT]
-    report.check(not heavy and bool(fanouts), "tie fanout at most %d: %s" % (MAX_TIE_FANOUT, ", ".join(
+    heavy = [fanout for _, fanout in fanouts if fanout > MAX_TIE_FANOUT[args.flop_clock]]
+    report.check(not heavy and bool(fanouts), "tie fanout at most %d: %s" % (MAX_TIE_FANOUT[args.flop_clock], ", ".join(
         "%s %d (%d cells)" % (member, fanout, len(ties)) for (member, fanout), ties in sorted(fanouts.items()))))
 
     # Outputs left open
@@ -405,6 +408,12 @@ def main():
         if member != "flop":
             continue
         net = pin_net.get((name, "CLK"))
+        if args.flop_clock == "tie":
+            if net == "spare_%s_lo" % group:
+                clock_nets[net] = 1
+            else:
+                unclocked.append("%s on %s" % (name, net or "no net"))
+            continue
         if on_clock(net):
             clock_nets[net] = clock_nets.get(net, 0) + 1
         else:
@@ -415,7 +424,11 @@ def main():
             ("%s %d" % item for item in sorted(clock_nets.items())), 4)))
     if unclocked:
         found.append("%d not: %s" % (len(unclocked), listing(unclocked, 4)))
-    report.check(not unclocked and bool(clock_nets), "spare flops on clock nets: " + (", ".join(found) or "none"))
+    if args.flop_clock == "tie":
+        report.check(not unclocked and bool(clock_nets), "spare flops' clock pins on their group's low tie: %d%s"
+                     % (len(clock_nets), ", %d not: %s" % (len(unclocked), listing(unclocked, 4)) if unclocked else ""))
+    else:
+        report.check(not unclocked and bool(clock_nets), "spare flops on clock nets: " + (", ".join(found) or "none"))
 
     # Fixed
     loose_status = ["%s %s" % (n, components[n]["status"] or "unplaced") for n in sorted(spares)

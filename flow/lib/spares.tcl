@@ -258,14 +258,22 @@ proc spare_clock_nets {sites} {
 
 # Groups placed, tied and held
 # Inputs go to the group's own tie cells and outputs stay open. Every cell
-# but the flop is dont_touch. The flop stays free until its tree is built,
-# because the tree builder stops at a dont_touch sink.
-proc insert_spares {count fill_distance} {
+# but the flop is dont_touch. With flop_clock "tree" the flop's clock pin
+# joins the nearest register's ungated clock, and the flop stays free until
+# its tree is built, because the tree builder stops at a dont_touch sink.
+# With "tie" the clock pin goes to the group's low tie as well.
+proc insert_spares {count fill_distance flop_clock} {
   global spare_prefix
   set db [ord::get_db]
   set block [ord::get_db_block]
   set sites [spare_sites $count $fill_distance]
-  set clocks [spare_clock_nets $sites]
+  if {$flop_clock eq "tree"} {
+    set clocks [spare_clock_nets $sites]
+  } elseif {$flop_clock eq "tie"} {
+    set clocks [lrepeat [llength $sites] ""]
+  } else {
+    error "spares: flop clock must be tree or tie"
+  }
 
   set group 0
   foreach site $sites clock $clocks {
@@ -293,14 +301,14 @@ proc insert_spares {count fill_distance} {
         } elseif {$name eq "tielo"} {
           $iterm connect [dict get $ties lo]
         } elseif {[$mterm getIoType] eq "INPUT"} {
-          if {[$mterm getName] eq "CLK"} {
+          if {[$mterm getName] eq "CLK" && $clock ne ""} {
             $iterm connect $clock
           } else {
             $iterm connect [dict get $ties $tie]
           }
         }
       }
-      if {$name ne "flop"} {
+      if {$name ne "flop" || $clock eq ""} {
         $inst setDoNotTouch 1
       }
     }

@@ -29,7 +29,7 @@ switch $::env(FLOW_STEP) {
     repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_R/H
 
     # Spare groups
-    insert_spares $spare_groups $spare_fill_distance
+    insert_spares $spare_groups $spare_fill_distance $spare_flop_clock
     detailed_placement
     fix_spares
     estimate_parasitics -placement

@@ -92,3 +92,8 @@ set lane_scan_hold_margin 20
 # beyond which a row point gets a group of its own
 set spare_groups 89
 set spare_fill_distance 15.0
+# The spare flops' clock pins are tied, and a fix joins one to its nearest
+# leaf. As sinks of the core tree they made the builder spread its leaves
+# (271 leaf buffers against 175) and set every register 90 ps later, which
+# took scan_clk to 631 ps at SS in shift mode.
+set spare_flop_clock tie

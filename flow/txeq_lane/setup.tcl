@@ -40,3 +40,4 @@ set max_fanout 24
 # beyond which a row point gets a group of its own
 set spare_groups 49
 set spare_fill_distance 11.0
+set spare_flop_clock tree
