@@ -31,7 +31,10 @@ own-checks: layout-all
 flat-after-signoff: signoff-txeq
 	$(MAKE) flat-timing path-classes
 
-signoff: checkout-state signoff-txeq own-checks flat-after-signoff check-power
+# The metal-only trial with a spare, after the lane's sign-off
+spare-trial: signoff-txeq_lane
+
+signoff: checkout-state signoff-txeq own-checks flat-after-signoff check-power spare-trial
 
 # Power of both kinds of copy
 # Sign-off's own power check gives the adapting copy's figure on the
