@@ -219,3 +219,58 @@ E9. Nothing in the plan recorded the patched top's       minor    Its figures ar
 figures, ran the own checks on it or measured its                 runs every own check and the power check on
 follower power                                                    the patched top
 ======================================================== ======== ============================================ ==================================
+
+The spare cells of release 1.4 (the plan's part on spare cells) were
+reviewed by a reviewer who had no part in them and got the requirements,
+the plan with that part, the flow and the placed layouts. The reviewer
+worked five cases through the part: a new register with scan in the top's
+register block, a four-bit decode in the packet decoder, an inverted enable
+at the lane's south-east corner, a long wire across a lane or up to the
+north band, and registers on the DAC and monitor clocks. The findings and
+what settled them:
+
+======================================================== ======== ============================================ ==================================
+Failing case                                             Severity Fix                                          Covered by
+======================================================== ======== ============================================ ==================================
+P1. A spare flop whose clock pin is left open cannot     serious  In the lane the insertion joins the clock    ``check_spares.py`` (the flops'
+take a fix's register (the first lane build had all               pin to the nearest register's ungated clock  clock pins on clock nets in the
+49 open, and sign-off's structure check failed them as            before the tree. At the top, where the spare lane, on their group's low tie at the
+undriven)                                                         flops as sinks cost 90 ps of insertion, it   top) on both final DEFs and both
+                                                                  is tied low and the fix joins it to a leaf   placed ones in CI; sign-off
+                                                                                                               ``structure``
+P2. Nothing showed that a fix with the spares can be     serious  A scripted trial wires a spare inverter in   ``make spare-trial`` in ``make
+made in metal and vias alone                                      front of the DAC port register at the        signoff``: sign-off ``frozen``
+                                                                  lane's south-east corner on the routed lane  (ports, base layers, pins, pin
+                                                                  and routes the three touched nets again      order, outline), ``drc``, ``lvs``
+P3. A sticky flag with a clear and a read-back needs two minor    The plan states that a new register draws    plan, spare cells
+AND or OR gates and three inverters, more than one                on two neighbouring groups, and the distance
+group holds                                                       rule keeps two within reach
+P4. Only a few spare flops sit on the DAC and monitor    minor    The plan gives the count on each clock and   plan, spare cells; the clock
+clocks, so a counter there has no spare flops                     the rule for moving a flop to another        report and FF hold of the fix
+                                                                  clock's leaf, with hold checked at FF
+P5. The top's groups follow its rows, so the south       minor    Kept: the distance rule needs groups along   ``check_spares.py`` figures; plan
+strip holds a fifth of them for little logic                      the strip, whose cells are the DAC ports'    (share 2.3% at the top)
+                                                                  drivers. The top's share is stated
+P6. A scan hook-up on a scan enable net that already     minor    The fix takes a neighbour's enable net with  floorplan check (enable fanout);
+has 24 loads breaks the fanout rule                               room under 24 loads and checks the new SI    shift hold in sign-off of the fix
+                                                                  hop for hold
+P7. A used spare still reads as a spare to the checks    minor    The plan states that a fix keeps the spare's the next release's fix; the trial
+and the list                                                      name, so that the frozen comparison adds     shows that a renamed spare counts
+                                                                  and removes no cell, and lists the spares    as one cell removed and one added
+                                                                  that it used for the checks to leave out
+P8. The top's hold-cell share counted the spares in its  minor    The spares are left out of the own area of   hold-cell table, ``hold_share.tcl``
+own area                                                          the top, and of the lane's cell area         and ``check_routed_cells.py``
+P9. The spare checks did not run in make or CI           minor    ``check-spares`` runs in ``make signoff``,   ``make signoff``, ``make views``,
+                                                                  ``check-spares-placed`` in CI, and the spare CI
+                                                                  lists are part of ``make views``
+P10. A polarity change after the DAC port register       minor    The plan puts such a fix in front of the     plan, spare cells; the trial
+would take most of the port's setup                               port register                                does so
+P11. A fix that needs a new partition pin is not         minor    Stated as outside the plan                   plan, spare cells
+metal-only at the top
+P12. The spare flops' clock pins add power that the      minor    The power groups give the spares' share at   ``make check-power``
+follower figure must absorb                                       both levels, inside both ceilings
+P13. The tie cells were RVT where the function's ties    minor    The spares take the function's LVT ties      ``check_spares.py`` (cell of each
+are LVT                                                                                                        kind)
+P14. Legalization spreads a group over up to three rows  note     The plan gives the spread, and the check     ``check_spares.py`` (complete
+                                                                  allows 12 x 3 um                             groups)
+======================================================== ======== ============================================ ==================================

@@ -540,7 +540,8 @@ Cell                 Per     Why this cell
 ``TIEHIx1``          1       holds the inputs of the NAND, AND and
                              complex gates (fanout 13)
 ``TIELOx1``          1       holds the other inputs and the flop's D, SE
-                             and SI (fanout 15)
+                             and SI (fanout 15), and at the top its clock
+                             pin too (16)
 ==================== ======= ==============================================
 
 Every cell is LVT, the faster of the two flavors that repair uses here,
@@ -618,29 +619,46 @@ left open. Every gate, tie and tie net is ``dont_touch`` from insertion.
 Repair warns once for each tie pin that it leaves alone (RSZ-9918), which
 is expected.
 
-A spare flop's clock pin is joined to the ungated clock of the nearest
-function register before the tree is built, so the tree builder takes it
-as one more sink and balances it with its neighbours. In the lane 47 flops
-are on ``core_clk`` and 2, near the DAC port, on ``dac_clk``. At the top 96
-are on ``core_clk`` and 7, near the loopback FIFO, on ``mon_clk``. The
-flops stay free of ``dont_touch`` until their tree stands, because the tree
-builder stops at a ``dont_touch`` sink, and are held from then on.
+In the lane a spare flop's clock pin is joined to the ungated clock of the
+nearest function register before the tree is built, so the tree builder
+takes it as one more sink and balances it with its neighbours: 47 flops
+are on ``core_clk`` and 2, near the DAC port, on ``dac_clk``. The lane's
+tree came out as before (156.2 ps to the registers' mean at SS, against
+157.9 ps in release 1.2). The flops stay free of ``dont_touch`` until their
+tree stands, because the tree builder stops at a ``dont_touch`` sink, and
+are held from then on.
+
+At the top the same 103 sinks (96 on ``core_clk``, 7 on ``mon_clk``) made
+the builder spread its leaves, 271 leaf buffers against 175, and every
+register of ``core_clk`` arrived about 90 ps later, 593.7 ps at SS at the
+latest. That took ``scan_clk`` to 631 ps in shift mode, over the 600 ps
+limit. Clocking only the spare flops with a function register within 8 um
+still cost 40 ps. The top's spare flops therefore have their clock pins
+tied low with their group's other inputs, and a fix that uses one joins it
+to the nearest leaf net of the clock it needs.
 
 Using a spare
 ~~~~~~~~~~~~~
 
-A fix renames every spare that it uses (``spare_`` becomes ``eco_``), so
-that the checks below see it as a function cell and the spare list shows
-only what is still free, and the spare check's count drops by the groups
-that the fix opened. A metal-only change gives a spare flop what a
-function register has:
+A fix keeps the names of the spares that it uses, because sign-off's
+frozen comparison counts a renamed cell as one removed and one added, and
+lists them in a file for the spare check and the spare list to leave out.
+``make spare-trial`` shows the method on the routed lane: it wires a spare
+inverter in front of the DAC port register nearest the lane's south-east
+corner, routes the three nets that changed, and sign-off's frozen
+comparison with the released lane finds no cell added, removed, resized or
+moved, with ports, base layers, pins, pin order and outline kept, and its
+rule deck and LVS trace pass. A metal-only change gives a spare flop what
+a function register has:
 
-- Clock: already there, on a balanced leaf. A fix that needs a register on
-  another clock moves the flop's clock pin to the nearest leaf of that
-  clock, which costs that leaf's skew by the wire, and then checks hold at
-  FF on the flop's D and Q paths. Each lane has only 2 spare flops on its
-  DAC clock and the top 7 on ``mon_clk``, so a counter there would take
-  its flops from core-clock groups.
+- Clock: in a lane already there, on a balanced leaf. At the top, and for
+  a register on another clock in a lane, the fix joins the clock pin to
+  the nearest leaf net of that clock, at most a few um away at the
+  pattern's spacing. The flop then arrives with that leaf's registers,
+  later by the new wire, and the fix checks hold at FF on its D and Q
+  paths. Each lane has only 2 spare flops on its
+  DAC clock, so a counter there would take flops from core-clock groups
+  and move their clock pins.
 - Reset value: this design resets synchronously, so the fix puts a spare
   ``AND2`` in front of D with the nearest synchronized reset net for a
   reset to 0, or an ``OR2`` with an inverted reset for a reset to 1.
@@ -659,11 +677,11 @@ than 20 ps of setup to spare. A fix that needs a new partition pin is not
 metal-only at the top, because the lane's abstract and timing views
 change, and lies outside this plan.
 
-The price of the spares is their leakage and the spare flops' clock pins,
-which toggle in every cycle. The power check gives the spares' own share
-at both levels, and their figures stand inside the ceilings of both kinds
-of copy. The clock checks judge insertion and skew with the spare flops
-among the sinks.
+The price of the spares is their leakage and, in the lanes, the spare
+flops' clock pins, which toggle in every cycle. The power check gives the
+spares' own share at both levels, and their figures stand inside the
+ceilings of both kinds of copy. The clock checks judge insertion and skew
+with the lanes' spare flops among the sinks.
 
 How the checks see them
 ~~~~~~~~~~~~~~~~~~~~~~~
