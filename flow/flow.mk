@@ -137,7 +137,7 @@ check-floorplan: $(LANE)/place.def $(TOP)/place.def $(LANE)/placed/txeq_lane.lef
 # Pictures of the placed levels
 MEMORY_LEFS := $(foreach master,fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46,$(FLOW_HOME)/platforms/asap7/lef/$(master).lef)
 .PHONY: pictures
-pictures: doc/layout/txeq_lane.png doc/layout/txeq.png doc/layout/txeq_overview.png
+pictures: doc/layout/txeq_lane.png doc/layout/txeq.png doc/layout/txeq_overview.png spare-pictures
 
 doc/layout/txeq_lane.png: $(LANE)/place.def flow/lib/picture.tcl
 	@mkdir -p $(@D)

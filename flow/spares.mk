@@ -111,3 +111,13 @@ $(SPARE_TRIAL)/final.gds: $(SPARE_TRIAL)/final.def flow/lib/merge_gds.py
 spare-trial: $(SPARE_TRIAL)/final.gds
 	$(SIGNOFF) run signoff/txeq_lane_spare_trial.toml --only frozen,placement,structure,drc,lvs \
 	  --out $(SIGNOFF_OUT)/txeq_lane_spare_trial
+
+# Pictures of the spares over each routed level
+.PHONY: spare-pictures
+spare-pictures: doc/layout/txeq_lane_spares.png doc/layout/txeq_spares.png
+
+doc/layout/txeq_lane_spares.png: $(LANE)/final.def scripts/spare_picture.py
+	python3 scripts/spare_picture.py $< $@ --lef $(KIT_LEFS) --width 300
+
+doc/layout/txeq_spares.png: $(TOP)/final.def $(LANE)/txeq_lane.lef scripts/spare_picture.py
+	python3 scripts/spare_picture.py $< $@ --lef $(KIT_LEFS) $(MEMORY_LEFS) $(LANE)/txeq_lane.lef --width 900
