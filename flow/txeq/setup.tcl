@@ -76,8 +76,11 @@ set scan_branch_buffer BUFx2_ASAP7_75t_L
 
 # Repair after the tree
 # The margin covers the step from estimated to extracted wires. The
-# memories' own 50 ps of hold is in their views.
-set hold_margin 10
+# memories' own 50 ps of hold is in their views. At 10 ps the first layout
+# with spares took 7,988 hold cells (7.71% of the top's area, 7,106 of them
+# on scan inputs); at 7 ps a trial took 6,942 and still ended at +10.9 ps
+# of hold at FF.
+set hold_margin 7
 # Setup repair aims 20 ps past the limit, the release's own aim at
 # sign-off, because the first build of the merged RTL with spares ended
 # its route at 13.1 ps on the gradient's multipliers.
