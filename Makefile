@@ -5,6 +5,7 @@ include tools/layout.mk
 include flow/flow.mk
 include flow/spares.mk
 include tools/sim.mk
+include tests/mutants/mutants.mk
 include tests/generated.mk
 include ci.mk
 include signoff.mk

@@ -5,7 +5,7 @@ CI_OUT := build/ci
 
 .PHONY: ci ci-model ci-unit ci-function bench-follower ci-early
 
-ci: ci-model check-generated ci-unit ci-function bench-follower tests-on-release-1.2 ci-layout \
+ci: ci-model check-generated ci-unit ci-function ci-changed-mutants mutant-proofs bench-follower tests-on-release-1.2 ci-layout \
   equiv-txeq_lane ci-early check-floorplan check-spares-placed
 
 # Reference model
@@ -24,6 +24,11 @@ ci-unit:
 ci-function:
 	$(SIGNOFF) run signoff/txeq_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/txeq_lane-function
 	$(SIGNOFF) run signoff/txeq.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/txeq-function
+
+# Mutants of the top drawn from the four modules that release 1.3 changed
+.PHONY: ci-changed-mutants
+ci-changed-mutants:
+	$(SIGNOFF) run signoff/txeq_changed.toml --only lock,design,bench,mutants --out $(CI_OUT)/txeq_changed-function
 
 # Top-level testbench on the follower run, which sign-off's bench list leaves out
 bench-follower:

@@ -988,7 +988,105 @@ def queued_rejects(case):
     case.event(model.EV_PKT_ERR)
     case.idle(16)
     case.acc_read(20)
+
+    # The header that cuts an ACC_WR is no payload beat, so the entry after
+    # the last one written keeps its value. The cutting header reads it.
+    case.packet(model.acc_write_packet(60, [(21, -22), (23, -24)])[:2])
+    case.acc[60] = (21, -22)
+    case.event(model.EV_PKT_ERR)
+    case.acc_read(61)
     case.reg_read(model.REG_ERRORS)
+
+    # Sixteen epochs aborted after R0 carry the aborted count past 15. Every
+    # other one ends in R1, cut short by an idle beat.
+    case.reg_write(model.REG_CTRL, model.ctrl_value(adapt=True))
+    case.idle(8)
+    for index in range(16):
+        case.arm()
+        case.idle(CTRL_SETTLE)
+        case.frame(case.random_frame())
+        if index % 2:
+            case.frame(case.random_frame(), cut=9)
+        case.idle(2)
+    assert case.epochs_aborted >= 16, case.epochs_aborted
+    case.idle(8)
+    case.reg_read(model.REG_EPOCHS)
+    case.reg_read(model.REG_ERRORS)
+
+    # Writes to other registers keep every bit of TIMEOUT
+    case.reg_write(model.REG_TIMEOUT, 0xABCDEF)
+    for address in (model.REG_CTRL, model.REG_MU, model.REG_STATUS, model.REG_ERRORS):
+        case.reg_write(address, 0)
+    case.reg_read(model.REG_TIMEOUT)
+    case.idle(16)
+    queue_floods(case)
+
+
+def queue_floods(case):
+    """Messages of each source that meet a full status queue.
+
+    Five reads back to back fill the queue (register reads, or the reads
+    that fill gives), and eight messages of one source follow at once. The
+    five are always kept, some of the eight are dropped, and the ones that
+    are kept come in order.
+    """
+    def register_reads():
+        for address in (model.REG_ID, model.REG_MU, model.REG_TIMEOUT, model.REG_ID, model.REG_MU):
+            case.reg_read(address, gap=0)
+
+    def flood(send, fill=register_reads):
+        fill()
+        for _ in range(8):
+            send()
+        case.idle(32)
+        case.errors |= 1 << model.ERR_STS_DROP
+        case.reg_read(model.REG_ERRORS)
+        case.reg_write(model.REG_ERRORS, 0xFFFFFFFF)
+        case.idle(8)
+
+    def optional_event(code):
+        case.status.append((1, 0xFFFFFFFF, model.event_message(code)[0]))
+        case.errors |= 1 << model.EVENT_ERROR_BIT[code]
+
+    # header errors
+    def bad_header():
+        case.packet([(model.header_beat(0, 0, 0, 0), 1, 0)])
+        optional_event(model.EV_PKT_ERR)
+    flood(bad_header)
+
+    # Each ACC_WR header cuts the one before, and the idle beats after the
+    # last one are its payload
+    def cut_write():
+        case.packet([(model.header_beat(model.OP_ACC_WR, 2, 100), 1, 0)])
+        optional_event(model.EV_PKT_ERR)
+    flood(cut_write)
+    case.acc[100], case.acc[101] = (0, 0), (0, 0)
+
+    # arms with CTRL.adapt clear
+    assert not case.ctrl & model.CTRL_ADAPT
+    flood(lambda: (case.packet(model.reg_write_packet(model.REG_COMMAND, model.COMMAND_ARM)),
+                   optional_event(model.EV_ARM_REJECT)))
+
+    # swaps while a load owns the page
+    case.weight_load(case.pages[case.page])
+    flood(lambda: (case.packet(model.reg_write_packet(model.REG_COMMAND, model.COMMAND_SWAP)),
+                   optional_event(model.EV_SWAP_REJECT)))
+    case.idle(128)
+
+    # accumulator reads
+    def acc_read():
+        address = 8 * len(case.status) % 64
+        case.packet(model.acc_read_packet(address))
+        case.expect(model.acc_read_message(address, case.acc[address]), optional=True)
+    flood(acc_read)
+    case.acc_read(100)
+
+    # Five accumulator reads keep the sender busy while the queue is full
+    def acc_reads_kept():
+        for _ in range(5):
+            address = 8 * len(case.status) % 64 + 1
+            case.acc_read(address, gap=0)
+    flood(acc_read, fill=acc_reads_kept)
 
 
 def loadcost():
@@ -1092,6 +1190,9 @@ def tones():
             for lane in range(LANES):
                 assert close_to(case.frames[entry][lane][1], lanes[lane], 2)
         case.frame([tone(1, 100) for _ in range(LANES)])
+        # A third frame of each setting puts the first frame of the next one
+        # beside it in the lanes' tag queues.
+        case.frame(case.random_frame(70))
     case.idle(16)
     case.reg_read(model.REG_CTRL)
     case.reg_read(model.REG_ERRORS)
