@@ -11,6 +11,30 @@ checkout, and run release-1.1 is the same after ``scan_clk`` was balanced in
 shift mode. Where a figure below names release-1, release-1.1 gave the same
 to the digits shown.
 
+Release 1.4
+-----------
+
+Release 1.4 is laid out again from the RTL of record, which now holds
+release 1.3's ``FIFO_DROPS`` register, so the chip takes both levels' own
+final databases again: ``build/pnr/txeq/final.odb`` and
+``build/pnr/txeq_lane/final.odb`` with their ``final.def``,
+``final.spef`` and ``final.gds``, and the views that ``make views`` writes
+from them into ``build/views/``. The outline, the pins and their order and
+the supply straps are those of release 1.3. Register 0x08 behaves as in
+release 1.3.
+
+Both levels carry spare cells for later metal-only fixes (the plan's part
+on spare cells): 49 groups of 16 cells in each lane and 103 at the top,
+4,784 cells in all, none of which drives anything. ``make views`` writes
+their list for each level (``build/views/txeq_lane/spares.tsv`` and
+``build/views/txeq/spares.tsv``), one row a cell with its instance, cell,
+place in um and, for a flop, the net on its clock pin. The top's list
+names the lanes' spares as the top sees them (``u_lane2/spare_010_nand20``)
+at their places in the top. A lane's spare flops sit on balanced leaves of
+its clock trees, while the top's have their clock pins on their group's
+low tie. The spares add leakage and, in the lanes, the spare flops' clock
+pins to the block's power, which the figures below include.
+
 Release 1.3
 -----------
 
