@@ -23,7 +23,8 @@ signoff-txeq: gds-txeq signoff-txeq_lane
 	$(SIGNOFF) run signoff/txeq.toml --release --out $(SIGNOFF_OUT)/txeq
 
 own-checks: layout-all
-	$(MAKE) check-lane-layout check-eco-txeq_lane check-backend-txeq clock-insertion-txeq check-floorplan check-spares \
+	$(MAKE) check-lane-layout check-eco-txeq_lane check-backend-txeq clock-insertion-txeq check-floorplan check-pins-txeq \
+	  check-spares \
 	  xprop scansim-txeq_lane scansim-txeq
 
 # Flat timing and the path classes read both levels' netlists and

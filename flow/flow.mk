@@ -64,7 +64,7 @@ $(LANE)/placed/txeq_lane.lef $(LANE)/placed/txeq_lane_slow.lib &: $(LANE)/abstra
 # Top
 TOP_INPUTS := $(TOP_SDC) $(FLOW_LIB) flow/txeq/setup.tcl $(LANE)/placed/txeq_lane.lef $(LANE)/placed/txeq_lane_slow.lib
 
-$(TOP)/floorplan.sha256: $(TOP_NETLIST) $(TOP_INPUTS) flow/txeq/floorplan.tcl flow/txeq/pdn.tcl FORCE
+$(TOP)/floorplan.sha256: $(TOP_NETLIST) $(TOP_INPUTS) flow/txeq/floorplan.tcl flow/txeq/pdn.tcl flow/txeq/pins.tsv FORCE
 	$(input_sums)
 $(TOP)/floorplan.odb: $(TOP)/floorplan.sha256
 	$(top_env) $(call layout_run,$(TOP)/floorplan.log,flow/txeq/floorplan.tcl)
@@ -133,6 +133,17 @@ check-floorplan: $(LANE)/place.def $(TOP)/place.def $(LANE)/placed/txeq_lane.lef
 	@if python3 scripts/check_floorplan.py txeq $(CASES)/top_macro_r90.def --lef $(LANE)/placed/txeq_lane.lef \
 	  > $(CASES)/top_macro_r90.txt; then echo "check missed a macro in R90"; exit 1; fi
 	grep "FAIL  macros in R0 or MY: u_lane1 in W" $(CASES)/top_macro_r90.txt
+
+# The top's pins where release 1.2 put them, and a list with one pin moved,
+# which the check must fail
+.PHONY: check-pins-txeq
+check-pins-txeq: $(TOP)/final.def flow/txeq/pins.tsv
+	@mkdir -p $(CASES)
+	python3 scripts/pin_places.py $(TOP)/final.def --check flow/txeq/pins.tsv
+	awk -F'\t' -v OFS='\t' '$$1 == "core_clk" { $$4 = $$4 + 2.16 } { print }' flow/txeq/pins.tsv > $(CASES)/pins_moved.tsv
+	@if python3 scripts/pin_places.py $(TOP)/final.def --check $(CASES)/pins_moved.tsv > $(CASES)/pins_moved.txt; then \
+	  echo "check missed core_clk moved by 2.16 um"; exit 1; fi
+	grep "FAIL  295 pins as in $(CASES)/pins_moved.tsv: moved core_clk" $(CASES)/pins_moved.txt
 
 # Pictures of the placed levels
 MEMORY_LEFS := $(foreach master,fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46,$(FLOW_HOME)/platforms/asap7/lef/$(master).lef)

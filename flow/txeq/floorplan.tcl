@@ -175,24 +175,31 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y -row_min_width $min_row_width
 
 # Pins
-# Each lane's DAC port sits on the south edge in front of its partition.
-proc port_names {patterns} {
-  set names {}
-  foreach port [get_ports $patterns] {
-    lappend names [get_name $port]
+# Every signal pin stands where release 1.2 put it (flow/txeq/pins.tsv):
+# each lane's DAC port on the south edge in front of its partition, the
+# clock, reset, sample and status pins on the west edge and the loopback
+# pins on the east. A chip that takes a new release keeps its routing to
+# the block.
+set pin_file [file dirname [info script]]/pins.tsv
+set placed {}
+foreach line [split [string trim [read [open $pin_file]]] "\n"] {
+  if {[string match "#*" $line] || [string match "pin\t*" $line]} {
+    continue
   }
-  return $names
+  lassign [split $line "\t"] name layer x y width height
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  lappend placed $name
 }
-set_io_pin_constraint -pin_names [port_names $west_pins] -region left:*
-set_io_pin_constraint -pin_names [port_names $east_pins] -region right:*
-set index 0
-foreach lane $lanes {
-  set box [$lane getBBox]
-  set_io_pin_constraint -pin_names [port_names [list dac_clk$index dac_rst_n$index dac_data$index* dac_valid$index]] \
-    -region bottom:[microns [$box xMin]]-[microns [$box xMax]]
-  incr index
+set ports {}
+foreach port [get_ports *] {
+  if {[[$block findBTerm [get_full_name $port]] getSigType] ni {POWER GROUND}} {
+    lappend ports [get_full_name $port]
+  }
 }
-place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer -corner_avoidance 2.0
+set unlisted [lmap port $ports {expr {$port in $placed ? [continue] : $port}}]
+if {[llength $unlisted] > 0 || [llength $placed] != [llength $ports]} {
+  error "floorplan: pins.tsv leaves out [llength $unlisted] ports ([lrange $unlisted 0 4]) or names others"
+}
 
 # Power grid
 source [file dirname [info script]]/pdn.tcl

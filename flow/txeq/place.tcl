@@ -6,7 +6,6 @@ switch $::env(FLOW_STEP) {
   global {
     load_stage swap
     global_placement -skip_io -density $place_density
-    place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer -corner_avoidance 2.0
     global_placement -timing_driven -routability_driven -density $place_density
     save_stage gplace
   }

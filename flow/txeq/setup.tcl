@@ -33,10 +33,8 @@ set min_row_width 14.0
 set lane_step_x 0.432
 set lane_step_y 2.16
 
-# Pins
-set west_pins {smp_* sts_* core_clk core_rst_n scan_clk scan_en scan_mode scan_in* scan_out*}
-set east_pins {lb_* mon_clk mon_rst_n}
-set horizontal_pin_layer M4
+# Pins, placed from flow/txeq/pins.tsv; the DAC clocks move in front of
+# their lanes' pins on the vertical layer at the tree stage
 set vertical_pin_layer M5
 
 # Scan chains of the top's own flops, on scan_in and scan_out 32 to 39
