@@ -129,6 +129,7 @@ module tb_pkt_dec;
     read_reg(REG_COMMAND, 32'd0);
     read_reg(REG_ERRORS, 32'd0);
     read_reg(REG_EPOCHS, 32'd0);
+    read_reg(REG_FIFO_DROPS, 32'd0);
     idle(4);
 
     // writes back to back with reads, unused bits dropped
@@ -173,7 +174,7 @@ module tb_pkt_dec;
     header(OP_REG_WR, 8'd1, REG_MU, 32'd3);
     idle(1);
     expect_event(EV_PKT_ERR);
-    header(OP_REG_WR, 8'd0, 8'h08, 32'd3);
+    header(OP_REG_WR, 8'd0, 8'h09, 32'd3);
     expect_event(EV_PKT_ERR);
     header(OP_REG_RD, 8'd0, 8'hFF, 32'd0);
     expect_event(EV_PKT_ERR);

@@ -65,7 +65,8 @@ module tb_top_ctl_harness
   logic [2:0] reg_wr_addr;
   logic [31:0] reg_wr_data;
   logic reg_rd_valid;
-  logic [2:0] reg_rd_addr;
+  logic [3:0] reg_rd_addr;
+  logic drops_clear;
   logic [31:0] reg_rd_data;
   logic cmd_swap;
   logic load_start;
@@ -103,7 +104,7 @@ module tb_top_ctl_harness
     .beat_data(beat_data), .beat_start(beat_start), .beat_valid(beat_valid),
     .epoch_active(epoch_active),
     .reg_wr_valid(reg_wr_valid), .reg_wr_addr(reg_wr_addr), .reg_wr_data(reg_wr_data),
-    .reg_rd_valid(reg_rd_valid), .reg_rd_addr(reg_rd_addr),
+    .drops_clear(drops_clear), .reg_rd_valid(reg_rd_valid), .reg_rd_addr(reg_rd_addr),
     .cmd_arm(cmd_arm), .cmd_swap(cmd_swap),
     .acc_wr_valid(acc_wr_valid), .acc_wr_addr(acc_wr_addr), .acc_wr_data(acc_wr_data),
     .acc_rd_valid(acc_rd_valid), .acc_rd_addr(acc_rd_addr),
@@ -115,7 +116,7 @@ module tb_top_ctl_harness
   txeq_regs u_regs (
     .clk(clk), .rst_n(rst_n),
     .wr_valid(reg_wr_valid), .wr_addr(reg_wr_addr), .wr_data(reg_wr_data),
-    .rd_addr(reg_rd_addr), .rd_data(reg_rd_data),
+    .drops_clear(drops_clear), .rd_addr(reg_rd_addr), .rd_data(reg_rd_data),
     .pkt_cut_err(cut_err), .pkt_hdr_err(hdr_err),
     .writer_ev_valid(writer_ev_valid), .writer_ev_code(writer_ev_code),
     .adapt_ev_valid(adapt_ev_valid), .adapt_ev_code(adapt_ev_code),
