@@ -253,6 +253,14 @@ their short side, so that the lane's data flow runs north to south. Macros
 are placed in R0 or MY. Partition pins sit on M5 on the north and south
 edges, and top signals cross partitions on M6 and M7.
 
+The top's signal pins stay where release 1.2 put them, so that a chip that
+takes a new release keeps its routing to the block. From release 1.4 the
+floorplan places each pin from ``flow/txeq/pins.tsv``, which
+``scripts/pin_places.py`` wrote from release 1.2's final DEF, and
+``make check-pins-txeq`` compares the final DEF with it. Left to the pin
+placer, the netlist with release 1.3's register moved 198 of the 295 pins,
+the loopback inputs by up to 21.5 um.
+
 Power grid
 ----------
 

@@ -83,6 +83,13 @@ so without the buffer a long wire to them cost over 100 ps, and without the
 tap the buffers' long input wires loaded a ``BUFx4`` of the tree to 172 ps
 of slew (run gating-1). The offsets end between 52 and 70 ps early at SS.
 
+The core tree's leaves each take 48 registers. Left to itself, the tree
+builder filled them to 45 to 47 on one placement of release 1.4 and to 25
+to 27 on another that differed only by the pins' places, and the smaller
+leaves, 292 against 177, set every register about 80 ps later (run
+release-1.4). Spare flops that were sinks of the tree did the same, so the
+top's are tied (the plan's part on spare cells).
+
 The window engine's and the write-back's clock gates move to the middle of
 their registers, and the tree builder builds a tree from each gate's
 output as from each clock mux. Once the trees stand, each gate is hung

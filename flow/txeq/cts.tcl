@@ -97,8 +97,12 @@ set tree_nets {}
 foreach port $tree_clock_ports {
   lappend tree_nets [get_full_name [clock_mux_output $port]]
 }
+# The leaves take 48 registers each. Left to itself the builder filled them
+# to 45 to 47 on one placement of this release and to 25 to 27 on another
+# that differed only by release 1.2's pin places, which gave 292 leaves in
+# place of 177 and set every register 80 ps later.
 clock_tree_synthesis -clk_nets [concat $tree_nets $gate_nets] -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  {*}[clock_tree_bounds $clock_max_skew $clock_sink_slew]
+  -sink_clustering_size 48 {*}[clock_tree_bounds $clock_max_skew $clock_sink_slew]
 hold_spare_flops
 set ::clock_tree_built 1
 
