@@ -87,7 +87,7 @@ The core tree's leaves each take 48 registers. Left to itself, the tree
 builder filled them to 45 to 47 on one placement of release 1.4 and to 25
 to 27 on another that differed only by the pins' places, and the smaller
 leaves, 292 against 177, set every register about 80 ps later (run
-release-1.4). Spare flops that were sinks of the tree did the same, so the
+spares-1). Spare flops that were sinks of the tree did the same, so the
 top's are tied (the plan's part on spare cells).
 
 The window engine's and the write-back's clock gates move to the middle of

@@ -1,18 +1,18 @@
 name,figure,value
 txeq,bench_frame_cycles,16
-txeq,cell_area_um2,8016.3
+txeq,cell_area_um2,8060.25
 txeq,core_area_um2,50224
 txeq,die_area_um2,50730
 txeq,excepted_endpoints,345
 txeq,exceptions,19
-txeq,hold_slack_ns,0.010372
+txeq,hold_slack_ns,0.009842
 txeq,max_delays_ns,10.909
 txeq,period_ns,0.909
-txeq,power_mw,136.854
-txeq,setup_slack_ns,0.033074
+txeq,power_mw,136.764
+txeq,setup_slack_ns,0.031158
 txeq,synth_cells,37829
 txeq,timed_endpoints,40572
-txeq,wire_length_um,403080
+txeq,wire_length_um,398555
 txeq_lane,bench_frame_cycles,16
 txeq_lane,cell_area_um2,4320.45
 txeq_lane,core_area_um2,6916.29

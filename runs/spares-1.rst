@@ -113,8 +113,41 @@ hold margin 7 ps                6,942       6.78%      +30.6     +10.9
 Slacks are the flow's own final figures, from the same report as the hold
 cells.
 
+Pins and the core tree
+----------------------
+
+That layout had let the pin placer move 198 of the top's 295 pins, the
+loopback inputs by up to 21.5 um, since it placed them for the new
+netlist. With every pin placed from release 1.2's places
+(``flow/txeq/pins.tsv``) the tree builder filled its leaves to 25 to 27
+registers in place of 45 to 47, took 292 leaves in place of 177 and set
+every register about 80 ps later::
+
+  func  core_clk  slow  insertion 577.1 ps, skew 42.8 ps over both levels' registers
+  FAIL  scan_clk at slow in shift mode: insertion 632.6 ps over 600.0
+
+The placements differed by the pins alone, and the pins by less than 1 um
+for most of them, so the builder's choice of leaf size flips on small
+changes. Given 48 registers a leaf, the same placement took 168 leaves:
+
+=================================== ======== ============= ========== ========== =======
+Top, flow's own figures             Leaves   core_clk SS   scan_clk   Hold       Setup
+                                             insertion     SS, skew   cells      SS
+=================================== ======== ============= ========== ========== =======
+pins placed anew                    177      486.4         536.9,     6.78%      +30.6
+                                                           85.9
+release 1.2's pins                  292      577.1         632.6,     --         +24.8
+                                                           92.0
+release 1.2's pins, 48 a leaf       168      476.1         517.5,     6.65%      +30.6
+                                                           71.6
+=================================== ======== ============= ========== ========== =======
+
+The second row's setup is after its ECO stage, which repaired 125 cells
+from +7.6 ps.
+
 Not checked
 -----------
 
 - The tree builder's response to a few added sinks was measured on one
-  placement only, so the 40 and 90 ps are one sample each.
+  placement only, so the 40 and 90 ps are one sample each. The leaf size
+  of 48 was tried on one placement.
