@@ -52,12 +52,14 @@ path-classes: path-classes-cases
 # Broken copies, which must fail
 # The stale case renames the forward transform in a copy of the script, as
 # if the RTL had renamed it (the copy sources the flow's files from the
-# project's root, since it lies in the build folder), and the slow case hangs 1 pF on lane 2's
+# project's root, since it lies in the build folder), and the slow case hangs a load on lane 2's
 # wt_rdata[45] port net, which the weight read from u_weight_ram2 crosses.
 CLASSES_CASES := $(CLASSES)/cases
 CLASSES_STALE_SCRIPT := $(CLASSES_CASES)/stale_name.tcl
 CLASSES_SLOW_SPEF := $(CLASSES_CASES)/lane2_slow_rdata.spef
-CLASSES_SLOW_PF ?= 1.0
+# Release 1.4's lane 2 weight read kept +91.8 ps at SS with 1 pF there, so
+# the planted load is 1.5 pF, as release 1.3's patched top needed.
+CLASSES_SLOW_PF ?= 1.5
 
 path-classes-cases: scripts/path_classes.tcl tests/cases/flat/raise_net_cap.py
 	@mkdir -p $(CLASSES_CASES)
