@@ -131,16 +131,16 @@ therefore bring each edge to our pin one mean insertion delay before it
 reaches its own registers on the same interface, so that both sides clock
 together. Any difference comes out of the port budgets. The insertion delays
 from each clock pin, measured on the routed block with its extracted wires
-(``make clock-insertion-txeq``, release-1.1), are in ps:
+(``make clock-insertion-txeq``, release-1.4), are in ps:
 
 ============ ============================= ======== ====== ======== ======== ====== ========
 Clock pin    Sinks                         SS                         FF
 ------------ ----------------------------- ------------------------ ------------------------
 \                                          earliest mean   latest   earliest mean   latest
 ============ ============================= ======== ====== ======== ======== ====== ========
-core_clk     8,997 registers, 4 lanes      375.3    419.0  464.5    227.9    255.1  291.9
-dac_clkN     lane N's DAC registers        192.4    203.4  213.2    113.5    119.7  125.4
-mon_clk      652 registers                 256.5    282.9  309.4    157.6    173.7  189.5
+core_clk     9,031 registers, 4 lanes      378.7    423.7  470.5    228.9    260.0  297.0
+dac_clkN     lane N's DAC registers        191.6    201.3  212.4    113.7    119.3  125.7
+mon_clk      652 registers                 206.2    228.3  250.5    125.5    138.4  151.3
 ============ ============================= ======== ====== ======== ======== ====== ========
 
 Earliest is the early arrival at the first sink and latest the late arrival
@@ -148,12 +148,13 @@ at the last, both with the 5% OCV derates of the constraints. Mean is the
 midpoint between early and late, averaged over the top's own registers or,
 for a DAC clock, over the lane's. For ``core_clk`` and ``mon_clk`` it is the
 time that the port budgets are taken against. The DAC row gives the extremes
-over the four lanes, whose means differ by 1.2 ps. A lane counts at its
+over the four lanes, whose means differ by 1.3 ps. A lane counts at its
 clock pin's arrival plus the clock tree path of the
 lane's timing view at the same corner, so the lanes' part rests on that
 view. The memories' clock pins are scheduled early on purpose and are left
-out of the ``core_clk`` row. They are reached in 306.3 to 395.8 ps at SS and
-187.0 to 242.8 ps at FF.
+out of the ``core_clk`` row. They are reached in 322.6 to 409.1 ps at SS and
+201.9 to 254.1 ps at FF. The top's spare flops are not clocked and are not
+counted, while the lanes' are counted with their lanes.
 
 The constraints of both levels take 30 ps of setup and 10 ps of hold
 uncertainty on every clock in both modes. The jitter of the chip's clocks at
@@ -295,24 +296,26 @@ weight writer, the capture, the gradient, the accumulator pipe and the
 A copy that does not adapt should see ``lb_valid`` low. Its loopback input
 then loads nothing, and its capture drops nothing.
 
-Sign-off's power check at TT on the routed top of release 1.2 (commit
-4e9249c, run release-1.2) gives:
+Sign-off's power check at TT on the routed top (run release-1.4, and
+release 1.2's from commit 4e9249c) gives:
 
-=========================== ================== ==================
-Copy                        Release 1.1 (mW)   Release 1.2 (mW)
-=========================== ================== ==================
-adapting (workload run)     159.94             137.11
-follower (follower run)     157.92             131.37
-chip, one adapting and 79   12,636             10,515
+=========================== ================== ================== ==================
+Copy                        Release 1.1 (mW)   Release 1.2 (mW)   Release 1.4 (mW)
+=========================== ================== ================== ==================
+adapting (workload run)     159.94             137.11             136.76
+follower (follower run)     157.92             131.37             130.92
+chip, one adapting and 79   12,636             10,515             10,479
 followers
-=========================== ================== ==================
+=========================== ================== ================== ==================
 
-The figures hold each lane at its own run's 19.1 mW and each memory at its
-typical-only model plus the fixed power that the specification gives it for
-IR analysis, so they are estimates. A follower's figure is 16.8% below
-release 1.1's. Most of the saving is in the memories' clock pins, whose
-models charge about 3 mW for each running clock whether it is accessed or
-not (run release-1.2 gives the figures by group).
+The figures hold each lane at its own run's 19.0 mW (19.1 mW in release
+1.2) and each memory at its typical-only model plus the fixed power that
+the specification gives it for IR analysis, so they are estimates. A
+follower's figure is 17.1% below release 1.1's. Most of the saving is in
+the memories' clock pins, whose models charge about 3 mW for each running
+clock whether it is accessed or not (run release-1.2 gives the figures by
+group). The spares take 0.002 mW at the top and 0.069 mW in each lane,
+almost all of it the lane's 49 spare flops' clock pins.
 
 Scan and test
 -------------

@@ -11,12 +11,11 @@ committed, so the manifest stands for the hand-off. The sessions are in
 runs again only when the content of its inputs changes, as the layout
 stages do.
 
-From release 1.3 the top's views come from the patched top
-(``build/pnr/txeq-fifo-drops``), which adds the ``FIFO_DROPS`` register to
-release 1.2's routed top, and ``make views-check`` reads its ports back
-beside that layout's own sign-off run (``build/signoff/txeq_fifo_drops``).
-The lane's views are written from release 1.2's lane, which the change
-leaves as it is.
+Release 1.3 wrote the top's views from its patched top. From release 1.4
+both levels' views come again from their own routed layouts
+(``build/pnr/txeq`` and ``build/pnr/txeq_lane``), and ``make views-check``
+reads the top's ports back beside the top's sign-off run
+(``build/signoff/txeq``).
 
 Views
 -----
@@ -37,6 +36,9 @@ File (``LEVEL`` is ``txeq`` or      Contents
 ``LEVEL.MODE.references.tsv``       Clock arrival of each reference register of the
                                     mode's constraints, early and late, at SS, TT, FF
 ``LEVEL.odb``, ``LEVEL.def``        Routed and filled database and DEF
+``spares.tsv``                      Spare cells: instance, cell, place in um and a
+                                    flop's clock net; the top's list holds the lanes'
+                                    spares under ``u_laneN/``
 =================================== ==================================================
 
 The GDS, database, DEF and SPEF are the flow's final files, copied. The lane's

@@ -67,6 +67,13 @@ txeq_lane, release 1.3           sign-off       +19.8   0      +8.3   --        
 txeq, released top, 1.3          sign-off       +29.0   0      +7.3   --        0     7,682        release-1.3
 txeq_fifo_drops, release 1.3     sign-off       +6.2    0      +7.2   --        0     7,753        release-1.3
 txeq with lanes, flat, 1.3       sign-off       +5.7    0      +7.2   --        --    --           release-1.3
+txeq_lane, spares, open clocks   sign-off       --      --     --     --        --    --           spares-1
+txeq_lane, spares                sign-off       +19.6   0      +6.9   --        0     4,320        spares-1
+txeq, spare flops on the tree    sign-off       +32.9   0      +10.2  --        0     8,102        spares-1
+txeq, spare flops tied           sign-off       +33.1   0      +10.4  --        0     8,016        spares-1
+txeq, release 1.2's pins         own checks     +24.8   0      +9.4   --        --    --           spares-1
+txeq, pins kept, 48 a leaf       sign-off       +31.2   0      +9.8   --        --    8,060        spares-1
+txeq_lane, metal-only trial      sign-off       --      --     --     --        0     4,320        spares-1
 ================================ ============== ======= ====== ====== ========= ===== ============ ============================
 
 ``signoff.csv`` holds the figures that sign-off's record check compares a

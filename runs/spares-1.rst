@@ -145,9 +145,30 @@ release 1.2's pins, 48 a leaf       168      476.1         517.5,     6.65%     
 The second row's setup is after its ECO stage, which repaired 125 cells
 from +7.6 ps.
 
+Metal-only trial
+----------------
+
+``make spare-trial`` wires the spare inverter nearest the lane's
+south-east corner in front of a DAC port register and routes the three
+nets that changed on the routed lane::
+
+  spare trial: spare_003_inv0 in front of u_dac_port.dac_data\[11\]$_DFFE_PP_/D, 1.9 um apart
+  spare trial: 3 nets routed again
+  PASS  frozen       5 of 5 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  drc          3 of 3 items passed
+
+Sign-off's frozen comparison with the released lane gave cells_added 0,
+cells_removed 0, cells_resized 0, cells_moved 0 and nets_rerouted 3, with
+ports, base layers, pins, pin order and outline kept. With the used spare
+renamed it still passed, but counted one cell removed and one added, so a
+fix keeps the spares' names.
+
 Not checked
 -----------
 
+- The trial changes the function, so it ran only the layout checks, and
+  its timing was not looked at.
 - The tree builder's response to a few added sinks was measured on one
   placement only, so the 40 and 90 ps are one sample each. The leaf size
   of 48 was tried on one placement.
