@@ -6,6 +6,8 @@ import os
 import re
 import sys
 
+from check_floorplan import Report
+
 # Members of a group: name suffix, kind, cell and the tie that its inputs take
 MEMBERS = {
     "nand20": ("nand2", "NAND2x1_ASAP7_75t_L", "hi"),
@@ -35,19 +37,6 @@ GROUP_BOX = (12.0, 3.0)
 MAX_TIE_FANOUT = {"tree": 15, "tie": 16}
 CLOCK_EXEMPT = {"tree": {"flop": {"CLK"}}, "tie": {}}
 ROTATED = {"E", "W", "FE", "FW"}
-
-
-class Report:
-    def __init__(self):
-        self.failures = []
-        self.passed = 0
-
-    def check(self, ok, text):
-        print(("pass  " if ok else "FAIL  ") + text)
-        if ok:
-            self.passed += 1
-        else:
-            self.failures.append(text)
 
 
 class InputError(Exception):
