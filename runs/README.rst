@@ -74,6 +74,11 @@ txeq, spare flops tied           sign-off       +33.1   0      +10.4  --        
 txeq, release 1.2's pins         own checks     +24.8   0      +9.4   --        --    --           spares-1
 txeq, pins kept, 48 a leaf       sign-off       +31.2   0      +9.8   --        --    8,060        spares-1
 txeq_lane, metal-only trial      sign-off       --      --     --     --        0     4,320        spares-1
+txeq, clean build of 3a8136e     sign-off       +33.1   0      +10.4  --        0     8,016        release-1.4
+txeq, clean build of eb3d8be     path classes   +31.2   0      +9.8   --        0     8,060        release-1.4
+txeq_lane, release 1.4           sign-off       +19.6   0      +6.9   --        0     4,320        release-1.4
+txeq, release 1.4                sign-off       +31.2   0      +9.8   --        0     8,060        release-1.4
+txeq with lanes, flat, 1.4       sign-off       +27.7   0      +6.9   --        --    --           release-1.4
 ================================ ============== ======= ====== ====== ========= ===== ============ ============================
 
 ``signoff.csv`` holds the figures that sign-off's record check compares a
