@@ -514,9 +514,9 @@ SHA-256 of the netlists and parasitics that run release-1.4 read:
 
    ``build/signoff/txeq/layout/final.v``,``5c599795b4fec10c``
    ``build/signoff/txeq_lane/layout/final.v``,``c7d60280aaf7a683``
-   ``build/signoff/txeq/parasitics/FF.spef``,``ed3af66e772ecc0e``
-   ``build/signoff/txeq/parasitics/SS.spef``,``ed3af66e772ecc0e``
-   ``build/signoff/txeq/parasitics/TT.spef``,``ed3af66e772ecc0e``
-   ``build/signoff/txeq_lane/parasitics/FF.spef``,``c3be854659111339``
-   ``build/signoff/txeq_lane/parasitics/SS.spef``,``c3be854659111339``
-   ``build/signoff/txeq_lane/parasitics/TT.spef``,``c3be854659111339``
+   ``build/signoff/txeq/parasitics/FF.spef``,``0ffc0ec353993f43``
+   ``build/signoff/txeq/parasitics/SS.spef``,``0ffc0ec353993f43``
+   ``build/signoff/txeq/parasitics/TT.spef``,``0ffc0ec353993f43``
+   ``build/signoff/txeq_lane/parasitics/FF.spef``,``5f6717fda746709b``
+   ``build/signoff/txeq_lane/parasitics/SS.spef``,``5f6717fda746709b``
+   ``build/signoff/txeq_lane/parasitics/TT.spef``,``5f6717fda746709b``
