@@ -721,6 +721,11 @@ left unfixed, a spare output on a function net).
 Release 1.3: FIFO drop counters
 -------------------------------
 
+This part describes release 1.3 as it was built, from commit e29c571.
+Since release 1.4 the RTL of record holds the change, both levels are laid
+out from it, and make no longer runs the engineering change below, its
+sign-off configuration or its checks.
+
 Release 1.3 adds the read-only register ``FIFO_DROPS`` at 0x08, which counts
 each lane's DAC FIFO drops in a byte of its own (interface document,
 Registers). It is made as an engineering change on release 1.2's routed top,
