@@ -155,9 +155,9 @@ Packets
 Registers
 ---------
 
-Registers are 32 bits wide. Unused bits read 0 and ignore writes, and so
-do read-only registers. An event that sets an ``ERRORS`` bit in the cycle
-of a write that clears it leaves the bit set. ``EPOCHS`` counters wrap.
+Registers are 32 bits wide. Unused bits read 0 and ignore writes. An event
+that sets an ``ERRORS`` bit in the cycle of a write that clears it leaves
+the bit set. ``EPOCHS`` counters wrap.
 After a core reset ``wt_page`` is 0, every lane shows page 0 and the weight
 and accumulator memories hold whatever they held, which is unknown after
 power-up. While an epoch waits for the inactive page, ``STATUS`` shows
@@ -166,7 +166,8 @@ phase 4.
 ======= ========== ====== ==================================================
 Address Name       Reset  Fields
 ======= ========== ====== ==================================================
-0x00    ID         const  31:16 0x5458, 15:8 N, 7:0 0x01 (read only)
+0x00    ID         const  read only: 31:16 0x5458, 15:8 N, 7:0 0x02
+                          (0x01 before release 1.5)
 0x01    CTRL       0      0 adapt (this block runs epochs), 1 eq_bypass,
                           3:2 out_gain
 0x02    MU         8      4:0 mu_shift, the LMS step as a right shift
@@ -178,11 +179,27 @@ Address Name       Reset  Fields
                           wt_page_act of lanes 3 to 0, 9 inactive page
                           owned, 10 loopback FIFO ready
 0x06    ERRORS     0      sticky, write 1 to clear: see Events
-0x07    EPOCHS     0      15:0 epochs completed, 31:16 epochs aborted
+0x07    EPOCHS     0      read only: 15:0 epochs completed, 31:16 epochs
+                          aborted
 0x08    FIFO_DROPS 0      from release 1.3: 8N+7:8N frames that lane N's
                           DAC FIFO dropped, saturating at 255. Any write
                           clears all four counts.
 ======= ========== ====== ==================================================
+
+``ID``, ``STATUS`` and ``EPOCHS`` are read only. From release 1.5 a
+``REG_WR`` to one of them changes nothing in the register and sets
+``ERRORS`` bit 9 (``RO_WRITE``) in the cycle in which it acts, the cycle
+after its header. A ``REG_RD`` of ``ERRORS`` whose header directly follows
+the write's header returns the bit set. The bit has no event code and no
+status message, and it is cleared by a write of 1 like the other bits and
+by a core reset. A write to an address that does not exist draws
+``PKT_ERR`` as before and leaves bit 9 alone. ``COMMAND`` is write only,
+and a write there sets no bit. The decoder carries out at most one
+register write a cycle, so the write that sets bit 9 and a write that
+clears it never act in one cycle, and of two such headers the later one
+decides. Before release 1.5 writes to ``ID`` and ``STATUS`` set no bit,
+and a write to ``EPOCHS`` loaded both counters from its data, which
+firmware was never told to rely on. ``ID`` bits 7:0 tell the two apart.
 
 ``FIFO_DROPS`` counts each pulse of ``lst_fifo_drop`` from lane N, the same
 pulses that set ``ERRORS`` bit 16+N, so firmware can tell how often a lane
@@ -476,6 +493,9 @@ Events
   0x12      MON_RESET              bit 6     EPOCHS 31:16 + 1
   0x13      TIMEOUT                bit 7     EPOCHS 31:16 + 1
   -         STS_DROP               bit 8
+  -         RO_WRITE               bit 9     (release 1.5) ``REG_WR``
+                                             to ``ID``, ``STATUS`` or
+                                             ``EPOCHS``
   -         lane N frame dropped   bit 12+N  ``lst_frm_err``
   -         lane N FIFO drop       bit 16+N  ``lst_fifo_drop``,
                                              ``FIFO_DROPS`` byte N + 1
@@ -509,4 +529,17 @@ Lane N's FIFO drop while its count is 255            the count stays at 255
 ``REG_RD`` of ``FIFO_DROPS`` in the cycle of a drop  the read returns the count without that
                                                      drop, and a later read includes it
 FIFO drops of several lanes in one cycle             each of those lanes' counts rises by one
+``REG_WR`` to ``ID``, ``STATUS`` or ``EPOCHS``       the register is unchanged, ``ERRORS`` bit 9
+                                                     is set
+``REG_WR`` headers to read-only registers back to    every write is ignored and bit 9 is set,
+back                                                 once, from the first one's cycle on
+``REG_WR`` to a read-only register, then one to      bit 9 is clear after the second write: the
+``ERRORS`` with bit 9 set, headers back to back      later header decides
+``REG_WR`` to ``ERRORS`` with bit 9 set, then one    bit 9 is set after the second write
+to a read-only register, headers back to back
+``REG_RD`` of ``ERRORS`` right behind a ``REG_WR``   the read returns bit 9 set
+to a read-only register
+``EPOCH_DONE`` or an abort in the cycle of a         the count rises by one, and bit 9 is set
+``REG_WR`` to ``EPOCHS``
+Core reset after a write to a read-only register     bit 9 reads 0 after the reset
 ==================================================== ==========================================
