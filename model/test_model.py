@@ -646,7 +646,9 @@ class PacketsAndStatus(unittest.TestCase):
             model.header_beat(16)
 
     def test_registers(self):
-        self.assertEqual(model.id_value(32), 0x54582001)
+        self.assertEqual(model.id_value(32), 0x54582002)
+        self.assertEqual(model.id_value(32, release="1.4"), 0x54582001)
+        self.assertEqual(model.id_value(64), 0x54584002)
         self.assertEqual(model.ctrl_value(adapt=True, bypass=False, gain=3), 0xD)
         self.assertEqual(model.REG_RESET[model.REG_MU], 8)
         self.assertEqual(model.REG_RESET[model.REG_TIMEOUT], 0x8000)
@@ -692,8 +694,9 @@ class FifoDropsRegister(unittest.TestCase):
     def test_register_exists_by_release(self):
         self.assertTrue(model.register_exists(model.REG_FIFO_DROPS))
         self.assertFalse(model.register_exists(model.REG_FIFO_DROPS, release="1.2"))
-        for release in ("1.2", "1.3"):
+        for release in model.RELEASES:
             self.assertTrue(model.register_exists(model.REG_EPOCHS, release))
+            self.assertEqual(model.register_exists(model.REG_FIFO_DROPS, release), release != "1.2")
             for address in (0x09, 0x10, 0x18, 0x88, 0xFF):
                 self.assertFalse(model.register_exists(address, release), hex(address))
 
@@ -742,6 +745,81 @@ class FifoDropsRegister(unittest.TestCase):
         self.assertEqual(model.fifo_drops_read(drops, [201], 202), 0)
         self.assertEqual(model.fifo_drops_read([list(range(256)), [], [], []], [], 256), 0xFF)
         self.assertEqual(model.fifo_drops_read([list(range(400)), [], [], []], [], 400), 0xFF)
+
+
+class ReadOnlyWrites(unittest.TestCase):
+
+    RO_WRITE = 1 << model.ERR_RO_WRITE
+    PKT_ERR = 1 << model.EVENT_ERROR_BIT[model.EV_PKT_ERR]
+
+    def test_releases(self):
+        self.assertEqual(model.RELEASE, model.RELEASES[-1])
+        self.assertTrue(model.release_from("1.5", "1.5"))
+        self.assertTrue(model.release_from("1.5", "1.3"))
+        self.assertFalse(model.release_from("1.4", "1.5"))
+        self.assertEqual(model.ERR_RO_WRITE, 9)
+        self.assertEqual(model.REG_MASK[model.REG_ERRORS], 0x000FF3FF)
+        self.assertEqual(model.ERRORS_MASK["1.4"], 0x000FF1FF)
+
+    def test_each_read_only_register_sets_bit_9(self):
+        self.assertEqual(model.READ_ONLY, (model.REG_ID, model.REG_STATUS, model.REG_EPOCHS))
+        for address in model.READ_ONLY:
+            for data in (0, 0xFFFFFFFF, 0x00010003):
+                self.assertEqual(model.errors_after_write(0, address, data), self.RO_WRITE, hex(address))
+                self.assertEqual(model.errors_after_write(0x11, address, data), 0x11 | self.RO_WRITE)
+                self.assertEqual(model.errors_after_write(0, address, data, release="1.4"), 0)
+
+    def test_other_writes_set_no_bit(self):
+        for address in (model.REG_CTRL, model.REG_MU, model.REG_TIMEOUT, model.REG_COMMAND,
+                        model.REG_FIFO_DROPS):
+            self.assertFalse(model.sets_ro_write(address), hex(address))
+            for errors in (0, self.RO_WRITE | 0x10):
+                self.assertEqual(model.errors_after_write(errors, address, 0xFFFFFFFF), errors)
+
+    def test_missing_address_leaves_bit_9(self):
+        # 0x0D, 0x0F and 0x10 share their low three bits with STATUS, EPOCHS and ID
+        for address in (0x09, 0x0D, 0x0F, 0x10, 0x88, 0xFF):
+            self.assertFalse(model.sets_ro_write(address), hex(address))
+            self.assertEqual(model.errors_after_write(0, address, 1), self.PKT_ERR)
+            self.assertEqual(model.errors_after_write(self.RO_WRITE, address, 1), self.RO_WRITE | self.PKT_ERR)
+        self.assertEqual(model.errors_after_write(0, model.REG_FIFO_DROPS, 1, release="1.2"), self.PKT_ERR)
+
+    def test_write_one_clears(self):
+        errors = self.RO_WRITE | self.PKT_ERR
+        self.assertEqual(model.errors_after_write(errors, model.REG_ERRORS, self.RO_WRITE), self.PKT_ERR)
+        self.assertEqual(model.errors_after_write(errors, model.REG_ERRORS, ~self.RO_WRITE & 0xFFFFFFFF),
+                         self.RO_WRITE)
+        self.assertEqual(model.errors_after_write(errors, model.REG_ERRORS, 0), errors)
+
+    def test_headers_back_to_back(self):
+        def after(writes, errors=0):
+            for address, data in writes:
+                errors = model.errors_after_write(errors, address, data)
+            return errors
+
+        clear = (model.REG_ERRORS, self.RO_WRITE)
+        self.assertEqual(after([(model.REG_ID, 0), clear]), 0)
+        self.assertEqual(after([clear, (model.REG_STATUS, 0)], self.RO_WRITE), self.RO_WRITE)
+        self.assertEqual(after([(address, 5) for address in model.READ_ONLY] * 2), self.RO_WRITE)
+        self.assertEqual(after([(model.REG_EPOCHS, 5)]), self.RO_WRITE)
+
+    def test_event_wins_over_clear(self):
+        self.assertEqual(model.errors_cycle(self.RO_WRITE, self.RO_WRITE, self.RO_WRITE), self.RO_WRITE)
+        self.assertEqual(model.errors_cycle(0x210, 0x10, 0xFFFFFFFF), 0x10)
+        self.assertEqual(model.errors_cycle(0, 1 << 10), 0)
+
+    def test_epochs_write_changes_nothing(self):
+        value = 0x00030005
+        self.assertEqual(model.epochs_cycle(value, write=0x12345678), value)
+        self.assertEqual(model.epochs_cycle(value, write=0x12345678, release="1.4"), 0x12345678)
+        self.assertEqual(model.epochs_cycle(value), value)
+
+    def test_epoch_events_in_the_cycle_of_a_write(self):
+        value = 0x00030005
+        self.assertEqual(model.epochs_cycle(value, done=True, write=0), 0x00030006)
+        self.assertEqual(model.epochs_cycle(value, aborted=True, write=0xFFFFFFFF), 0x00040005)
+        self.assertEqual(model.epochs_cycle(value, aborted=True, write=0, release="1.4"), 0)
+        self.assertEqual(model.epochs_cycle(0xFFFFFFFF, done=True, aborted=True, write=1), 0)
 
 
 if __name__ == "__main__":

@@ -485,12 +485,20 @@ REG_FIFO_DROPS = 0x08
 
 REG_RESET = {REG_CTRL: 0, REG_MU: 8, REG_TIMEOUT: 0x8000, REG_COMMAND: 0, REG_ERRORS: 0, REG_EPOCHS: 0,
              REG_FIFO_DROPS: 0}
-REG_MASK = {REG_CTRL: 0x0000000F, REG_MU: 0x1F, REG_TIMEOUT: 0xFFFFFF, REG_COMMAND: 0x3,
-            REG_ERRORS: 0x000FF1FF, REG_EPOCHS: 0xFFFFFFFF, REG_FIFO_DROPS: 0xFFFFFFFF}
 
-# Highest register address by release. Before 1.3 a packet to 0x08 drew PKT_ERR.
-RELEASE = "1.3"
-REG_LAST = {"1.2": REG_EPOCHS, "1.3": REG_FIFO_DROPS}
+# Releases whose register behaviour the model gives, oldest first. Before 1.3
+# a packet to 0x08 drew PKT_ERR. From 1.5 ID bits 7:0 read 0x02, and a REG_WR
+# to a read-only register changes nothing and sets ERRORS.RO_WRITE (bit 9);
+# before, a write to EPOCHS loaded both counters from its data.
+RELEASES = ("1.2", "1.3", "1.4", "1.5")
+RELEASE = "1.5"
+REG_LAST = {"1.2": REG_EPOCHS, "1.3": REG_FIFO_DROPS, "1.4": REG_FIFO_DROPS, "1.5": REG_FIFO_DROPS}
+ID_REVISION = {"1.2": 0x01, "1.3": 0x01, "1.4": 0x01, "1.5": 0x02}
+ERRORS_MASK = {"1.2": 0x000FF1FF, "1.3": 0x000FF1FF, "1.4": 0x000FF1FF, "1.5": 0x000FF3FF}
+READ_ONLY = (REG_ID, REG_STATUS, REG_EPOCHS)
+
+REG_MASK = {REG_CTRL: 0x0000000F, REG_MU: 0x1F, REG_TIMEOUT: 0xFFFFFF, REG_COMMAND: 0x3,
+            REG_ERRORS: ERRORS_MASK[RELEASE], REG_EPOCHS: 0xFFFFFFFF, REG_FIFO_DROPS: 0xFFFFFFFF}
 
 CTRL_ADAPT = 1 << 0
 CTRL_BYPASS = 1 << 1
@@ -499,8 +507,13 @@ COMMAND_ARM = 1 << 0
 COMMAND_SWAP = 1 << 1
 
 
-def id_value(points=32):
-    return (0x5458 << 16) | (points << 8) | 0x01
+def release_from(release, first):
+    """Whether release is first or a later one."""
+    return RELEASES.index(release) >= RELEASES.index(first)
+
+
+def id_value(points=32, release=RELEASE):
+    return (0x5458 << 16) | (points << 8) | ID_REVISION[release]
 
 
 def ctrl_value(adapt=False, bypass=False, gain=0):
@@ -509,6 +522,45 @@ def ctrl_value(adapt=False, bypass=False, gain=0):
 
 def register_exists(address, release=RELEASE):
     return 0 <= address <= REG_LAST[release]
+
+
+def sets_ro_write(address, release=RELEASE):
+    """Whether a REG_WR to the address sets ERRORS.RO_WRITE."""
+    return address in READ_ONLY and release_from(release, "1.5")
+
+
+def errors_cycle(errors, events=0, clear=0, release=RELEASE):
+    """ERRORS after one core cycle: clear holds the data of a REG_WR to ERRORS
+    that acts in it, and events the bits set in it, which win over the clear."""
+    return ((errors & ~clear) | events) & ERRORS_MASK[release]
+
+
+def errors_after_write(errors, address, data, release=RELEASE):
+    """ERRORS after a REG_WR header, with no other event in the cycle in which it acts.
+
+    A header to an address that does not exist draws PKT_ERR instead, and
+    COMMAND and FIFO_DROPS writes set no bit.
+    """
+    if not register_exists(address, release):
+        return errors_cycle(errors, 1 << EVENT_ERROR_BIT[EV_PKT_ERR], release=release)
+    if address == REG_ERRORS:
+        return errors_cycle(errors, clear=data, release=release)
+    if sets_ro_write(address, release):
+        return errors_cycle(errors, 1 << ERR_RO_WRITE, release=release)
+    return errors
+
+
+def epochs_cycle(value, done=False, aborted=False, write=None, release=RELEASE):
+    """EPOCHS after one core cycle with EPOCH_DONE, an abort and the data of a REG_WR to it (None for none).
+
+    From 1.5 the write changes nothing. Before, it loaded both counters and
+    the events of its cycle were lost.
+    """
+    if write is not None and not release_from(release, "1.5"):
+        return write & 0xFFFFFFFF
+    done_count = (value + int(done)) & 0xFFFF
+    aborted_count = ((value >> 16) + int(aborted)) & 0xFFFF
+    return (aborted_count << 16) | done_count
 
 
 def decode_status_register(value):
@@ -583,6 +635,7 @@ EVENT_ERROR_BIT = {EV_PKT_ERR: 0, EV_LOAD_REJECT: 1, EV_ARM_REJECT: 2, EV_SWAP_R
                    EV_REF_ABORT: 4, EV_LB_FRAME_ERR: 5, EV_MON_RESET: 6, EV_TIMEOUT: 7}
 EVENT_ABORTS = (EV_REF_ABORT, EV_LB_FRAME_ERR, EV_MON_RESET, EV_TIMEOUT)
 ERR_STS_DROP = 8
+ERR_RO_WRITE = 9
 
 
 def err_frame_drop(lane):
