@@ -22,9 +22,10 @@ synth_levels := txeq_lane txeq
 replace_if_changed = if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
 
 # RTL of a level
-# Every name txeq_* that has a file rtl/NAME.sv is followed, since each file
-# holds one module or package. Packages come first, txeq_pkg before the
-# others. The walk stops at $(2), which is read for its ports but not built.
+# Every name txeq_* that has a file NAME.sv in the level's RTL folder is
+# followed, since each file holds one module or package. Packages come first,
+# txeq_pkg before the others. The walk stops at $(2), which is read for its
+# ports but not built.
 define rtl_closure
 todo="$(1)"; seen=" "; \
 while [ -n "$$todo" ]; do \
@@ -32,23 +33,29 @@ while [ -n "$$todo" ]; do \
   case "$$seen" in *" $$name "*) continue;; esac; \
   seen="$$seen$$name "; \
   if [ "$$name" = "$(2)" ]; then continue; fi; \
-  for used in $$(grep -ow 'txeq_[a-z0-9_]*' $(RTL_DIR)/$$name.sv | sort -u); do \
-    if [ -f $(RTL_DIR)/$$used.sv ]; then todo="$$todo $$used"; fi; \
+  for used in $$(grep -ow 'txeq_[a-z0-9_]*' $(3)/$$name.sv | sort -u); do \
+    if [ -f $(3)/$$used.sv ]; then todo="$$todo $$used"; fi; \
   done; \
 done; \
 for name in $$seen; do \
   case $$name in txeq_pkg) echo "0 $$name";; *_pkg) echo "1 $$name";; *) echo "2 $$name";; esac; \
-done | sort | while read rank name; do echo $(RTL_DIR)/$$name.sv; done
+done | sort | while read rank name; do echo $(3)/$$name.sv; done
 endef
 
 # Synthesis
+# A level's folder may hold another build of a top (synth_top_LEVEL) from
+# another RTL folder (synth_rtl_LEVEL), as a change on a released database
+# needs both its start and its new netlist.
 
 synth_resets_txeq_lane := core_rst_n dac_rst_n
 synth_resets_txeq := core_rst_n dac_rst_n0 dac_rst_n1 dac_rst_n2 dac_rst_n3 mon_rst_n
 synth_stop_txeq := txeq_lane
 synth_blackbox_txeq := blackbox txeq_lane
-synth_words = top $(1) out $(BUILD)/synth/$(1) sdc constraints/$(1).func.sdc \
-  sources $(BUILD)/synth/$(1)/sources.f resets '$(synth_resets_$(1))' $(synth_blackbox_$(1))
+synth_top = $(or $(synth_top_$(1)),$(1))
+synth_rtl = $(or $(synth_rtl_$(1)),$(RTL_DIR))
+synth_words = top $(call synth_top,$(1)) out $(BUILD)/synth/$(1) sdc constraints/$(call synth_top,$(1)).func.sdc \
+  sources $(BUILD)/synth/$(1)/sources.f resets '$(synth_resets_$(call synth_top,$(1)))' \
+  $(synth_blackbox_$(call synth_top,$(1)))
 
 synth: $(addprefix synth-,$(synth_levels))
 
@@ -56,12 +63,12 @@ $(addprefix synth-,$(synth_levels)): synth-%: $(BUILD)/synth/%/synth.v
 
 $(BUILD)/synth/%/sources.f: tools-force
 	@mkdir -p $(@D)
-	@{ $(call rtl_closure,$*,$(synth_stop_$*)); } > $@.new
+	@{ $(call rtl_closure,$(call synth_top,$*),$(synth_stop_$(call synth_top,$*)),$(call synth_rtl,$*)); } > $@.new
 	@$(call replace_if_changed,$@)
 
 $(BUILD)/synth/%/inputs.sha256: $(BUILD)/synth/%/sources.f tools-force
 	@{ echo "$(call synth_words,$*)"; $(GATESYN) --version; \
-	   sha256sum $$(cat $<) $(tools_dir)/synth.tcl constraints/$*.func.sdc $(SDC_HELPER); } > $@.new
+	   sha256sum $$(cat $<) $(tools_dir)/synth.tcl constraints/$(call synth_top,$*).func.sdc $(SDC_HELPER); } > $@.new
 	@$(call replace_if_changed,$@)
 
 $(BUILD)/synth/%/synth.v: $(BUILD)/synth/%/inputs.sha256
