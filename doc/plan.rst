@@ -821,3 +821,152 @@ and ``txeq_status``). The seven other modules that the top elaborates are
 kept out of the draw, because their source is release 1.2's and its own
 sign-off draws there. Every own check of the released top also runs on the
 patched one, and the hand-off views are written from it.
+
+Release 1.5: read-only writes flagged
+-------------------------------------
+
+Release 1.5 flags a register write to a read-only register: a ``REG_WR``
+to ``ID``, ``STATUS`` or ``EPOCHS`` changes nothing and sets ``ERRORS``
+bit 9 (``RO_WRITE``), and ``ID`` bits 7:0 read 0x02 (interface document,
+Registers). The RTL of record holds the change, and the patch
+``eco/ro_write/rtl.patch`` (``rtl/txeq_regs.sv`` only) keeps it apart.
+The change is made on release 1.4's routed top with its spare cells,
+changing metal and vias only. The lanes are release 1.4's.
+
+How make builds it
+~~~~~~~~~~~~~~~~~~
+
+``eco/ro_write/eco.mk`` copies ``rtl/`` to ``build/release-1.4/rtl`` and
+takes the patch back off the copy. Synthesis builds release 1.4's top from
+the copy into ``build/synth/txeq`` and the top of record from ``rtl/`` into
+``build/synth/txeq_ro_write``. The lane's files are the same in both.
+Release 1.4's lane and top are then laid out as before, and
+``make check-released-defs`` holds their final DEFs to release 1.4's, byte
+for byte. The metal-only stage runs on a copy of release 1.4's final top
+in ``build/pnr/txeq-ro-write`` in four steps:
+
+1. ``patch`` (``flow/txeq/ro_write.tcl`` with ``eco/ro_write/patch.tcl``)
+   finds the spare groups, makes the connections below, removes the wires
+   of every net whose pins changed, and writes the patched DEF, the list of
+   those nets and the list of used spares.
+2. ``scripts/held_nets.py scratch`` writes a scratch DEF in which every
+   other net is a special net that keeps its wires and vias shape for
+   shape. The router never moves a special net's shapes, and it moves a
+   regular neighbour's wires if they stand in its way.
+3. ``route`` routes the changed nets in the scratch DEF, globally and in
+   detail, on M2 to M5 with M1 for pin access.
+4. ``scripts/held_nets.py splice`` puts their routes into the patched DEF,
+   which keeps every other net's wiring as release 1.4 left it, and
+   ``finish`` reads that DEF, extracts it and reports timing. The GDS is
+   streamed from it as for the released top.
+
+The change
+~~~~~~~~~~
+
+Release 1.4's netlist already holds a register for ``ERRORS`` bit 9
+(``u_regs.errors[9]``). The bit had no set source, but synthesis keeps
+every RTL register by name, so the register stands with its write-1 clear,
+its reset and its read-back into the status queue, and bit 9 has read 0
+because nothing set it. The change therefore needs no spare flop: it adds
+a set term in front of that register's D, cuts off the ``EPOCHS`` load,
+and changes the read data of bits 1:0 when ``ID`` is read. The kit's scan
+flop gives QN only, so a flop's output net carries the inverse of its
+value.
+
+=================================== =============================================================
+Function                            Netlist change (release 1.4's names)
+=================================== =============================================================
+Set of bit 9                        D of ``u_regs.errors[9]`` moves from ``_16846_`` to
+                                    ``eco_ro_write_errors9_next``, driven by an ``OAI21``:
+                                    D = old D or (write valid and core out of reset and the
+                                    address is 0, 5 or 7). The address test is
+                                    (a0 = a2) and (a0 or not a1), from the QN nets of
+                                    ``u_pkt_dec.reg_wr_addr[2:0]`` (``_09254_``, ``_09255_``,
+                                    ``_09256_``) through one ``XOR2``, two ``NOR2`` and an
+                                    inverter, then a ``NAND2`` with the core reset net
+                                    ``net3396`` that the bit's own D gate reads. The write valid
+                                    comes from ``u_pkt_dec.reg_wr_valid``'s QN (``_09526_``),
+                                    the old D through an inverter.
+``EPOCHS`` load off                 input A of ``_42376_``, the ``AND3`` that decodes a write to
+                                    0x07 for both counters, moves from ``_12684_`` (address bits
+                                    0 and 1) to the group's low tie, so the load never fires
+``ID`` bits 1:0 = 10                the read of ``ID`` is decoded from the QN nets of
+                                    ``u_pkt_dec.reg_rd_addr[3:0]`` (``_00296_`` to ``_00299_``)
+                                    by two ``NAND2`` and a ``NOR2``. ``rebuffer4280`` and
+                                    ``rebuffer16586``, which drive the inverted read data
+                                    bits 0 and 1 to the queue's four entries (``net4280``,
+                                    ``net14699``), move to new nets, and an ``OR2`` and an
+                                    ``AND2`` drive the old nets: bit 0 is cleared and bit 1 set
+                                    when ``ID`` is read
+=================================== =============================================================
+
+The read data is cut behind the two rebuffers rather than at the gates
+that compute it, because those nets (``_14737_`` and ``_14746_``) run on M6
+and M7 for 23 um across the north band, and routing them again would
+change those layers. The nets behind the rebuffers run on M5 at most.
+
+Each group of gates takes its spares from the complete group nearest the
+centre of the cells whose nets it joins, as ``flow/txeq/ro_write.tcl``
+finds them, and no two roles share a group:
+
+=============== ========== ============ ======================================= ============
+Role            Group      Distance     Cells used                              Joins
+=============== ========== ============ ======================================= ============
+set             047        4.0 um       ``INVx2`` 2, ``NOR2x1`` 2, ``XOR2x1``,  9 cells
+                                        ``NAND2x1``, ``OAI21x1``, ``TIELOx1``
+id_decode       037        14.8 um      ``NAND2x1`` 2, ``NOR2x1``, ``INVx2``    4 cells
+id_merge        048        7.1 um       ``OR2x2``, ``AND2x2``                   10 cells
+=============== ========== ============ ======================================= ============
+
+The distance runs from the group's centre to the centre of the cells that
+it joins, in x plus y. Group 037 is the nearest after 047, which the set
+logic takes. The 13 gates and the tie are listed in
+``eco/ro_write/used_spares.tsv``, which the patch step writes and make
+compares with the committed copy (``make check-used-spares``). The spare
+check and the spare list read it.
+
+The change touches 32 nets: 13 new nets between the spares and the moved
+pins, 13 release 1.4 nets that gain or lose a pin (the eight address and
+valid QN nets, ``net3396``, ``_16846_``, ``_12684_``, ``net4280`` and
+``net14699``), and the six tie nets of the three groups, whose spares
+leave them.
+
+Register, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``u_regs.errors[9]`` keeps its clock leaf (``clknet_leaf_108``, 48
+registers), its scan position (SI from ``u_adapt.u_capture.remaining[8]``'s
+QN) and its scan enable net (``net5879``, 15 loads). No chain changes
+length and no clock net gains a sink, so the clock tree and the chains are
+release 1.4's. Its reset stays where it was: the old D gate already
+clears the register in reset, and the set term is gated by the same reset
+net, so the register reads 0 after a core reset whatever the write does.
+
+The new paths are short. The set term runs from the decoder's registers,
+about 5 um away, through four gates into D, and the read decode from the
+read address registers through three gates and about 23 um of M4 and M5
+into the two new gates in front of the queue's data. Hold at FF on the new
+D path is the smallest of them, and must keep the top's repair margin of
+7 ps in both modes.
+
+Layers
+~~~~~~
+
+The changed nets are routed with M5 as the top layer. Before the change
+they ran on M5 at most (``net3396``, ``net4280`` and ``net14699``), so no
+wire or via from V5 up belongs to a changed net, and no other net is
+routed again. The change may alter M1 to M5 and V1 to V4 only. Sign-off's
+frozen comparison holds M6 to M9, Pad and the vias V5 to V9 to release
+1.4's final top.
+
+Goals
+~~~~~
+
+The goals were fixed in ``signoff/txeq_ro_write.toml`` before the first
+sign-off run of the patched top, and are not eased after it:
+``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved``
+are 0, and ``nets_rerouted`` is at most 34, the 32 nets above and two for
+a tie net of a group chosen again if a later change moved a group. The
+frozen table keeps the ports, pins, pin order, outline, base layers,
+placement and clock tree. No ``except`` entry is needed, since no cell is
+added, removed, moved or resized and no sink changes clock.
