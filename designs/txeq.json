@@ -135,7 +135,7 @@
    "+test=reset_mon",
    "+test=clocks",
    "+test=fifo_drops +seed=7",
-   "+test=reset_dac +seed=5"
+   "+test=ro_write +seed=5"
   ]
  },
  "spec": "doc/interface.rst",
