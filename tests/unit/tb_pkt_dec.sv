@@ -1,4 +1,4 @@
-// Packet decoder with the register file: every opcode, malformed packets, register access, W1C and counter wrap
+// Packet decoder with the register file: every opcode, malformed packets, register access, W1C, read-only writes and counter wrap
 `timescale 1ns/1ps
 
 module tb_pkt_dec;
@@ -6,6 +6,9 @@ module tb_pkt_dec;
   string test_name = "tb_pkt_dec";
 
   `include "tb_top_ctl_bench.svh"
+
+  localparam logic [31:0] ID_VALUE = {16'h5458, 8'(FFT_POINTS), 8'h02};
+  localparam logic [31:0] RO_WRITE = 32'h0000_0200;
 
   // accumulator reads answered three cycles later with a value made from the entry
   logic [2:0] acc_pipe_valid = '0;
@@ -122,7 +125,7 @@ module tb_pkt_dec;
     check_readiness();
 
     // reset values and the identity
-    read_reg(REG_ID, {16'h5458, 8'(FFT_POINTS), 8'h01});
+    read_reg(REG_ID, ID_VALUE);
     read_reg(REG_CTRL, 32'd0);
     read_reg(REG_MU, 32'd8);
     read_reg(REG_TIMEOUT, 32'h8000);
@@ -144,7 +147,9 @@ module tb_pkt_dec;
     read_reg(REG_CTRL, 32'h2);
     write_reg(REG_ID, 32'h0);
     write_reg(REG_STATUS, 32'hFFFF_FFFF);
-    read_reg(REG_ID, {16'h5458, 8'(FFT_POINTS), 8'h01});
+    read_reg(REG_ID, ID_VALUE);
+    read_reg(REG_ERRORS, RO_WRITE);
+    write_reg(REG_ERRORS, RO_WRITE);
     idle(2);
     check32("ctl_bypass", 32'(ctl_bypass), 32'd1);
     check32("ctl_gain", 32'(ctl_gain), 32'd0);
@@ -330,7 +335,8 @@ module tb_pkt_dec;
     write_reg(REG_ERRORS, 32'h0000_4005);
     read_reg(REG_ERRORS, 32'h0002_00F8);
     write_reg(REG_EPOCHS, 32'h0001_0003);
-    read_reg(REG_EPOCHS, 32'h0001_0003);
+    read_reg(REG_EPOCHS, 32'h0004_0002);
+    read_reg(REG_ERRORS, 32'h0002_02F8);
     wait_status_idle();
 
     // a clear in the cycle of a new error keeps the error
@@ -347,8 +353,15 @@ module tb_pkt_dec;
     read_reg(REG_ERRORS, 32'h0000_0080);
     wait_status_idle();
 
-    // both epoch counters wrap
-    write_reg(REG_EPOCHS, 32'hFFFF_FFFF);
+    // Both epoch counters wrap. Writes no longer load them, so they are
+    // forced to 0xFFFF for one cycle instead.
+    @(negedge clk);
+    force u_harness.u_regs.epochs_done = 16'hFFFF;
+    force u_harness.u_regs.epochs_aborted = 16'hFFFF;
+    @(negedge clk);
+    release u_harness.u_regs.epochs_done;
+    release u_harness.u_regs.epochs_aborted;
+    read_reg(REG_EPOCHS, 32'hFFFF_FFFF);
     idle(6);
     foreach (wrap_codes[i]) begin
       @(negedge clk);
@@ -362,8 +375,105 @@ module tb_pkt_dec;
     read_reg(REG_EPOCHS, 32'h0000_0000);
     wait_status_idle();
 
+    // Read-only writes: each address sets ERRORS bit 9, which a read right
+    // behind the write sees, and the register keeps its value
+    write_reg(REG_ERRORS, 32'hFFFF_FFFF);
+    foreach (read_only[i]) begin
+      write_reg(read_only[i], 32'hFFFF_FFFF);
+      read_reg(REG_ERRORS, RO_WRITE);
+      write_reg(REG_ERRORS, RO_WRITE);
+      read_reg(REG_ERRORS, 32'd0);
+    end
+    read_reg(REG_ID, ID_VALUE);
+    read_reg(REG_STATUS, status_value());
+    read_reg(REG_EPOCHS, 32'h0000_0000);
+    wait_status_idle();
+
+    // a write of 0 to bit 9 keeps it
+    write_reg(REG_EPOCHS, 32'h0000_0001);
+    write_reg(REG_ERRORS, ~RO_WRITE);
+    read_reg(REG_ERRORS, RO_WRITE);
+    write_reg(REG_ERRORS, 32'hFFFF_FFFF);
+    wait_status_idle();
+
+    // Writes elsewhere set no bit. 0x0D, 0x0F and 0x10 do not exist and
+    // share their low three bits with STATUS, EPOCHS and ID.
+    write_reg(REG_CTRL, 32'h2);
+    write_reg(REG_MU, 32'h0D);
+    write_reg(REG_TIMEOUT, 32'h0012_3456);
+    write_reg(REG_COMMAND, 32'hFFFF_FFFC);
+    write_reg(REG_FIFO_DROPS, 32'hFFFF_FFFF);
+    read_reg(REG_ERRORS, 32'd0);
+    foreach (aliases[i]) begin
+      expect_event(EV_PKT_ERR);
+      write_reg(aliases[i], 32'hFFFF_FFFF);
+    end
+    read_reg(REG_ERRORS, 32'h1);
+    write_reg(REG_STATUS, 32'd0);
+    expect_event(EV_PKT_ERR);
+    write_reg(8'h0F, 32'd0);
+    read_reg(REG_ERRORS, RO_WRITE | 32'h1);
+    write_reg(REG_ERRORS, 32'hFFFF_FFFF);
+    expect_event(EV_PKT_ERR);
+    header(OP_REG_WR, 8'd1, REG_ID, 32'd0);
+    idle(1);
+    read_reg(REG_ERRORS, 32'h1);
+    write_reg(REG_ERRORS, 32'hFFFF_FFFF);
+    wait_status_idle();
+    check32("arms", 32'(arms), 32'd2);
+
+    // headers back to back: the later of a read-only write and a clear of bit 9 decides
+    write_reg(REG_ID, 32'd0);
+    write_reg(REG_STATUS, 32'd0);
+    write_reg(REG_EPOCHS, 32'd0);
+    read_reg(REG_ERRORS, RO_WRITE);
+    write_reg(REG_ID, 32'd0);
+    write_reg(REG_ERRORS, RO_WRITE);
+    read_reg(REG_ERRORS, 32'd0);
+    write_reg(REG_ERRORS, RO_WRITE);
+    write_reg(REG_STATUS, 32'd0);
+    read_reg(REG_ERRORS, RO_WRITE);
+    write_reg(REG_ERRORS, RO_WRITE);
+    write_reg(REG_EPOCHS, 32'd0);
+    read_reg(REG_ERRORS, RO_WRITE);
+    wait_status_idle();
+
+    // an epoch event in the cycle of a write to EPOCHS counts
+    write_reg(REG_EPOCHS, 32'h0005_0007);
+    while (!u_harness.reg_wr_valid) begin
+      @(negedge clk);
+    end
+    adapt_ev_valid = 1'b1;
+    adapt_ev_code = EV_EPOCH_DONE;
+    @(negedge clk);
+    adapt_ev_valid = 1'b0;
+    expect_event(EV_EPOCH_DONE);
+    write_reg(REG_EPOCHS, 32'h0005_0007);
+    while (!u_harness.reg_wr_valid) begin
+      @(negedge clk);
+    end
+    adapt_ev_valid = 1'b1;
+    adapt_ev_code = EV_REF_ABORT;
+    @(negedge clk);
+    adapt_ev_valid = 1'b0;
+    expect_event(EV_REF_ABORT);
+    idle(3);
+    read_reg(REG_EPOCHS, 32'h0001_0001);
+    read_reg(REG_ERRORS, RO_WRITE | 32'h10);
+    wait_status_idle();
+
+    // a core reset clears bit 9
+    reset_block();
+    read_reg(REG_ERRORS, 32'd0);
+    read_reg(REG_EPOCHS, 32'd0);
+    read_reg(REG_ID, ID_VALUE);
+    wait_status_idle();
+
     finish();
   end
+
+  logic [7:0] read_only [3] = '{REG_ID, REG_STATUS, REG_EPOCHS};
+  logic [7:0] aliases [3] = '{8'h0D, 8'h0F, 8'h10};
 
   logic [7:0] wrap_codes [2] = '{EV_EPOCH_DONE, EV_MON_RESET};
   logic [7:0] adapt_codes [7] = '{EV_EPOCH_DONE, EV_ARM_REJECT, EV_REF_ABORT, EV_LB_FRAME_ERR,

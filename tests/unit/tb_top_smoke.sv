@@ -1,4 +1,4 @@
-// Whole top: identity read, a weight load that the four lanes follow, and no error on the way
+// Whole top: identity read, a weight load that the four lanes follow, no error on the way, and a read-only write
 `timescale 1ns/1ps
 
 module tb_top_smoke;
@@ -59,7 +59,7 @@ module tb_top_smoke;
     mon_rst_n = 1'b1;
     repeat (10) @(negedge clk);
 
-    expect_reg(REG_ID, {16'h5458, 8'(FFT_POINTS), 8'h01});
+    expect_reg(REG_ID, {16'h5458, 8'(FFT_POINTS), 8'h02});
     beat(1'b1, 1'b0, {OP_REG_RD, 8'd0, 12'd0, REG_ID, 32'd0});
     wait_status_idle();
 
@@ -73,6 +73,17 @@ module tb_top_smoke;
     check32("page owned", 32'(u_dut.page_owned), 32'd0);
     check32("first word of lane 3", u_dut.u_weight_ram3.u_macro.mem[16][31:0], load_beats[34][63:32]);
 
+    expect_reg(REG_ERRORS, 32'd0);
+    beat(1'b1, 1'b0, {OP_REG_RD, 8'd0, 12'd0, REG_ERRORS, 32'd0});
+    wait_status_idle();
+
+    // a write to EPOCHS sets ERRORS bit 9 and leaves the counts, and a write of 1 clears the bit
+    beat(1'b1, 1'b0, {OP_REG_WR, 8'd0, 12'd0, REG_EPOCHS, 32'hFFFF_FFFF});
+    expect_reg(REG_ERRORS, 32'h0000_0200);
+    beat(1'b1, 1'b0, {OP_REG_RD, 8'd0, 12'd0, REG_ERRORS, 32'd0});
+    expect_reg(REG_EPOCHS, 32'd0);
+    beat(1'b1, 1'b0, {OP_REG_RD, 8'd0, 12'd0, REG_EPOCHS, 32'd0});
+    beat(1'b1, 1'b0, {OP_REG_WR, 8'd0, 12'd0, REG_ERRORS, 32'h0000_0200});
     expect_reg(REG_ERRORS, 32'd0);
     beat(1'b1, 1'b0, {OP_REG_RD, 8'd0, 12'd0, REG_ERRORS, 32'd0});
     wait_status_idle();
