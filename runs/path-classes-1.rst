@@ -6,8 +6,8 @@ were first run through the sign-off command's slack check alone, which also
 writes the final netlist and the extracted parasitics that the classes are
 timed from::
 
-  flock /var/cache/signoff.lock signoff run signoff/txeq_lane.toml --only slack --out build/so/txeq_lane
-  flock /var/cache/signoff.lock signoff run signoff/txeq.toml --only slack --out build/so/txeq
+  signoff run signoff/txeq_lane.toml --only slack --out build/so/txeq_lane
+  signoff run signoff/txeq.toml --only slack --out build/so/txeq
 
 The lane's run took 3 minutes and the top's 6 minutes, after 5 minutes of
 waiting for the lock. Both folders were

@@ -39,9 +39,11 @@ The RTL of record
 -----------------
 
 Release 1.3's patch was applied to ``rtl/`` unchanged (commit df89156),
-and the result equals the patched copy that release 1.3's build made::
+and the result equals the patched copy that a clean build of release 1.3's
+commit e29c571 made in its own build folder, as ``eco/fifo_drops/src/rtl``
+there, which ``$RELEASE_1_3_BUILD`` stands for below::
 
-  $ diff -r rtl /var/cache/rel13-build/eco/fifo_drops/src/rtl && echo "EMPTY DIFF"
+  $ diff -r rtl $RELEASE_1_3_BUILD/eco/fifo_drops/src/rtl && echo "EMPTY DIFF"
   EMPTY DIFF
 
 The lane's synthesis came out byte for byte as release 1.2's (24,812

@@ -10,7 +10,7 @@ with status 0 on the committed scripts (commit daac772).
 =================================================================== ============ =========
 Command                                                             Wall time    Status
 =================================================================== ============ =========
-``flock /var/cache/signoff.lock signoff run signoff/txeq.toml``      7 min 51 s   PARTIAL
+``signoff run signoff/txeq.toml``      7 min 51 s   PARTIAL
 ``--only slack --out build/so/txeq``                                              (slack
                                                                                   PASS)
 ``make views``, empty views folder                                  3 min 25 s   0
