@@ -3,7 +3,9 @@
 
 The router moves neighbours of the nets that it routes, so the nets that a
 change leaves alone are given to it as special nets, whose shapes it never
-touches.
+touches. A special net has no routing rule, so the shapes of a net with a
+non-default rule are widened by the rule's extra spacing, and the router
+keeps the rule's distance from them.
 
   held_nets.py scratch PATCH.def CHANGED.txt SCRATCH.def --lef TECH.lef
       every routed net not named in CHANGED.txt becomes a special net whose
@@ -12,6 +14,13 @@ touches.
   held_nets.py splice PATCH.def ROUTED.def CHANGED.txt FINAL.def
       the changed nets' routes from ROUTED.def go into PATCH.def, which
       keeps every other net's wiring as it was
+  held_nets.py violations DRC.rpt CHANGED.txt
+      fails on a violation of the router's last pass that involves a changed
+      net; the widened shapes of held nets clash among themselves, which
+      says nothing about the routes
+  held_nets.py spacing FINAL.def CHANGED.txt --lef TECH.lef
+      fails where a changed net comes closer to a net with a non-default
+      rule than the rule's spacing
 """
 
 import argparse
@@ -53,6 +62,55 @@ def layer_widths(tech_lef):
         elif words[:1] == ["END"] and len(words) == 2 and words[1] == layer:
             layer = None
     return widths
+
+
+def layer_spacings(tech_lef):
+    spacings = {}
+    layer = None
+    for line in open(tech_lef):
+        words = line.split()
+        if words[:1] == ["LAYER"] and len(words) == 2:
+            layer = words[1]
+        elif words[:1] == ["SPACING"] and len(words) == 3 and layer and layer not in spacings:
+            spacings[layer] = round(float(words[1]) * 1000)
+        elif words[:1] == ["END"] and len(words) == 2 and words[1] == layer:
+            layer = None
+    return spacings
+
+
+def via_metals(tech_lef, head):
+    """Metal rectangles of every via, from the technology LEF and the DEF's VIAS."""
+    vias = {}
+    name = layer = None
+    for line in open(tech_lef):
+        words = line.split()
+        if words[:1] == ["VIA"] and len(words) >= 2:
+            name, layer = words[1], None
+            vias[name] = []
+        elif name and words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif name and layer and layer.startswith("M") and words[:1] == ["RECT"]:
+            x1, y1, x2, y2 = (round(float(value) * 1000) for value in words[1:5])
+            vias[name].append((layer, x1, y1, x2, y2))
+        elif name and words[:2] == ["END", name]:
+            name = None
+    block = re.search(r"^VIAS \d+ ;\n(.*?)^END VIAS", head, re.M | re.S)
+    if block:
+        for via in re.finditer(r"- (\S+)(.*?);", block.group(1), re.S):
+            vias[via.group(1)] = [(layer, int(x1), int(y1), int(x2), int(y2)) for layer, x1, y1, x2, y2 in re.findall(
+                r"\+ RECT (M\d) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", via.group(2))]
+    return vias
+
+
+def nondefault_spacings(head):
+    rules = {}
+    block = re.search(r"^NONDEFAULTRULES \d+ ;\n(.*?)^END NONDEFAULTRULES", head, re.M | re.S)
+    if not block:
+        return rules
+    for rule in re.finditer(r"- (\S+)(.*?);", block.group(1), re.S):
+        rules[rule.group(1)] = {layer: int(spacing) for layer, spacing in
+                                re.findall(r"\+ LAYER (\S+) WIDTH \d+ SPACING (\d+)", rule.group(2))}
+    return rules
 
 
 def nondefault_widths(head):
@@ -112,7 +170,7 @@ def wire_shapes(entry, widths, rule):
     return rects, vias
 
 
-def special_entry(entry, widths, rules):
+def special_entry(entry, widths, rules, extra, via_shapes):
     header = entry.split("+ ROUTED")[0].rstrip()
     if header.endswith(";"):
         header = header[:-1].rstrip()
@@ -123,8 +181,14 @@ def special_entry(entry, widths, rules):
     lines = [header]
     for layer, (x, y), via in vias:
         lines.append(f"      + ROUTED {layer} 0 ( {x} {y} ) {via}")
+    grown = {}
+    if rule_name:
+        grown = extra[rule_name.group(1)]
+        rects = rects + [(layer, x + x1, y + y1, x + x2, y + y2)
+                         for _, (x, y), via in vias for layer, x1, y1, x2, y2 in via_shapes[via]]
     for layer, x1, y1, x2, y2 in rects:
-        lines.append(f"      + ROUTED + RECT {layer} ( {x1} {y1} ) ( {x2} {y2} )")
+        margin = grown.get(layer, 0)
+        lines.append(f"      + ROUTED + RECT {layer} ( {x1 - margin} {y1 - margin} ) ( {x2 + margin} {y2 + margin} )")
     return "\n".join(lines) + " ;\n", len(rects) + len(vias)
 
 
@@ -140,6 +204,11 @@ def scratch(args):
         sys.exit(f"held_nets: changed nets not in {args.patch}: {' '.join(sorted(missing))}")
     widths = {layer: round(width * 1000) for layer, width in layer_widths(args.lef).items()}
     rules = nondefault_widths(head)
+    spacings = layer_spacings(args.lef)
+    extra = {name: {layer: 0 if args.plain else max(0, spacing - spacings.get(layer, spacing))
+                    for layer, spacing in rule.items()}
+             for name, rule in nondefault_spacings(head).items()}
+    via_shapes = via_metals(args.lef, head)
 
     special = re.search(r"^SPECIALNETS (\d+) ;\n(.*?)^END SPECIALNETS\n", head, re.M | re.S)
     held = []
@@ -147,7 +216,7 @@ def scratch(args):
     for name in order:
         if name in changed:
             continue
-        entry, count = special_entry(nets[name], widths, rules)
+        entry, count = special_entry(nets[name], widths, rules, extra, via_shapes)
         held.append(entry)
         shapes += count
     kept = [re.sub(r"\s*\+ ROUTED .*?(?= ;\s*$)", "", nets[name], flags=re.S) for name in order if name in changed]
@@ -176,6 +245,74 @@ def splice(args):
     print(f"held_nets: {len(changed) - len(single)} routed nets spliced into {args.final}")
 
 
+def violations(args):
+    changed = set(read_changed(args.changed))
+    try:
+        text = open(args.report).read()
+    except OSError as error:
+        sys.exit(f"held_nets: {args.report}: {error.strerror}")
+    blocks = [block for block in re.split(r"(?m)^(?=violation type:)", text) if block.strip()]
+    unread = [block for block in blocks if not re.search(r"srcs:", block)]
+    ours = [block for block in blocks if set(re.findall(r"net:(\S+)", block)) & changed]
+    for block in ours[:6]:
+        print("      " + " | ".join(line.strip() for line in block.strip().splitlines()))
+    status = "FAIL" if ours or unread else "pass"
+    print(f"{status}  no violation on the {len(changed)} changed nets: {len(ours)} of {len(blocks)} involve them"
+          + (f", {len(unread)} unread" if unread else ""))
+    return 1 if status == "FAIL" else 0
+
+
+def spacing(args):
+    head, order, nets, _ = read_sections(args.final)
+    changed = set(read_changed(args.changed))
+    widths = {layer: round(width * 1000) for layer, width in layer_widths(args.lef).items()}
+    rules = nondefault_widths(head)
+    rule_spacings = nondefault_spacings(head)
+    via_shapes = via_metals(args.lef, head)
+
+    def metal(name, rule):
+        rects, vias = wire_shapes(nets[name], widths, rule)
+        return rects + [(layer, x + x1, y + y1, x + x2, y + y2)
+                        for _, (x, y), via in vias for layer, x1, y1, x2, y2 in via_shapes[via]]
+
+    # Shapes of the rule's nets in buckets of 2 um
+    bucket = 2000
+    held = {}
+    ruled = 0
+    for name in order:
+        rule_name = re.search(r"\+ NONDEFAULTRULE (\S+)", nets[name].split("+ ROUTED")[0])
+        if not rule_name or name in changed:
+            continue
+        ruled += 1
+        for layer, x1, y1, x2, y2 in metal(name, rules[rule_name.group(1)]):
+            distance = rule_spacings[rule_name.group(1)].get(layer, 0)
+            for bx in range((x1 - distance) // bucket, (x2 + distance) // bucket + 1):
+                for by in range((y1 - distance) // bucket, (y2 + distance) // bucket + 1):
+                    held.setdefault((layer, bx, by), []).append((name, distance, x1, y1, x2, y2))
+    nearest = {}
+    checked = 0
+    for name in sorted(changed):
+        for layer, x1, y1, x2, y2 in metal(name, None):
+            checked += 1
+            for bx in range(x1 // bucket, x2 // bucket + 1):
+                for by in range(y1 // bucket, y2 // bucket + 1):
+                    for other, distance, ox1, oy1, ox2, oy2 in held.get((layer, bx, by), []):
+                        gap_x = max(ox1 - x2, x1 - ox2, 0)
+                        gap_y = max(oy1 - y2, y1 - oy2, 0)
+                        gap = (gap_x ** 2 + gap_y ** 2) ** 0.5
+                        key = (name, other, layer)
+                        if gap < distance and gap < nearest.get(key, (distance, 0))[0]:
+                            nearest[key] = (gap, distance)
+    close = [f"{name} {gap:.0f} from {other} on {layer} (rule {distance})"
+             for (name, other, layer), (gap, distance) in sorted(nearest.items())]
+    status = "FAIL" if close or not ruled or not checked else "pass"
+    print(f"{status}  {len(changed)} changed nets ({checked} shapes) at least the rule's spacing from "
+          f"{ruled} nets with a non-default rule" + (": " + ", ".join(close[:6]) if close else ""))
+    if len(close) > 6:
+        print(f"      and {len(close) - 6} more")
+    return 1 if status == "FAIL" else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -184,6 +321,7 @@ def main():
     command.add_argument("changed")
     command.add_argument("scratch")
     command.add_argument("--lef", required=True)
+    command.add_argument("--plain", action="store_true", help="keep the rule's shapes at their own size")
     command.set_defaults(run=scratch)
     command = commands.add_parser("splice")
     command.add_argument("patch")
@@ -191,8 +329,17 @@ def main():
     command.add_argument("changed")
     command.add_argument("final")
     command.set_defaults(run=splice)
+    command = commands.add_parser("violations")
+    command.add_argument("report")
+    command.add_argument("changed")
+    command.set_defaults(run=violations)
+    command = commands.add_parser("spacing")
+    command.add_argument("final")
+    command.add_argument("changed")
+    command.add_argument("--lef", required=True)
+    command.set_defaults(run=spacing)
     args = parser.parse_args()
-    args.run(args)
+    sys.exit(args.run(args))
 
 
 if __name__ == "__main__":

@@ -52,11 +52,11 @@ $(ROW_PNR)/route.sha256: $(ROW_PNR)/scratch.def $(ROW_INPUTS) FORCE
 	$(input_sums)
 $(ROW_PNR)/routed.def: $(ROW_PNR)/route.sha256
 	$(row_env) FLOW_STEP=route $(call layout_run,$(ROW_PNR)/route.log,flow/txeq/ro_write.tcl)
-	@grep -h "Number of violations = 0" $(ROW_PNR)/route.log | tail -n 1 | grep -q . \
-	  || { echo "FAIL the change's nets routed with violations, see $(ROW_PNR)/scratch.drc.rpt"; exit 1; }
+	python3 scripts/held_nets.py violations $(ROW_PNR)/scratch.drc.rpt $(ROW_PNR)/changed_nets.txt
 
 $(ROW_PNR)/final.def: $(ROW_PNR)/routed.def $(ROW_PNR)/patch.def scripts/held_nets.py
 	python3 scripts/held_nets.py splice $(ROW_PNR)/patch.def $< $(ROW_PNR)/changed_nets.txt $@
+	python3 scripts/held_nets.py spacing $@ $(ROW_PNR)/changed_nets.txt --lef $(firstword $(KIT_LEFS))
 
 $(ROW_PNR)/final.sha256: $(ROW_PNR)/final.def $(ROW_INPUTS) FORCE
 	$(input_sums)
@@ -94,3 +94,81 @@ layout-ro-write: $(ROW_PNR)/final.odb $(ROW_PNR)/final.gds
 
 signoff-txeq_ro_write: layout-ro-write $(ROW_SYNTH) signoff-txeq_lane
 	$(SIGNOFF) run signoff/txeq_ro_write.toml --release --out $(SIGNOFF_OUT)/txeq_ro_write
+
+# Own checks on the patched top
+# The released top's targets run again with TOP naming the patched folder,
+# and its databases taken as they are, so that nothing of the top's flow is
+# rebuilt there. The tree stage is release 1.4's, which the change keeps,
+# and the planted faults go into the patched databases' copies.
+ROW_SIGNOFF := $(SIGNOFF_OUT)/txeq_ro_write
+ROW_KEEP := $(foreach file,final.odb final.def final.spef tree.odb,-o $(ROW_PNR)/$(file)) -o $(NO_OFFSET)/tree.odb
+row_check = $(MAKE) --no-print-directory TOP=$(ROW_PNR) TOP_CASES=$(ROW_PNR)/cases $(ROW_KEEP)
+
+$(ROW_PNR)/tree.odb: $(TOP)/tree.odb
+	cp $< $@
+
+.PHONY: check-backend-ro-write check-floorplan-ro-write check-spares-ro-write scansim-ro-write xprop-ro-write
+check-backend-ro-write: $(ROW_PNR)/final.odb $(ROW_PNR)/final.def $(ROW_PNR)/tree.odb $(NO_OFFSET)/tree.odb
+	$(row_check) check-backend-txeq clock-insertion-txeq check-pins-txeq
+
+# The floorplan check on the patched top's final DEF, and once on a copy
+# with a partition turned, which it must fail
+check-floorplan-ro-write: $(ROW_PNR)/final.def $(LANE)/placed/txeq_lane.lef
+	@mkdir -p $(ROW_PNR)/cases
+	python3 scripts/check_floorplan.py txeq $< --lef $(LANE)/placed/txeq_lane.lef
+	python3 tests/cases/floorplan/make_bad_def.py $< $(ROW_PNR)/cases/macro_r90.def --macro-r90 u_lane1
+	@if python3 scripts/check_floorplan.py txeq $(ROW_PNR)/cases/macro_r90.def --lef $(LANE)/placed/txeq_lane.lef \
+	  > $(ROW_PNR)/cases/macro_r90.txt; then echo "check missed a macro in R90"; exit 1; fi
+	grep "FAIL  macros in R0 or MY: u_lane1 in W" $(ROW_PNR)/cases/macro_r90.txt
+
+# Used spares from the committed list, the others held to the plan. A used
+# spare left off the list, and the list on a top where nothing uses them,
+# must each fail.
+ROW_SPARE_CHECK = python3 scripts/check_spares.py $(1) --lef $(SPARE_LEFS_txeq) --groups $(SPARE_GROUPS_txeq) \
+  --distance $(SPARE_DISTANCE_txeq) --flop-clock $(SPARE_FLOP_CLOCK_txeq) --used $(2) --aim 25
+check-spares-ro-write: $(ROW_PNR)/final.def $(TOP)/final.def $(ROW_USED) check-used-spares
+	@mkdir -p $(ROW_PNR)/cases
+	$(call ROW_SPARE_CHECK,$(ROW_PNR)/final.def,$(ROW_USED))
+	grep -v "^spare_047_oai21" $(ROW_USED) > $(ROW_PNR)/cases/used_missing.tsv
+	@if $(call ROW_SPARE_CHECK,$(ROW_PNR)/final.def,$(ROW_PNR)/cases/used_missing.tsv) \
+	  > $(ROW_PNR)/cases/used_missing.txt; then echo "check_spares passed a used spare left off the list"; exit 1; fi
+	grep "^FAIL  spare outputs open: spare_047_oai21/Y" $(ROW_PNR)/cases/used_missing.txt
+	@if $(call ROW_SPARE_CHECK,$(TOP)/final.def,$(ROW_USED)) > $(ROW_PNR)/cases/used_idle.txt; then \
+	  echo "check_spares passed the list on release 1.4's top"; exit 1; fi
+	grep "^FAIL  used spares drive logic: spare_037_inv0" $(ROW_PNR)/cases/used_idle.txt
+
+# Scan shift through every chain and the four-state run, on the netlist of
+# the patched database
+ROW_SCANSIM := build/scansim-ro-write
+scansim-ro-write: $(ROW_PNR)/final.odb
+	$(MAKE) --no-print-directory scansim-txeq SCANSIM=$(ROW_SCANSIM) SCAN_DB_txeq=$(ROW_PNR)/final.odb \
+	  SCAN_DB_txeq_lane=$(LANE)/place.odb
+
+xprop-ro-write: scansim-ro-write
+	$(MAKE) --no-print-directory xprop-netlist XPROP=build/xprop-ro-write \
+	  XPROP_TOP_NETLIST=$(ROW_SCANSIM)/txeq/netlist.v XPROP_BINDS=tests/xprop/bind_layout_gates.sv
+
+# The rule's spacing once more on a route that the router made without the
+# widened shapes, which must fail
+ROW_PLAIN := $(ROW_PNR)/cases/plain
+.PHONY: check-rule-spacing-ro-write
+check-rule-spacing-ro-write: $(ROW_PNR)/final.def
+	@mkdir -p $(ROW_PLAIN)
+	python3 scripts/held_nets.py scratch $(ROW_PNR)/patch.def $(ROW_PNR)/changed_nets.txt $(ROW_PLAIN)/scratch.def \
+	  --lef $(firstword $(KIT_LEFS)) --plain
+	$(row_env) FLOW_OUT=$(ROW_PLAIN) FLOW_STEP=route $(call layout_run,$(ROW_PLAIN)/route.log,flow/txeq/ro_write.tcl)
+	python3 scripts/held_nets.py splice $(ROW_PNR)/patch.def $(ROW_PLAIN)/routed.def $(ROW_PNR)/changed_nets.txt \
+	  $(ROW_PLAIN)/final.def
+	@if python3 scripts/held_nets.py spacing $(ROW_PLAIN)/final.def $(ROW_PNR)/changed_nets.txt \
+	  --lef $(firstword $(KIT_LEFS)) > $(ROW_PLAIN)/spacing.txt; then \
+	  echo "the spacing check passed a route without the rule's margins"; exit 1; fi
+	grep "^FAIL  32 changed nets" $(ROW_PLAIN)/spacing.txt
+	printf 'violation type: Short\n\tsrcs: net:eco_ro_write_id_read net:_00296_\n\tbbox = (1.0, 1.0) - (1.1, 1.1) on Layer M3\n' \
+	  > $(ROW_PLAIN)/short.rpt
+	@if python3 scripts/held_nets.py violations $(ROW_PLAIN)/short.rpt $(ROW_PNR)/changed_nets.txt \
+	  > $(ROW_PLAIN)/short.txt; then echo "the violation check passed a short on a changed net"; exit 1; fi
+	grep "^FAIL  no violation on the 32 changed nets: 1 of 1" $(ROW_PLAIN)/short.txt
+
+.PHONY: own-checks-ro-write
+own-checks-ro-write: check-released-defs check-used-spares check-backend-ro-write check-floorplan-ro-write \
+  check-spares-ro-write check-rule-spacing-ro-write scansim-ro-write xprop-ro-write

@@ -9,6 +9,9 @@ set net_prefix eco_ro_write_
 # The change's nets stay below M6, so M6 to M9 keep release 1.4's shapes
 set eco_top_layer M5
 
+# A group farther than the spare plan's aim would need a timing study of its own
+set max_group_distance 25.0
+
 # Released top's pins, ties and spares
 proc inst_of {name} {
   set inst [[ord::get_db_block] findInst $name]
@@ -223,6 +226,10 @@ switch $::env(FLOW_STEP) {
       }
       dict unset free $best
       set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      if {$best_distance > $max_group_distance * $dbu} {
+        error [format "eco: the nearest free group for %s is %.1f um away, beyond %.1f um" $group \
+          [expr {double($best_distance) / $dbu}] $max_group_distance]
+      }
       puts [format "eco: group %s is spare group %s, %.1f um from the centre of its %d cells at (%.1f, %.1f)" \
         $group $best [expr {double($best_distance) / $dbu}] [llength $insts] [expr {double($x) / $dbu}] \
         [expr {double($y) / $dbu}]]
