@@ -72,10 +72,11 @@ $(VIEWS)/txeq_lane/spares.tsv: $(VIEW_DB_txeq_lane)/final.def scripts/spare_list
 	@mkdir -p $(@D)
 	python3 scripts/spare_list.py $< $@ --lef $(KIT_LEFS)
 
-$(VIEWS)/txeq/spares.tsv: $(VIEW_DB_txeq)/final.def $(VIEW_DB_txeq_lane)/final.def scripts/spare_list.py
+$(VIEWS)/txeq/spares.tsv: $(VIEW_DB_txeq)/final.def $(VIEW_DB_txeq_lane)/final.def scripts/spare_list.py \
+    eco/ro_write/used_spares.tsv
 	@mkdir -p $(@D)
 	python3 scripts/spare_list.py $< $@ --lef $(KIT_LEFS) $(MEMORY_LEFS) \
-	  --partition txeq_lane $(VIEW_DB_txeq_lane)/final.def
+	  --partition txeq_lane $(VIEW_DB_txeq_lane)/final.def --used eco/ro_write/used_spares.tsv
 
 .PHONY: spare-list
 spare-list: $(VIEWS)/txeq_lane/spares.tsv $(VIEWS)/txeq/spares.tsv

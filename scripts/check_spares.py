@@ -94,6 +94,23 @@ def read_lefs(paths):
     return masters, sites
 
 
+def read_used(path):
+    """Spares that a change has joined to the logic, from its committed list."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise InputError("%s: %s" % (path, error.strerror))
+    if not lines or lines[0].split("\t")[:3] != ["instance", "cell", "use"]:
+        raise InputError("%s: no header instance, cell, use" % path)
+    used = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 3 or not all(fields):
+            raise InputError("%s line %d: %r" % (path, number, line))
+        used[fields[0]] = (fields[1], fields[2])
+    return used
+
+
 def unescape(name):
     return name.replace("\\", "")
 
@@ -209,16 +226,20 @@ def main():
                         help="spare flops' clock pins on the clock tree, or tied low")
     parser.add_argument("--partition", default="txeq_lane",
                         help="master of the partitions whose channels stay free")
+    parser.add_argument("--used", help="list of the spares that a change uses (instance, cell, use)")
+    parser.add_argument("--aim", type=float,
+                        help="largest distance in um from a cell to a group that no change has touched")
     args = parser.parse_args()
 
     report = Report()
-    missing = [p for p in [args.def_file] + args.lef if not os.path.isfile(p)]
+    missing = [p for p in [args.def_file] + args.lef + ([args.used] if args.used else []) if not os.path.isfile(p)]
     if missing:
         report.check(False, "inputs readable: %s missing" % listing(missing))
         return 1
     try:
         masters, sites = read_lefs(args.lef)
         design = read_def(args.def_file)
+        used = read_used(args.used) if args.used else {}
     except InputError as error:
         report.check(False, "inputs readable: %s" % error)
         return 1
@@ -249,6 +270,15 @@ def main():
             kinds[name] = kind_of(component, masters[component["master"]])
     report.check(not strange, "every spare named spare_NNN_KIND with a known kind%s"
                  % (": " + listing(sorted(strange)) if strange else ""))
+
+    # Spares of the used list: each one a spare of the listed cell
+    if args.used:
+        wrong_use = ["%s is no spare" % n for n in sorted(used) if n not in spares]
+        wrong_use += ["%s is %s, listed as %s" % (n, components[n]["master"], cell)
+                      for n, (cell, _) in sorted(used.items()) if n in spares and components[n]["master"] != cell]
+        report.check(not wrong_use, "%d used spares listed in %s%s" % (
+            len(used), args.used, ": " + listing(wrong_use, 4) if wrong_use else ""))
+    used_groups = sorted({spares[n][0] for n in used if n in spares})
 
     counts = {kind: 0 for kind in KINDS}
     for group, member in spares.values():
@@ -297,6 +327,22 @@ def main():
             far += 1
         if distance > worst[0]:
             worst = (distance, name)
+    if args.used:
+        untouched = [((b[0] + b[2]) / 2, (b[1] + b[3]) / 2) for g, b in complete.items() if g not in used_groups]
+        aim = args.aim if args.aim is not None else args.distance
+        farthest = (-1.0, None)
+        for name in cells:
+            if components[name]["at"] is None or not untouched:
+                continue
+            x1, y1, x2, y2 = outline(components[name], masters[components[name]["master"]])
+            x, y = (x1 + x2) / 2, (y1 + y2) / 2
+            distance = min(abs(x - cx) + abs(y - cy) for cx, cy in untouched)
+            if distance > farthest[0]:
+                farthest = (distance, name)
+        # A figure for the next change, since the used groups keep most of their cells
+        print("note  with the %d used groups left out, the farthest function cell is %.2f um from a group "
+              "(%s), %s the aim of %.1f um" % (len(complete) - len(untouched), farthest[0], farthest[1],
+                                             "within" if farthest[0] <= aim else "beyond", aim))
     if not centres:
         report.check(False, "every function cell within %.1f um of a complete group: no complete group"
                      % args.distance)
@@ -332,7 +378,7 @@ def main():
     loose = []
     for name, (group, member) in sorted(spares.items()):
         tie = MEMBERS[member][2]
-        if tie is None:
+        if tie is None or name in used:
             continue
         expected = tie_net.get((group, tie))
         for pin, entry in sorted(masters[components[name]["master"]]["pins"].items()):
@@ -357,6 +403,8 @@ def main():
         fanouts.setdefault((TIES[tie], len(loads)), []).append(tie_cell)
         for instance, pin in loads:
             owner = spares.get(instance)
+            if tie_cell in used and direction(instance, pin) == "INPUT":
+                continue
             if (owner is None or owner[0] != group or MEMBERS[owner[1]][2] != tie
                     or direction(instance, pin) != "INPUT"):
                 foreign.append("%s/%s on %s" % (instance, pin, net))
@@ -366,9 +414,17 @@ def main():
     report.check(not heavy and bool(fanouts), "tie fanout at most %d: %s" % (MAX_TIE_FANOUT[args.flop_clock], ", ".join(
         "%s %d (%d cells)" % (member, fanout, len(ties)) for (member, fanout), ties in sorted(fanouts.items()))))
 
-    # Outputs left open
+    # Outputs left open, and those of the used spares in use
     joined = []
+    idle = []
     for name, (group, member) in sorted(spares.items()):
+        if name in used:
+            output = [p for p, e in masters[components[name]["master"]]["pins"].items() if e["direction"] == "OUTPUT"]
+            net = pin_net.get((name, output[0])) if output else None
+            if net is None or len(nets[net]) < 2 or (MEMBERS[member][2] is None and not any(
+                    spares.get(i, (None, None))[0] != group for i, _ in nets[net] if i != name)):
+                idle.append(name)
+            continue
         if MEMBERS[member][2] is None:
             continue
         for pin, entry in sorted(masters[components[name]["master"]]["pins"].items()):
@@ -376,6 +432,8 @@ def main():
             if entry["direction"] == "OUTPUT" and net is not None and len(nets[net]) > 1:
                 joined.append("%s/%s on %s" % (name, pin, net))
     report.check(not joined, "spare outputs open%s" % (": " + listing(joined, 4) if joined else ""))
+    if args.used:
+        report.check(not idle, "used spares drive logic%s" % (": " + listing(idle, 4) if idle else ""))
 
     # Clocks of the spare flops
     def on_clock(net):
@@ -394,7 +452,7 @@ def main():
     clock_nets = {}
     unclocked = []
     for name, (group, member) in sorted(spares.items()):
-        if member != "flop":
+        if member != "flop" or name in used:
             continue
         net = pin_net.get((name, "CLK"))
         if args.flop_clock == "tie":

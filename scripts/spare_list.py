@@ -6,7 +6,7 @@ import csv
 import os
 import sys
 
-from check_spares import SPARE, InputError, read_def, read_lefs, outline
+from check_spares import SPARE, InputError, read_def, read_lefs, read_used, outline
 
 
 def spares_of(design, masters):
@@ -40,12 +40,19 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and memory LEFs, never a partition's")
     parser.add_argument("--partition", nargs=2, action="append", default=[], metavar=("MASTER", "DEF"),
                         help="DEF of a partition whose instances the level holds")
+    parser.add_argument("--used", help="list of the level's spares that a change uses (instance, cell, use)")
     args = parser.parse_args()
 
     try:
         masters, _ = read_lefs(args.lef)
         design = read_def(args.def_file)
         rows = spares_of(design, masters)
+        used = read_used(args.used) if args.used else {}
+        names = {row["instance"]: row for row in rows}
+        for name, (cell, use) in used.items():
+            if name not in names or names[name]["cell"] != cell:
+                raise InputError("%s lists %s (%s), which %s does not hold" % (args.used, name, cell, args.def_file))
+            names[name]["use"] = use
         partitions = {}
         for master, path in args.partition:
             partition = read_def(path)
@@ -91,14 +98,15 @@ def main():
     os.makedirs(os.path.dirname(os.path.abspath(args.output)), exist_ok=True)
     with open(args.output, "w", newline="") as table:
         writer = csv.writer(table, delimiter="\t", lineterminator="\n")
-        writer.writerow(["instance", "cell", "x_um", "y_um", "clock_net"])
+        writer.writerow(["instance", "cell", "x_um", "y_um", "clock_net", "used_by"])
         for row in rows:
             writer.writerow([row["instance"], row["cell"], "%.3f" % row["x"], "%.3f" % row["y"],
-                             row["clock_net"]])
+                             row["clock_net"], row.get("use", "")])
 
     # The list is written either way, so that the open clocks can be read in it
     open_clocks = [row["instance"] for row in rows if row["flop"] and not row["clock_net"]]
-    print("%s: %d spares, %d of them flops" % (args.output, len(rows), sum(row["flop"] for row in rows)))
+    print("%s: %d spares, %d of them flops, %d used" % (args.output, len(rows), sum(row["flop"] for row in rows),
+                                                      sum(1 for row in rows if row.get("use"))))
     if open_clocks:
         print("spare_list: %d spare flops have no clock net (%s)" % (
             len(open_clocks), ", ".join(open_clocks[:4])), file=sys.stderr)
