@@ -3,7 +3,7 @@
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: signoff layout-all signoff-txeq_lane signoff-txeq own-checks flat-after-signoff checkout-state
+.PHONY: signoff layout-all signoff-txeq_lane own-checks flat-after-signoff checkout-state
 .PHONY: power-follower check-power check-power-cases
 
 # The commit and any uncommitted change that a build saw, since a layout
@@ -13,29 +13,30 @@ checkout-state:
 	@{ git rev-parse HEAD; git status --porcelain --untracked-files=no; } > build/checkout.txt
 	@echo "checkout: $$(head -n 1 build/checkout.txt), $$(($$(wc -l < build/checkout.txt) - 1)) files changed"
 
-layout-all: finish-txeq_lane gds-txeq
+# Release 1.5 is release 1.4's lane and release 1.4's top with the change
+# of eco/ro_write/eco.mk, which is the top that the chip takes. Release
+# 1.4's top is built as the change's start and held to its final DEF.
+layout-all: finish-txeq_lane gds-txeq layout-ro-write
 
 signoff-txeq_lane: finish-txeq_lane
 	$(SIGNOFF) run signoff/txeq_lane.toml --release --out $(SIGNOFF_OUT)/txeq_lane
 
-# The top's levels check reads the lane's whole run, so the lane goes first.
-signoff-txeq: gds-txeq signoff-txeq_lane
-	$(SIGNOFF) run signoff/txeq.toml --release --out $(SIGNOFF_OUT)/txeq
-
+# The top's levels check reads the lane's whole run, so the lane goes
+# first (signoff-txeq_ro_write in eco/ro_write/eco.mk).
 own-checks: layout-all
-	$(MAKE) check-lane-layout check-eco-txeq_lane check-backend-txeq clock-insertion-txeq check-floorplan check-pins-txeq \
-	  check-spares \
-	  xprop scansim-txeq_lane scansim-txeq
+	$(MAKE) check-lane-layout check-eco-txeq_lane check-floorplan check-spares scansim-txeq_lane \
+	  own-checks-ro-write
+	$(MAKE) xprop XPROP_TOP_NETLIST=$(ROW_SYNTH)
 
 # Flat timing and the path classes read both levels' netlists and
 # parasitics from the sign-off runs.
-flat-after-signoff: signoff-txeq
+flat-after-signoff: signoff-txeq_ro_write
 	$(MAKE) flat-timing path-classes
 
 # The metal-only trial with a spare, after the lane's sign-off
 spare-trial: signoff-txeq_lane
 
-signoff: checkout-state signoff-txeq own-checks flat-after-signoff check-power spare-trial
+signoff: checkout-state signoff-txeq_ro_write own-checks flat-after-signoff check-power spare-trial
 
 # Power of both kinds of copy
 # Sign-off's own power check gives the adapting copy's figure on the
@@ -47,16 +48,16 @@ POWER_OUT := build/power
 ADAPTING_MAX_MW := 159.94
 FOLLOWER_BASELINE_MW := 157.92
 FOLLOWER_SAVING_PCT := 15
-power_check = python3 scripts/check_power.py --adapting $(SIGNOFF_OUT)/txeq --follower $(1) \
+power_check = python3 scripts/check_power.py --adapting $(SIGNOFF_OUT)/txeq_ro_write --follower $(1) \
   --adapting-max $(ADAPTING_MAX_MW) --follower-baseline $(2) --follower-saving $(FOLLOWER_SAVING_PCT)
 power_groups = python3 scripts/power_groups.py $(1) --lane-report $(SIGNOFF_OUT)/txeq_lane/report.json \
   --limits signoff/txeq.limits.toml
 
-power-follower: signoff-txeq
-	$(SIGNOFF) run signoff/txeq.toml --only power -D power_workload=+test=follower --out $(POWER_OUT)/follower
+power-follower: signoff-txeq_ro_write
+	$(SIGNOFF) run signoff/txeq_ro_write.toml --only power -D power_workload=+test=follower --out $(POWER_OUT)/follower
 
 check-power: power-follower check-power-cases
-	$(call power_groups,$(SIGNOFF_OUT)/txeq) --title "adapting copy (workload)" --tsv $(POWER_OUT)/adapting.tsv \
+	$(call power_groups,$(SIGNOFF_OUT)/txeq_ro_write) --title "adapting copy (workload)" --tsv $(POWER_OUT)/adapting.tsv \
 	  > $(POWER_OUT)/adapting.txt
 	$(call power_groups,$(POWER_OUT)/follower) --title "follower" --tsv $(POWER_OUT)/follower.tsv \
 	  > $(POWER_OUT)/follower.txt

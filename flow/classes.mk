@@ -2,13 +2,13 @@
 # alone, from the netlists and parasitics of the sign-off runs
 
 CLASSES := build/path-classes
-CLASSES_TOP ?= build/signoff/txeq
+CLASSES_TOP ?= build/signoff/txeq_ro_write
 CLASSES_LANE ?= build/signoff/txeq_lane
 CLASSES_DOC := doc/path_classes.rst
 
 # Input folders as the document's command line gives them, where not the
 # defaults
-classes_top_folder = $(if $(filter-out build/signoff/txeq,$(CLASSES_TOP)), CLASSES_TOP=$(CLASSES_TOP))
+classes_top_folder = $(if $(filter-out build/signoff/txeq_ro_write,$(CLASSES_TOP)), CLASSES_TOP=$(CLASSES_TOP))
 classes_lane_folder = $(if $(filter-out build/signoff/txeq_lane,$(CLASSES_LANE)), CLASSES_LANE=$(CLASSES_LANE))
 classes_folders = $(classes_top_folder)$(classes_lane_folder)
 

@@ -1,7 +1,7 @@
 # Flat timing of the top with its lanes read as routed netlists
 
 FLAT := build/flat-timing
-FLAT_TOP ?= build/signoff/txeq
+FLAT_TOP ?= build/signoff/txeq_ro_write
 FLAT_LANE ?= build/signoff/txeq_lane
 
 # $(call flat_env,MODE,CORNER,LANE_SPEFS,REPORT)

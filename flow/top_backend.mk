@@ -135,7 +135,7 @@ skew-schedule-doc: $(TOP)/final.odb
 	$(need_run)
 	@mkdir -p $(TOP_REPORTS)
 	$(report_env) OFFSET_LIMIT=120 LEAST_EARLY=30 REPORT=$(TOP_REPORTS)/skew_schedule.rpt \
-	  DOC=doc/skew_schedule.rst OFFSET_CONFIG=signoff/txeq.toml RUN=$(RUN) \
+	  DOC=doc/skew_schedule.rst OFFSET_CONFIG=signoff/txeq_ro_write.toml RUN=$(RUN) \
 	  $(call layout_run,$(TOP_REPORTS)/skew_schedule.doc.log,scripts/skew_schedule.tcl)
 	@cat $(TOP_REPORTS)/skew_schedule.rpt
 
@@ -201,7 +201,7 @@ check-backend-txeq: channels-txeq clocks-txeq skew-schedule-txeq hold-share-txeq
 	$(call must_fail,late_scan_branch,scripts/clock_report.tcl,MODE=shift SDC_FILE=$(TOP_SHIFT_SDC) $(clock_limits))
 	$(call plant,late_memory_clock)
 	$(call must_fail,late_memory_clock,scripts/skew_schedule.tcl,OFFSET_LIMIT=120 LEAST_EARLY=30)
-	sed '/^\[\[timing\.offset\]\]/,/^reason/d' signoff/txeq.toml > $(TOP_CASES)/no_offset_reason.toml
+	sed '/^\[\[timing\.offset\]\]/,/^reason/d' signoff/txeq_ro_write.toml > $(TOP_CASES)/no_offset_reason.toml
 	$(call must_fail,no_offset_reason,scripts/skew_schedule.tcl,OFFSET_LIMIT=120 LEAST_EARLY=30 \
 	  DB_FILE=$(TOP)/final.odb OFFSET_CONFIG=$(TOP_CASES)/no_offset_reason.toml \
 	  DOC=$(TOP_CASES)/no_offset_reason.rst RUN=no_offset_reason)

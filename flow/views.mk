@@ -9,7 +9,7 @@ VIEW_SCRIPTS := scripts/write_views.tcl flow/lib/backend.tcl flow/lib/views.tcl 
 
 # Routed database of each level that the chip takes
 VIEW_DB_txeq_lane := $(PNR)/txeq_lane
-VIEW_DB_txeq := $(PNR)/txeq
+VIEW_DB_txeq := $(PNR)/txeq-ro-write
 
 # Layout views and macro timing of each level
 # The top reads the lane's views that its own sign-off reads, one a corner,
@@ -147,7 +147,7 @@ views-drivers: $(VIEWS)/txeq_lane/txeq_lane_FF.lib $(LANE_FAST_VIEW)
 # hold a bound set with -ignore_clock_latency (the resets, and the scan ports
 # in functional mode), so those ports are left out.
 VIEW_CHECK := build/views-check
-VIEWS_SIGNOFF ?= build/signoff/txeq
+VIEWS_SIGNOFF ?= build/signoff/txeq_ro_write
 VIEW_CASES := $(VIEW_CHECK)/cases
 VIEW_PORT_GROUPS := {smp_* {setup hold}} {lb_* {setup hold}} {sts_* {setup hold}} {dac_data* {setup hold}} \
   {dac_valid* {setup hold}}

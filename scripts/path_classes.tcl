@@ -109,8 +109,8 @@ proc clocks {args} { objects clocks $args }
 # is taken at SS, hold at SS and at FF. A class must have a path in every
 # mode and check that it names.
 set classes {}
-proc class {key title checks query} {
-  lappend ::classes [list $key $title $checks $query]
+proc class {key title checks query {least_hold 0}} {
+  lappend ::classes [list $key $title $checks $query $least_hold]
 }
 
 set both {func {setup hold} shift {setup hold}}
@@ -194,6 +194,19 @@ if {$level eq "txeq"} {
   class status_queue "Status queue writes (register reads and events)" $both {
     -to {pins u_status.queue_*/D}
   }
+
+  # Paths of release 1.5's spares, which must keep the 7 ps of hold that the
+  # top's repair keeps (hold_margin in flow/txeq/setup.tcl)
+  set hold_margin 7
+  class read_only_set "ERRORS bit 9 set by a write to a read-only register" $both {
+    -through {pins spare_047_oai21/Y} -to {pins u_regs.errors\[9\]*/D}
+  } $hold_margin
+  class errors9_read "ERRORS bit 9 read into the status queue" $both {
+    -from {cells u_regs.errors\[9\]*} -to {pins u_status.queue_data\[*\]\[9\]*/D}
+  } $hold_margin
+  class id_read "ID bits 1:0 read into the status queue" $both {
+    -through {pins spare_048_or2/Y spare_048_and2/Y}
+  } $hold_margin
   class port_loopback "Loopback input (lb_*)" $both {
     -from {ports lb_*}
   }
@@ -360,7 +373,7 @@ foreach class $classes {
 
 set worst {}
 foreach class $classes {
-  lassign $class key title applies query
+  lassign $class key title applies query least_hold
   if {![dict exists $applies $mode]} {
     continue
   }
@@ -395,8 +408,9 @@ foreach class $classes {
       [format %.1f $wire] \
       [figure $end clk_skew] [figure $end target_clk_delay] [figure $end margin] \
       [figure $end data_arrival_time] [figure $end data_required_time]] \t]
-    if {$slack < 0} {
-      fail [format "%s %s %s %s slack %.1f ps" $key $mode $corner $check $slack]
+    set least [expr {$check eq "hold" ? $least_hold : 0}]
+    if {$slack < $least} {
+      fail [format "%s %s %s %s slack %.1f ps, below %.1f ps" $key $mode $corner $check $slack $least]
     }
     lappend worst [list $key $check $side $arguments]
   }
