@@ -288,7 +288,7 @@ without changing them. The findings and what settles them:
 ======================================================== ======== ============================================ ==================================
 Failing case                                             Severity Fix                                          Covered by
 ======================================================== ======== ============================================ ==================================
-E1. Hold at FF on the new D path of                      minor    A miss is repaired with the set group's own  open (sign-off ``slack`` in
+W1. Hold at FF on the new D path of                      minor    A miss is repaired with the set group's own  open (sign-off ``slack`` in
 ``u_regs.errors[9]``. The shortest path is one gate (the          ``BUFx2`` (``spare_047_buf``, 12 to 16 ps at ``make signoff-txeq_ro_write``
 QN of ``reg_wr_valid`` into A2 of ``spare_047_oai21``),           FF) between ``_09526_`` and A2, one more net fails only below 0)
 not four, and has +24.0 ps in both modes, against +43.2           (33 of the 34 allowed). More delay needs an
@@ -296,7 +296,7 @@ ps on release 1.4's D path. The plan asks for 7 ps in             untouched grou
 both modes, but the flow's finish step times only                 whole groups only. The plan must say so, and
 ``func``, sign-off fails only a negative slack, and the           the path must be reported at FF in both
 plan names no repair                                              modes against 7 ps
-E2. A spare group farther than planned. The patch step   minor    The patch step stops at a group beyond 25    open
+W2. A spare group farther than planned. The patch step   minor    The patch step stops at a group beyond 25    open
 takes the nearest complete untouched group at any                 um, and beyond 16 um the plan gives the
 distance and only logs it. Without 037, ``id_decode``             slack of the paths it lengthens. The next
 would take 058 at 18.8 um. A group 30 um away adds about          change in the register block needs the
@@ -304,11 +304,11 @@ would take 058 at 18.8 um. A group 30 um away adds about          change in the 
 against 146 ps of setup on the paths through the moved            the group choice must accept a partly used
 gates (412 ps through ``eco_ro_write_id_read``), and a            group
 longer wire only adds hold. Nothing bounds the distance,
-though, and a longer net passes more clock wires (E10).
+though, and a longer net passes more clock wires (W10).
 After this change the nearest untouched group to
 ``_44495_``, beside ``errors[9]``, is 27.9 um away, past
 the 25 um aim
-E3. A new scan hop that breaks shift hold. No chain      note     None needed in this release. A change with a sign-off ``frozen`` (clock tree)
+W3. A new scan hop that breaks shift hold. No chain      note     None needed in this release. A change with a sign-off ``frozen`` (clock tree)
 changes: between the two final DEFs no SI, SE or clock            flop needs an except entry for the sink,     and shift timing in
 pin moves to another net, and ``errors[9]`` keeps its SI          goals of its own and a scan shift simulation ``make signoff-txeq_ro_write``
 hop at +18.1 ps of shift hold at FF before and after.             of the patched top
@@ -316,7 +316,7 @@ Had a spare flop been needed, its clock pin would leave
 the tie for a leaf, a new sink that the frozen
 ``clock_tree`` fails without an except entry, and its SI
 hop would have only its group's one ``BUFx2`` for delay
-E4. A write that sets bit 9 and a write that clears it   note     None needed                                  bench ``ro_write`` (back-to-back
+W4. A write that sets bit 9 and a write that clears it   note     None needed                                  bench ``ro_write`` (back-to-back
 in one cycle. They cannot meet. The decoder raises                                                             headers) on the RTL, and in gate
 ``reg_wr_valid`` once per header with one 3-bit address,                                                       simulation of the patched top
 the clear decodes 6 and the set 0, 5 or 7, and in the
@@ -324,7 +324,7 @@ netlist both read the same three address flops and the
 same valid flop. Were both to act, D = old D or set, and
 the bit would stay set as for any event. The interface
 document gives the case and the back-to-back outcomes
-E5. The ``EPOCHS`` load cut by a low input of the        note     None needed                                  sign-off ``equiv`` and ``rtl`` of
+W5. The ``EPOCHS`` load cut by a low input of the        note     None needed                                  sign-off ``equiv`` and ``rtl`` of
 ``AND3``, with ``EPOCH_DONE`` or an abort in the write's                                                       the patched top, bench
 cycle. ``_42376_`` is the only path from                                                                       ``ro_write`` (an abort and an
 ``reg_wr_valid`` and ``reg_wr_addr`` into the 32 counter                                                       ``EPOCH_DONE`` inside strings of
@@ -332,20 +332,20 @@ flops (without it their fan-in is the write data, the                           
 adaptation's event and the core reset). With A low the
 counters follow release 1.4's else branch, which is the
 new RTL, and an event in the write's cycle counts
-E6. The reset of the set term. By case analysis on the   note     None needed                                  bench ``ro_write`` (a core reset
+W6. The reset of the set term. By case analysis on the   note     None needed                                  bench ``ro_write`` (a core reset
 patched netlist ``net3396`` is 1 out of reset, and the                                                         clears bit 9), sign-off ``equiv``
 address test is 1 for 0, 5 and 7 and for no other                                                              of the patched top
 address. In reset the ``NAND2`` gives 1, so the
 ``OAI21`` passes the old D, which is 0, and a write in a
 reset cycle leaves bit 9 clear as in the RTL
-E7. ``ID`` bits 1:0 in every status queue entry.         note     None needed                                  sign-off ``equiv`` and ``rtl`` of
+W7. ``ID`` bits 1:0 in every status queue entry.         note     None needed                                  sign-off ``equiv`` and ``rtl`` of
 ``_14737_`` and ``_14746_`` load only the two rebuffers,                                                       the patched top, bench ``packets``
 and every register they reach is                                                                               and ``ro_write`` (reads of ``ID``)
 ``u_status.queue_data[0..3]`` bit 0 or 1 behind those
 rebuffers. Their fan-in is the read mux and
 ``reg_rd_addr`` only, so no other message changes. With
 ``reg_rd_addr`` at 0 the moved nets give bits 1:0 = 10
-E8. The 32 nets and the layers. Compared DEF to DEF, 32  note     None needed                                  sign-off ``frozen`` and the
+W8. The 32 nets and the layers. Compared DEF to DEF, 32  note     None needed                                  sign-off ``frozen`` and the
 nets change pins (13 of them new), only the 19 older                                                           ``nets_rerouted`` goal of the
 ones are routed differently, and no component, special                                                         patched top
 net, via definition or pin changes. The changed nets ran
@@ -353,13 +353,13 @@ on M5 at most before (``net3396``, ``net4280`` and
 ``net14699``) and still do, with no via above V4. The
 frozen layer list (M6 to M9, Pad, V5 to V9) is the
 plan's
-E9. A changed net that the router leaves open. The       minor    The splice step checks that the route of     sign-off ``routing`` and ``lvs``
+W9. A changed net that the router leaves open. The       minor    The splice step checks that the route of     sign-off ``routing`` and ``lvs``
 splice step asks only that each changed net carry a               each changed net reaches every pin, so that  in ``make signoff-txeq_ro_write``,
 route, and the route step only that the router report no          the build fails before sign-off              the build itself open
 rule violation, so a net routed to some of its pins
 passes both. A net of fewer than two pins is passed
 unrouted. In this build all 32 nets carry routes
-E10. A changed net beside a clock wire. The scratch DEF  serious  The scratch DEF grows each held clock shape  open (sign-off ``slack`` fails
+W10. A changed net beside a clock wire. The scratch DEF  serious  The scratch DEF grows each held clock shape  open (sign-off ``slack`` fails
 keeps the widths of each held net but drops its rule, so          by the extra spacing of its rule, so that    only below 0, and ``routing``
 the router keeps only the default 24 nm from clock wires          the router keeps off, and the change is      holds the LEF's rules, not the
 whose ``CTS_NDR_0`` asks 48 nm on M4 and M5.                      routed again. The plan must compare clock    clock rule)
@@ -373,7 +373,7 @@ against 460.9 ps), and the flow's top figures fall from
 +30.6 to +27.9 ps of setup and from +10.5 to +9.4 ps of
 hold, in shift too (``u_status.fifo_word[17][8]`` SI).
 The plan says that the tree is release 1.4's
-E11. The list of used spares. The committed list holds   minor    Commit the 14 rows that the patch step       open
+W11. The list of used spares. The committed list holds   minor    Commit the 14 rows that the patch step       open
 the 13 gates but not ``spare_047_tielo``, which now ties          writes, and run the comparison and the spare
 ``_42376_`` A, while the patch step lists that tie too,           check with the list on the patched top in
 so ``make check-used-spares`` fails on its first run. A           ``make signoff``
@@ -381,7 +381,7 @@ spare check that leaves out only the listed spares finds
 ``_42376_`` A on ``spare_047_lo``. The build folder
 holds no list from the patch step, so the comparison has
 not run
-E12. What ``make signoff`` signs off. It now builds      serious  ``make signoff`` runs the patched top's      open
+W12. What ``make signoff`` signs off. It now builds      serious  ``make signoff`` runs the patched top's      open
 release 1.4's top from the RTL copy and judges it with            sign-off and both checks. Release 1.4's top
 ``signoff/txeq.toml``, whose design file names ``rtl/``           is judged against its own RTL copy and the
 (release 1.5) and the release 1.5 vectors. That run's             release 1.4 vectors in a design file of its
@@ -397,4 +397,4 @@ off only by ``make signoff-txeq_ro_write``, and
 The slacks and clock arrivals above come from the layout tool's timer on the
 final databases of release 1.4's top and of the patched top, with their
 extracted parasitics and the flow's corners and constraints, in both modes.
-E10 and E12 must be fixed before the patched top can be signed off.
+W10 and W12 must be fixed before the patched top can be signed off.
