@@ -178,7 +178,7 @@ module tb_xprop;
 
   localparam logic [3:0] OP_REG_WR = 4'd1;
   localparam logic [3:0] OP_REG_RD = 4'd2;
-  localparam logic [31:0] ID_VALUE = {16'h5458, 8'd32, 8'h01};
+  localparam logic [31:0] ID_VALUE = {16'h5458, 8'd32, 8'h02};
   localparam logic [31:0] REG_RD_HEADER = {4'd1, 8'd1, 12'd0, 8'h00};
 
   // A register read and a bypassed frame put the status and DAC data on
