@@ -836,6 +836,13 @@ changing metal and vias only. The lanes are release 1.4's.
 How make builds it
 ~~~~~~~~~~~~~~~~~~
 
+``make signoff`` signs off release 1.4's lane again and the patched top
+under ``signoff/txeq_ro_write.toml``, and runs the own checks, flat
+timing, path classes and power on the patched top, which is release 1.5's
+database. Release 1.4's top is built only as the change's start, and
+``make check-released-defs`` holds it and the lane to release 1.4's final
+DEFs, which release 1.4's record signed off.
+
 ``eco/ro_write/eco.mk`` copies ``rtl/`` to ``build/release-1.4/rtl`` and
 takes the patch back off the copy. Synthesis builds release 1.4's top from
 the copy into ``build/synth/txeq`` and the top of record from ``rtl/`` into
@@ -852,11 +859,21 @@ in ``build/pnr/txeq-ro-write`` in four steps:
 2. ``scripts/held_nets.py scratch`` writes a scratch DEF in which every
    other net is a special net that keeps its wires and vias shape for
    shape. The router never moves a special net's shapes, and it moves a
-   regular neighbour's wires if they stand in its way.
+   regular neighbour's wires if they stand in its way. A special net has
+   no routing rule, so the shapes of the clock nets with the tree's rule
+   (48 nm of spacing on M4 and M5 against the default 24 nm) are widened
+   by the difference. Without that the change's nets ran 24 nm from a
+   clock branch for 14 um and made it about 4 ps slower.
 3. ``route`` routes the changed nets in the scratch DEF, globally and in
-   detail, on M2 to M5 with M1 for pin access.
+   detail, on M2 to M5 with M1 for pin access. The step fails on any
+   violation of the router's last pass that involves a changed net. The
+   widened shapes clash with their neighbours, which the router reports
+   too and which says nothing about the routes, since the final DEF keeps
+   the shapes at their own size.
 4. ``scripts/held_nets.py splice`` puts their routes into the patched DEF,
-   which keeps every other net's wiring as release 1.4 left it, and
+   which keeps every other net's wiring as release 1.4 left it, fails if a
+   changed net of two pins or more has no route, and then checks that no
+   changed net comes closer to a rule net than the rule's spacing.
    ``finish`` reads that DEF, extracts it and reports timing. The GDS is
    streamed from it as for the released top.
 
@@ -920,7 +937,9 @@ id_merge        048        7.1 um       ``OR2x2``, ``AND2x2``                   
 
 The distance runs from the group's centre to the centre of the cells that
 it joins, in x plus y. Group 037 is the nearest after 047, which the set
-logic takes. The 13 gates and the tie are listed in
+logic takes. The patch step stops if a role's nearest free group is
+farther than the spare plan's aim of 25 um, because a longer wire there
+needs a timing study of its own. The 13 gates and the tie are listed in
 ``eco/ro_write/used_spares.tsv``, which the patch step writes and make
 compares with the committed copy (``make check-used-spares``). The spare
 check and the spare list read it.
@@ -943,11 +962,16 @@ clears the register in reset, and the set term is gated by the same reset
 net, so the register reads 0 after a core reset whatever the write does.
 
 The new paths are short. The set term runs from the decoder's registers,
-about 5 um away, through four gates into D, and the read decode from the
-read address registers through three gates and about 23 um of M4 and M5
-into the two new gates in front of the queue's data. Hold at FF on the new
-D path is the smallest of them, and must keep the top's repair margin of
-7 ps in both modes.
+about 5 um away, through up to five gates into D, and the read decode from
+the read address registers through three gates and about 23 um of M4 and
+M5 into the two new gates in front of the queue's data. The shortest new
+path is one gate, from ``reg_wr_valid``'s QN into the ``OAI21`` and on to
+D, and it sets the hold at FF on D. Every new path must keep the top's
+repair margin of 7 ps of hold at FF in both modes. The path classes
+``read_only_set``, ``errors9_read`` and ``id_read`` hold them to it. A
+miss would take the set group's own ``BUFx2`` in front of the ``OAI21``'s
+A2, one more changed net, and anything more needs a group that no role
+has taken.
 
 Layers
 ~~~~~~
