@@ -238,10 +238,11 @@ take a fix's register (the first lane build had all               pin to the nea
 undriven)                                                         flops as sinks cost 90 ps of insertion, it   top) on both final DEFs and both
                                                                   is tied low and the fix joins it to a leaf   placed ones in CI; sign-off
                                                                                                                ``structure``
-P2. Nothing showed that a fix with the spares can be     serious  A scripted trial wires a spare inverter in   ``make spare-trial`` in ``make
-made in metal and vias alone                                      front of the DAC port register at the        signoff``: sign-off ``frozen``
-                                                                  lane's south-east corner on the routed lane  (ports, base layers, pins, pin
-                                                                  and routes the three touched nets again      order, outline), ``drc``, ``lvs``
+P2. Nothing showed that a fix with the spares can be     serious  A scripted trial wires a spare inverter in   ``make spare-trial`` in
+made in metal and vias alone                                      front of the DAC port register at the        ``make signoff``: sign-off
+                                                                  lane's south-east corner on the routed lane  ``frozen`` (ports, base layers,
+                                                                  and routes the three touched nets again      pins, pin order, outline),
+                                                                                                               ``drc``, ``lvs``
 P3. A sticky flag with a clear and a read-back needs two minor    The plan states that a new register draws    plan, spare cells
 AND or OR gates and three inverters, more than one                on two neighbouring groups, and the distance
 group holds                                                       rule keeps two within reach
@@ -288,21 +289,21 @@ without changing them. The findings and what settles them:
 ======================================================== ======== ============================================ ==================================
 Failing case                                             Severity Fix                                          Covered by
 ======================================================== ======== ============================================ ==================================
-W1. Hold at FF on the new D path of                      minor    A miss is repaired with the set group's own  open (sign-off ``slack`` in
-``u_regs.errors[9]``. The shortest path is one gate (the          ``BUFx2`` (``spare_047_buf``, 12 to 16 ps at ``make signoff-txeq_ro_write``
-QN of ``reg_wr_valid`` into A2 of ``spare_047_oai21``),           FF) between ``_09526_`` and A2, one more net fails only below 0)
-not four, and has +24.0 ps in both modes, against +43.2           (33 of the 34 allowed). More delay needs an
-ps on release 1.4's D path. The plan asks for 7 ps in             untouched group, since the patch step takes
-both modes, but the flow's finish step times only                 whole groups only. The plan must say so, and
-``func``, sign-off fails only a negative slack, and the           the path must be reported at FF in both
-plan names no repair                                              modes against 7 ps
-W2. A spare group farther than planned. The patch step   minor    The patch step stops at a group beyond 25    open
-takes the nearest complete untouched group at any                 um, and beyond 16 um the plan gives the
-distance and only logs it. Without 037, ``id_decode``             slack of the paths it lengthens. The next
-would take 058 at 18.8 um. A group 30 um away adds about          change in the register block needs the
-6 fF of M4 to a net, some 30 ps at SS behind an x1 gate,          unused cells of groups 037, 047 and 048, so
-against 146 ps of setup on the paths through the moved            the group choice must accept a partly used
-gates (412 ps through ``eco_ro_write_id_read``), and a            group
+W1. Hold at FF on the new D path of                      minor    The plan gives the shortest path (one gate)  path classes ``read_only_set``,
+``u_regs.errors[9]``. The shortest path is one gate (the          and the repair: the set group's own          ``errors9_read`` and ``id_read``
+QN of ``reg_wr_valid`` into A2 of ``spare_047_oai21``),           ``BUFx2`` in front of the ``OAI21``'s A2,    (``make path-classes`` in
+not four, and has +24.0 ps in both modes, against +43.2           one more changed net (33 of the 34 allowed), ``make signoff``)
+ps on release 1.4's D path. The plan asks for 7 ps in             and beyond that a group that no role has
+both modes, but the flow's finish step times only                 taken. The path classes hold every new path
+``func``, sign-off fails only a negative slack, and the           to the 7 ps margin at FF in both modes
+plan names no repair
+W2. A spare group farther than planned. The patch step   minor    The patch step stops at a group beyond 25    ``flow/txeq/ro_write.tcl`` (patch
+takes the nearest complete untouched group at any                 um, and the spare check gives the distance   step),
+distance and only logs it. Without 037, ``id_decode``             with the used groups left out (27.9 um at    ``make check-spares-ro-write``;
+would take 058 at 18.8 um. A group 30 um away adds about          ``_44495_``). Taking the unused cells of a   partly used groups open
+6 fF of M4 to a net, some 30 ps at SS behind an x1 gate,          partly used group, which the next change in
+against 146 ps of setup on the paths through the moved            the register block needs, is still open
+gates (412 ps through ``eco_ro_write_id_read``), and a
 longer wire only adds hold. Nothing bounds the distance,
 though, and a longer net passes more clock wires (W10).
 After this change the nearest untouched group to
@@ -353,41 +354,41 @@ on M5 at most before (``net3396``, ``net4280`` and
 ``net14699``) and still do, with no via above V4. The
 frozen layer list (M6 to M9, Pad, V5 to V9) is the
 plan's
-W9. A changed net that the router leaves open. The       minor    The splice step checks that the route of     sign-off ``routing`` and ``lvs``
-splice step asks only that each changed net carry a               each changed net reaches every pin, so that  in ``make signoff-txeq_ro_write``,
-route, and the route step only that the router report no          the build fails before sign-off              the build itself open
-rule violation, so a net routed to some of its pins
-passes both. A net of fewer than two pins is passed
+W9. A changed net that the router leaves open. The       minor    The splice step fails on a changed net of    sign-off ``routing`` and ``lvs``
+splice step asks only that each changed net carry a               two pins or more without a route, and the    of the patched top;
+route, and the route step only that the router report no          route step on any violation of the router on ``held_nets.py splice`` and
+rule violation, so a net routed to some of its pins               a changed net. A route that reaches only     ``violations`` in the build
+passes both. A net of fewer than two pins is passed               some pins is left to sign-off
 unrouted. In this build all 32 nets carry routes
-W10. A changed net beside a clock wire. The scratch DEF  serious  The scratch DEF grows each held clock shape  open (sign-off ``slack`` fails
-keeps the widths of each held net but drops its rule, so          by the extra spacing of its rule, so that    only below 0, and ``routing``
-the router keeps only the default 24 nm from clock wires          the router keeps off, and the change is      holds the LEF's rules, not the
-whose ``CTS_NDR_0`` asks 48 nm on M4 and M5.                      routed again. The plan must compare clock    clock rule)
-``eco_ro_write_id_read_n`` runs 13.9 um and ``net4280``           arrival at the registers and the worst
-5.7 um beside ``clknet_4_1_0__10378_`` on M4, and                 slacks with release 1.4's in both modes at
-``_00296_`` 11.2 um beside ``clknet_5_2_0__10378_`` on            both corners, because the frozen tree
-M5, all at 24 nm. ``clknet_4_1_0__10378_`` takes 2.0 fF           comparison sees cells, places and sinks only
+W10. A changed net beside a clock wire. The scratch DEF  serious  The scratch DEF widens each shape of a net   ``held_nets.py spacing`` in the
+keeps the widths of each held net but drops its rule, so          with the tree's rule by the rule's extra     build, and the make target
+the router keeps only the default 24 nm from clock wires          spacing, and the change was routed again.    ``check-rule-spacing-ro-write``,
+whose ``CTS_NDR_0`` asks 48 nm on M4 and M5.                      The flow's figures are then release 1.4's    which fails on a route made
+``eco_ro_write_id_read_n`` runs 13.9 um and ``net4280``           again (+30.6 ps setup, +10.5 ps hold), and   without the widening; clock report
+5.7 um beside ``clknet_4_1_0__10378_`` on M4, and                 the build checks the changed nets' spacing   in ``check-backend-ro-write``
+``_00296_`` 11.2 um beside ``clknet_5_2_0__10378_`` on            to every rule net
+M5, all at 24 nm. ``clknet_4_1_0__10378_`` takes 2.0 fF
 of coupling from them, the registers below it arrive
 about 4 ps later at SS (``errors[9]`` at 464.8 ps
 against 460.9 ps), and the flow's top figures fall from
 +30.6 to +27.9 ps of setup and from +10.5 to +9.4 ps of
 hold, in shift too (``u_status.fifo_word[17][8]`` SI).
 The plan says that the tree is release 1.4's
-W11. The list of used spares. The committed list holds   minor    Commit the 14 rows that the patch step       open
-the 13 gates but not ``spare_047_tielo``, which now ties          writes, and run the comparison and the spare
-``_42376_`` A, while the patch step lists that tie too,           check with the list on the patched top in
-so ``make check-used-spares`` fails on its first run. A           ``make signoff``
+W11. The list of used spares. The committed list holds   minor    The committed list holds the 14 rows that    ``make check-used-spares`` and
+the 13 gates but not ``spare_047_tielo``, which now ties          the patch step writes, the tie among them,   ``make check-spares-ro-write`` in
+``_42376_`` A, while the patch step lists that tie too,           and make compares the two                    ``make signoff``
+so ``make check-used-spares`` fails on its first run. A
 spare check that leaves out only the listed spares finds
 ``_42376_`` A on ``spare_047_lo``. The build folder
 holds no list from the patch step, so the comparison has
 not run
-W12. What ``make signoff`` signs off. It now builds      serious  ``make signoff`` runs the patched top's      open
-release 1.4's top from the RTL copy and judges it with            sign-off and both checks. Release 1.4's top
-``signoff/txeq.toml``, whose design file names ``rtl/``           is judged against its own RTL copy and the
-(release 1.5) and the release 1.5 vectors. That run's             release 1.4 vectors in a design file of its
-``rtl`` check will find ``ID``, ``errors[9]`` and the             own, or held only by the byte comparison
-``EPOCHS`` counters different, and gate simulation will           with its signed-off DEFs, and the plan says
-fail ``packets`` (``ID`` 0x02) and ``ro_write``. The              which
+W12. What ``make signoff`` signs off. It now builds      serious  ``make signoff`` signs off the lane and the  ``make signoff``,
+release 1.4's top from the RTL copy and judges it with            patched top and runs the own checks on the   ``make check-released-defs``
+``signoff/txeq.toml``, whose design file names ``rtl/``           patched top. Release 1.4's top is held by
+(release 1.5) and the release 1.5 vectors. That run's             the byte comparison with its signed-off DEFs
+``rtl`` check will find ``ID``, ``errors[9]`` and the             only, and its sign-off configuration left
+``EPOCHS`` counters different, and gate simulation will           the tree
+fail ``packets`` (``ID`` 0x02) and ``ro_write``. The
 patched top, which is release 1.5's database, is signed
 off only by ``make signoff-txeq_ro_write``, and
 ``make signoff`` runs neither it nor
