@@ -24,7 +24,7 @@ ci-unit:
 # Lock, design description, the top-level testbench, coverage and mutants at both levels
 ci-function:
 	$(SIGNOFF) run signoff/txeq_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/txeq_lane-function
-	$(SIGNOFF) run signoff/txeq.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/txeq-function
+	$(SIGNOFF) run signoff/txeq_ro_write.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/txeq-function
 
 # Mutants of the top drawn from the four modules that release 1.3 changed
 .PHONY: ci-changed-mutants
@@ -88,6 +88,6 @@ tests-on-release-1.4:
 	@echo "tests-on-release-1.4: packets and ro_write fail on release 1.4's RTL at their first check"
 
 # Constraints and taps of each level before routing
-ci-early: $(LANE)/place.def build/synth/txeq/synth.v
+ci-early: $(LANE)/place.def $(ROW_SYNTH)
 	$(SIGNOFF) run signoff/txeq_lane.toml --early $(LANE)/place.def --out $(CI_OUT)/txeq_lane-early
-	$(SIGNOFF) run signoff/txeq.toml --early build/synth/txeq/synth.v --out $(CI_OUT)/txeq-early
+	$(SIGNOFF) run signoff/txeq_ro_write.toml --early $(ROW_SYNTH) --out $(CI_OUT)/txeq-early
