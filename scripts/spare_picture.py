@@ -7,12 +7,16 @@ import struct
 import sys
 import zlib
 
+from held_nets import layer_widths, nondefault_widths, read_changed, read_sections, wire_shapes
+
 WHITE = (255, 255, 255)
 CELL = (200, 200, 200)
 BLOCK = (170, 190, 215)
 OUTLINE = (60, 60, 60)
 SPARE = (215, 40, 40)
 SPARE_FLOP = (30, 90, 200)
+USED = (20, 150, 40)
+WIRES = {"M1": (120, 120, 120), "M2": (0, 160, 200), "M3": (230, 140, 0), "M4": (150, 60, 200), "M5": (0, 0, 0)}
 
 
 def read_sizes(paths):
@@ -63,13 +67,22 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--width", type=int, default=600, help="pixels")
+    parser.add_argument("--used", help="list of used spares (instance, cell, use), drawn green")
+    parser.add_argument("--nets", help="nets whose wires are drawn, one name a line")
+    parser.add_argument("--window", type=float, nargs=4, metavar=("X1", "Y1", "X2", "Y2"),
+                        help="part of the die in um")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
     die, components = read_components(args.def_file)
+    if args.window:
+        die = args.window
     scale = args.width / (die[2] - die[0])
     width = args.width
     height = max(1, int(round((die[3] - die[1]) * scale)))
+    used = set()
+    if args.used:
+        used = {line.split("\t")[0] for line in open(args.used).read().splitlines()[1:] if line}
     pixels = bytearray(WHITE * (width * height))
 
     def fill(x1, y1, x2, y2, colour, least=1):
@@ -77,10 +90,13 @@ def main():
         right = max(left + least, int((x2 - die[0]) * scale))
         top = height - max(int((y2 - die[1]) * scale), int((y1 - die[1]) * scale) + least)
         bottom = height - int((y1 - die[1]) * scale)
+        left, right = max(0, left), min(width, right)
+        if right <= left:
+            return
         for row in range(max(0, top), min(height, bottom)):
-            start = (row * width + max(0, left)) * 3
-            stop = (row * width + min(width, right)) * 3
-            pixels[start:stop] = bytes(colour) * ((stop - start) // 3)
+            start = (row * width + left) * 3
+            stop = (row * width + right) * 3
+            pixels[start:stop] = bytes(colour) * (right - left)
 
     missing = sorted({master for _, master, _, _, _ in components if master not in sizes})
     if missing:
@@ -101,9 +117,27 @@ def main():
         else:
             fill(x, y, x + w, y + h, CELL)
     for name, x, y, w, h in spares:
-        fill(x, y, x + w, y + h, SPARE_FLOP if name.endswith("_flop") else SPARE, least=2)
+        colour = USED if name in used else SPARE_FLOP if name.endswith("_flop") else SPARE
+        fill(x, y, x + w, y + h, colour, least=2)
+
+    # Wires of the named nets, the lower layers first
+    drawn = 0
+    if args.nets:
+        head, _, nets, _ = read_sections(args.def_file)
+        units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", head).group(1))
+        widths = {layer: round(width * units) for layer, width in layer_widths(args.lef[0]).items()}
+        rules = nondefault_widths(head)
+        shapes = []
+        for name in read_changed(args.nets):
+            rule = re.search(r"\+ NONDEFAULTRULE (\S+)", nets[name])
+            rects, _ = wire_shapes(nets[name], widths, rules[rule.group(1)] if rule else None)
+            shapes.extend(rects)
+        for layer, x1, y1, x2, y2 in sorted(shapes, key=lambda shape: shape[0]):
+            fill(x1 / units, y1 / units, x2 / units, y2 / units, WIRES.get(layer, OUTLINE), least=2)
+            drawn += 1
     write_png(args.png, width, height, pixels)
-    print("%s: %d spares over %d cells, %d x %d pixels" % (args.png, len(spares), len(components), width, height))
+    print("%s: %d spares (%d used) over %d cells, %d wire shapes, %d x %d pixels" % (
+        args.png, len(spares), len(used), len(components), drawn, width, height))
 
 
 if __name__ == "__main__":

@@ -169,6 +169,28 @@ check-rule-spacing-ro-write: $(ROW_PNR)/final.def
 	  > $(ROW_PLAIN)/short.txt; then echo "the violation check passed a short on a changed net"; exit 1; fi
 	grep "^FAIL  no violation on the 32 changed nets: 1 of 1" $(ROW_PLAIN)/short.txt
 
+# Layers whose shapes the change altered, read from the two GDS files, with
+# M6 to M9 and V5 up held; holding M5 as well must fail
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+ROW_HELD_LAYERS := M6 M7 M8 M9 V5 V6 V7 V8 V9 Pad
+ROW_GDS_LAYERS = $(KLAYOUT_PYTHON) scripts/gds_layers.py $(TOP)/final.gds $(ROW_PNR)/final.gds \
+  --names $(KIT_DIR)/KLayout/asap7.lyp
+.PHONY: gds-layers-ro-write
+gds-layers-ro-write: $(TOP)/final.gds $(ROW_PNR)/final.gds scripts/gds_layers.py
+	@mkdir -p $(ROW_PNR)/reports $(ROW_PNR)/cases
+	$(ROW_GDS_LAYERS) --hold $(ROW_HELD_LAYERS) --tsv $(ROW_PNR)/reports/gds_layers.tsv \
+	  > $(ROW_PNR)/reports/gds_layers.txt; status=$$?; cat $(ROW_PNR)/reports/gds_layers.txt; exit $$status
+	@if $(ROW_GDS_LAYERS) --hold M5 > $(ROW_PNR)/cases/gds_layers_m5.txt; then \
+	  echo "the layer comparison passed with M5 held"; exit 1; fi
+	grep "^FAIL  held layers changed: M5 drawing" $(ROW_PNR)/cases/gds_layers_m5.txt
+
+# Picture of the used spares (green) and the changed nets' wires over the
+# register block, M2 blue, M3 orange, M4 purple, M5 black
+ROW_PICTURE := doc/layout/txeq_ro_write_spares.png
+$(ROW_PICTURE): $(ROW_PNR)/final.def $(ROW_USED) $(LANE)/txeq_lane.lef scripts/spare_picture.py
+	python3 scripts/spare_picture.py $< $@ --lef $(KIT_LEFS) $(MEMORY_LEFS) $(LANE)/txeq_lane.lef \
+	  --used $(ROW_USED) --nets $(ROW_PNR)/changed_nets.txt --window 152 118 206 146 --width 900
+
 .PHONY: own-checks-ro-write
 own-checks-ro-write: check-released-defs check-used-spares check-backend-ro-write check-floorplan-ro-write \
-  check-spares-ro-write check-rule-spacing-ro-write scansim-ro-write xprop-ro-write
+  check-spares-ro-write check-rule-spacing-ro-write gds-layers-ro-write scansim-ro-write xprop-ro-write
