@@ -11,6 +11,35 @@ checkout, and run release-1.1 is the same after ``scan_clk`` was balanced in
 shift mode. Where a figure below names release-1, release-1.1 gave the same
 to the digits shown.
 
+Release 1.5
+-----------
+
+Release 1.5 flags writes to read-only registers. A ``REG_WR`` to ``ID``,
+``STATUS`` or ``EPOCHS`` changes nothing and sets ``ERRORS`` bit 9
+(``RO_WRITE``), which is cleared by writing 1, and ``ID`` bits 7:0 read
+0x02 where release 1.4 read 0x01, so firmware can tell the two apart by
+reading ``ID`` (0x54582002 for 32 points). A write to ``EPOCHS``, which
+loaded both counters before, is now ignored (interface document,
+Registers).
+
+The change was made on release 1.4's routed top with its spare cells,
+changing metal and vias only, and the chip takes the patched top:
+``build/pnr/txeq-ro-write/final.odb`` with its ``final.def``,
+``final.spef`` and ``final.gds``, and the views that ``make views`` writes
+from it into ``build/views/txeq/``. The lanes and their views are release
+1.4's. Every cell, the clock tree, the pins, the outline and every shape
+on M6 to M9 and the vias from V5 up are release 1.4's, as sign-off's frozen
+comparison and the layer comparison of the two GDS files show. The masks
+that differ are M1 to M5 and V1 to V4. The scan chains are those of
+release 1.4: the top's ``scan_in[32]`` to ``scan_in[37]`` chains hold
+1,290 flops, ``scan_in[38]`` 1,291 and ``scan_in[39]`` (on ``mon_clk``)
+652, and each lane's 752 or 753 on ``core_clk`` and 55 on ``dac_clk``.
+
+The top's spare list (``build/views/txeq/spares.tsv``) has a column
+``used_by`` that names the role of each of the 14 spares that the change
+took (13 gates in groups 037, 047 and 048 and the low tie of group 047).
+A later fix should take its cells from groups that no change has used.
+
 Release 1.4
 -----------
 
