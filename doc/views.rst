@@ -36,8 +36,9 @@ File (``LEVEL`` is ``txeq`` or      Contents
 ``LEVEL.MODE.references.tsv``       Clock arrival of each reference register of the
                                     mode's constraints, early and late, at SS, TT, FF
 ``LEVEL.odb``, ``LEVEL.def``        Routed and filled database and DEF
-``spares.tsv``                      Spare cells: instance, cell, place in um and a
-                                    flop's clock net; the top's list holds the lanes'
+``spares.tsv``                      Spare cells: instance, cell, place in um, a
+                                    flop's clock net and the role of a spare that a
+                                    change uses; the top's list holds the lanes'
                                     spares under ``u_laneN/``
 =================================== ==================================================
 
