@@ -2,6 +2,7 @@
 """Equivalence proofs of surviving mutants: python3 tests/mutants/prove.py [--out DIR] [--open] [name ...]"""
 
 import argparse
+import concurrent.futures
 import json
 import os
 import pathlib
@@ -544,6 +545,7 @@ def main():
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "build/mut/proofs")
     parser.add_argument("--open", action="store_true", help="the proofs that do not close yet: "
                         + ", ".join(p.name for p in OPEN))
+    parser.add_argument("--jobs", type=int, default=1, help="proofs run side by side, one process each")
     args = parser.parse_args()
     listed = OPEN if args.open else PROOFS
     chosen = [proof for proof in listed if not args.names or proof.name in args.names]
@@ -551,8 +553,9 @@ def main():
         parser.error("unknown proof name")
 
     failed = 0
-    for proof in chosen:
-        verdict, note = prove(proof, args.out.resolve())
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        results = list(pool.map(lambda proof: prove(proof, args.out.resolve()), chosen))
+    for proof, (verdict, note) in zip(chosen, results):
         wanted = "differs" if proof.differs else "equivalent"
         status = "PASS" if verdict == wanted else "FAIL"
         failed += status == "FAIL"
