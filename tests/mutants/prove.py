@@ -162,6 +162,63 @@ PROOFS = [
           "error_bit(writer_ev_valid & (writer_ev_code != EV_SWAP_REJECT), writer_ev_code)")],
         keep=["u_regs", "u_wt_writer"], differs=True),
 
+    # registers: a weight writer event never reads as MON_RESET or TIMEOUT
+    Proof(
+        "writer_monitor_error", TOP, "rtl/txeq_regs.sv",
+        [("error_bit(writer_ev_valid, writer_ev_code)",
+          "error_bit(writer_ev_valid & (writer_ev_code != EV_MON_RESET), writer_ev_code)")],
+        keep=["u_regs", "u_wt_writer"]),
+    Proof(
+        "writer_timeout_error", TOP, "rtl/txeq_regs.sv",
+        [("error_bit(writer_ev_valid, writer_ev_code)",
+          "error_bit(writer_ev_valid & (writer_ev_code != EV_TIMEOUT), writer_ev_code)")],
+        keep=["u_regs", "u_wt_writer"]),
+    Proof(
+        "writer_load_error", TOP, "rtl/txeq_regs.sv",
+        [("error_bit(writer_ev_valid, writer_ev_code)",
+          "error_bit(writer_ev_valid & (writer_ev_code != EV_LOAD_REJECT), writer_ev_code)")],
+        keep=["u_regs", "u_wt_writer"], differs=True),
+
+    # registers: the completed count takes an adaptation event code without its valid
+    Proof(
+        "done_event_code", TOP, "rtl/txeq_regs.sv",
+        [("assign epoch_done_event = adapt_ev_valid & (adapt_ev_code == EV_EPOCH_DONE);",
+          "assign epoch_done_event = (adapt_ev_code == EV_EPOCH_DONE);")],
+        keep=["u_regs", "u_adapt"], hollow=["u_adapt"]),
+    Proof(
+        "done_event_held_code", TOP, "rtl/txeq_regs.sv",
+        [("assign epoch_done_event = adapt_ev_valid & (adapt_ev_code == EV_EPOCH_DONE);",
+          "assign epoch_done_event = (adapt_ev_code == EV_ARM_REJECT);")],
+        keep=["u_regs", "u_adapt"], hollow=["u_adapt"], differs=True),
+
+    # registers: EPOCH_DONE matched without bit 3 of the code, which no
+    # adaptation event has, since the capture's abort codes are constants
+    Proof(
+        "done_code_bit", TOP, "rtl/txeq_regs.sv",
+        [("(adapt_ev_code == EV_EPOCH_DONE)",
+          "({adapt_ev_code[7:4], 1'b0, adapt_ev_code[2:0]} == EV_EPOCH_DONE)")],
+        keep=["u_regs", "u_adapt", "u_adapt/u_capture"]),
+    Proof(
+        "done_code_top", TOP, "rtl/txeq_regs.sv",
+        [("(adapt_ev_code == EV_EPOCH_DONE)",
+          "({adapt_ev_code[7:5], 1'b0, adapt_ev_code[3:0]} == EV_EPOCH_DONE)")],
+        keep=["u_regs", "u_adapt", "u_adapt/u_capture"], differs=True),
+
+    # registers: CTRL and TIMEOUT read at 0x09 and 0x0B too, which the
+    # decoder never passes with a valid read
+    Proof(
+        "read_ctrl_high", TOP, "rtl/txeq_regs.sv",
+        [("      REG_CTRL: rd_data", "      REG_CTRL, 8'h09: rd_data")],
+        keep=["u_pkt_dec", "u_regs", "u_status"]),
+    Proof(
+        "read_timeout_high", TOP, "rtl/txeq_regs.sv",
+        [("      REG_TIMEOUT: rd_data", "      REG_TIMEOUT, 8'h0B: rd_data")],
+        keep=["u_pkt_dec", "u_regs", "u_status"]),
+    Proof(
+        "read_drops_ctrl", TOP, "rtl/txeq_regs.sv",
+        [("      REG_CTRL: rd_data", "      REG_CTRL, REG_FIFO_DROPS: rd_data")],
+        keep=["u_pkt_dec", "u_regs", "u_status"], differs=True),
+
     # decoder: the last load beat flagged from the payload count alone
     Proof(
         "load_last_count", TOP, "rtl/txeq_pkt_dec.sv",
