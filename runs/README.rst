@@ -81,6 +81,10 @@ txeq, release 1.4                sign-off       +31.2   0      +9.8   --        
 txeq with lanes, flat, 1.4       sign-off       +27.7   0      +6.9   --        --    --           release-1.4
 txeq_ro_write, first route       sign-off       +27.0   0      +9.1   --        0     8,060        ro-write-1
 txeq_ro_write, widened clocks    sign-off       +31.0   0      +9.8   --        0     8,060        ro-write-1
+txeq_ro_write, clean 5e66c94     sign-off       +31.0   0      +9.8   --        0     8,060        release-1.5
+txeq_lane, release 1.5           sign-off       +19.6   0      +6.9   --        0     4,320        release-1.5
+txeq_ro_write, release 1.5       sign-off       +31.0   0      +9.8   --        0     8,060        release-1.5
+txeq with lanes, flat, 1.5       sign-off       +27.7   0      +6.9   --        --    --           release-1.5
 ================================ ============== ======= ====== ====== ========= ===== ============ ============================
 
 ``signoff.csv`` holds the figures that sign-off's record check compares a
