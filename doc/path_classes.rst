@@ -1,9 +1,9 @@
-.. Written by scripts/path_classes_doc.py from the reports of 'make path-classes CLASSES_RUN=release-1.4'; edit the generator, not this file.
+.. Written by scripts/path_classes_doc.py from the reports of 'make path-classes CLASSES_RUN=release-1.5'; edit the generator, not this file.
 
 Slack by path class
 ===================
 
-The tables give the worst slack of each path class, from run release-1.4. The top is
+The tables give the worst slack of each path class, from run release-1.5. The top is
 timed flat, with its routed netlist linked to the routed lane netlist at all four
 instances and the lane's SPEF read under each, so that the weight read and every
 other path across the partition boundary is timed whole. The lane is timed alone
@@ -65,6 +65,9 @@ Classes of ``txeq``:
    Packets (beat register to decoder),"func setup/hold, shift setup/hold","``-from cells u_smp_rx.beat_*, -to pins u_pkt_dec.*/D``"
    Register block (u_regs),"func setup/hold, shift setup/hold",``-to pins u_regs.*/D``
    Status queue writes (register reads and events),"func setup/hold, shift setup/hold",``-to pins u_status.queue_*/D``
+   ERRORS bit 9 set by a write to a read-only register,"func setup/hold, shift setup/hold","``-through pins spare_047_oai21/Y, -to pins u_regs.errors[9]*/D``"
+   ERRORS bit 9 read into the status queue,"func setup/hold, shift setup/hold","``-from cells u_regs.errors[9]*, -to pins u_status.queue_data[*][9]*/D``"
+   ID bits 1:0 read into the status queue,"func setup/hold, shift setup/hold",``-through pins spare_048_or2/Y spare_048_and2/Y``
    Loopback input (lb_*),"func setup/hold, shift setup/hold",``-from ports lb_*``
    Status output (sts_*),"func setup/hold, shift setup/hold",``-to ports sts_*``
    "DAC outputs (dac_data*, dac_valid*)","func setup/hold, shift setup/hold",``-to ports dac_data* dac_valid*``
@@ -133,46 +136,46 @@ Functional mode (``txeq``):
    Capture memory reads,"setup, SS",+516.3,``u_adapt.u_ref_ram.u_macro/rd_out[24]``,``u_adapt.u_gradient.slice_ref[8]$_DFF_P_/D``,estimate
    Capture memory reads,"hold, SS",+126.9,``u_adapt.u_loop_ram.u_macro/rd_out[51]``,``u_adapt.u_gradient.slice_loop[11]$_DFF_P_/D``,estimate
    Capture memory reads,"hold, FF",+145.2,``u_adapt.u_loop_ram.u_macro/rd_out[17]``,``u_adapt.u_gradient.slice_loop[1]$_DFF_P_/D``,estimate
-   Writes into u_weight_ram0,"setup, SS",+456.8,``u_wt_writer.ram_wen[0]$_SDFF_PP0_/QN``,``u_weight_ram0.u_macro/wen_in``,estimate
+   Writes into u_weight_ram0,"setup, SS",+456.6,``u_wt_writer.ram_wen[0]$_SDFF_PP0_/QN``,``u_weight_ram0.u_macro/wen_in``,estimate
    Writes into u_weight_ram0,"hold, SS",+114.4,``u_wt_writer.ram_wdata[30]$_DFF_P_/QN``,``u_weight_ram0.u_macro/wdata_in[30]``,estimate
    Writes into u_weight_ram0,"hold, FF",+33.8,``u_wt_writer.ram_wdata[22]$_DFF_P_/QN``,``u_weight_ram0.u_macro/wdata_in[22]``,estimate
    Writes into u_weight_ram1,"setup, SS",+460.8,``u_wt_writer.ram_wdata[56]$_DFF_P_/QN``,``u_weight_ram1.u_macro/wdata_in[10]``,estimate
    Writes into u_weight_ram1,"hold, SS",+85.0,``u_wt_writer.ram_wdata[57]$_DFF_P_/QN``,``u_weight_ram1.u_macro/wdata_in[11]``,estimate
    Writes into u_weight_ram1,"hold, FF",+13.9,``u_wt_writer.ram_wdata[57]$_DFF_P_/QN``,``u_weight_ram1.u_macro/wdata_in[11]``,estimate
-   Writes into u_weight_ram2,"setup, SS",+509.5,``u_wt_writer.ram_waddr[14]$_DFF_P_/QN``,``u_weight_ram2.u_macro/waddr_in[4]``,estimate
-   Writes into u_weight_ram2,"hold, SS",+121.4,``u_wt_writer.ram_wdata[129]$_DFF_P_/QN``,``u_weight_ram2.u_macro/wdata_in[37]``,estimate
-   Writes into u_weight_ram2,"hold, FF",+24.7,``u_wt_writer.ram_wdata[129]$_DFF_P_/QN``,``u_weight_ram2.u_macro/wdata_in[37]``,estimate
-   Writes into u_weight_ram3,"setup, SS",+433.2,``u_wt_writer.ram_wdata[146]$_DFF_P_/QN``,``u_weight_ram3.u_macro/wdata_in[8]``,estimate
-   Writes into u_weight_ram3,"hold, SS",+146.7,``u_wt_writer.ram_wdata[177]$_DFF_P_/QN``,``u_weight_ram3.u_macro/wdata_in[39]``,estimate
-   Writes into u_weight_ram3,"hold, FF",+42.8,``u_wt_writer.ram_wdata[177]$_DFF_P_/QN``,``u_weight_ram3.u_macro/wdata_in[39]``,estimate
+   Writes into u_weight_ram2,"setup, SS",+509.3,``u_wt_writer.ram_waddr[14]$_DFF_P_/QN``,``u_weight_ram2.u_macro/waddr_in[4]``,estimate
+   Writes into u_weight_ram2,"hold, SS",+121.7,``u_wt_writer.ram_wdata[129]$_DFF_P_/QN``,``u_weight_ram2.u_macro/wdata_in[37]``,estimate
+   Writes into u_weight_ram2,"hold, FF",+24.8,``u_wt_writer.ram_wdata[129]$_DFF_P_/QN``,``u_weight_ram2.u_macro/wdata_in[37]``,estimate
+   Writes into u_weight_ram3,"setup, SS",+433.0,``u_wt_writer.ram_wdata[146]$_DFF_P_/QN``,``u_weight_ram3.u_macro/wdata_in[8]``,estimate
+   Writes into u_weight_ram3,"hold, SS",+146.9,``u_wt_writer.ram_wdata[177]$_DFF_P_/QN``,``u_weight_ram3.u_macro/wdata_in[39]``,estimate
+   Writes into u_weight_ram3,"hold, FF",+42.9,``u_wt_writer.ram_wdata[177]$_DFF_P_/QN``,``u_weight_ram3.u_macro/wdata_in[39]``,estimate
    Writes into u_adapt.u_accum_ram,"setup, SS",+200.8,``u_adapt.u_acc_pipe.s2_sum[58]$_DFF_P_/QN``,``u_adapt.u_accum_ram.u_macro/wdata_in[58]``,estimate
    Writes into u_adapt.u_accum_ram,"hold, SS",+125.8,``u_adapt.u_acc_pipe.s2_sum[42]$_DFF_P_/QN``,``u_adapt.u_accum_ram.u_macro/wdata_in[42]``,estimate
    Writes into u_adapt.u_accum_ram,"hold, FF",+43.7,``u_adapt.u_acc_pipe.s2_addr[3]$_DFF_P_/QN``,``u_adapt.u_accum_ram.u_macro/waddr_in[3]``,estimate
-   Writes into u_adapt.u_ref_ram,"setup, SS",+192.9,``u_adapt.u_capture.ref_write$_SDFF_PP0_/QN``,``u_adapt.u_ref_ram.u_macro/addr_in[3]``,estimate
+   Writes into u_adapt.u_ref_ram,"setup, SS",+192.7,``u_adapt.u_capture.ref_write$_SDFF_PP0_/QN``,``u_adapt.u_ref_ram.u_macro/addr_in[3]``,estimate
    Writes into u_adapt.u_ref_ram,"hold, SS",+65.3,``u_adapt.u_capture.ref_data[1]$_DFF_P_/QN``,``u_adapt.u_ref_ram.u_macro/wd_in[1]``,estimate
    Writes into u_adapt.u_ref_ram,"hold, FF",+12.4,``u_adapt.u_capture.ref_data[1]$_DFF_P_/QN``,``u_adapt.u_ref_ram.u_macro/wd_in[1]``,estimate
    Writes into u_adapt.u_loop_ram,"setup, SS",+231.8,``u_adapt.u_gradient.cycle[0]$_SDFFE_PP0P_/QN``,``u_adapt.u_loop_ram.u_macro/addr_in[0]``,estimate
    Writes into u_adapt.u_loop_ram,"hold, SS",+77.9,``u_adapt.u_capture.loop_data[43]$_DFF_P_/QN``,``u_adapt.u_loop_ram.u_macro/wd_in[43]``,estimate
    Writes into u_adapt.u_loop_ram,"hold, FF",+19.6,``u_adapt.u_capture.loop_data[43]$_DFF_P_/QN``,``u_adapt.u_loop_ram.u_macro/wd_in[43]``,estimate
-   Into lane 0,"setup, SS",+256.1,``u_wt_writer.wt_page$_SDFFE_PP0P_/QN``,``u_lane0/u_frame_builder.beat_page$_SDFF_PP0_/D``,
+   Into lane 0,"setup, SS",+255.8,``u_wt_writer.wt_page$_SDFFE_PP0P_/QN``,``u_lane0/u_frame_builder.beat_page$_SDFF_PP0_/D``,
    Into lane 0,"hold, SS",+97.1,``u_smp_rx.frm_data[8]$_DFF_P_/QN``,``u_lane0/u_frame_builder.beat_data[8]$_DFF_P_/D``,
    Into lane 0,"hold, FF",+34.9,``u_smp_rx.frm_data[8]$_DFF_P_/QN``,``u_lane0/u_frame_builder.beat_data[8]$_DFF_P_/D``,
    Out of lane 0,"setup, SS",+34.1,``u_lane0/u_dac_port.dac_valid$_SDFF_PP0_/QN``,``dac_valid0``,
    Out of lane 0,"hold, SS",+157.3,``u_lane0/u_bin_eq.wt_raddr[4]$_SDFFE_PP0P_/QN``,``u_weight_ram0.u_macro/raddr_in[4]``,estimate
    Out of lane 0,"hold, FF",+38.0,``u_lane0/u_bin_eq.wt_raddr[4]$_SDFFE_PP0P_/QN``,``u_weight_ram0.u_macro/raddr_in[4]``,estimate
-   Into lane 1,"setup, SS",+343.5,``u_wt_writer.wt_page$_SDFFE_PP0P_/QN``,``u_lane1/u_frame_builder.beat_page$_SDFF_PP0_/D``,
+   Into lane 1,"setup, SS",+343.3,``u_wt_writer.wt_page$_SDFFE_PP0P_/QN``,``u_lane1/u_frame_builder.beat_page$_SDFF_PP0_/D``,
    Into lane 1,"hold, SS",+109.0,``u_weight_ram1.u_macro/rdata_out[20]``,``u_lane1/u_bin_eq.m_vr[9]$_DFF_P_/D``,estimate
    Into lane 1,"hold, FF",+53.3,``u_smp_rx.frm_start[1]$_SDFF_PP0_/QN``,``u_lane1/u_frame_builder.beat_start$_SDFF_PP0_/D``,
    Out of lane 1,"setup, SS",+34.2,``u_lane1/u_dac_port.dac_valid$_SDFF_PP0_/QN``,``dac_valid1``,
    Out of lane 1,"hold, SS",+110.7,``u_lane1/u_bin_eq.wt_raddr[2]$_SDFFE_PP0P_/QN``,``u_weight_ram1.u_macro/raddr_in[2]``,estimate
    Out of lane 1,"hold, FF",+26.5,``u_lane1/u_bin_eq.wt_raddr[2]$_SDFFE_PP0P_/QN``,``u_weight_ram1.u_macro/raddr_in[2]``,estimate
-   Into lane 2,"setup, SS",+342.7,``u_wt_writer.wt_page$_SDFFE_PP0P_/QN``,``u_lane2/u_frame_builder.beat_page$_SDFF_PP0_/D``,
+   Into lane 2,"setup, SS",+342.4,``u_wt_writer.wt_page$_SDFFE_PP0P_/QN``,``u_lane2/u_frame_builder.beat_page$_SDFF_PP0_/D``,
    Into lane 2,"hold, SS",+120.5,``u_weight_ram2.u_macro/rdata_out[21]``,``u_lane2/u_bin_eq.m_vr[10]$_DFF_P_/D``,estimate
-   Into lane 2,"hold, FF",+57.3,``u_smp_rx.frm_start[2]$_SDFF_PP0_/QN``,``u_lane2/u_frame_builder.beat_start$_SDFF_PP0_/D``,
+   Into lane 2,"hold, FF",+57.4,``u_smp_rx.frm_start[2]$_SDFF_PP0_/QN``,``u_lane2/u_frame_builder.beat_start$_SDFF_PP0_/D``,
    Out of lane 2,"setup, SS",+32.8,``u_lane2/u_dac_port.dac_valid$_SDFF_PP0_/QN``,``dac_valid2``,
-   Out of lane 2,"hold, SS",+108.0,``u_lane2/u_frame_builder.frame_error$_SDFF_PP0_/QN``,``u_regs.frm_err_in[2]$_SDFF_PP0_/D``,
+   Out of lane 2,"hold, SS",+107.8,``u_lane2/u_frame_builder.frame_error$_SDFF_PP0_/QN``,``u_regs.frm_err_in[2]$_SDFF_PP0_/D``,
    Out of lane 2,"hold, FF",+38.0,``u_lane2/u_bin_eq.wt_raddr[4]$_SDFFE_PP0P_/QN``,``u_weight_ram2.u_macro/raddr_in[4]``,estimate
-   Into lane 3,"setup, SS",+257.6,``scan_in[25]``,``u_lane3/u_fwd_transform.g_stage[1].u_stage.g_multiply.g_eighth.u_twiddle.operand_re[8]$_DFF_P_/SI``,
+   Into lane 3,"setup, SS",+257.7,``scan_in[25]``,``u_lane3/u_fwd_transform.g_stage[1].u_stage.g_multiply.g_eighth.u_twiddle.operand_re[8]$_DFF_P_/SI``,
    Into lane 3,"hold, SS",+133.5,``u_weight_ram3.u_macro/rdata_out[21]``,``u_lane3/u_bin_eq.m_vr[10]$_DFF_P_/D``,estimate
    Into lane 3,"hold, FF",+63.5,``u_smp_rx.frm_start[3]$_SDFF_PP0_/QN``,``u_lane3/u_frame_builder.beat_start$_SDFF_PP0_/D``,
    Out of lane 3,"setup, SS",+32.6,``u_lane3/u_dac_port.dac_valid$_SDFF_PP0_/QN``,``dac_valid3``,
@@ -180,41 +183,50 @@ Functional mode (``txeq``):
    Out of lane 3,"hold, FF",+38.1,``u_lane3/u_bin_eq.wt_ren$_SDFF_PP0_/QN``,``u_weight_ram3.u_macro/ren_in``,estimate
    "Sample input (smp_*, frames and packets)","setup, SS",+135.6,``smp_data[6]``,``u_smp_rx.in_data[6]$_DFF_P_/D``,
    "Sample input (smp_*, frames and packets)","hold, SS",+80.8,``smp_data[54]``,``u_smp_rx.in_data[54]$_DFF_P_/D``,
-   "Sample input (smp_*, frames and packets)","hold, FF",+31.2,``smp_data[54]``,``u_smp_rx.in_data[54]$_DFF_P_/D``,
-   Packets (beat register to decoder),"setup, SS",+204.1,``u_smp_rx.beat_data[58]$_DFF_P_/QN``,``u_pkt_dec.hdr_err$_SDFF_PP0_/D``,
-   Packets (beat register to decoder),"hold, SS",+79.6,``u_smp_rx.beat_data[47]$_DFF_P_/QN``,``u_pkt_dec.load_beat_data[47]$_DFF_P_/D``,
-   Packets (beat register to decoder),"hold, FF",+27.8,``u_smp_rx.beat_data[47]$_DFF_P_/QN``,``u_pkt_dec.load_beat_data[47]$_DFF_P_/D``,
-   Register block (u_regs),"setup, SS",+148.2,``u_regs.epochs_aborted[1]$_SDFFE_PP0P_/QN``,``u_regs.epochs_aborted[15]$_SDFFE_PP0P_/D``,
-   Register block (u_regs),"hold, SS",+76.3,``u_regs.timeout[17]$_SDFFE_PP0P_/QN``,``u_regs.timeout[17]$_SDFFE_PP0P_/D``,
-   Register block (u_regs),"hold, FF",+28.6,``u_pkt_dec.reg_wr_data[18]$_DFF_P_/QN``,``u_regs.timeout[18]$_SDFFE_PP0P_/D``,
-   Status queue writes (register reads and events),"setup, SS",+30.8,``u_status.head[1]$_SDFF_PP0_/QN``,``u_status.queue_data[2][0]$_DFFE_PP_/D``,
+   "Sample input (smp_*, frames and packets)","hold, FF",+31.1,``smp_data[54]``,``u_smp_rx.in_data[54]$_DFF_P_/D``,
+   Packets (beat register to decoder),"setup, SS",+204.2,``u_smp_rx.beat_data[58]$_DFF_P_/QN``,``u_pkt_dec.hdr_err$_SDFF_PP0_/D``,
+   Packets (beat register to decoder),"hold, SS",+79.4,``u_smp_rx.beat_data[47]$_DFF_P_/QN``,``u_pkt_dec.load_beat_data[47]$_DFF_P_/D``,
+   Packets (beat register to decoder),"hold, FF",+27.7,``u_smp_rx.beat_data[47]$_DFF_P_/QN``,``u_pkt_dec.load_beat_data[47]$_DFF_P_/D``,
+   Register block (u_regs),"setup, SS",+148.1,``u_regs.epochs_aborted[1]$_SDFFE_PP0P_/QN``,``u_regs.epochs_aborted[15]$_SDFFE_PP0P_/D``,
+   Register block (u_regs),"hold, SS",+57.6,``u_pkt_dec.reg_wr_valid$_SDFF_PP0_/QN``,``u_regs.errors[9]$_SDFFE_PP0P_/D``,
+   Register block (u_regs),"hold, FF",+23.5,``u_pkt_dec.reg_wr_valid$_SDFF_PP0_/QN``,``u_regs.errors[9]$_SDFFE_PP0P_/D``,
+   Status queue writes (register reads and events),"setup, SS",+30.6,``u_status.head[1]$_SDFF_PP0_/QN``,``u_status.queue_data[2][0]$_DFFE_PP_/D``,
    Status queue writes (register reads and events),"hold, SS",+58.8,``u_status.queue_data[0][50]$_DFFE_PP_/QN``,``u_status.queue_data[0][50]$_DFFE_PP_/D``,
    Status queue writes (register reads and events),"hold, FF",+24.0,``u_status.queue_data[0][50]$_DFFE_PP_/QN``,``u_status.queue_data[0][50]$_DFFE_PP_/D``,
+   ERRORS bit 9 set by a write to a read-only register,"setup, SS",+480.8,``u_pkt_dec.reg_wr_addr[2]$_DFF_P_/QN``,``u_regs.errors[9]$_SDFFE_PP0P_/D``,
+   ERRORS bit 9 set by a write to a read-only register,"hold, SS",+57.6,``u_pkt_dec.reg_wr_valid$_SDFF_PP0_/QN``,``u_regs.errors[9]$_SDFFE_PP0P_/D``,
+   ERRORS bit 9 set by a write to a read-only register,"hold, FF",+23.5,``u_pkt_dec.reg_wr_valid$_SDFF_PP0_/QN``,``u_regs.errors[9]$_SDFFE_PP0P_/D``,
+   ERRORS bit 9 read into the status queue,"setup, SS",+410.2,``u_regs.errors[9]$_SDFFE_PP0P_/QN``,``u_status.queue_data[3][9]$_DFFE_PP_/D``,
+   ERRORS bit 9 read into the status queue,"hold, SS",+222.5,``u_regs.errors[9]$_SDFFE_PP0P_/QN``,``u_status.queue_data[0][9]$_DFFE_PP_/D``,
+   ERRORS bit 9 read into the status queue,"hold, FF",+102.9,``u_regs.errors[9]$_SDFFE_PP0P_/QN``,``u_status.queue_data[0][9]$_DFFE_PP_/D``,
+   ID bits 1:0 read into the status queue,"setup, SS",+158.0,``u_core_rst_sync.rst_n_out$_DFF_P_/QN``,``u_status.queue_data[3][0]$_DFFE_PP_/D``,
+   ID bits 1:0 read into the status queue,"hold, SS",+183.1,``u_regs.errors[0]$_SDFF_PP0_/QN``,``u_status.queue_data[0][0]$_DFFE_PP_/D``,
+   ID bits 1:0 read into the status queue,"hold, FF",+82.6,``u_regs.errors[0]$_SDFF_PP0_/QN``,``u_status.queue_data[0][0]$_DFFE_PP_/D``,
    Loopback input (lb_*),"setup, SS",+543.6,``lb_data[21]``,``u_adapt.u_lb_framer.in_data[21]$_DFF_P_/D``,
    Loopback input (lb_*),"hold, SS",+148.8,``lb_data[17]``,``u_adapt.u_lb_framer.in_data[17]$_DFF_P_/D``,
    Loopback input (lb_*),"hold, FF",+62.1,``lb_data[17]``,``u_adapt.u_lb_framer.in_data[17]$_DFF_P_/D``,
-   Status output (sts_*),"setup, SS",+131.6,``u_status.sts_valid$_SDFF_PP0_/QN``,``sts_valid``,
-   Status output (sts_*),"hold, SS",+225.1,``u_status.sts_data[25]$_DFFE_PP_/QN``,``sts_data[25]``,
+   Status output (sts_*),"setup, SS",+131.4,``u_status.sts_valid$_SDFF_PP0_/QN``,``sts_valid``,
+   Status output (sts_*),"hold, SS",+225.2,``u_status.sts_data[25]$_DFFE_PP_/QN``,``sts_data[25]``,
    Status output (sts_*),"hold, FF",+112.1,``u_status.sts_data[25]$_DFFE_PP_/QN``,``sts_data[25]``,
    "DAC outputs (dac_data*, dac_valid*)","setup, SS",+32.6,``u_lane3/u_dac_port.dac_valid$_SDFF_PP0_/QN``,``dac_valid3``,
    "DAC outputs (dac_data*, dac_valid*)","hold, SS",+272.6,``u_lane1/u_dac_port.dac_data[7]$_DFFE_PP_/QN``,``dac_data1[7]``,
    "DAC outputs (dac_data*, dac_valid*)","hold, FF",+153.7,``u_lane1/u_dac_port.dac_data[7]$_DFFE_PP_/QN``,``dac_data1[7]``,
    Reset inputs,"setup, SS",+417.1,``core_rst_n``,``u_lane3/u_core_rst_sync.first$_DFF_P_/D``,
-   Scan inputs,"setup, SS",+257.6,``scan_in[25]``,``u_lane3/u_fwd_transform.g_stage[1].u_stage.g_multiply.g_eighth.u_twiddle.operand_re[8]$_DFF_P_/SI``,
+   Scan inputs,"setup, SS",+257.7,``scan_in[25]``,``u_lane3/u_fwd_transform.g_stage[1].u_stage.g_multiply.g_eighth.u_twiddle.operand_re[8]$_DFF_P_/SI``,
    Scan outputs,"setup, SS",+272.9,``u_adapt.u_lb_framer.held_data[26]$_DFF_P_/QN``,``scan_out[39]``,
    "Loopback FIFO, mon_clk to core_clk","setup, SS",+542.4,``u_adapt.u_loop_fifo.storage[3][18]$_DFFE_PP_/QN``,``u_adapt.u_capture.word_data[18]$_DFF_P_/D``,
    "Loopback FIFO, core_clk to mon_clk","setup, SS",+747.9,``u_adapt.u_loop_fifo.read_request$_SDFFE_PP1P_/QN``,``u_adapt.u_loop_fifo.u_sync_to_write.first[1]$_SDFF_PP0_/D``,
    "DAC FIFOs, core_clk to dac_clk0-3","setup, SS",+557.1,``u_lane3/u_dac_fifo.storage[8][15]$_DFFE_PP_/QN``,``u_lane3/u_dac_port.dac_data[15]$_DFFE_PP_/D``,
    "DAC FIFOs, dac_clk0-3 to core_clk","setup, SS",+751.1,``u_lane2/u_dac_fifo.read_request$_SDFFE_PP1P_/QN``,``u_lane2/u_dac_fifo.u_sync_to_write.first[1]$_SDFF_PP0_/D``,
-   Scan chains in the lanes,"setup, SS",+257.6,``scan_in[25]``,``u_lane3/u_fwd_transform.g_stage[1].u_stage.g_multiply.g_eighth.u_twiddle.operand_re[8]$_DFF_P_/SI``,
+   Scan chains in the lanes,"setup, SS",+257.7,``scan_in[25]``,``u_lane3/u_fwd_transform.g_stage[1].u_stage.g_multiply.g_eighth.u_twiddle.operand_re[8]$_DFF_P_/SI``,
    Scan chains in the lanes,"hold, SS",+27.0,``u_lane2/u_inv_transform.g_stage[3].u_stage.u_butterfly.line_index[0][3]$_DFF_P_/QN``,``u_lane2/u_inv_transform.g_stage[3].u_stage.g_multiply.g_general.u_twiddle.product_tag[2]$_DFF_P_/SI``,
-   Scan chains in the lanes,"hold, FF",+6.9,``u_lane3/u_inv_transform.g_stage[3].u_stage.u_butterfly.line_index[0][3]$_DFF_P_/QN``,``u_lane3/u_inv_transform.g_stage[3].u_stage.g_multiply.g_general.u_twiddle.product_tag[2]$_DFF_P_/SI``,
+   Scan chains in the lanes,"hold, FF",+6.9,``u_lane0/u_inv_transform.g_stage[3].u_stage.u_butterfly.line_index[0][3]$_DFF_P_/QN``,``u_lane0/u_inv_transform.g_stage[3].u_stage.g_multiply.g_general.u_twiddle.product_tag[2]$_DFF_P_/SI``,
    Scan chains of the top,"setup, SS",+467.7,``scan_in[38]``,``u_adapt.u_window.partial[3][12]$_DFF_P_/SI``,
-   Scan chains of the top,"hold, SS",+33.1,``u_adapt.u_loop_fifo.storage[15][3]$_DFFE_PP_/QN``,``u_adapt.u_loop_fifo.storage[10][18]$_DFFE_PP_/SI``,
+   Scan chains of the top,"hold, SS",+33.0,``u_status.fifo_word[17][13]$_DFFE_PP_/QN``,``u_status.fifo_word[17][8]$_DFFE_PP_/SI``,
    Scan chains of the top,"hold, FF",+9.8,``u_adapt.u_acc_pipe.s0_data[59]$_DFF_P_/QN``,``u_adapt.u_window.write_data[43]$_DFFE_PP_/SI``,
-   All paths,"setup, SS",+27.7,``u_lane3/u_inv_transform.g_stage[3].u_stage.g_multiply.g_general.u_twiddle.mult_im[1]$_DFF_P_/QN``,``u_lane3/u_inv_transform.g_stage[3].u_stage.g_multiply.g_general.u_twiddle.prod_ii[27]$_DFF_P_/D``,
+   All paths,"setup, SS",+27.7,``u_lane1/u_inv_transform.g_stage[3].u_stage.g_multiply.g_general.u_twiddle.mult_im[1]$_DFF_P_/QN``,``u_lane1/u_inv_transform.g_stage[3].u_stage.g_multiply.g_general.u_twiddle.prod_ii[27]$_DFF_P_/D``,
    All paths,"hold, SS",+27.0,``u_lane2/u_inv_transform.g_stage[3].u_stage.u_butterfly.line_index[0][3]$_DFF_P_/QN``,``u_lane2/u_inv_transform.g_stage[3].u_stage.g_multiply.g_general.u_twiddle.product_tag[2]$_DFF_P_/SI``,
-   All paths,"hold, FF",+6.9,``u_lane3/u_inv_transform.g_stage[3].u_stage.u_butterfly.line_index[0][3]$_DFF_P_/QN``,``u_lane3/u_inv_transform.g_stage[3].u_stage.g_multiply.g_general.u_twiddle.product_tag[2]$_DFF_P_/SI``,
+   All paths,"hold, FF",+6.9,``u_lane0/u_inv_transform.g_stage[3].u_stage.u_butterfly.line_index[0][3]$_DFF_P_/QN``,``u_lane0/u_inv_transform.g_stage[3].u_stage.g_multiply.g_general.u_twiddle.product_tag[2]$_DFF_P_/SI``,
 
 Shift mode (``txeq``):
 
@@ -270,22 +282,22 @@ Shift mode (``txeq``):
    Capture memory reads,"setup, SS",+9607.3,``u_adapt.u_ref_ram.u_macro/rd_out[24]``,``u_adapt.u_gradient.slice_ref[8]$_DFF_P_/D``,estimate
    Capture memory reads,"hold, SS",+126.9,``u_adapt.u_loop_ram.u_macro/rd_out[51]``,``u_adapt.u_gradient.slice_loop[11]$_DFF_P_/D``,estimate
    Capture memory reads,"hold, FF",+145.2,``u_adapt.u_loop_ram.u_macro/rd_out[17]``,``u_adapt.u_gradient.slice_loop[1]$_DFF_P_/D``,estimate
-   Writes into u_weight_ram0,"setup, SS",+9547.8,``u_wt_writer.ram_wen[0]$_SDFF_PP0_/QN``,``u_weight_ram0.u_macro/wen_in``,estimate
+   Writes into u_weight_ram0,"setup, SS",+9547.6,``u_wt_writer.ram_wen[0]$_SDFF_PP0_/QN``,``u_weight_ram0.u_macro/wen_in``,estimate
    Writes into u_weight_ram0,"hold, SS",+114.4,``u_wt_writer.ram_wdata[30]$_DFF_P_/QN``,``u_weight_ram0.u_macro/wdata_in[30]``,estimate
    Writes into u_weight_ram0,"hold, FF",+33.8,``u_wt_writer.ram_wdata[22]$_DFF_P_/QN``,``u_weight_ram0.u_macro/wdata_in[22]``,estimate
    Writes into u_weight_ram1,"setup, SS",+9551.8,``u_wt_writer.ram_wdata[56]$_DFF_P_/QN``,``u_weight_ram1.u_macro/wdata_in[10]``,estimate
    Writes into u_weight_ram1,"hold, SS",+85.0,``u_wt_writer.ram_wdata[57]$_DFF_P_/QN``,``u_weight_ram1.u_macro/wdata_in[11]``,estimate
    Writes into u_weight_ram1,"hold, FF",+13.9,``u_wt_writer.ram_wdata[57]$_DFF_P_/QN``,``u_weight_ram1.u_macro/wdata_in[11]``,estimate
-   Writes into u_weight_ram2,"setup, SS",+9600.5,``u_wt_writer.ram_waddr[14]$_DFF_P_/QN``,``u_weight_ram2.u_macro/waddr_in[4]``,estimate
-   Writes into u_weight_ram2,"hold, SS",+121.4,``u_wt_writer.ram_wdata[129]$_DFF_P_/QN``,``u_weight_ram2.u_macro/wdata_in[37]``,estimate
-   Writes into u_weight_ram2,"hold, FF",+24.7,``u_wt_writer.ram_wdata[129]$_DFF_P_/QN``,``u_weight_ram2.u_macro/wdata_in[37]``,estimate
-   Writes into u_weight_ram3,"setup, SS",+9524.2,``u_wt_writer.ram_wdata[146]$_DFF_P_/QN``,``u_weight_ram3.u_macro/wdata_in[8]``,estimate
-   Writes into u_weight_ram3,"hold, SS",+146.7,``u_wt_writer.ram_wdata[177]$_DFF_P_/QN``,``u_weight_ram3.u_macro/wdata_in[39]``,estimate
-   Writes into u_weight_ram3,"hold, FF",+42.8,``u_wt_writer.ram_wdata[177]$_DFF_P_/QN``,``u_weight_ram3.u_macro/wdata_in[39]``,estimate
+   Writes into u_weight_ram2,"setup, SS",+9600.3,``u_wt_writer.ram_waddr[14]$_DFF_P_/QN``,``u_weight_ram2.u_macro/waddr_in[4]``,estimate
+   Writes into u_weight_ram2,"hold, SS",+121.7,``u_wt_writer.ram_wdata[129]$_DFF_P_/QN``,``u_weight_ram2.u_macro/wdata_in[37]``,estimate
+   Writes into u_weight_ram2,"hold, FF",+24.8,``u_wt_writer.ram_wdata[129]$_DFF_P_/QN``,``u_weight_ram2.u_macro/wdata_in[37]``,estimate
+   Writes into u_weight_ram3,"setup, SS",+9524.0,``u_wt_writer.ram_wdata[146]$_DFF_P_/QN``,``u_weight_ram3.u_macro/wdata_in[8]``,estimate
+   Writes into u_weight_ram3,"hold, SS",+146.9,``u_wt_writer.ram_wdata[177]$_DFF_P_/QN``,``u_weight_ram3.u_macro/wdata_in[39]``,estimate
+   Writes into u_weight_ram3,"hold, FF",+42.9,``u_wt_writer.ram_wdata[177]$_DFF_P_/QN``,``u_weight_ram3.u_macro/wdata_in[39]``,estimate
    Writes into u_adapt.u_accum_ram,"setup, SS",+9291.8,``u_adapt.u_acc_pipe.s2_sum[58]$_DFF_P_/QN``,``u_adapt.u_accum_ram.u_macro/wdata_in[58]``,estimate
    Writes into u_adapt.u_accum_ram,"hold, SS",+125.8,``u_adapt.u_acc_pipe.s2_sum[42]$_DFF_P_/QN``,``u_adapt.u_accum_ram.u_macro/wdata_in[42]``,estimate
    Writes into u_adapt.u_accum_ram,"hold, FF",+43.7,``u_adapt.u_acc_pipe.s2_addr[3]$_DFF_P_/QN``,``u_adapt.u_accum_ram.u_macro/waddr_in[3]``,estimate
-   Writes into u_adapt.u_ref_ram,"setup, SS",+9283.9,``u_adapt.u_capture.ref_write$_SDFF_PP0_/QN``,``u_adapt.u_ref_ram.u_macro/addr_in[3]``,estimate
+   Writes into u_adapt.u_ref_ram,"setup, SS",+9283.7,``u_adapt.u_capture.ref_write$_SDFF_PP0_/QN``,``u_adapt.u_ref_ram.u_macro/addr_in[3]``,estimate
    Writes into u_adapt.u_ref_ram,"hold, SS",+65.3,``u_adapt.u_capture.ref_data[1]$_DFF_P_/QN``,``u_adapt.u_ref_ram.u_macro/wd_in[1]``,estimate
    Writes into u_adapt.u_ref_ram,"hold, FF",+12.4,``u_adapt.u_capture.ref_data[1]$_DFF_P_/QN``,``u_adapt.u_ref_ram.u_macro/wd_in[1]``,estimate
    Writes into u_adapt.u_loop_ram,"setup, SS",+9322.8,``u_adapt.u_gradient.cycle[0]$_SDFFE_PP0P_/QN``,``u_adapt.u_loop_ram.u_macro/addr_in[0]``,estimate
@@ -293,65 +305,74 @@ Shift mode (``txeq``):
    Writes into u_adapt.u_loop_ram,"hold, FF",+19.6,``u_adapt.u_capture.loop_data[43]$_DFF_P_/QN``,``u_adapt.u_loop_ram.u_macro/wd_in[43]``,estimate
    Into lane 0,"setup, SS",+5631.5,``scan_in[0]``,``u_lane0/u_fwd_transform.g_stage[1].u_stage.g_multiply.g_eighth.u_twiddle.prod_re[16]$_DFF_P_/SI``,
    Into lane 0,"hold, SS",+57.8,``scan_in[7]``,``u_lane0/u_dac_fifo.u_sync_to_read.first[0]$_SDFF_PP0_/SI``,
-   Into lane 0,"hold, FF",+26.6,``scan_in[7]``,``u_lane0/u_dac_fifo.u_sync_to_read.first[0]$_SDFF_PP0_/SI``,
+   Into lane 0,"hold, FF",+26.5,``scan_in[7]``,``u_lane0/u_dac_fifo.u_sync_to_read.first[0]$_SDFF_PP0_/SI``,
    Out of lane 0,"setup, SS",+5510.3,``u_lane0/u_dac_fifo.read_request$_SDFFE_PP1P_/QN``,``scan_out[7]``,
    Out of lane 0,"hold, SS",+69.5,``u_lane0/u_dac_port.dac_data[7]$_DFFE_PP_/QN``,``dac_data0[7]``,
-   Out of lane 0,"hold, FF",+21.0,``u_lane0/u_dac_port.dac_data[7]$_DFFE_PP_/QN``,``dac_data0[7]``,
+   Out of lane 0,"hold, FF",+20.9,``u_lane0/u_dac_port.dac_data[7]$_DFFE_PP_/QN``,``dac_data0[7]``,
    Into lane 1,"setup, SS",+5489.1,``scan_in[9]``,``u_lane1/u_fwd_transform.g_stage[1].u_stage.g_multiply.g_eighth.u_twiddle.operand_re[8]$_DFF_P_/SI``,
    Into lane 1,"hold, SS",+76.3,``scan_in[15]``,``u_lane1/u_dac_fifo.u_sync_to_read.first[0]$_SDFF_PP0_/SI``,
-   Into lane 1,"hold, FF",+37.4,``scan_in[15]``,``u_lane1/u_dac_fifo.u_sync_to_read.first[0]$_SDFF_PP0_/SI``,
+   Into lane 1,"hold, FF",+37.2,``scan_in[15]``,``u_lane1/u_dac_fifo.u_sync_to_read.first[0]$_SDFF_PP0_/SI``,
    Out of lane 1,"setup, SS",+5383.5,``u_lane1/u_dac_fifo.read_request$_SDFFE_PP1P_/QN``,``scan_out[15]``,
    Out of lane 1,"hold, SS",+63.0,``u_lane1/u_dac_port.dac_data[7]$_DFFE_PP_/QN``,``dac_data1[7]``,
-   Out of lane 1,"hold, FF",+20.4,``u_lane1/u_dac_port.dac_data[7]$_DFFE_PP_/QN``,``dac_data1[7]``,
-   Into lane 2,"setup, SS",+5396.6,``scan_in[16]``,``u_lane2/u_fwd_transform.g_stage[1].u_stage.g_multiply.g_eighth.u_twiddle.prod_re[16]$_DFF_P_/SI``,
+   Out of lane 1,"hold, FF",+20.3,``u_lane1/u_dac_port.dac_data[7]$_DFFE_PP_/QN``,``dac_data1[7]``,
+   Into lane 2,"setup, SS",+5396.5,``scan_in[16]``,``u_lane2/u_fwd_transform.g_stage[1].u_stage.g_multiply.g_eighth.u_twiddle.prod_re[16]$_DFF_P_/SI``,
    Into lane 2,"hold, SS",+120.5,``u_weight_ram2.u_macro/rdata_out[21]``,``u_lane2/u_bin_eq.m_vr[10]$_DFF_P_/D``,estimate
-   Into lane 2,"hold, FF",+57.3,``u_smp_rx.frm_start[2]$_SDFF_PP0_/QN``,``u_lane2/u_frame_builder.beat_start$_SDFF_PP0_/D``,
-   Out of lane 2,"setup, SS",+5306.0,``u_lane2/u_dac_fifo.read_request$_SDFFE_PP1P_/QN``,``scan_out[23]``,
+   Into lane 2,"hold, FF",+57.4,``u_smp_rx.frm_start[2]$_SDFF_PP0_/QN``,``u_lane2/u_frame_builder.beat_start$_SDFF_PP0_/D``,
+   Out of lane 2,"setup, SS",+5305.9,``u_lane2/u_dac_fifo.read_request$_SDFFE_PP1P_/QN``,``scan_out[23]``,
    Out of lane 2,"hold, SS",+63.1,``u_lane2/u_dac_port.dac_data[7]$_DFFE_PP_/QN``,``dac_data2[7]``,
-   Out of lane 2,"hold, FF",+23.7,``u_lane2/u_dac_port.dac_data[7]$_DFFE_PP_/QN``,``dac_data2[7]``,
+   Out of lane 2,"hold, FF",+23.6,``u_lane2/u_dac_port.dac_data[7]$_DFFE_PP_/QN``,``dac_data2[7]``,
    Into lane 3,"setup, SS",+5238.5,``scan_in[25]``,``u_lane3/u_fwd_transform.g_stage[1].u_stage.g_multiply.g_eighth.u_twiddle.operand_re[8]$_DFF_P_/SI``,
    Into lane 3,"hold, SS",+133.5,``u_weight_ram3.u_macro/rdata_out[21]``,``u_lane3/u_bin_eq.m_vr[10]$_DFF_P_/D``,estimate
    Into lane 3,"hold, FF",+63.5,``u_smp_rx.frm_start[3]$_SDFF_PP0_/QN``,``u_lane3/u_frame_builder.beat_start$_SDFF_PP0_/D``,
    Out of lane 3,"setup, SS",+5289.7,``u_lane3/u_dac_fifo.read_request$_SDFFE_PP1P_/QN``,``scan_out[31]``,
    Out of lane 3,"hold, SS",+51.2,``u_lane3/u_dac_port.dac_data[7]$_DFFE_PP_/QN``,``dac_data3[7]``,
-   Out of lane 3,"hold, FF",+21.1,``u_lane3/u_dac_port.dac_data[7]$_DFFE_PP_/QN``,``dac_data3[7]``,
+   Out of lane 3,"hold, FF",+21.0,``u_lane3/u_dac_port.dac_data[7]$_DFFE_PP_/QN``,``dac_data3[7]``,
    "Sample input (smp_*, frames and packets)","setup, SS",+5632.5,``smp_data[6]``,``u_smp_rx.in_data[6]$_DFF_P_/D``,
    "Sample input (smp_*, frames and packets)","hold, SS",+77.4,``smp_data[54]``,``u_smp_rx.in_data[54]$_DFF_P_/D``,
-   "Sample input (smp_*, frames and packets)","hold, FF",+29.7,``smp_data[54]``,``u_smp_rx.in_data[54]$_DFF_P_/D``,
-   Packets (beat register to decoder),"setup, SS",+9295.1,``u_smp_rx.beat_data[58]$_DFF_P_/QN``,``u_pkt_dec.hdr_err$_SDFF_PP0_/D``,
-   Packets (beat register to decoder),"hold, SS",+79.6,``u_smp_rx.beat_data[47]$_DFF_P_/QN``,``u_pkt_dec.load_beat_data[47]$_DFF_P_/D``,
-   Packets (beat register to decoder),"hold, FF",+27.8,``u_smp_rx.beat_data[47]$_DFF_P_/QN``,``u_pkt_dec.load_beat_data[47]$_DFF_P_/D``,
-   Register block (u_regs),"setup, SS",+9239.2,``u_regs.epochs_aborted[1]$_SDFFE_PP0P_/QN``,``u_regs.epochs_aborted[15]$_SDFFE_PP0P_/D``,
-   Register block (u_regs),"hold, SS",+76.3,``u_regs.timeout[17]$_SDFFE_PP0P_/QN``,``u_regs.timeout[17]$_SDFFE_PP0P_/D``,
-   Register block (u_regs),"hold, FF",+28.6,``u_pkt_dec.reg_wr_data[18]$_DFF_P_/QN``,``u_regs.timeout[18]$_SDFFE_PP0P_/D``,
-   Status queue writes (register reads and events),"setup, SS",+9121.8,``u_status.head[1]$_SDFF_PP0_/QN``,``u_status.queue_data[2][0]$_DFFE_PP_/D``,
+   "Sample input (smp_*, frames and packets)","hold, FF",+29.6,``smp_data[54]``,``u_smp_rx.in_data[54]$_DFF_P_/D``,
+   Packets (beat register to decoder),"setup, SS",+9295.2,``u_smp_rx.beat_data[58]$_DFF_P_/QN``,``u_pkt_dec.hdr_err$_SDFF_PP0_/D``,
+   Packets (beat register to decoder),"hold, SS",+79.4,``u_smp_rx.beat_data[47]$_DFF_P_/QN``,``u_pkt_dec.load_beat_data[47]$_DFF_P_/D``,
+   Packets (beat register to decoder),"hold, FF",+27.7,``u_smp_rx.beat_data[47]$_DFF_P_/QN``,``u_pkt_dec.load_beat_data[47]$_DFF_P_/D``,
+   Register block (u_regs),"setup, SS",+9239.1,``u_regs.epochs_aborted[1]$_SDFFE_PP0P_/QN``,``u_regs.epochs_aborted[15]$_SDFFE_PP0P_/D``,
+   Register block (u_regs),"hold, SS",+57.6,``u_pkt_dec.reg_wr_valid$_SDFF_PP0_/QN``,``u_regs.errors[9]$_SDFFE_PP0P_/D``,
+   Register block (u_regs),"hold, FF",+23.5,``u_pkt_dec.reg_wr_valid$_SDFF_PP0_/QN``,``u_regs.errors[9]$_SDFFE_PP0P_/D``,
+   Status queue writes (register reads and events),"setup, SS",+9121.6,``u_status.head[1]$_SDFF_PP0_/QN``,``u_status.queue_data[2][0]$_DFFE_PP_/D``,
    Status queue writes (register reads and events),"hold, SS",+58.8,``u_status.queue_data[0][50]$_DFFE_PP_/QN``,``u_status.queue_data[0][50]$_DFFE_PP_/D``,
    Status queue writes (register reads and events),"hold, FF",+24.0,``u_status.queue_data[0][50]$_DFFE_PP_/QN``,``u_status.queue_data[0][50]$_DFFE_PP_/D``,
+   ERRORS bit 9 set by a write to a read-only register,"setup, SS",+9571.8,``u_pkt_dec.reg_wr_addr[2]$_DFF_P_/QN``,``u_regs.errors[9]$_SDFFE_PP0P_/D``,
+   ERRORS bit 9 set by a write to a read-only register,"hold, SS",+57.6,``u_pkt_dec.reg_wr_valid$_SDFF_PP0_/QN``,``u_regs.errors[9]$_SDFFE_PP0P_/D``,
+   ERRORS bit 9 set by a write to a read-only register,"hold, FF",+23.5,``u_pkt_dec.reg_wr_valid$_SDFF_PP0_/QN``,``u_regs.errors[9]$_SDFFE_PP0P_/D``,
+   ERRORS bit 9 read into the status queue,"setup, SS",+9501.2,``u_regs.errors[9]$_SDFFE_PP0P_/QN``,``u_status.queue_data[3][9]$_DFFE_PP_/D``,
+   ERRORS bit 9 read into the status queue,"hold, SS",+222.5,``u_regs.errors[9]$_SDFFE_PP0P_/QN``,``u_status.queue_data[0][9]$_DFFE_PP_/D``,
+   ERRORS bit 9 read into the status queue,"hold, FF",+102.9,``u_regs.errors[9]$_SDFFE_PP0P_/QN``,``u_status.queue_data[0][9]$_DFFE_PP_/D``,
+   ID bits 1:0 read into the status queue,"setup, SS",+9249.0,``u_core_rst_sync.rst_n_out$_DFF_P_/QN``,``u_status.queue_data[3][0]$_DFFE_PP_/D``,
+   ID bits 1:0 read into the status queue,"hold, SS",+183.1,``u_regs.errors[0]$_SDFF_PP0_/QN``,``u_status.queue_data[0][0]$_DFFE_PP_/D``,
+   ID bits 1:0 read into the status queue,"hold, FF",+82.6,``u_regs.errors[0]$_SDFF_PP0_/QN``,``u_status.queue_data[0][0]$_DFFE_PP_/D``,
    Loopback input (lb_*),"setup, SS",+5607.4,``lb_data[21]``,``u_adapt.u_lb_framer.in_data[21]$_DFF_P_/D``,
    Loopback input (lb_*),"hold, SS",+114.3,``lb_data[17]``,``u_adapt.u_lb_framer.in_data[17]$_DFF_P_/D``,
-   Loopback input (lb_*),"hold, FF",+38.0,``lb_data[17]``,``u_adapt.u_lb_framer.in_data[17]$_DFF_P_/D``,
-   Status output (sts_*),"setup, SS",+5542.9,``u_status.sts_valid$_SDFF_PP0_/QN``,``sts_valid``,
-   Status output (sts_*),"hold, SS",+224.7,``u_status.sts_data[25]$_DFFE_PP_/QN``,``sts_data[25]``,
-   Status output (sts_*),"hold, FF",+116.7,``u_status.sts_data[25]$_DFFE_PP_/QN``,``sts_data[25]``,
+   Loopback input (lb_*),"hold, FF",+37.9,``lb_data[17]``,``u_adapt.u_lb_framer.in_data[17]$_DFF_P_/D``,
+   Status output (sts_*),"setup, SS",+5542.8,``u_status.sts_valid$_SDFF_PP0_/QN``,``sts_valid``,
+   Status output (sts_*),"hold, SS",+224.8,``u_status.sts_data[25]$_DFFE_PP_/QN``,``sts_data[25]``,
+   Status output (sts_*),"hold, FF",+111.8,``u_status.sts_data[25]$_DFFE_PP_/QN``,``sts_data[25]``,
    "DAC outputs (dac_data*, dac_valid*)","setup, SS",+5719.8,``u_lane0/u_dac_port.dac_valid$_SDFF_PP0_/QN``,``dac_valid0``,
    "DAC outputs (dac_data*, dac_valid*)","hold, SS",+51.2,``u_lane3/u_dac_port.dac_data[7]$_DFFE_PP_/QN``,``dac_data3[7]``,
-   "DAC outputs (dac_data*, dac_valid*)","hold, FF",+20.4,``u_lane1/u_dac_port.dac_data[7]$_DFFE_PP_/QN``,``dac_data1[7]``,
+   "DAC outputs (dac_data*, dac_valid*)","hold, FF",+20.3,``u_lane1/u_dac_port.dac_data[7]$_DFFE_PP_/QN``,``dac_data1[7]``,
    Reset inputs,"setup, SS",+9508.1,``core_rst_n``,``u_lane3/u_core_rst_sync.first$_DFF_P_/D``,
    Scan inputs,"setup, SS",+5238.5,``scan_in[25]``,``u_lane3/u_fwd_transform.g_stage[1].u_stage.g_multiply.g_eighth.u_twiddle.operand_re[8]$_DFF_P_/SI``,
    Scan inputs,"hold, SS",+57.8,``scan_in[7]``,``u_lane0/u_dac_fifo.u_sync_to_read.first[0]$_SDFF_PP0_/SI``,
-   Scan inputs,"hold, FF",+26.6,``scan_in[7]``,``u_lane0/u_dac_fifo.u_sync_to_read.first[0]$_SDFF_PP0_/SI``,
+   Scan inputs,"hold, FF",+26.5,``scan_in[7]``,``u_lane0/u_dac_fifo.u_sync_to_read.first[0]$_SDFF_PP0_/SI``,
    Scan outputs,"setup, SS",+5260.2,``u_adapt.u_lb_framer.held_data[26]$_DFF_P_/QN``,``scan_out[39]``,
    Scan outputs,"hold, SS",+160.8,``u_adapt.u_gradient.u_transform.u_reorder.slot_data[10][19]$_DFFE_PP_/QN``,``scan_out[32]``,
-   Scan outputs,"hold, FF",+71.7,``u_adapt.u_gradient.u_transform.u_reorder.slot_data[10][19]$_DFFE_PP_/QN``,``scan_out[32]``,
+   Scan outputs,"hold, FF",+71.6,``u_adapt.u_gradient.u_transform.u_reorder.slot_data[10][19]$_DFFE_PP_/QN``,``scan_out[32]``,
    Scan chains in the lanes,"setup, SS",+5238.5,``scan_in[25]``,``u_lane3/u_fwd_transform.g_stage[1].u_stage.g_multiply.g_eighth.u_twiddle.operand_re[8]$_DFF_P_/SI``,
    Scan chains in the lanes,"hold, SS",+27.0,``u_lane2/u_inv_transform.g_stage[3].u_stage.u_butterfly.line_index[0][3]$_DFF_P_/QN``,``u_lane2/u_inv_transform.g_stage[3].u_stage.g_multiply.g_general.u_twiddle.product_tag[2]$_DFF_P_/SI``,
-   Scan chains in the lanes,"hold, FF",+6.9,``u_lane3/u_inv_transform.g_stage[3].u_stage.u_butterfly.line_index[0][3]$_DFF_P_/QN``,``u_lane3/u_inv_transform.g_stage[3].u_stage.g_multiply.g_general.u_twiddle.product_tag[2]$_DFF_P_/SI``,
-   Scan chains of the top,"setup, SS",+5456.3,``scan_in[38]``,``u_adapt.u_window.partial[3][12]$_DFF_P_/SI``,
-   Scan chains of the top,"hold, SS",+33.1,``u_adapt.u_loop_fifo.storage[15][3]$_DFFE_PP_/QN``,``u_adapt.u_loop_fifo.storage[10][18]$_DFFE_PP_/SI``,
+   Scan chains in the lanes,"hold, FF",+6.9,``u_lane0/u_inv_transform.g_stage[3].u_stage.u_butterfly.line_index[0][3]$_DFF_P_/QN``,``u_lane0/u_inv_transform.g_stage[3].u_stage.g_multiply.g_general.u_twiddle.product_tag[2]$_DFF_P_/SI``,
+   Scan chains of the top,"setup, SS",+5456.2,``scan_in[38]``,``u_adapt.u_window.partial[3][12]$_DFF_P_/SI``,
+   Scan chains of the top,"hold, SS",+33.0,``u_status.fifo_word[17][13]$_DFFE_PP_/QN``,``u_status.fifo_word[17][8]$_DFFE_PP_/SI``,
    Scan chains of the top,"hold, FF",+9.8,``u_adapt.u_acc_pipe.s0_data[59]$_DFF_P_/QN``,``u_adapt.u_window.write_data[43]$_DFFE_PP_/SI``,
    All paths,"setup, SS",+5238.5,``scan_in[25]``,``u_lane3/u_fwd_transform.g_stage[1].u_stage.g_multiply.g_eighth.u_twiddle.operand_re[8]$_DFF_P_/SI``,
    All paths,"hold, SS",+27.0,``u_lane2/u_inv_transform.g_stage[3].u_stage.u_butterfly.line_index[0][3]$_DFF_P_/QN``,``u_lane2/u_inv_transform.g_stage[3].u_stage.g_multiply.g_general.u_twiddle.product_tag[2]$_DFF_P_/SI``,
-   All paths,"hold, FF",+6.9,``u_lane3/u_inv_transform.g_stage[3].u_stage.u_butterfly.line_index[0][3]$_DFF_P_/QN``,``u_lane3/u_inv_transform.g_stage[3].u_stage.g_multiply.g_general.u_twiddle.product_tag[2]$_DFF_P_/SI``,
+   All paths,"hold, FF",+6.9,``u_lane0/u_inv_transform.g_stage[3].u_stage.u_butterfly.line_index[0][3]$_DFF_P_/QN``,``u_lane0/u_inv_transform.g_stage[3].u_stage.g_multiply.g_general.u_twiddle.product_tag[2]$_DFF_P_/SI``,
 
 Lane
 ----
@@ -492,12 +513,12 @@ register's setup or hold time. All are in ps.
    :header: Level,Class,Check,Slack,Stages,Start arrival,Cells,Wires,Clock skew,Capture clock,Setup or hold
    :widths: 8 16 10 7 6 8 7 7 8 8 8
 
-   ``txeq``,Scan chains in the lanes,"func hold, FF",+6.9,0,272.5,0.0,0.2,-17.4,282.3,6.7
+   ``txeq``,Scan chains in the lanes,"func hold, FF",+6.9,0,272.8,0.0,0.2,-17.4,282.8,6.7
    ``txeq``,Scan chains of the top,"func hold, FF",+9.8,1,271.5,20.8,11.6,-45.2,296.9,5.5
-   ``txeq``,All paths,"func hold, FF",+6.9,0,272.5,0.0,0.2,-17.4,282.3,6.7
-   ``txeq``,Scan chains in the lanes,"shift hold, FF",+6.9,0,273.2,0.0,0.2,-17.4,284.7,6.7
+   ``txeq``,All paths,"func hold, FF",+6.9,0,272.8,0.0,0.2,-17.4,282.8,6.7
+   ``txeq``,Scan chains in the lanes,"shift hold, FF",+6.9,0,273.5,0.0,0.2,-17.4,285.3,6.7
    ``txeq``,Scan chains of the top,"shift hold, FF",+9.8,1,272.2,20.8,11.6,-45.2,299.4,5.5
-   ``txeq``,All paths,"shift hold, FF",+6.9,0,273.2,0.0,0.2,-17.4,284.7,6.7
+   ``txeq``,All paths,"shift hold, FF",+6.9,0,273.5,0.0,0.2,-17.4,285.3,6.7
    ``txeq_lane``,Scan chains,"func hold, FF",+6.9,0,113.2,0.0,0.2,-17.4,96.5,6.7
    ``txeq_lane``,All paths,"func hold, FF",+6.9,0,113.2,0.0,0.2,-17.4,96.5,6.7
    ``txeq_lane``,Scan chains,"shift hold, FF",+6.9,0,113.2,0.0,0.2,-17.4,96.5,6.7
@@ -506,17 +527,17 @@ register's setup or hold time. All are in ps.
 Inputs
 ------
 
-SHA-256 of the netlists and parasitics that run release-1.4 read:
+SHA-256 of the netlists and parasitics that run release-1.5 read:
 
 .. csv-table::
    :header: File,"SHA-256, first 16 digits"
    :widths: 70 30
 
-   ``build/signoff/txeq/layout/final.v``,``5c599795b4fec10c``
+   ``build/signoff/txeq_ro_write/layout/final.v``,``7d0b702851990a45``
    ``build/signoff/txeq_lane/layout/final.v``,``c7d60280aaf7a683``
-   ``build/signoff/txeq/parasitics/FF.spef``,``0ffc0ec353993f43``
-   ``build/signoff/txeq/parasitics/SS.spef``,``0ffc0ec353993f43``
-   ``build/signoff/txeq/parasitics/TT.spef``,``0ffc0ec353993f43``
-   ``build/signoff/txeq_lane/parasitics/FF.spef``,``5f6717fda746709b``
-   ``build/signoff/txeq_lane/parasitics/SS.spef``,``5f6717fda746709b``
-   ``build/signoff/txeq_lane/parasitics/TT.spef``,``5f6717fda746709b``
+   ``build/signoff/txeq_ro_write/parasitics/FF.spef``,``bb0156e5609b0714``
+   ``build/signoff/txeq_ro_write/parasitics/SS.spef``,``bb0156e5609b0714``
+   ``build/signoff/txeq_ro_write/parasitics/TT.spef``,``bb0156e5609b0714``
+   ``build/signoff/txeq_lane/parasitics/FF.spef``,``e007fabac9ff1080``
+   ``build/signoff/txeq_lane/parasitics/SS.spef``,``e007fabac9ff1080``
+   ``build/signoff/txeq_lane/parasitics/TT.spef``,``e007fabac9ff1080``
