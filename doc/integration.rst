@@ -160,7 +160,8 @@ therefore bring each edge to our pin one mean insertion delay before it
 reaches its own registers on the same interface, so that both sides clock
 together. Any difference comes out of the port budgets. The insertion delays
 from each clock pin, measured on the routed block with its extracted wires
-(``make clock-insertion-txeq``, release-1.4), are in ps:
+(``make clock-insertion-txeq`` on the patched top, release-1.5, the same
+as release 1.4's), are in ps:
 
 ============ ============================= ======== ====== ======== ======== ====== ========
 Clock pin    Sinks                         SS                         FF
@@ -325,17 +326,18 @@ weight writer, the capture, the gradient, the accumulator pipe and the
 A copy that does not adapt should see ``lb_valid`` low. Its loopback input
 then loads nothing, and its capture drops nothing.
 
-Sign-off's power check at TT on the routed top (run release-1.4, and
-release 1.2's from commit 4e9249c) gives:
+Sign-off's power check at TT on the routed top (runs release-1.4 and
+release-1.5, the latter on the patched top, and release 1.2's from commit
+4e9249c) gives:
 
-=========================== ================== ================== ==================
-Copy                        Release 1.1 (mW)   Release 1.2 (mW)   Release 1.4 (mW)
-=========================== ================== ================== ==================
-adapting (workload run)     159.94             137.11             136.76
-follower (follower run)     157.92             131.37             130.92
-chip, one adapting and 79   12,636             10,515             10,479
+=========================== ================ ================ ================ ================
+Copy                        Release 1.1 (mW) Release 1.2 (mW) Release 1.4 (mW) Release 1.5 (mW)
+=========================== ================ ================ ================ ================
+adapting (workload run)     159.94           137.11           136.76           136.77
+follower (follower run)     157.92           131.37           130.92           130.93
+chip, one adapting and 79   12,636           10,515           10,479           10,480
 followers
-=========================== ================== ================== ==================
+=========================== ================ ================ ================ ================
 
 The figures hold each lane at its own run's 19.0 mW (19.1 mW in release
 1.2) and each memory at its typical-only model plus the fixed power that
