@@ -39,8 +39,8 @@ again from this build. The hold-cell table reads release 1.4's top as this
 build made it, since the change adds no cell.
 
 CI (``.ci/run`` with an empty HOME on a clean clone) passed on commit
-70700e8 in 18 minutes, of which the 33 mutant proofs took about 4, four
-at a time. Later commits change documents only.
+70700e8 in 18 minutes, with all 33 mutant proofs as wanted. Later commits
+change documents only.
 
 An earlier clean build, of commit 5e66c94 before the vectors for the
 mutant survivors, also ended with both levels at ``SIGNOFF PASS`` in 30
