@@ -40,7 +40,17 @@ build made it, since the change adds no cell.
 
 CI (``.ci/run`` with an empty HOME on a clean clone) passed on commit
 70700e8 in 18 minutes, with all 33 mutant proofs as wanted. Later commits
-change documents only.
+change documents only. The CI run of the next landing (f59d6ec) failed
+after 871 s in ``make tests-on-release-1.4``: the bench build of release
+1.4's RTL stopped in the C++ compile, and the log kept only the compile's
+last lines, so the cause was not printed. The disk that the builds share
+had 3.3 GB free then, and a clean build of the CI checks takes about 4 GB;
+a full disk is the likely cause, not a proven one. ``make
+tests-on-release-1.4`` passed here on the same commit, and so did
+``.ci/run`` on a clean clone of it with an empty HOME (15 minutes), once
+older build folders were removed (53 GB free). Since then the bench script
+prints the build log's first errors and the free space when a build fails,
+and ``.ci/run`` prints the free space first.
 
 An earlier clean build, of commit 5e66c94 before the vectors for the
 mutant survivors, also ended with both levels at ``SIGNOFF PASS`` in 30

@@ -20,8 +20,11 @@ cd "$root"
 if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --top-module "$top" --Mdir "$build/obj" -o "$top" \
     $files rtl/macros/*.v tests/models/ICGx1_ASAP7_75t_L.v > "$build/build.log" 2>&1; then
+  # the first errors, which a parallel build leaves far above the log's end
+  grep -m 10 -i -e 'error' -e 'no space' -e 'killed' "$build/build.log" || true
   tail -n 20 "$build/build.log"
   echo "run_bench: build failed, see $build/build.log"
+  df -h "$build" | tail -n 1
   exit 1
 fi
 
