@@ -98,38 +98,10 @@ name = "smp_*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 
-# The tester holds the loopback inputs in shift mode, at least 200 ps past
-# the core tree's mean, since their registers sit on the short mon tree
 [[timing.port]]
 name = "lb_*"
 modes = ["shift"]
-input_ns = [0.2, 4.0]
-
-# The lanes' DAC-clock chains leave from their DAC trees, up to about 130 ps
-# ahead of the core tree's mean, and may change 200 ps before it
-[[timing.port]]
-name = "scan_out[7]"
-modes = ["shift"]
-output_ns = [0.2, 4.0]
-load_ff = 10
-
-[[timing.port]]
-name = "scan_out[15]"
-modes = ["shift"]
-output_ns = [0.2, 4.0]
-load_ff = 10
-
-[[timing.port]]
-name = "scan_out[23]"
-modes = ["shift"]
-output_ns = [0.2, 4.0]
-load_ff = 10
-
-[[timing.port]]
-name = "scan_out[31]"
-modes = ["shift"]
-output_ns = [0.2, 4.0]
-load_ff = 10
+input_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "scan_out*"
@@ -145,12 +117,12 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name = "dac_data*"
 modes = ["shift"]
-output_ns = [0.2, 4.0]
+output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "dac_valid*"
 modes = ["shift"]
-output_ns = [0.2, 4.0]
+output_ns = [0.0, 4.0]
 
 # Every memory clock pin is scheduled early
 [[timing.offset]]
