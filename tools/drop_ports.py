@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Copy a netlist with some output ports of its top turned into wires."""
+"""Copy a netlist with some output ports of its top turned into wires,
+and without instances that connect nothing (tap cells)."""
 import re
 import sys
 
@@ -23,6 +24,9 @@ for port in ports:
                           r'\1wire\2', body, flags=re.M)
     if count != 1:
         sys.exit(f'{source}: no single output declaration of {port}')
+
+# Tap cells have no pins and no timing or logic model.
+body = re.sub(r'^\s*\w+\s+\w+\s*\(\s*\);\n', '', body, flags=re.M)
 
 with open(target, 'w') as file:
     file.write(text[:header.end()] + ', '.join(kept) + body + text[end:])

@@ -80,38 +80,46 @@ $(BUILD)/synth/%/synth.v: $(BUILD)/synth/%/inputs.sha256
 	@cat $(@D)/counts.txt
 
 # Equivalence of the lane
-# eqcheck refuses a path through a symbolic link and inputs in its working
-# folder, so it runs in the resolved synthesis folder with its inputs in
-# eq/. The scan outputs are taken off the reference and off a copy of the
-# netlist, because they are tied in the RTL and driven by the chains once
-# these are stitched. scan_en is held at 0 for the same reason.
+# The netlist compared is the last one of CI's flow, the lane after detailed
+# placement (scan flops, stitched chains, repair buffers, ties and spares),
+# written by the layout tool from its database. eqcheck refuses a path
+# through a symbolic link and inputs in its working folder, so it runs in the
+# resolved synthesis folder, whose stages/ it reads as hints, with its inputs
+# in eq/. The scan outputs are taken off the reference and off the netlist
+# copy, because they are tied in the RTL and driven by the chains. scan_en is
+# held at 0 for the same reason. The tap cells have no pins and no model, so
+# the copy leaves them out.
 
 lane_dir := $(BUILD)/synth/txeq_lane
 eq_dir := $(lane_dir)/eq
+EQUIV_LANE_DB ?= $(BUILD)/pnr/txeq_lane/place.odb
 
-$(eq_dir)/inputs.sha256: $(lane_dir)/synth.v tools-force
+$(eq_dir)/place.v: $(EQUIV_LANE_DB)
 	@mkdir -p $(@D)
+	LAYOUT_DB=$< NETLIST=$@ $(call layout_run,$(@D)/place.log,scripts/write_netlist.tcl)
+
+$(eq_dir)/inputs.sha256: $(eq_dir)/place.v $(lane_dir)/synth.v tools-force
 	@{ $(GATESYN) --version; $(EQCHECK) --version; \
-	   sha256sum $(lane_dir)/synth.v $$(cat $(lane_dir)/sources.f) $(tools_dir)/drop_ports.py; } > $@.new
+	   sha256sum $(eq_dir)/place.v $$(cat $(lane_dir)/sources.f) $(tools_dir)/drop_ports.py; } > $@.new
 	@$(call replace_if_changed,$@)
 
 $(eq_dir)/ref.v: $(eq_dir)/inputs.sha256
 	$(GATESYN) ref --top txeq_lane --ignore-assertions --remove-port scan_out \
 	  -o $@ --findings $(@D)/ref.findings $$(cat $(lane_dir)/sources.f) 2> $(@D)/ref.log
-	$(PYTHON) $(tools_dir)/drop_ports.py $(lane_dir)/synth.v $(@D)/net.v txeq_lane scan_out
+	$(PYTHON) $(tools_dir)/drop_ports.py $(eq_dir)/place.v $(@D)/net.v txeq_lane scan_out
 
 # Where the reference holds an x (such as a read past the end of an array),
 # the netlist may take any value there, so the job lets such an x match
 # whatever serves. Without one the stricter golden_x: free stands.
-$(eq_dir)/job.yaml: $(eq_dir)/ref.v tools-force
-	@{ echo "input_paths:"; \
+# $(call eq_job,NETLIST,REPORT FOLDER)
+eq_job = { echo "input_paths:"; \
 	   echo "  - ['eq/ref.v', 'eq/ref.v.boxes']"; \
-	   echo "  - ['eq/net.v', 'eq/ref.v.boxes']"; \
+	   echo "  - ['$(1)', 'eq/ref.v.boxes']"; \
 	   echo "verilog_design1_top: 'txeq_lane'"; \
 	   echo "verilog_design2_top: 'txeq_lane'"; \
 	   echo "liberty_files: [$$(realpath $$(cat $(lane_dir)/libraries.txt) | sed "s/.*/'&'/" | paste -sd, -)]"; \
 	   echo "mode: replace"; \
-	   if grep -Eq '^(x|undriven|full_case|parallel_case) ' $(@D)/ref.findings; \
+	   if grep -Eq '^(x|undriven|full_case|parallel_case) ' $(eq_dir)/ref.findings; \
 	   then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
 	   echo "coarse_cells: true"; \
 	   echo "clock: ['core_clk', 'dac_clk']"; \
@@ -120,13 +128,29 @@ $(eq_dir)/job.yaml: $(eq_dir)/ref.v tools-force
 	   echo "hints: ['stages']"; \
 	   echo "threads: $(THREADS)"; \
 	   echo "budget_wall_s: 3600"; \
-	   echo "report_json: 'eq/report.json'"; \
-	   echo "log_file: 'eq/eqcheck.log'"; } > $@.new
+	   echo "report_json: '$(2)/report.json'"; \
+	   echo "log_file: '$(2)/eqcheck.log'"; }
+
+$(eq_dir)/job.yaml: $(eq_dir)/ref.v tools-force
+	@$(call eq_job,eq/net.v,eq) > $@.new
 	@$(call replace_if_changed,$@)
+
+# A copy with the netlist's first XOR2 turned into an XNOR2 must be found
+# different (exit 1), so that a job that compares nothing can't pass.
+planted_dir := $(lane_dir)/eq-planted
 
 $(eq_dir)/passed: $(eq_dir)/job.yaml $(eq_dir)/ref.v
 	@rm -f $@
 	cd $$(realpath $(lane_dir)) && $(EQCHECK) --config eq/job.yaml
+	@mkdir -p $(planted_dir)
+	@line=$$(grep -n -m 1 -E '^ *XOR2x[0-9]+_ASAP7_75t_[A-Z]+ _' $(eq_dir)/net.v | cut -d: -f1); \
+	  [ -n "$$line" ] || { echo "FAIL no XOR2 to plant the fault in"; exit 1; }; \
+	  sed "$${line}s/XOR2x/XNOR2x/" $(eq_dir)/net.v > $(planted_dir)/net.v; \
+	  echo "planted: line $$line, $$(sed -n "$${line}p" $(planted_dir)/net.v)"
+	@$(call eq_job,eq-planted/net.v,eq-planted) > $(planted_dir)/job.yaml
+	@cd $$(realpath $(lane_dir)) && status=0 && $(EQCHECK) --config eq-planted/job.yaml > eq-planted/run.log 2>&1 || status=$$?; \
+	  grep -m 1 'Verdict' eq-planted/run.log; \
+	  [ $$status -eq 1 ] || { echo "FAIL the planted netlist ended with exit $$status, not 1 (NOT-EQUIVALENT)"; exit 1; }
 	@cp $(@D)/inputs.sha256 $@
 
 equiv-txeq_lane: $(eq_dir)/passed
