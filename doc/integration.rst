@@ -214,15 +214,20 @@ taken effect: start the clock first, then apply the reset. At power-up the
 recommended order is all clocks running, all resets low for at least four
 edges of the slowest clock, then release in any order. After ``core_rst_n``
 rises, the first beat on ``smp_*`` is taken on the fifth ``core_clk`` edge.
+After a DAC reset a lane keeps frames again, and after ``mon_rst_n`` the
+loopback FIFO is ready again, within the edges that the interface document
+gives (Clocks and resets, FIFO clearing).
 
 A DAC lane that is reset together with its ``dac_rst_nN`` can take the first
 ``dac_valid`` word as the first kept word of a frame: the block writes only
 whole frames into its DAC FIFO, and starts after a clear at a frame boundary.
-A DAC lane that is not reset keeps its framing too, because a frame that a
-clear cuts is completed with zero words. The converter must ignore
-``dac_valid`` while it is itself in reset, because a DAC clock that restarts
-can carry up to two old words before the block's synchronizers see the
-reset.
+A DAC reset clears the port without completing a frame that it has begun, so
+the converter must be reset with ``dac_rst_nN``. A DAC lane whose DAC side
+keeps running through a core reset alone keeps its framing, because the port
+completes a frame that the clear cuts with zero words. The converter must
+ignore ``dac_valid`` while it is itself in reset, because a DAC clock that
+restarts can carry up to two old words before the block's synchronizers see
+the reset.
 
 Ports
 -----
@@ -267,13 +272,11 @@ the top's registers:
 Interface      Ports                                       Dir    Max   Min   Drive or load
 ============== =========================================== ====== ===== ===== =====================
 Scan           ``scan_in[39:0]``                           in     4000  0     ``BUFx2_ASAP7_75t_L``
-\              ``scan_out[39:0]`` but 7, 15, 23 and 31     out    4000  0     10 fF
-\              ``scan_out[7]``, ``[15]``, ``[23]``,        out    4000  200   10 fF
-               ``[31]``
+\              ``scan_out[39:0]``                          out    4000  0     10 fF
 Sample input   ``smp_*``                                   in     4000  0     ``BUFx2_ASAP7_75t_L``
 Status         ``sts_*``                                   out    4000  0     10 fF
-Loopback       ``lb_*``                                    in     4000  200   ``BUFx2_ASAP7_75t_L``
-DAC ports      ``dac_data*``, ``dac_valid*``               out    4000  200   10 fF
+Loopback       ``lb_*``                                    in     4000  0     ``BUFx2_ASAP7_75t_L``
+DAC ports      ``dac_data*``, ``dac_valid*``               out    4000  0     10 fF
 Resets         all six                                     in     10000 none  ``BUFx2_ASAP7_75t_L``
 ============== =========================================== ====== ===== ===== =====================
 
@@ -370,17 +373,16 @@ Clock muxes     functional clocks stopped while  ``core_clk``, ``dac_clk0``   Th
 =============== ================================ ============================ ========================================
 
 Every other port is timed in shift mode with a hold check at 0 against
-``scan_clk``. Up to release 1.0 the tester also had to hold ``lb_*`` 200 ps
-past the edge and could strobe the DAC ports and ``scan_out[7]``,
-``[15]``, ``[23]`` and ``[31]`` 200 ps early, because ``scan_clk`` reached
-the loopback registers up to 207 ps after the top's register mean and the
-lanes' DAC trees up to 160 ps before it. Since release 1.1 ``scan_clk``
-reaches every tree within the skew target, and both rules are gone. Shift
-repair put 81 delay cells on the 33 loopback inputs to reach its 10 ps
-margin, and their hold slack in shift mode at FF is 45.1 ps on the routed
-layout. The outputs launched from the DAC trees need no cell. They hold by
-at least 11.1 ps in the top's sign-off and by 4.9 ps in flat timing, whose
-reference mean takes in the lanes' registers as well.
+``scan_clk``, in the constraints and in the top's sign-off alike, so the
+tester holds no input past the edge and strobes no output early.
+``scan_clk`` reaches every tree within the skew target, the loopback
+registers and the lanes' DAC trees included. Shift repair put 81 delay
+cells on the 33 loopback inputs to reach its 10 ps margin, and the outputs
+launched from the DAC trees need no cell. In shift mode at FF the loopback
+inputs hold by 37.9 ps and the DAC outputs by 20.3 ps in flat timing of
+both levels, whose reference mean takes in the lanes' registers, and every
+output holds by at least 62.2 ps in the top's own sign-off (run
+shift-entries-1).
 
 At the ``scan_clk`` pin these rules shift by the mean of the top's
 registers, 422.8 ps at SS and 256.2 ps at FF (release-1.1). A tester that

@@ -37,7 +37,11 @@ other. Each domain has its own active-low reset input (``core_rst_n``,
 ``dac_rst_n0`` to ``dac_rst_n3``, ``mon_rst_n``). Every reset is synchronized
 in its own domain and acts synchronously, so it must be held low for at least
 four rising edges of a running clock of its domain. A reset that is released
-while its clock is stopped has not taken effect.
+while its clock is stopped has not taken effect. Any clock may stop and
+restart between resets. While ``dac_clkN`` is stopped, lane N's DAC FIFO
+fills and the lane drops whole frames, which ``FIFO_DROPS`` counts. While
+``core_clk`` is stopped and ``mon_clk`` runs, the loopback FIFO fills, so a
+burst is cut and a capture in progress is aborted (``LB_FRAME_ERR``).
 
 ============ ================================================================
 Reset        What it does on its own
@@ -46,7 +50,9 @@ core_rst_n   Clears the sample receiver, packet decoder, registers, lanes'
              transform pipelines, epoch state and the core side of every
              FIFO. Frames in flight are lost. Each DAC FIFO and the loopback
              FIFO are cleared as a whole (see below). An epoch in progress is
-             lost without a status message.
+             lost without a status message. The status queue is cleared, so
+             a message being sent stops with ``sts_valid`` low before its
+             last word, and the waiting messages are lost.
 dac_rst_nN   Clears DAC port N and the read side of lane N's FIFO, which is
              then cleared as a whole. Frames that reach the FIFO while it is
              clearing are dropped and counted. Lane N's transforms run on.
@@ -61,12 +67,31 @@ Readiness after ``core_rst_n``
   edge 5, and ignores beats before it.
 
 FIFO clearing
-  Each asynchronous FIFO (lane N's DAC FIFO, the loopback FIFO) is cleared
-  as a whole when either of its resets is asserted. Each side then raises a
-  clear request to the other side through a synchronizer, and holds it until
-  the other side acknowledges that its pointer is zero. Both ports stay idle
-  until every request is acknowledged and withdrawn, which needs a few edges
-  of both clocks. The pointers cross one synchronizer stage behind the
+  Each asynchronous FIFO (lane N's DAC FIFO, the loopback FIFO) is cleared as a
+  whole when either of its resets is asserted. Each side then raises a clear
+  request to the other side through a synchronizer, and holds it until the
+  other side acknowledges that its pointer is zero. Both ports stay idle until
+  every request is acknowledged and withdrawn. The table gives the time this
+  takes with every clock at its rated frequency, counting as edge 1 of each
+  clock its first rising edge after the reset input rises. The first figure
+  was seen in simulation over several clock phases (run interface-figures-1).
+  The bound counts one edge more at every synchronizer, as the first flop of
+  each may resolve late.
+
+  ============= ======================================== ========== =====
+  Reset         Ready after edge                         Simulated  Bound
+  ============= ======================================== ========== =====
+  dac_rst_nN    lane N's DAC FIFO takes frames (core)    7 or 8     11
+  mon_rst_n     loopback FIFO, ``STATUS`` bit 10 (core)  12         18
+  \             loopback input keeps words (mon)          8          12
+  core_rst_n    each DAC FIFO takes frames (core)        9 or 10    14
+  \             loopback FIFO, ``STATUS`` bit 10 (core)  13         17
+  ============= ======================================== ========== =====
+
+  A frame is kept when the first of its words is ready after that edge, and
+  a loopback word when ``lb_*`` is sampled after it. After a core reset the
+  first frame reaches its DAC FIFO long after the FIFO is ready. The
+  pointers cross one synchronizer stage behind the
   requests, so a far side never sees a cleared pointer before the request
   that comes with it. While the far clock is stopped, the handshake waits. So
   the first word out of a FIFO after any reset is one written after it, and
@@ -83,11 +108,12 @@ DAC realignment
   is out of clearing and has room for all 12 when the frame's first word is
   ready. Otherwise the whole frame is dropped and ``lst_fifo_drop`` pulses.
   So the DAC port always starts on the first kept word of a frame, and words
-  leave in whole frames. When a clear (from a core reset, or from a DAC reset
-  alone) cuts a frame that the DAC port has begun, the port completes it with
-  zero words (``dac_valid`` high, ``dac_data`` 0) before it goes idle, so a
-  converter that was not reset keeps its framing. A DAC reset clears the
-  port's word count with the rest of the DAC side.
+  leave in whole frames. When a core reset alone cuts a frame that the DAC
+  port has begun, the port completes it with zero words (``dac_valid`` high,
+  ``dac_data`` 0) before it goes idle, so a converter that was not reset
+  keeps its framing. A DAC reset clears the port, which then starts at the
+  first word of a whole frame without completing the cut one, so the
+  converter must be reset with ``dac_rst_nN``.
 
 Sample input
 ------------
@@ -148,6 +174,8 @@ Packets
 
   Any other opcode, a wrong length, a register address that does not exist
   or an accumulator range past entry 127 drops the packet with ``PKT_ERR``.
+  A packet dropped at its header has no payload, so the beats that follow are
+  taken as what they are.
   A packet takes the frame slots that its beats occupy, so those slots give
   no output: a weight load (47 beats) costs three frame slots, 36 output
   words a lane.
@@ -172,8 +200,10 @@ Address Name       Reset  Fields
                           3:2 out_gain
 0x02    MU         8      4:0 mu_shift, the LMS step as a right shift
 0x03    TIMEOUT    0x8000 23:0 capture timeout in core_clk cycles
-0x04    COMMAND    0      write only: bit 0 arms an epoch, bit 1 swaps pages
-0x05    STATUS     -      read only: 0 epoch active, 3:1 epoch phase
+0x04    COMMAND    0      write only, reads 0: bit 0 arms an epoch, bit 1
+                          swaps pages
+0x05    STATUS     -      read only: 0 epoch active (phase not 0), 3:1
+                          epoch phase
                           (0 idle, 1 capture, 2 gradient, 3 window,
                           4 write-back, 5 swap), 4 wt_page, 8:5
                           wt_page_act of lanes 3 to 0, 9 inactive page
@@ -315,8 +345,12 @@ DAC port
   ``dac_data[15:0]`` and ``dac_valid`` change on ``dac_clk`` from registers.
   The FIFO holds 16 words and is read one word a cycle whenever it holds
   one, so a frame's words leave in order, possibly with gaps. ``dac_valid``
-  is 0 while the DAC side is in reset, and while the FIFO is clearing once a
-  cut frame has been completed (see DAC realignment).
+  is 0 while the DAC side is in reset, from the third edge of ``dac_clkN``
+  after ``dac_rst_nN`` falls, and while the FIFO is clearing once a cut
+  frame has been completed (see DAC realignment). With the FIFO empty, a
+  frame's last word is driven 133 to 134 ``core_clk`` periods (120.9 to
+  121.8 ns) after the edge that samples its first beat on ``smp_*``,
+  depending on the phase of ``dac_clkN``.
 
 Weights
 -------
@@ -339,10 +373,12 @@ Pages
   it with the first beat of each frame and carries it with the frame as the
   weight address' bit 4, so every frame is equalized with one page. Lane N
   reports ``wt_page_act``, the page of the last frame to leave its
-  equalizer. With no frame in the lane from the first beat at its frame
-  builder to the end of its equalizer, ``wt_page_act`` follows ``wt_page``
-  within a few cycles. A frame counts from the cycle of its first beat at
-  ``frm_*``, so a frame that took the old page holds ``wt_page_act`` on the
+  equalizer. With no frame in the lane from the first beat at its frame builder
+  to the end of its equalizer, ``wt_page_act`` follows ``wt_page`` soon enough
+  that a second ``COMMAND`` swap whose header comes 5 or more cycles after the
+  first one's is accepted, while one that comes 4 or fewer cycles after it is
+  rejected (``SWAP_REJECT``). A frame counts from the cycle of its first beat
+  at ``frm_*``, so a frame that took the old page holds ``wt_page_act`` on the
   old page until it has left the equalizer.
 
 Ownership of the inactive page
@@ -351,13 +387,21 @@ Ownership of the inactive page
   the writer has requested the swap and every lane's ``wt_page_act`` shows
   the new page. A ``COMMAND`` page swap owns it the same way from the swap
   until every lane follows, since frames in flight still read the old page.
-  A load claims the page with its header, an epoch with its write-back
-  request, and a swap with its ``COMMAND`` write. Claims are decided one a
-  cycle; in one cycle a load comes before a swap, and a swap before an
-  epoch. A ``WT_LOAD`` that finds the page owned is rejected whole (event
-  ``LOAD_REJECT``). An epoch that finds it owned waits, so loads that keep
-  coming can hold it off. A ``COMMAND`` swap that finds it owned is rejected
-  (``SWAP_REJECT``); otherwise it toggles ``wt_page`` at once.
+  A load claims the page in the cycle after its header, as a ``COMMAND``
+  write acts, a swap with its ``COMMAND`` write, and an epoch with its
+  write-back request. Claims are decided one a cycle, and a load or a swap
+  comes before an epoch's request of the same cycle. A load and a swap never
+  claim in one cycle, since their headers take a cycle each. A ``WT_LOAD``
+  that finds the page owned is rejected whole (event ``LOAD_REJECT``). An
+  epoch that finds it owned waits, so loads that keep coming can hold it
+  off. A ``COMMAND`` swap that finds it owned is rejected (``SWAP_REJECT``);
+  otherwise it toggles ``wt_page`` at once.
+
+  If a ``COMMAND`` swap header enters ``smp_*`` in cycle h, a frame whose
+  first beat enters in h + 1 uses the old page, and every frame from h + 2
+  on uses the new one. If the last payload beat of an accepted ``WT_LOAD``
+  enters in cycle p, frames whose first beat enters from p + 1 to p + 9 use
+  the old page, and frames from p + 10 on use the new one.
 
 Load and export format
   The 46 payload beats of a ``WT_LOAD`` carry a 2,944-bit string, beat b
@@ -469,15 +513,32 @@ Type Name       Length Words
 2    ACC_RD     2      real part, then imaginary part; bits 6:0 the entry
 3    EXPORT     92     the load string, beat by beat, low word first;
                        bits 15:0 the epochs completed before this one
-4    EVENT      0      bits 7:0 the event code, bits 11:8 the lane
+4    EVENT      0      bits 7:0 the event code, bits 11:8 the lane,
+                       which is 0 for every event below
 ==== ========== ====== ===============================================
 
-Header bits 31:28 are the type and bits 27:20 the length. Besides the
-message being sent, up to four messages wait; a fifth is dropped and
-``ERRORS.STS_DROP`` is set. Messages raised in one cycle are queued in the
-order packet error, register read, writer event, export, adaptation event,
-accumulator read. An ``EXPORT`` is never dropped: the epoch's write-back
-waits until the queue has a place for it.
+Header bits 31:28 are the type and bits 27:20 the length, and header bits not
+listed are 0. Besides the message being sent, up to four messages wait; a
+fifth is dropped and ``ERRORS.STS_DROP`` is set. Messages raised in one cycle
+are queued in the order packet error, register read, writer event, export,
+adaptation event, accumulator read. An ``EXPORT`` is never dropped: the
+epoch's write-back waits until the queue has a place for it.
+
+The ``EXPORT`` is queued as the epoch's write-back starts. Its header then
+waits, with ``sts_valid`` low, until enough words are buffered to send all 92
+on consecutive cycles. In simulation (run interface-figures-1) the header left
+47 cycles after the write-back started (``STATUS`` phase 4). While it waits it
+is one of the four waiting messages. A host that polls during a write-back can
+therefore lose answers: of five ``REG_RD`` packets sent just after the
+write-back starts, three answers wait behind the ``EXPORT``, the fourth and
+fifth are dropped with ``STS_DROP``, and nothing leaves on ``sts_*``
+meanwhile.
+
+With the queue empty, the header of a ``REG_RD`` answer, or of the
+``PKT_ERR`` of a bad header, is driven at the fourth ``core_clk`` edge after
+the one that samples the packet header on ``smp_*``, so the chip samples it
+at the fifth. The header of an ``ACC_RD`` answer is driven at the seventh
+edge and sampled at the eighth.
 
 Events
   ========= ====================== ========= ====================
@@ -520,7 +581,7 @@ Two ``REG_WR`` to one register                       the later one wins
 Frame start inside a frame or packet                 the cut frame or packet is dropped, the new
                                                      frame is taken
 DAC FIFO without room for a frame                    the frame is dropped whole, ``lst_fifo_drop``
-Loopback FIFO full                                   the burst is cut, ``LB_FRAME_ERR`` if
+Loopback FIFO full (16 words)                        the burst is cut, ``LB_FRAME_ERR`` if
                                                      capturing
 Status queue full                                    the new message is dropped, ``STS_DROP``
 Lane N's FIFO drop in the cycle of a ``REG_WR`` to   all counts are cleared, and lane N's reads
