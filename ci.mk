@@ -26,7 +26,7 @@ ci-function:
 	$(SIGNOFF) run signoff/txeq_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/txeq_lane-function
 	$(SIGNOFF) run signoff/txeq_ro_write.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/txeq-function
 
-# Mutants of the top drawn from the four modules that release 1.3 changed
+# Mutants of the top drawn from the register block, which release 1.5 changed
 .PHONY: ci-changed-mutants
 ci-changed-mutants:
 	$(SIGNOFF) run signoff/txeq_changed.toml --only lock,design,bench,mutants --out $(CI_OUT)/txeq_changed-function

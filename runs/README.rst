@@ -85,6 +85,10 @@ txeq_ro_write, clean 5e66c94     sign-off       +31.0   0      +9.8   --        
 txeq_lane, release 1.5           sign-off       +19.6   0      +6.9   --        0     4,320        release-1.5
 txeq_ro_write, release 1.5       sign-off       +31.0   0      +9.8   --        0     8,060        release-1.5
 txeq with lanes, flat, 1.5       sign-off       +27.7   0      +6.9   --        --    --           release-1.5
+txeq_lane, shift entries at 0    sign-off       +19.6   0      +6.9   --        0     4,320        shift-entries-1
+txeq_ro_write, shift entries     sign-off       +31.0   0      +9.8   --        0     8,060        shift-entries-1
+txeq_lane, placed netlist proof  placement      --      --     --     --        --    --           shift-entries-1
+txeq, interface figures          RTL sim        --      --     --     --        --    --           interface-figures-1
 ================================ ============== ======= ====== ====== ========= ===== ============ ============================
 
 ``signoff.csv`` holds the figures that sign-off's record check compares a
