@@ -72,3 +72,7 @@ tool then ended with exit 0.
 Not checked: the top's placed netlist, which CI also builds, is not proved
 equal to its RTL, and no netlist is proved in shift mode (``scan_en`` at
 1), which the scan shift runs of ``make signoff`` cover instead.
+
+``.ci/run`` on a clean clone of commit ce15e09 with an empty HOME passed in
+21 minutes, with the placed-netlist proof, its planted copy and all 33
+mutant proofs as wanted.
